@@ -1,0 +1,34 @@
+# Waterton-DTM build and check targets
+SIGNOFF ?= signoff
+CONFIG := signoff/waterton_dtm.toml
+BUILD := build
+JOBS ?= 8
+
+.PHONY: all lint bench mutants coverage model cases ci signoff help
+
+all: bench
+
+# RTL lint, with the file list of design.json
+lint:
+	python3 scripts/design_files.py --check
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module waterton_dtm $$(python3 scripts/design_files.py) macros/*.v
+
+# bench and function checks through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# reference model and the directed cases it generates
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/make_cases.py tests/cases
+
+-include flow/flow.mk

@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan and requirements
+alone. Each row is a failing case that held for the plan, with its fix and the
+bench run (by its plusargs) or flow run that covers it. Runs are listed in
+``verification.rst`` and flow runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Queue full is seen two cycles late: a single-wavelength ONU retrying 64-byte frames from the hold ring in consecutive slots overwrites an unread descriptor.
+     - high
+     - Almost-full at 60 of 64 makes the wavelength ineligible; at most four decisions are in flight, so full is never reached. An assertion in ``dtm_queue`` checks it.
+     - ``+test=oversubscribe``
+   * - R2
+     - A tuning ONU receiving 1,518-byte frames, or a stalled framer, takes all 1,024 cells and every wavelength goes idle.
+     - high
+     - Cells held per wavelength and in the hold ring are counted against quotas; a frame that would pass the ring's quota is dropped through the drain and counted.
+     - ``+test=backpressure``
+   * - R3
+     - The only free cells lie in the bank that an engine reads in the cycle of a write, so the beat or the read is lost.
+     - high
+     - The written bank is excluded from reads in its cycle, so a write never waits; reads wait instead.
+     - ``+test=buffer``
+   * - R4
+     - An engine overtakes the writer during an ``in_tvalid`` pause and follows a stale link; an early ``in_tlast`` makes it walk foreign cells, a late one leaks cells.
+     - high
+     - The ingress publishes the open frame's write progress and a cell is read only once written; early ``in_tlast`` is padded, beats past the length are dropped, both frames leave aborted.
+     - ``+test=buffer``
+   * - R5
+     - ``rst_400_n`` falls mid-frame and a beat is taken by logic in reset; ``rst_200_n`` leaves a frame on an egress port without ``tlast``.
+     - high
+     - Reset assertion is synchronized into each port's clock and ports close two cycles before the flush; an open-packet bit survives the domain's reset, the ingress discards to the next ``in_tlast`` and outputs send a closing beat.
+     - ``+test=resets``
+   * - R6
+     - The 16-bit tuning timer wraps after 8.19 s and a retuned ONU is seen as tuning again.
+     - high
+     - Signed-difference compare, write-back to stable on lookup, an idle-slot sweep of all 1,024 entries, and a configuration write that cancels a pending write-back.
+     - ``+test=tuning``, ``+test=config``
+   * - R7
+     - With seven engines contending, the idle wavelength's first cell is read seventh and its first beat leaves at 67.5 ns.
+     - high
+     - The scheduler prefetches the head cell at dispatch into an empty queue; head cells are granted before body cells.
+     - ``+test=latency`` (``first_beat_ns``)
+   * - R8
+     - One read per clk_400 cycle gives 65-byte frames only about 96.5% of line rate.
+     - high
+     - Two reads per cycle in banks other than the written one; each bank keeps its two link accesses.
+     - ``+test=workload`` (``line_rate_pct``)
+   * - R9
+     - Two columns of four queue macros are 112 um tall, in a band of about 100 um.
+     - medium
+     - Four columns of two (56 um), pins facing the egress engines.
+     - first placement run and ``scripts/check_floorplan.py``
+   * - R10
+     - Crossing skew spends 70 of its 80 ps on the difference of the domain means before any tree spread.
+     - high
+     - Crossing flops get their own leaf buffers after the tree, about 35 ps later on the clk_800 side and 35 ps earlier on the divided side.
+     - skew script on the clock-tree run (not yet run)
+   * - S1
+     - The engine pops descriptor A and empties its queue; the scheduler, which still sees the queue non-empty, writes B without a head read, and the engine waits for a held cell that never comes, or reads and frees a head twice.
+     - high
+     - The queue word carries a prefetched bit; the engine waits for the prefetched head only when it is set and fetches the head itself otherwise. The scheduler prefetches only when its write side sees the queue empty, no prefetch is outstanding and the engine's head place is free; the engine raises its busy flag in the cycle of the pop.
+     - ``+test=latency``, ``+test=workload``
+   * - S2
+     - Three framers stall under 256-byte frames for all wavelengths: three queues of 256 cells and a ring of 256 cells take the whole buffer, and configuration packets behind the waiting frame are blocked too.
+     - high
+     - Default quotas of 96 cells per wavelength and 192 in the ring; a quota write that makes the nine quotas exceed 960 cells is ignored, which leaves room for a maximum frame.
+     - ``+test=backpressure``
+   * - S3
+     - Hold-ring retry reorders one ONU's frames (a small frame fits the budget before a large one ahead of it), or, if only the oldest entry is retried, a long-tuning ONU blocks the ring and unrelated frames are dropped.
+     - high
+     - Every entry is retried in turn, an entry is skipped while an older entry of its ONU is in the ring or the pipeline, and a failed retry keeps its place.
+     - ``+test=tuning``
+   * - S4
+     - Resetting all three domains restarts the divider on an arbitrary clk_800 edge, so clk_400 is 1.25 ns off its neighbours, and the divided clocks stop while the open-packet bits need an edge to clear.
+     - high
+     - The divider has no functional reset; only ``align`` changes its phase, and all clocks run during reset.
+     - ``+test=align``, ``+test=resets``
+   * - S5
+     - Asynchronous gating of ready and valid breaks the handshake: the processor takes a last beat that the gated ingress does not count, and a flush drops ``egN_tvalid`` while ``egN_tready`` is low.
+     - high
+     - Reset assertion is synchronized into each port's clock, ``in_tready`` comes from a register, a valid beat stays until taken (except during the port's own reset), and the logic behind a port is flushed only after the port has closed.
+     - ``+test=resets``

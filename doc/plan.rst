@@ -1,0 +1,411 @@
+Waterton-DTM plan
+=================
+
+Waterton-DTM is the downstream traffic manager of one TWDM port of the OLT
+chip, which carries two of them. It takes frames from the packet processor on a
+256-bit AXI4-Stream at 400 MHz, keeps them in a 32 KB cell buffer, and sends
+each frame on one of eight 9.95 Gb/s wavelengths that its ONU can receive and
+that still has budget in the current 125 us frame. The block is one flat level,
+``waterton_dtm``, built in ASAP7 at 800 MHz with about 50,000 placed cells and
+24 SRAM macros. What is seen at its ports and registers is specified in
+``interface.rst``. This page gives the design behind it, the clocking and the
+floorplan, and derives the main sizes and margins.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - cell
+     - 32 bytes
+     - one ingress beat of 256 bits
+   * - buffer
+     - 1,024 cells in four banks of 256
+     - 32 KB in eight 256x128 macros, two per bank
+   * - frame
+     - 64 to 1,518 bytes, 2 to 48 cells
+     - ``ceil(length / 32)``
+   * - budget per wavelength and frame
+     - 155,468 bytes, 18 bits
+     - 9.95 Gb/s x 125 us / 8
+   * - ingress peak
+     - 102.4 Gb/s
+     - 256 bits x 400 MHz
+   * - egress raw, line
+     - 8 x 12.8 Gb/s, 8 x 9.95 Gb/s
+     - 64 bits x 200 MHz per port
+   * - buffer accesses per 400 MHz cycle
+     - one cell write and two cell reads, each in its own bank
+     - see Throughput
+
+Data flow
+---------
+
+A frame enters at the west edge. The ingress (clk_400) registers each beat,
+reads the ONU-ID and length from ``in_tuser`` on the first beat, and diverts
+configuration packets to the configuration registers. A frame is admitted at its
+first beat only when the free lists hold all of its cells, and those cells are
+reserved then, so ``in_tready`` falls only between frames. The first beat writes
+the first cell and produces a descriptor (head cell, length, ONU-ID), so the
+scheduler decides on a frame while the rest of it still arrives.
+
+The payload buffer (clk_400) holds 1,024 cells in four banks. Every cycle it
+takes one cell write and grants up to two cell reads in two other banks. The
+cells of a frame are chained through the link macros (clk_800). Each link word
+holds the next cell and, in the last cell, the frame's abort flag. The same
+links chain the free list of each bank. Cells that were never used after a flush
+are handed out by a counter per bank, so a flush needs no rebuild of the lists.
+
+The scheduler (clk_800) looks the ONU up in the channel map, checks the budgets
+of its wavelengths, picks one, debits it and writes the descriptor into that
+wavelength's queue. Each egress engine (clk_200) pops its queue, fetches the
+frame's cells, follows the links, and sends 64-bit beats to its TC framer
+through a skid buffer. A cell is freed as soon as it is read. Frames that
+cannot be sent or held are dropped, and the drain walks their cells and frees
+them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``dtm_clocks``
+     - clk_800
+     - divide by 2 and 4, align, scan clock muxes, reset synchronizers, flush and close
+   * - ``dtm_ingress``
+     - clk_400
+     - input register and skid, classify, divert configuration, admit and reserve, write cells, issue descriptors
+   * - ``dtm_payload``
+     - clk_400
+     - eight 256x128 macros as four banks; one write and two reads per cycle; read arbitration
+   * - ``dtm_links``
+     - clk_800
+     - four 256x32 link macros, free lists, allocation, next-cell reads, frees
+   * - ``dtm_drain``
+     - clk_800
+     - walks the cells of dropped frames and frees them
+   * - ``dtm_sched``
+     - clk_800
+     - channel-map lookup, budgets, pick, debit, quotas, hold ring, retune marking, sweep, head-cell prefetch
+   * - ``dtm_chmap``
+     - clk_800
+     - four 256x32 channel-map banks by ONU-ID (bank = ONU-ID[1:0])
+   * - ``dtm_config``
+     - clk_800
+     - configuration commands, registers, counters, responses
+   * - ``dtm_queue`` x8
+     - write clk_800, read clk_200
+     - one 64x64 two-clock macro each, Gray pointers, almost-full
+   * - ``dtm_egress`` x8
+     - clk_200
+     - queue pop, cell fetch, 256-to-64 serializer, ``tkeep``, skid buffer of ``SKID_DEPTH`` entries
+   * - ``dtm_rsp_port``, ``dtm_tick``
+     - clk_200
+     - response stream, frame tick capture
+
+SRAMs, clock muxes and synchronizers sit behind wrappers (``dtm_sram_256x128``,
+``dtm_sram_256x32``, ``dtm_regfile_64x64``, ``dtm_clock_mux``, ``dtm_sync``).
+Clock gates are inferred in synthesis on ``ICGx1_ASAP7_75t_R``.
+
+Crossings between rates
+-----------------------
+
+The three functional clocks come from one divider and are timed together, so no
+crossing between them needs a synchronizer for metastability. Every path from
+one domain to another starts and ends at a register and is timed by STA. We use
+only these forms:
+
+* ``dtm_xfifo``, a small flop FIFO whose storage and write pointer sit in the
+  write domain and whose read pointer sits in the read domain. Each pointer is
+  captured by one register on the other side, and a word crosses through the
+  FIFO's read multiplexer once its pointer has crossed.
+* A running count in the source domain, captured by one register in the
+  destination, which adds the difference. Cells freed, cells read per
+  wavelength and the ingress error counters cross this way.
+* A toggle captured by one register, for single events (frame tick, prefetch
+  consumed).
+* A level that changes slowly or only upward, captured by one register (the
+  open frame's write progress, the head-cell busy flag, configuration values).
+* The queue macros, whose Gray pointers keep the two synchronizer stages of the
+  reference documents ("Regarding asynchronous FIFO design, you must understand
+  these 7 points", sections 2 to 5, and the FPGA FIFO overview, "The
+  asynchronous FIFO"), even though the paths are timed.
+
+Scheduler
+---------
+
+One decision is made per clk_800 cycle. Its sources, in priority order, are a
+new descriptor, a retry from the hold ring and a step of the channel-map sweep.
+A configuration access to the channel map takes the macro in place of a lookup.
+The pipeline is: source select, channel-map read, registered entry with the
+per-wavelength preparation, decision, and queue write with the write-backs.
+
+The decision is the critical loop, because the next decision needs the debit.
+Budget check, pick and debit are one clk_800 cycle. Each wavelength keeps a flag,
+registered with its budget, that the budget is at least 1,518 bytes, so the
+common case needs no full compare. The exact compare runs in parallel and
+decides only when the flag is clear. The quota check compares the cells held by
+the wavelength plus the frame's cells against its quota. The pick is a rotating
+priority over eight bits, and the debit is one 18-bit subtraction per
+wavelength selected by the one-hot pick.
+
+A frame whose ONU is tuning, or which finds no eligible wavelength, goes to the
+hold ring of 32 entries. Entries have fixed places, and each entry knows whether
+an older entry of its ONU is in the ring and which entry of its ONU follows it.
+Idle decision slots retry entries in turn, skip entries with an older entry of
+the same ONU and entries already in the pipeline, and leave an entry whose retry
+fails in its place. A new frame of an ONU that has an entry in the ring joins
+behind it, so one ONU's frames keep their order.
+
+Quotas bound what a stalled framer or a tuning ONU can hold: 96 cells per
+wavelength and 192 in the hold ring by default. The nine quotas may not add up
+to more than 960 cells, which leaves 64 cells, more than one 48-cell frame, for
+arrivals. Three stalled framers and a full ring then hold 480 cells, and the
+other five wavelengths keep running.
+
+The queue raises almost-full at 60 of 64 descriptors. Between the decision and
+the write pointer there are at most four decisions in flight, so a queue never
+fills, which an assertion checks.
+
+Egress engine
+-------------
+
+Each engine holds one head cell in ``hcell_fifo`` and up to two body cells in
+``bcell_fifo``. A head cell is fetched as soon as its descriptor is popped, or
+earlier by the scheduler's prefetch, so the next frame's first beat follows the
+current frame's last beat without a gap. The descriptor carries a prefetched
+bit. With the bit set the engine waits for the prefetched cell. With it clear
+the engine fetches the head itself. The scheduler sends a prefetch only when the
+queue is empty as its write side sees it, no prefetch is outstanding and the
+engine's head place is free. The engine raises its busy flag in the cycle it pops
+a descriptor, so the scheduler sees the flag before it sees the queue empty.
+
+Latency
+-------
+
+The bound is 60 ns from the ingress beat to the first egress beat, on an idle
+wavelength with budget. With the head cell prefetched at dispatch, the cell read
+overlaps the queue pointer's synchronization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - cycles
+     - worst ns
+   * - input register, classify, first cell written, descriptor pushed
+     - 400
+     - 2
+     - 5.0
+   * - descriptor FIFO into clk_800
+     - 800
+     - 2
+     - 2.5
+   * - channel-map read
+     - 800
+     - 2
+     - 2.5
+   * - budget check, pick, debit
+     - 800
+     - 1
+     - 1.25
+   * - queue write and write pointer, prefetch pushed in parallel
+     - 800
+     - 2
+     - 2.5
+   * - pointer through two stages, with the wait for a clk_200 edge
+     - 200
+     - 3
+     - 15.0
+   * - queue read (show-ahead)
+     - 200
+     - 1
+     - 5.0
+   * - descriptor matched to the held head cell
+     - 200
+     - 1
+     - 5.0
+   * - serializer, skid buffer and port register
+     - 200
+     - 2
+     - 10.0
+   * - total
+     -
+     -
+     - 48.75
+
+The prefetch needs about 15 ns from the decision (prefetch FIFO into clk_400,
+grant, macro read, read register, head FIFO into clk_200), while the
+descriptor needs about 22.5 ns to reach the engine, so the cell is waiting when
+the descriptor arrives. The bench reports the measured worst case as
+``first_beat_ns`` (see ``verification.rst``).
+
+Throughput
+----------
+
+Full rate on all eight ports needs one cell read per clk_400 cycle for full
+cells. Short frames need more: a 65-byte frame is 3 cells in 9 beats, so eight
+ports at 12.8 Gb/s need 4/3 reads per clk_400 cycle, and at 9.95 Gb/s 1.04.
+One read port would fall short, so the buffer grants two reads per cycle in two
+banks other than the written bank. A link macro does two accesses per clk_400
+cycle (it runs at clk_800). A read bank uses both (next-cell read, then free-list
+push), and the written bank uses one or two (link write of the written cell,
+free-list refill). The drain uses a bank that is left free.
+
+An engine's cell round trip (request, grant, macro read, cell and link word
+back) is about 15 ns, against 20 ns to send a full cell, so one engine keeps its
+port busy with two body cells in flight. The skid buffer absorbs gaps in
+arbitration.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion from ``clk_800``
+     - domain
+   * - clk_800
+     - pin ``clk_800``
+     - 1.25 ns
+     - 30 / 8 ps
+     - 350 ps
+     - scheduler, channel map, links, drain, configuration, queue writes
+   * - clk_400
+     - divide by 2
+     - 2.5 ns
+     - 60 / 8 ps
+     - 420 ps
+     - ingress, payload buffer
+   * - clk_200
+     - divide by 4
+     - 5.0 ns
+     - 120 / 8 ps
+     - 420 ps
+     - queue reads, egress, responses, frame tick
+   * - scan_clk
+     - pin ``scan_clk``
+     - 10 ns
+     - 120 / 8 ps
+     -
+     - every register in shift mode
+
+The divider sits beside the ``clk_800`` pin on its own early branch. Its
+clock-to-output and the divided trees together make up the 420 ps, which
+balances the divided clocks against neighbours on the same root. The divided
+clocks are generated clocks defined on the buffer cell after each divider
+register. Skew is held to 80 ps within each domain and between launch and
+capture of every crossing. The domain means differ by 70 ps (420 against 350),
+so the flops on each crossing get their own leaf buffers after the tree. The
+clk_800 side is moved about 35 ps later and the divided side about 35 ps
+earlier, which brings each pair within about 20 ps and keeps every flop within
+40 ps of its domain mean. What remains is absorbed by clk_800 to clk_400 hold at
+the fast corner and clk_400 to clk_800 setup at the slow one.
+
+The divider has no functional reset. Only ``align`` changes its phase, so the
+divided clocks run while any reset is asserted and keep the phase that the
+cluster set.
+
+Each reset pin has its own two-flop synchronizer into clk_800, and the own
+domain's pin one into that domain. Any reset starts a flush of the whole
+datapath, which lasts at least 16 clk_800 cycles and ends in all three domains
+between the same two clk_200 edges. Two cycles before the flush begins, every
+port closes: ``in_tready`` falls from its register, and valid outputs take no new
+beat. A beat already valid on an output stays until it is taken, except during
+the port's own domain reset, when AXI4-Stream allows ``tvalid`` to fall.
+Configuration registers keep their values unless their own domain is reset. A
+stream port keeps an open-packet bit through every reset but the one of all
+three domains, so after a reset the ingress discards to the next ``in_tlast`` and
+an output closes its open packet with one aborted beat. Registers use synchronous
+resets, because ASAP7 has no scan flop with an asynchronous reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` selects
+``scan_clk`` at the three root muxes and bypasses the dividers, and ``scan_en``
+shifts. The 16 chains ``scan_in[15:0]`` to ``scan_out[15:0]`` each stay within
+one clock domain, so no chain needs a lockup latch, and no chain ends on a
+synchronizer's first stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - clock
+   * - payload, two per bank
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - clk_400
+   * - cell links
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - clk_800
+   * - channel map
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - clk_800
+   * - wavelength queues
+     - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - write clk_800, read clk_200
+
+All 24 have typical-only Liberty, so timing derates them by 10%, and every
+figure that rests on them is an estimate. Their pins lie on one vertical edge on
+M4, so they are placed unrotated or mirrored about the vertical axis, never
+turned. The platform's model of ``fakeregfile_64x64`` has the wrong ports, so
+the project keeps its own models of all three in ``macros/``.
+
+Size and floorplan
+------------------
+
+Macro area is 8 x 1,404.5 + 8 x 351.1 + 8 x 234.1 = 15,917 um2. The first
+estimate of standard-cell area is 7,500 um2, so 53% utilization (cells, taps and
+macros over the core) needs a core of about 44,200 um2, 240 by 185 um at 1.3 to
+1. That leaves about 100 um of height above the 84 um payload row. The outline
+is fixed from the measured area at RTL freeze (``runs/`` gives each run's
+figures).
+
+The payload row runs along the south edge, flush with the core. It holds four
+facing pairs of 256x128 macros, one pair per bank, with the pins of both turned
+toward a bank channel between them, where the bank's write and read registers
+sit. The 256-bit buses reach the channels over the macros on M5 to M7. Ingress
+and the configuration decoder take the west strip by their pins. The egress
+engines and skid buffers take the east strip, the largest logic region. The
+scheduler, channel map, link manager and their eight 256x32 macros sit in the
+middle band north of the payload row. The eight queue macros stand as four
+columns of two (56 um tall) at the east side of that band, pins facing the
+egress engines, with each queue's write register at its pins. The clock root and
+divider are north-centre.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes
+and M7 straps, whose pins feed the block. Macros join the grid from M4 to M5.
+
+Power and IR drop
+-----------------
+
+Static drop is held to 3% of the supply on each rail. The macros count 3 mW per
+256x128, 1.5 mW per 256x32 and 1 mW per 64x64, 44 mW in all, on top of the
+logic's power from the workload run. The block is the lowest level of the chip,
+so the chip's grid above the M7 straps takes its own share of the chip budget,
+and the block's 3% is measured from its M7 pins.
