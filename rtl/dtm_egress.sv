@@ -1,0 +1,424 @@
+// Egress engine of one wavelength. A fetch side pops queue words, requests
+// head cells that were not prefetched, and follows each frame's cell links,
+// issuing the next body request as soon as a link is known and a place is
+// free in bcell_fifo. A send side serializes the head cell and then the body
+// cells straight from their FIFOs, four 64-bit beats a cell, into a skid
+// buffer and the port register. The next frame's head is fetched while the
+// current frame still sends, so back-to-back frames leave without a gap.
+module dtm_egress
+  import dtm_pkg::*;
+#(
+  parameter int SKID_DEPTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 close,
+  input  logic                 flush,
+  input  logic                 own_reset,
+  input  logic                 all_reset,
+  input  logic                 q_valid,
+  input  logic [QWORD_W-1:0]   q_data,
+  output logic                 q_pop,
+  output logic                 req_push,
+  output logic [REQ_W-1:0]     req_data,
+  input  logic                 req_full,
+  input  logic                 hcell_valid,
+  input  logic [CELL_BITS-1:0] hcell_data,
+  output logic                 hcell_pop,
+  input  logic                 bcell_valid,
+  input  logic [CELL_BITS-1:0] bcell_data,
+  output logic                 bcell_pop,
+  input  logic                 hlink_valid,
+  input  logic [LINK_W-1:0]    hlink_data,
+  output logic                 hlink_pop,
+  input  logic                 blink_valid,
+  input  logic [LINK_W-1:0]    blink_data,
+  output logic                 blink_pop,
+  output logic                 head_busy,
+  output logic                 prefetch_done,
+  output logic                 tvalid,
+  input  logic                 tready,
+  output logic                 tlast,
+  output logic [10:0]          tuser,
+  output logic [7:0]           tkeep,
+  output logic [63:0]          tdata
+);
+
+  localparam int BEAT_W = 1 + 11 + 8 + 64;
+  localparam int BEATS_W = 8;
+  localparam logic [BEAT_W-1:0] CLOSING_BEAT = {1'b1, 1'b1, 10'd0, 8'h01, 64'd0};
+
+  // queue word
+  logic [ONU_W-1:0]   q_onu;
+  logic [LEN_W-1:0]   q_len;
+  logic [CELL_W-1:0]  q_head;
+  logic               q_prefetched;
+  logic [CELLS_W-1:0] q_cells;
+  logic [BEATS_W-1:0] q_beats;
+
+  assign q_onu = q_data[DESC_ONU +: ONU_W];
+  assign q_len = q_data[DESC_LEN +: LEN_W];
+  assign q_head = q_data[DESC_HEAD +: CELL_W];
+  assign q_prefetched = q_data[QWORD_PREFETCHED];
+  assign q_cells = q_len[LEN_W-1:5] + CELLS_W'(q_len[4:0] != 5'd0);
+  assign q_beats = q_len[LEN_W-1:3] + BEATS_W'(q_len[2:0] != 3'd0);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [QWORD_W-1:QWORD_PREFETCHED+1] q_spare;
+  logic                                hlink_abort;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign q_spare = q_data[QWORD_W-1:QWORD_PREFETCHED+1];
+  assign hlink_abort = hlink_data[LINK_ABORT];
+
+  // frames between queue pop and last beat: cur is being sent, next is the
+  // one whose head is being fetched
+  logic               cur_valid;
+  logic [ONU_W-1:0]   cur_onu;
+  logic [BEATS_W-1:0] cur_beats;
+  logic [2:0]         cur_tail;
+  logic               cur_abort;
+  logic               cur_abort_known;
+  logic               next_valid;
+  logic [ONU_W-1:0]   next_onu;
+  logic [BEATS_W-1:0] next_beats;
+  logic [2:0]         next_tail;
+  logic               next_abort;
+  logic               next_abort_known;
+
+  // head fetch
+  logic hd_cell_pending;
+  logic hd_link_pending;
+  logic hd_prefetched;
+  logic heads_taken;
+  logic head_done;
+  logic head_req;
+  logic start_idle;
+  logic start_busy;
+
+  // link chain
+  logic               p_valid;
+  logic [CELL_W-1:0]  p_head;
+  logic [CELLS_W-1:0] p_cells;
+  logic               f_busy;
+  logic [CELL_W-1:0]  f_head;
+  logic [CELLS_W-1:0] f_cells;
+  logic [CELLS_W-1:0] f_index;
+  logic [1:0]         credit;
+  logic [1:0]         tag_count;
+  logic [1:0]         tag_last;
+  logic               chain_start;
+  logic               chain_next;
+  logic               body_req;
+  logic               body_last;
+  logic               link_last;
+  logic               last_link_pop;
+
+  // send side
+  logic [BEATS_W-1:0] beat_count;
+  logic               info_valid;
+  logic [ONU_W-1:0]   info_onu;
+  logic [BEATS_W-1:0] info_beats;
+  logic [2:0]         info_tail;
+  logic               in_head;
+  logic [1:0]         beat_index;
+  logic               last_beat;
+  logic               cell_end;
+  logic               data_ready;
+  logic               abort_known;
+  logic               abort_value;
+  logic               emit;
+  logic               frame_done;
+  logic [255:0]       cell_word;
+  logic [63:0]        beat_data;
+  logic [7:0]         beat_keep;
+  logic [BEAT_W-1:0]  beat;
+
+  // port
+  logic              skid_ready;
+  logic              skid_empty;
+  logic              skid_valid;
+  logic [BEAT_W-1:0] skid_data;
+  logic [BEAT_W-1:0] port_beat;
+  logic              port_valid;
+  logic              open_frame;
+  logic              resync;
+  logic              resync_done;
+  logic              close_push;
+
+  // body requests: a new chain from the head link, or the next cell from a
+  // body link; the link of a frame's last cell only carries the abort flag
+  assign link_last = tag_last[0];
+  assign last_link_pop = blink_valid && tag_count != 2'd0 && link_last;
+  assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit != 2'd0 && !req_full;
+  assign chain_start = !f_busy && p_valid && hlink_valid && credit != 2'd0 && !req_full;
+  assign body_req = chain_start || chain_next;
+  assign body_last = chain_start ? p_cells == 6'd2 : f_index == f_cells - 6'd1;
+
+  assign hlink_pop = chain_start;
+  assign blink_pop = last_link_pop || chain_next;
+
+  // A queue word is taken once the previous head cell and link have both
+  // left their FIFOs; a head request yields to a body request.
+  assign heads_taken = !(hd_cell_pending && !hcell_pop) && !(hd_link_pending && !hlink_pop);
+  assign start_idle = !cur_valid && q_valid && (q_prefetched || (!req_full && !body_req));
+  assign start_busy = cur_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !body_req));
+  assign q_pop = start_idle || start_busy;
+  assign head_req = q_pop && !q_prefetched;
+  assign head_done = (hd_cell_pending || hd_link_pending) && heads_taken;
+
+  assign req_push = head_req || body_req;
+
+  always_comb begin
+    if (head_req) begin
+      req_data = {6'd0, q_head, 1'b1, q_head};
+    end else if (chain_start) begin
+      req_data = {6'd1, p_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
+    end else begin
+      req_data = {f_index, f_head, 1'b0, blink_data[LINK_NEXT +: CELL_W]};
+    end
+  end
+
+  // head progress toward the scheduler
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      hd_cell_pending <= 1'b0;
+      hd_link_pending <= 1'b0;
+    end else if (q_pop) begin
+      hd_cell_pending <= 1'b1;
+      hd_link_pending <= 1'b1;
+    end else begin
+      if (hcell_pop)
+        hd_cell_pending <= 1'b0;
+      if (hlink_pop)
+        hd_link_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_pop)
+      hd_prefetched <= q_prefetched;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      head_busy <= 1'b0;
+    else if (head_req)
+      head_busy <= 1'b1;
+    else if (head_done && !hd_prefetched)
+      head_busy <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      prefetch_done <= 1'b0;
+    else if (head_done && hd_prefetched)
+      prefetch_done <= !prefetch_done;
+  end
+
+  // chain registers
+  always_ff @(posedge clk) begin
+    if (flush)
+      p_valid <= 1'b0;
+    else if (q_pop)
+      p_valid <= 1'b1;
+    else if (chain_start)
+      p_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_pop) begin
+      p_head <= q_head;
+      p_cells <= q_cells;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      f_busy <= 1'b0;
+    else if (body_req)
+      f_busy <= !body_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_start) begin
+      f_head <= p_head;
+      f_cells <= p_cells;
+      f_index <= 6'd2;
+    end else if (chain_next) begin
+      f_index <= f_index + 6'd1;
+    end
+  end
+
+  // places in bcell_fifo not yet promised to a request
+  always_ff @(posedge clk) begin
+    if (flush)
+      credit <= 2'd2;
+    else if (body_req && !bcell_pop)
+      credit <= credit - 2'd1;
+    else if (bcell_pop && !body_req)
+      credit <= credit + 2'd1;
+  end
+
+  // one tag per body request in flight, set for a frame's last cell
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      tag_count <= 2'd0;
+    end else if (body_req && !blink_pop) begin
+      tag_count <= tag_count + 2'd1;
+    end else if (blink_pop && !body_req) begin
+      tag_count <= tag_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blink_pop) begin
+      tag_last[0] <= (tag_count == 2'd2) ? tag_last[1] : body_last;
+      tag_last[1] <= body_last;
+    end else if (body_req) begin
+      if (tag_count == 2'd0)
+        tag_last[0] <= body_last;
+      else
+        tag_last[1] <= body_last;
+    end
+  end
+
+  // frame records
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      cur_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (frame_done) begin
+      cur_valid <= next_valid || q_pop;
+      next_valid <= 1'b0;
+    end else if (q_pop) begin
+      cur_valid <= 1'b1;
+      next_valid <= cur_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_done && next_valid) begin
+      cur_onu <= next_onu;
+      cur_beats <= next_beats;
+      cur_tail <= next_tail;
+    end else if (q_pop && (frame_done || !cur_valid)) begin
+      cur_onu <= q_onu;
+      cur_beats <= q_beats;
+      cur_tail <= q_len[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_done && next_valid) begin
+      cur_abort_known <= next_abort_known || (last_link_pop && cur_abort_known);
+      cur_abort <= next_abort_known ? next_abort : blink_data[LINK_ABORT];
+    end else if (q_pop && (frame_done || !cur_valid)) begin
+      cur_abort_known <= 1'b0;
+    end else if (last_link_pop && !cur_abort_known) begin
+      cur_abort_known <= 1'b1;
+      cur_abort <= blink_data[LINK_ABORT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_pop && cur_valid && !frame_done) begin
+      next_onu <= q_onu;
+      next_beats <= q_beats;
+      next_tail <= q_len[2:0];
+      next_abort_known <= 1'b0;
+    end else if (last_link_pop && cur_abort_known) begin
+      next_abort_known <= 1'b1;
+      next_abort <= blink_data[LINK_ABORT];
+    end
+  end
+
+  // serializer; a frame found idle starts in the cycle of its queue pop
+  assign info_valid = cur_valid || start_idle;
+  assign info_onu = cur_valid ? cur_onu : q_onu;
+  assign info_beats = cur_valid ? cur_beats : q_beats;
+  assign info_tail = cur_valid ? cur_tail : q_len[2:0];
+
+  assign in_head = beat_count[BEATS_W-1:2] == '0;
+  assign beat_index = beat_count[1:0];
+  assign last_beat = beat_count + 8'd1 == info_beats;
+  assign cell_end = beat_index == 2'd3 || last_beat;
+  assign data_ready = in_head ? hcell_valid : bcell_valid;
+  assign abort_known = cur_abort_known || last_link_pop;
+  assign abort_value = cur_abort_known ? cur_abort : blink_data[LINK_ABORT];
+
+  assign emit = info_valid && data_ready && (!last_beat || abort_known) && skid_ready && !resync;
+  assign frame_done = emit && last_beat;
+  assign hcell_pop = emit && in_head && beat_index == 2'd3;
+  assign bcell_pop = emit && !in_head && cell_end;
+
+  always_ff @(posedge clk) begin
+    if (flush || frame_done)
+      beat_count <= '0;
+    else if (emit)
+      beat_count <= beat_count + 8'd1;
+  end
+
+  assign cell_word = in_head ? hcell_data : bcell_data;
+  assign beat_data = cell_word[64*beat_index +: 64];
+
+  always_comb begin
+    if (!last_beat || info_tail == 3'd0)
+      beat_keep = 8'hFF;
+    else
+      beat_keep = (8'h01 << info_tail) - 8'h01;
+  end
+
+  assign beat = {last_beat, last_beat && abort_value, info_onu, beat_keep, beat_data};
+
+  // skid buffer and port register
+  assign skid_valid = emit || close_push;
+  assign skid_data = close_push ? CLOSING_BEAT : beat;
+
+  dtm_skid #(.DEPTH(SKID_DEPTH), .WIDTH(BEAT_W)) u_skid (
+    .clk       (clk),
+    .flush     (flush),
+    .drop      (own_reset),
+    .hold      (close || own_reset),
+    .in_valid  (skid_valid),
+    .in_data   (skid_data),
+    .in_ready  (skid_ready),
+    .empty     (skid_empty),
+    .out_valid (port_valid),
+    .out_data  (port_beat),
+    .out_ready (tready)
+  );
+
+  // The reset pin reaches us one cycle before close, so we gate valid here
+  // rather than wait for the register to clear.
+  assign tvalid = port_valid && !own_reset;
+  assign {tlast, tuser, tkeep, tdata} = port_beat;
+
+  // open frame, kept through every reset but the common one
+  always_ff @(posedge clk) begin
+    if (all_reset)
+      open_frame <= 1'b0;
+    else if (tvalid && tready)
+      open_frame <= !tlast;
+  end
+
+  // closing beat after a flush or own reset
+  assign resync_done = resync && !close && !own_reset && !port_valid && skid_empty;
+  assign close_push = resync_done && open_frame;
+
+  always_ff @(posedge clk) begin
+    if (flush || own_reset)
+      resync <= 1'b1;
+    else if (resync_done)
+      resync <= 1'b0;
+  end
+
+  // bookkeeping checks
+  always @(posedge clk) begin
+    if (!flush) begin
+      push_while_ahead: assert (!(q_pop && next_valid && !frame_done));
+      tag_overflow: assert (!(body_req && !blink_pop && tag_count == 2'd2));
+      single_request: assert (!(head_req && body_req));
+    end
+  end
+
+endmodule

@@ -1,0 +1,359 @@
+// Ingress of the 256-bit stream. Accepted beats pass an input register and a
+// two-entry skid buffer, are classified in one stage and admitted in the next,
+// where every data beat becomes one cell write. A frame reserves all its cells at
+// its first beat against the count of free cells, so once admitted it never waits.
+module dtm_ingress
+  import dtm_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 close,
+  input  logic                 flush,
+  input  logic                 all_reset,
+
+  input  logic                 in_tvalid,
+  output logic                 in_tready,
+  input  logic                 in_tlast,
+  input  logic [21:0]          in_tuser,
+  input  logic [255:0]         in_tdata,
+
+  input  logic                 alloc_valid,
+  input  logic [CELL_W-1:0]    alloc_cell,
+  output logic                 alloc_pop,
+  input  logic [CELL_W-1:0]    freed_count,
+
+  output logic                 wr_valid,
+  output logic [CELL_W-1:0]    wr_cell,
+  output logic [CELL_W-1:0]    wr_next,
+  output logic                 wr_last,
+  output logic                 wr_abort,
+  output logic [CELL_BITS-1:0] wr_data,
+
+  output logic                 desc_push,
+  output logic [DESC_W-1:0]    desc_data,
+  input  logic                 desc_full,
+  output logic                 cmd_push,
+  output logic [CMD_W-1:0]     cmd_data,
+  input  logic                 cmd_full,
+
+  output logic                 open_valid,
+  output logic [CELL_W-1:0]    open_head,
+  output logic [CELLS_W-1:0]   open_written,
+  output logic [15:0]          abort_count,
+  output logic [15:0]          length_error_count
+);
+
+  localparam int BEAT_W = 1 + 22 + CELL_BITS;
+  localparam int AVAIL_W = 11;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    PAD,
+    CONFIG,
+    DISCARD
+  } state_t;
+
+  // port register
+  logic              ready_q;
+  logic              accept;
+  logic              port_valid;
+  logic [BEAT_W-1:0] port_beat;
+  logic              port_open;
+
+  assign in_tready = ready_q & ~close;
+  assign accept = in_tvalid & in_tready;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  // The data register loads every cycle, so the tvalid pin drives only a few
+  // flops and port_valid tells whether the beat is real.
+  always_ff @(posedge clk) begin
+    port_beat <= {in_tlast, in_tuser, in_tdata};
+  end
+
+  // The open-frame bit survives every flush, so that after one we can drop the
+  // rest of a frame whose start was lost.
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      port_open <= 1'b0;
+    end else if (accept) begin
+      port_open <= ~in_tlast;
+    end
+  end
+
+  // skid buffer
+  logic [1:0][BEAT_W-1:0] skid;
+  logic [1:0][BEAT_W-1:0] skid_next;
+  logic [1:0]             skid_count;
+  logic [1:0]             skid_count_next;
+  logic                   head_valid;
+  logic [BEAT_W-1:0]      head_beat;
+  logic                   head_pop;
+  logic                   class_take;
+  logic                   class_valid;
+
+  assign head_valid = (skid_count != 2'd0) | port_valid;
+  assign head_beat = (skid_count != 2'd0) ? skid[0] : port_beat;
+  assign head_pop = head_valid & (~class_valid | class_take);
+
+  always_comb begin
+    skid_next = skid;
+    skid_count_next = skid_count;
+    if (head_pop && skid_count != 2'd0) begin
+      skid_next[0] = skid[1];
+      skid_count_next = skid_count - 2'd1;
+    end
+    if (port_valid && !(head_pop && skid_count == 2'd0)) begin
+      skid_next[skid_count_next[0]] = port_beat;
+      skid_count_next = skid_count_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid <= skid_next;
+    if (flush) begin
+      skid_count <= 2'd0;
+      ready_q <= 1'b1;
+    end else begin
+      skid_count <= skid_count_next;
+      ready_q <= ({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1;
+    end
+  end
+
+  // classify
+  logic                 class_last;
+  logic                 class_config;
+  logic                 class_length_ok;
+  logic [CELLS_W-1:0]   class_cells;
+  logic [LEN_W-1:0]     class_length;
+  logic [ONU_W-1:0]     class_onu;
+  logic [CELL_BITS-1:0] class_data;
+  logic [LEN_W-1:0]     head_length;
+  logic [CELLS_W-1:0]   head_cells;
+
+  assign head_length = head_beat[CELL_BITS+10 +: LEN_W];
+  assign head_cells = CELLS_W'((12'(head_length) + 12'd31) >> 5);
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      class_valid <= 1'b0;
+    end else if (head_pop) begin
+      class_valid <= 1'b1;
+    end else if (class_take) begin
+      class_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      class_last <= head_beat[BEAT_W-1];
+      class_config <= head_beat[CELL_BITS+21];
+      class_length_ok <= head_length >= LEN_W'(MIN_FRAME_BYTES) && head_length <= LEN_W'(MAX_FRAME_BYTES);
+      class_cells <= head_cells;
+      class_length <= head_length;
+      class_onu <= head_beat[CELL_BITS +: ONU_W];
+      class_data <= head_beat[CELL_BITS-1:0];
+    end
+  end
+
+  // admission and cell write
+  state_t             state;
+  state_t             state_next;
+  logic [CELLS_W-1:0] remaining;
+  logic               held_valid;
+  logic [CELL_W-1:0]  held_cell;
+  logic [AVAIL_W-1:0] avail;
+  logic               can_write;
+  logic               first_beat;
+  logic               admit;
+  logic               body_write;
+  logic               pad_write;
+  logic               cell_write;
+  logic               command;
+  logic               skip;
+  logic               take_held;
+  logic               last_cell;
+  logic               early_end;
+  logic               late_end;
+
+  assign can_write = held_valid & alloc_valid;
+  assign first_beat = state == IDLE;
+  assign admit = first_beat & class_valid & ~class_config & class_length_ok & (avail >= AVAIL_W'(class_cells)) & ~desc_full & can_write;
+  assign body_write = (state == DATA) & class_valid & can_write;
+  assign pad_write = (state == PAD) & can_write;
+  assign cell_write = admit | body_write | pad_write;
+  assign command = class_valid & ~cmd_full & ((state == CONFIG) | first_beat & class_config);
+  assign skip = class_valid & ((state == DISCARD) | first_beat & ~class_config & ~class_length_ok);
+  assign class_take = admit | body_write | command | skip;
+  assign take_held = ~held_valid & alloc_valid;
+  assign alloc_pop = cell_write | take_held;
+
+  assign last_cell = ~first_beat & (remaining == CELLS_W'(1));
+  assign early_end = (admit | body_write & ~last_cell) & class_last;
+  assign late_end = body_write & last_cell & ~class_last;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (admit) begin
+          state_next = class_last ? PAD : DATA;
+        end else if (command) begin
+          state_next = class_last ? IDLE : CONFIG;
+        end else if (skip) begin
+          state_next = class_last ? IDLE : DISCARD;
+        end
+      end
+      DATA: begin
+        if (body_write && last_cell) begin
+          state_next = class_last ? IDLE : DISCARD;
+        end else if (body_write && class_last) begin
+          state_next = PAD;
+        end
+      end
+      PAD: begin
+        if (pad_write && last_cell) begin
+          state_next = IDLE;
+        end
+      end
+      CONFIG: begin
+        if (command && class_last) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        if (skip && class_last) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      state <= port_open ? DISCARD : IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      remaining <= class_cells - CELLS_W'(1);
+    end else if (cell_write) begin
+      remaining <= remaining - CELLS_W'(1);
+    end
+  end
+
+  // held cell, the head of the next frame or the next cell of this one
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      held_valid <= 1'b0;
+    end else if (take_held) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_pop) begin
+      held_cell <= alloc_cell;
+    end
+  end
+
+  // Free cells not yet reserved. The held cell is reserved when it is taken,
+  // because a frame pops as many cells as it writes and the last pop is the
+  // next frame's head.
+  logic [CELL_W-1:0]  freed_seen;
+  logic [CELL_W-1:0]  freed_last;
+  logic [CELL_W-1:0]  freed_new;
+  logic [AVAIL_W-1:0] reserve;
+
+  assign freed_new = freed_seen - freed_last;
+  assign reserve = (admit ? AVAIL_W'(class_cells) : '0) + AVAIL_W'(take_held);
+
+  always_ff @(posedge clk) begin
+    freed_seen <= freed_count;
+    freed_last <= freed_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      avail <= AVAIL_W'(TOTAL_CELLS);
+    end else begin
+      avail <= avail - reserve + AVAIL_W'(freed_new);
+    end
+  end
+
+  // write port and open frame progress
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= cell_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cell_write) begin
+      wr_cell <= held_cell;
+      wr_next <= alloc_cell;
+      wr_last <= last_cell;
+      wr_abort <= pad_write & last_cell | late_end;
+      wr_data <= pad_write ? '0 : class_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      open_valid <= 1'b0;
+    end else if (admit) begin
+      open_valid <= 1'b1;
+    end else if (cell_write && last_cell) begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      open_head <= held_cell;
+      open_written <= CELLS_W'(1);
+    end else if (cell_write) begin
+      open_written <= open_written + CELLS_W'(1);
+    end
+  end
+
+  // descriptor and command
+  assign desc_push = admit;
+  assign desc_data = {held_cell, class_length, class_onu};
+  assign cmd_push = command;
+  assign cmd_data = class_data[CMD_W-1:0];
+
+  // event counts
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      abort_count <= '0;
+      length_error_count <= '0;
+    end else begin
+      abort_count <= abort_count + 16'(early_end | late_end);
+      length_error_count <= length_error_count + 16'(skip & first_beat);
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!flush) begin
+      skid_overflow: assert (!(port_valid && !head_pop && skid_count == 2'd2));
+      alloc_underflow: assert (!(alloc_pop && !alloc_valid));
+      desc_overflow: assert (!(desc_push && desc_full));
+      cmd_overflow: assert (!(cmd_push && cmd_full));
+      avail_range: assert (avail <= AVAIL_W'(TOTAL_CELLS));
+    end
+  end
+
+endmodule

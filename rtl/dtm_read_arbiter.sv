@@ -1,0 +1,168 @@
+// Read arbiter of the payload buffer. Each clk_400 cycle it grants up to two cell
+// reads in two different banks, never in the bank written that cycle, never for
+// a cell the ingress has not written yet and never beyond the room left in the
+// destination FIFO. Head cells go before body cells, and within each class the
+// engines take turns from a rotating pointer.
+module dtm_read_arbiter
+  import dtm_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           flush,
+
+  input  logic [NUM_WL-1:0]              req_valid,
+  input  logic [NUM_WL-1:0][REQ_W-1:0]   req_data,
+  output logic [NUM_WL-1:0]              req_pop,
+  input  logic                           prefetch_valid,
+  input  logic [PREFETCH_W-1:0]          prefetch_data,
+  output logic                           prefetch_pop,
+
+  input  logic                           write_valid,
+  input  logic [1:0]                     write_bank,
+  input  logic                           open_valid,
+  input  logic [CELL_W-1:0]              open_head,
+  input  logic [CELLS_W-1:0]             open_written,
+  input  logic [NUM_WL-1:0]              head_room,
+  input  logic [NUM_WL-1:0]              body_room,
+
+  output logic [1:0]                     grant_valid,
+  output logic [1:0][CELL_W-1:0]         grant_cell,
+  output logic [1:0][2:0]                grant_wl,
+  output logic [1:0]                     grant_head
+);
+
+  // candidates, one head and one body per engine
+  logic [2:0]                     prefetch_wl;
+  logic [CELL_W-1:0]              prefetch_cell;
+  logic                           prefetch_free;
+  logic [NUM_WL-1:0]              request_free;
+  logic [NUM_WL-1:0]              request_head;
+  logic [NUM_WL-1:0]              head_from_prefetch;
+  logic [NUM_WL-1:0]              head_ok;
+  logic [NUM_WL-1:0]              body_ok;
+  logic [NUM_WL-1:0][CELL_W-1:0]  head_cell;
+  logic [NUM_WL-1:0][CELL_W-1:0]  body_cell;
+
+  assign prefetch_wl = prefetch_data[CELL_W +: 3];
+  assign prefetch_cell = prefetch_data[CELL_W-1:0];
+  assign prefetch_free = prefetch_valid & ~(write_valid & (write_bank == prefetch_cell[CELL_W-1 -: 2]));
+
+  for (genvar w = 0; w < NUM_WL; w++) begin : g_candidate
+    logic [CELL_W-1:0]  request_cell;
+    logic [CELL_W-1:0]  request_frame;
+    logic [CELLS_W-1:0] request_index;
+    logic               written;
+    logic               bank_free;
+
+    assign request_cell = req_data[w][REQ_CELL +: CELL_W];
+    assign request_frame = req_data[w][REQ_FRAME +: CELL_W];
+    assign request_index = req_data[w][REQ_INDEX +: CELLS_W];
+    assign request_head[w] = req_data[w][REQ_HEAD];
+
+    // a reader must never pass the writer of an open frame
+    assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index));
+    assign bank_free = ~(write_valid & (write_bank == request_cell[CELL_W-1 -: 2]));
+    assign request_free[w] = req_valid[w] & written & bank_free;
+
+    assign head_from_prefetch[w] = ~(req_valid[w] & request_head[w]);
+    assign head_ok[w] = head_room[w] & (request_free[w] & request_head[w]
+                                        | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
+    assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : request_cell;
+    assign body_ok[w] = body_room[w] & request_free[w] & ~request_head[w];
+    assign body_cell[w] = request_cell;
+  end
+
+  // first grant
+  logic [2:0] rotate;
+  logic [2:0] first_wl;
+  logic       first_head;
+  logic [2:0] second_wl;
+  logic       second_head;
+
+  always_comb begin
+    grant_valid[0] = 1'b0;
+    first_wl = '0;
+    first_head = 1'b0;
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_ok[rotate + 3'(offset)]) begin
+        grant_valid[0] = 1'b1;
+        first_wl = rotate + 3'(offset);
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (head_ok[rotate + 3'(offset)]) begin
+        grant_valid[0] = 1'b1;
+        first_wl = rotate + 3'(offset);
+        first_head = 1'b1;
+      end
+    end
+    grant_valid[0] = grant_valid[0] & ~flush;
+  end
+
+  assign grant_cell[0] = first_head ? head_cell[first_wl] : body_cell[first_wl];
+  assign grant_wl[0] = first_wl;
+  assign grant_head[0] = first_head;
+
+  // second grant, another engine in another bank
+  logic [1:0]        first_bank;
+  logic [NUM_WL-1:0] head_second;
+  logic [NUM_WL-1:0] body_second;
+
+  assign first_bank = grant_cell[0][CELL_W-1 -: 2];
+
+  for (genvar w = 0; w < NUM_WL; w++) begin : g_second
+    logic other;
+
+    assign other = ~grant_valid[0] | (first_wl != 3'(w));
+    assign head_second[w] = head_ok[w] & other & (head_cell[w][CELL_W-1 -: 2] != first_bank);
+    assign body_second[w] = body_ok[w] & other & (body_cell[w][CELL_W-1 -: 2] != first_bank);
+  end
+
+  always_comb begin
+    grant_valid[1] = 1'b0;
+    second_wl = '0;
+    second_head = 1'b0;
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_second[rotate + 3'(offset)]) begin
+        grant_valid[1] = 1'b1;
+        second_wl = rotate + 3'(offset);
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (head_second[rotate + 3'(offset)]) begin
+        grant_valid[1] = 1'b1;
+        second_wl = rotate + 3'(offset);
+        second_head = 1'b1;
+      end
+    end
+    grant_valid[1] = grant_valid[1] & grant_valid[0];
+  end
+
+  assign grant_cell[1] = second_head ? head_cell[second_wl] : body_cell[second_wl];
+  assign grant_wl[1] = second_wl;
+  assign grant_head[1] = second_head;
+
+  // pops
+  for (genvar w = 0; w < NUM_WL; w++) begin : g_pop
+    logic first_here;
+    logic second_here;
+
+    assign first_here = grant_valid[0] & (first_wl == 3'(w)) & ~(first_head & head_from_prefetch[w]);
+    assign second_here = grant_valid[1] & (second_wl == 3'(w)) & ~(second_head & head_from_prefetch[w]);
+    assign req_pop[w] = first_here | second_here;
+  end
+
+  assign prefetch_pop = grant_valid[0] & first_head & head_from_prefetch[first_wl]
+                      | grant_valid[1] & second_head & head_from_prefetch[second_wl];
+
+  // rotation, to the engine after the last one served
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      rotate <= '0;
+    end else if (grant_valid[1]) begin
+      rotate <= second_wl + 3'd1;
+    end else if (grant_valid[0]) begin
+      rotate <= first_wl + 3'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+// Flop FIFO between two phase-related clocks. The storage and the write
+// pointer live in the write domain and the read pointer in the read domain;
+// each pointer is captured by exactly one register on the other side. Binary
+// pointers are safe here because every crossing path is timed by STA.
+module dtm_xfifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_flush,
+  input  logic             wr_push,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  input  logic             rd_clk,
+  input  logic             rd_flush,
+  input  logic             rd_pop,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  // pointer width: index bits plus one wrap bit
+  localparam int PTR_W = (DEPTH == 1) ? 1 : (DEPTH == 2) ? 2 : (DEPTH == 4) ? 3 : 4;
+  localparam logic [PTR_W-1:0] FULL_DIFF = PTR_W'(DEPTH);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [PTR_W-1:0] wr_ptr;
+  logic [PTR_W-1:0] rd_ptr;
+  logic [PTR_W-1:0] wr_ptr_seen;
+  logic [PTR_W-1:0] rd_ptr_seen;
+
+  // write side
+  always_ff @(posedge wr_clk) begin
+    if (wr_flush)
+      wr_ptr <= '0;
+    else if (wr_push)
+      wr_ptr <= wr_ptr + 1'b1;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    rd_ptr_seen <= rd_ptr;
+  end
+
+  assign wr_full = (wr_ptr - rd_ptr_seen) == FULL_DIFF;
+
+  // read side
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush)
+      rd_ptr <= '0;
+    else if (rd_pop)
+      rd_ptr <= rd_ptr + 1'b1;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    wr_ptr_seen <= wr_ptr;
+  end
+
+  assign rd_valid = rd_ptr != wr_ptr_seen;
+
+  // storage, written in the write domain and read show-ahead
+  if (DEPTH == 1) begin : g_single
+    always_ff @(posedge wr_clk) begin
+      if (wr_push)
+        storage[0] <= wr_data;
+    end
+
+    assign rd_data = storage[0];
+  end else begin : g_array
+    always_ff @(posedge wr_clk) begin
+      if (wr_push)
+        storage[wr_ptr[PTR_W-2:0]] <= wr_data;
+    end
+
+    assign rd_data = storage[rd_ptr[PTR_W-2:0]];
+  end
+
+  // usage errors
+  always @(posedge wr_clk) begin
+    if (!wr_flush)
+      push_when_full: assert (!(wr_push && wr_full));
+  end
+
+  always @(posedge rd_clk) begin
+    if (!rd_flush)
+      pop_when_empty: assert (!(rd_pop && !rd_valid));
+  end
+
+endmodule
