@@ -11,8 +11,9 @@ all: bench
 # RTL lint, with the file list of design.json
 lint:
 	python3 scripts/design_files.py --check
+	python3 scripts/kit_cells.py $(BUILD)/lint/kit_cells.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module waterton_dtm $$(python3 scripts/design_files.py) macros/*.v
+	  --top-module waterton_dtm $$(python3 scripts/design_files.py) macros/*.v $(BUILD)/lint/kit_cells.v
 
 # bench and function checks through the sign-off command
 bench:

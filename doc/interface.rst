@@ -119,7 +119,7 @@ and every clk_200 rising edge is also a clk_400 rising edge. The divider is not
 reset, so all three clocks run while the resets are asserted.
 
 ``align`` is sampled on ``clk_800``. When it is high at a rising edge E, both
-divided clocks rise at the second ``clk_800`` rising edge after E, and from then
+divided clocks rise at the fourth ``clk_800`` rising edge after E, and from then
 on clk_400 rises every second and clk_200 every fourth ``clk_800`` edge. If the
 divider already has this phase, align changes nothing. Otherwise the divider
 holds its state for one to three ``clk_800`` cycles, so a divided clock pulse is
@@ -398,10 +398,12 @@ values: ``rst_800_n`` resets the configuration registers, counters, budgets and
 FRAME_COUNT. The channel map is never reset, so software writes it after power
 up.
 
-Each reset pin must stay low for at least 20 ns. The block then holds its
-datapath in flush for at least 16 ``clk_800`` cycles after the last reset pin
-rises, and leaves flush in all three domains between the same two clk_200
-edges.
+Each reset pin must stay low for at least 20 ns, which every domain's
+synchronizer then sees. The ports close within 8.75 ns plus three clk_200
+cycles of the first falling pin, the datapath enters flush in all three domains
+on the same clk_200 edge, stays in flush for at least 16 ``clk_800`` cycles, and
+leaves it in all three domains on one clk_200 edge, between 31 and 36 ns after
+the last reset pin rises.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
-// Drain of dropped frames. The scheduler hands over {head, cells}; we queue a few
-// frames and walk each one cell by cell through the drain port of the link
-// manager, which returns the cell's link and pushes the cell onto its free list.
-// A cell of the frame the ingress is still writing is read only once written.
+// Drain of dropped frames. The scheduler hands over {head, cells}, and we queue
+// a few frames and walk each one cell by cell through the drain port of the
+// link manager, which returns the cell's link and pushes the cell onto its free
+// list. A cell of the frame the ingress is still writing is read once written.
 module dtm_drain
   import dtm_pkg::*;
 (
@@ -130,9 +130,17 @@ module dtm_drain
     end
   end
 
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
+
   // checks
-  always_ff @(posedge clk) begin
-    if (!flush) begin
+  always @(posedge clk) begin
+    if (checks_armed && !flush) begin
       frame_size: assert (!(drop_valid && drop_ready && drop_cells == '0));
       response_expected: assert (!(drain_rsp_valid && !waiting));
       abort_on_last: assert (!(drain_rsp_valid && drain_rsp_link[LINK_ABORT] && index != frame_cells - CELLS_W'(1)));

@@ -70,14 +70,14 @@ module dtm_egress
   assign q_spare = q_data[QWORD_W-1:QWORD_PREFETCHED+1];
   assign hlink_abort = hlink_data[LINK_ABORT];
 
-  // frames between queue pop and last beat: cur is being sent, next is the
-  // one whose head is being fetched
-  logic               cur_valid;
-  logic [ONU_W-1:0]   cur_onu;
-  logic [BEATS_W-1:0] cur_beats;
-  logic [2:0]         cur_tail;
-  logic               cur_abort;
-  logic               cur_abort_known;
+  // frames between queue pop and last beat: the current one is being sent,
+  // the next one has its head fetched
+  logic               current_valid;
+  logic [ONU_W-1:0]   current_onu;
+  logic [BEATS_W-1:0] current_beats;
+  logic [2:0]         current_tail;
+  logic               current_abort;
+  logic               current_abort_known;
   logic               next_valid;
   logic [ONU_W-1:0]   next_onu;
   logic [BEATS_W-1:0] next_beats;
@@ -86,9 +86,9 @@ module dtm_egress
   logic               next_abort_known;
 
   // head fetch
-  logic hd_cell_pending;
-  logic hd_link_pending;
-  logic hd_prefetched;
+  logic head_cell_pending;
+  logic head_link_pending;
+  logic head_prefetched;
   logic heads_taken;
   logic head_done;
   logic head_req;
@@ -96,13 +96,13 @@ module dtm_egress
   logic start_busy;
 
   // link chain
-  logic               p_valid;
-  logic [CELL_W-1:0]  p_head;
-  logic [CELLS_W-1:0] p_cells;
-  logic               f_busy;
-  logic [CELL_W-1:0]  f_head;
-  logic [CELLS_W-1:0] f_cells;
-  logic [CELLS_W-1:0] f_index;
+  logic               pending_valid;
+  logic [CELL_W-1:0]  pending_head;
+  logic [CELLS_W-1:0] pending_cells;
+  logic               chain_busy;
+  logic [CELL_W-1:0]  chain_head;
+  logic [CELLS_W-1:0] chain_cells;
+  logic [CELLS_W-1:0] chain_index;
   logic [1:0]         credit;
   logic [1:0]         tag_count;
   logic [1:0]         tag_last;
@@ -112,6 +112,9 @@ module dtm_egress
   logic               body_last;
   logic               link_last;
   logic               last_link_pop;
+  logic [REQ_W-1:0]   head_word;
+  logic [REQ_W-1:0]   start_word;
+  logic [REQ_W-1:0]   next_word;
 
   // send side
   logic [BEATS_W-1:0] beat_count;
@@ -150,53 +153,49 @@ module dtm_egress
   assign link_last = tag_last[0];
   assign last_link_pop = blink_valid && tag_count != 2'd0 && link_last;
   assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit != 2'd0 && !req_full;
-  assign chain_start = !f_busy && p_valid && hlink_valid && credit != 2'd0 && !req_full;
+  assign chain_start = !chain_busy && pending_valid && hlink_valid && credit != 2'd0 && !req_full;
   assign body_req = chain_start || chain_next;
-  assign body_last = chain_start ? p_cells == 6'd2 : f_index == f_cells - 6'd1;
+  assign body_last = chain_start ? pending_cells == 6'd2 : chain_index == chain_cells - 6'd1;
 
   assign hlink_pop = chain_start;
   assign blink_pop = last_link_pop || chain_next;
 
   // A queue word is taken once the previous head cell and link have both
   // left their FIFOs; a head request yields to a body request.
-  assign heads_taken = !(hd_cell_pending && !hcell_pop) && !(hd_link_pending && !hlink_pop);
-  assign start_idle = !cur_valid && q_valid && (q_prefetched || (!req_full && !body_req));
-  assign start_busy = cur_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !body_req));
+  assign heads_taken = !(head_cell_pending && !hcell_pop) && !(head_link_pending && !hlink_pop);
+  assign start_idle = !current_valid && q_valid && (q_prefetched || (!req_full && !body_req));
+  assign start_busy = current_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !body_req));
   assign q_pop = start_idle || start_busy;
   assign head_req = q_pop && !q_prefetched;
-  assign head_done = (hd_cell_pending || hd_link_pending) && heads_taken;
+  assign head_done = (head_cell_pending || head_link_pending) && heads_taken;
 
   assign req_push = head_req || body_req;
 
-  always_comb begin
-    if (head_req) begin
-      req_data = {6'd0, q_head, 1'b1, q_head};
-    end else if (chain_start) begin
-      req_data = {6'd1, p_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
-    end else begin
-      req_data = {f_index, f_head, 1'b0, blink_data[LINK_NEXT +: CELL_W]};
-    end
-  end
+  // request words
+  assign head_word = {6'd0, q_head, 1'b1, q_head};
+  assign start_word = {6'd1, pending_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
+  assign next_word = {chain_index, chain_head, 1'b0, blink_data[LINK_NEXT +: CELL_W]};
+  assign req_data = head_req ? head_word : chain_start ? start_word : next_word;
 
   // head progress toward the scheduler
   always_ff @(posedge clk) begin
     if (flush) begin
-      hd_cell_pending <= 1'b0;
-      hd_link_pending <= 1'b0;
+      head_cell_pending <= 1'b0;
+      head_link_pending <= 1'b0;
     end else if (q_pop) begin
-      hd_cell_pending <= 1'b1;
-      hd_link_pending <= 1'b1;
+      head_cell_pending <= 1'b1;
+      head_link_pending <= 1'b1;
     end else begin
       if (hcell_pop)
-        hd_cell_pending <= 1'b0;
+        head_cell_pending <= 1'b0;
       if (hlink_pop)
-        hd_link_pending <= 1'b0;
+        head_link_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (q_pop)
-      hd_prefetched <= q_prefetched;
+      head_prefetched <= q_prefetched;
   end
 
   always_ff @(posedge clk) begin
@@ -204,48 +203,48 @@ module dtm_egress
       head_busy <= 1'b0;
     else if (head_req)
       head_busy <= 1'b1;
-    else if (head_done && !hd_prefetched)
+    else if (head_done && !head_prefetched)
       head_busy <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (flush)
       prefetch_done <= 1'b0;
-    else if (head_done && hd_prefetched)
+    else if (head_done && head_prefetched)
       prefetch_done <= !prefetch_done;
   end
 
   // chain registers
   always_ff @(posedge clk) begin
     if (flush)
-      p_valid <= 1'b0;
+      pending_valid <= 1'b0;
     else if (q_pop)
-      p_valid <= 1'b1;
+      pending_valid <= 1'b1;
     else if (chain_start)
-      p_valid <= 1'b0;
+      pending_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (q_pop) begin
-      p_head <= q_head;
-      p_cells <= q_cells;
+      pending_head <= q_head;
+      pending_cells <= q_cells;
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush)
-      f_busy <= 1'b0;
+      chain_busy <= 1'b0;
     else if (body_req)
-      f_busy <= !body_last;
+      chain_busy <= !body_last;
   end
 
   always_ff @(posedge clk) begin
     if (chain_start) begin
-      f_head <= p_head;
-      f_cells <= p_cells;
-      f_index <= 6'd2;
+      chain_head <= pending_head;
+      chain_cells <= pending_cells;
+      chain_index <= 6'd2;
     end else if (chain_next) begin
-      f_index <= f_index + 6'd1;
+      chain_index <= chain_index + 6'd1;
     end
   end
 
@@ -285,66 +284,66 @@ module dtm_egress
   // frame records
   always_ff @(posedge clk) begin
     if (flush) begin
-      cur_valid <= 1'b0;
+      current_valid <= 1'b0;
       next_valid <= 1'b0;
     end else if (frame_done) begin
-      cur_valid <= next_valid || q_pop;
+      current_valid <= next_valid || q_pop;
       next_valid <= 1'b0;
     end else if (q_pop) begin
-      cur_valid <= 1'b1;
-      next_valid <= cur_valid;
+      current_valid <= 1'b1;
+      next_valid <= current_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_done && next_valid) begin
-      cur_onu <= next_onu;
-      cur_beats <= next_beats;
-      cur_tail <= next_tail;
-    end else if (q_pop && (frame_done || !cur_valid)) begin
-      cur_onu <= q_onu;
-      cur_beats <= q_beats;
-      cur_tail <= q_len[2:0];
+      current_onu <= next_onu;
+      current_beats <= next_beats;
+      current_tail <= next_tail;
+    end else if (q_pop && (frame_done || !current_valid)) begin
+      current_onu <= q_onu;
+      current_beats <= q_beats;
+      current_tail <= q_len[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_done && next_valid) begin
-      cur_abort_known <= next_abort_known || (last_link_pop && cur_abort_known);
-      cur_abort <= next_abort_known ? next_abort : blink_data[LINK_ABORT];
-    end else if (q_pop && (frame_done || !cur_valid)) begin
-      cur_abort_known <= 1'b0;
-    end else if (last_link_pop && !cur_abort_known) begin
-      cur_abort_known <= 1'b1;
-      cur_abort <= blink_data[LINK_ABORT];
+      current_abort_known <= next_abort_known || (last_link_pop && current_abort_known);
+      current_abort <= next_abort_known ? next_abort : blink_data[LINK_ABORT];
+    end else if (q_pop && (frame_done || !current_valid)) begin
+      current_abort_known <= 1'b0;
+    end else if (last_link_pop && !current_abort_known) begin
+      current_abort_known <= 1'b1;
+      current_abort <= blink_data[LINK_ABORT];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_pop && cur_valid && !frame_done) begin
+    if (q_pop && current_valid && !frame_done) begin
       next_onu <= q_onu;
       next_beats <= q_beats;
       next_tail <= q_len[2:0];
       next_abort_known <= 1'b0;
-    end else if (last_link_pop && cur_abort_known) begin
+    end else if (last_link_pop && current_abort_known) begin
       next_abort_known <= 1'b1;
       next_abort <= blink_data[LINK_ABORT];
     end
   end
 
   // serializer; a frame found idle starts in the cycle of its queue pop
-  assign info_valid = cur_valid || start_idle;
-  assign info_onu = cur_valid ? cur_onu : q_onu;
-  assign info_beats = cur_valid ? cur_beats : q_beats;
-  assign info_tail = cur_valid ? cur_tail : q_len[2:0];
+  assign info_valid = current_valid || start_idle;
+  assign info_onu = current_valid ? current_onu : q_onu;
+  assign info_beats = current_valid ? current_beats : q_beats;
+  assign info_tail = current_valid ? current_tail : q_len[2:0];
 
   assign in_head = beat_count[BEATS_W-1:2] == '0;
   assign beat_index = beat_count[1:0];
   assign last_beat = beat_count + 8'd1 == info_beats;
   assign cell_end = beat_index == 2'd3 || last_beat;
   assign data_ready = in_head ? hcell_valid : bcell_valid;
-  assign abort_known = cur_abort_known || last_link_pop;
-  assign abort_value = cur_abort_known ? cur_abort : blink_data[LINK_ABORT];
+  assign abort_known = current_abort_known || last_link_pop;
+  assign abort_value = current_abort_known ? current_abort : blink_data[LINK_ABORT];
 
   assign emit = info_valid && data_ready && (!last_beat || abort_known) && skid_ready && !resync;
   assign frame_done = emit && last_beat;
@@ -402,7 +401,7 @@ module dtm_egress
   end
 
   // closing beat after a flush or own reset
-  assign resync_done = resync && !close && !own_reset && !port_valid && skid_empty;
+  assign resync_done = resync && !own_reset && !port_valid && skid_empty;
   assign close_push = resync_done && open_frame;
 
   always_ff @(posedge clk) begin

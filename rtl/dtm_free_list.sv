@@ -35,10 +35,9 @@ module dtm_free_list (
   logic       take_fresh;
 
   // A refill read returns the successor two cycles after its issue, and we use
-  // it in that cycle, so one list alone can give a cell every two cycles. A
-  // push in that cycle makes the pushed cell the head, and we drop the result.
-  // The slot plan never puts a push in the cycle after the issue.
-  assign refill_arrives = refill_reading & ~push;
+  // it in that cycle, so one list alone can give a cell every two cycles. The
+  // slot plan never puts a push in the cycle after the issue.
+  assign refill_arrives = refill_reading;
   assign successor_now = refill_arrives ? refill_next : successor;
   assign known_now = successor_known | refill_arrives;
 
@@ -49,9 +48,9 @@ module dtm_free_list (
   assign take_fresh = pop & ~list_ready;
   assign pop_index = list_ready ? head : fresh[7:0];
 
-  // A push in the cycle of a pop takes the old successor as its link, and the
-  // pushed cell becomes the head.
-  assign push_link = take_list ? successor : head;
+  // A push in the cycle of a pop takes the successor of the popped head as its
+  // link, and the pushed cell becomes the head.
+  assign push_link = take_list ? successor_now : head;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -61,10 +60,10 @@ module dtm_free_list (
     end else begin
       length <= length + 9'(push) - 9'(take_list);
       fresh <= fresh + 9'(take_fresh);
-      if (push) begin
-        successor_known <= successor_known | ~take_list;
+      if (push && !take_list) begin
+        successor_known <= 1'b1;
       end else begin
-        successor_known <= known_now & ~take_list;
+        successor_known <= known_now & ~(take_list & ~push);
       end
     end
   end
@@ -77,7 +76,7 @@ module dtm_free_list (
     end
     if (push && !take_list) begin
       successor <= head;
-    end else if (!push) begin
+    end else begin
       successor <= successor_now;
     end
   end
@@ -97,9 +96,17 @@ module dtm_free_list (
     end
   end
 
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
+
   // checks
-  always_ff @(posedge clk) begin
-    if (!flush) begin
+  always @(posedge clk) begin
+    if (checks_armed && !flush) begin
       pop_empty: assert (!(pop && !ready));
       refill_slot: assert (!(refill_issue && (push || !refill_want)));
       refill_quiet: assert (!(refill_addressed && push));

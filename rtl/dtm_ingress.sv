@@ -1,7 +1,8 @@
 // Ingress of the 256-bit stream. Accepted beats pass an input register and a
 // two-entry skid buffer, are classified in one stage and admitted in the next,
 // where every data beat becomes one cell write. A frame reserves all its cells at
-// its first beat against the count of free cells, so once admitted it never waits.
+// its first beat against the count of free cells, so an admitted frame does not
+// wait for cells.
 module dtm_ingress
   import dtm_pkg::*;
 (
@@ -45,13 +46,12 @@ module dtm_ingress
   localparam int BEAT_W = 1 + 22 + CELL_BITS;
   localparam int AVAIL_W = 11;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    DATA,
-    PAD,
-    CONFIG,
-    DISCARD
-  } state_t;
+  // admission states
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] DATA = 3'd1;
+  localparam logic [2:0] PAD = 3'd2;
+  localparam logic [2:0] CONFIG = 3'd3;
+  localparam logic [2:0] DISCARD = 3'd4;
 
   // port register
   logic              ready_q;
@@ -163,8 +163,8 @@ module dtm_ingress
   end
 
   // admission and cell write
-  state_t             state;
-  state_t             state_next;
+  logic [2:0]         state;
+  logic [2:0]         state_next;
   logic [CELLS_W-1:0] remaining;
   logic               held_valid;
   logic [CELL_W-1:0]  held_cell;
@@ -184,7 +184,8 @@ module dtm_ingress
 
   assign can_write = held_valid & alloc_valid;
   assign first_beat = state == IDLE;
-  assign admit = first_beat & class_valid & ~class_config & class_length_ok & (avail >= AVAIL_W'(class_cells)) & ~desc_full & can_write;
+  assign admit = first_beat & class_valid & ~class_config & class_length_ok
+               & (avail >= AVAIL_W'(class_cells)) & ~desc_full & can_write;
   assign body_write = (state == DATA) & class_valid & can_write;
   assign pad_write = (state == PAD) & can_write;
   assign cell_write = admit | body_write | pad_write;
@@ -345,9 +346,17 @@ module dtm_ingress
     end
   end
 
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
+
   // checks
-  always_ff @(posedge clk) begin
-    if (!flush) begin
+  always @(posedge clk) begin
+    if (checks_armed && !flush) begin
       skid_overflow: assert (!(port_valid && !head_pop && skid_count == 2'd2));
       alloc_underflow: assert (!(alloc_pop && !alloc_valid));
       desc_overflow: assert (!(desc_push && desc_full));

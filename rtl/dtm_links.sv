@@ -33,6 +33,14 @@ module dtm_links
 
   localparam int BANKS = 4;
 
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
+
   // batch slots
   logic               slot_a;
   logic               slot_b;
@@ -54,6 +62,13 @@ module dtm_links
     if (batch_pop) begin
       batch_q <= batch_data;
     end
+  end
+
+  // The drain's progress delay assumes that no batch waits two cycles.
+  logic batch_waited;
+
+  always @(posedge clk) begin
+    batch_waited <= batch_valid & ~batch_pop & ~flush;
   end
 
   logic                   write_valid;
@@ -115,7 +130,7 @@ module dtm_links
   logic [BANKS-1:0]       push;
   logic [BANKS-1:0]       drain_push;
   logic [BANKS-1:0]       drain_read;
-  logic [BANKS-1:0][31:0] link_read;
+  logic [BANKS*32-1:0]    link_read;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic              write_here;
@@ -168,7 +183,7 @@ module dtm_links
       .refill_want  (refill_want),
       .refill_index (refill_index),
       .refill_issue (refill_issue),
-      .refill_next  (link_read[b][7:0])
+      .refill_next  (link_read[32*b +: 8])
     );
 
     // macro registers
@@ -215,7 +230,7 @@ module dtm_links
       .we_in   (write_q),
       .addr_in (index_q),
       .wd_in   ({{(32-LINK_W){1'b0}}, link_q}),
-      .rd_out  (link_read[b])
+      .rd_out  (link_read[32*b +: 32])
     );
   end
 
@@ -269,7 +284,7 @@ module dtm_links
         head_q <= grant_head[p];
       end
       if (result_reading[p]) begin
-        result_link[p] <= link_read[bank_q][LINK_W-1:0];
+        result_link[p] <= link_read[{bank_q, 5'd0} +: LINK_W];
         result_wl[p] <= wl_q;
         result_head[p] <= head_q;
       end
@@ -285,8 +300,8 @@ module dtm_links
     assign blink_push[w] = here[0] & ~result_head[0] | here[1] & ~result_head[1];
     assign link_data[w] = here[0] ? result_link[0] : result_link[1];
 
-    always_ff @(posedge clk) begin
-      if (!flush) begin
+    always @(posedge clk) begin
+      if (checks_armed && !flush) begin
         hlink_overflow: assert (!(hlink_push[w] && hlink_full[w]));
         blink_overflow: assert (!(blink_push[w] && blink_full[w]));
         one_result: assert (!(here[0] && here[1]));
@@ -316,7 +331,7 @@ module dtm_links
       drain_bank <= drain_req_cell[CELL_W-1 -: 2];
     end
     if (drain_reading) begin
-      drain_rsp_link <= link_read[drain_bank][LINK_W-1:0];
+      drain_rsp_link <= link_read[{drain_bank, 5'd0} +: LINK_W];
     end
   end
 
@@ -330,9 +345,10 @@ module dtm_links
   end
 
   // checks
-  always_ff @(posedge clk) begin
-    if (!flush) begin
+  always @(posedge clk) begin
+    if (checks_armed && !flush) begin
       batch_phase: assert (!(slot_a && slot_b));
+      batch_backlog: assert (!(batch_waited && batch_valid && !batch_pop));
       abort_on_last: assert (!(slot_a && write_valid && batch_q[BATCH_WR_ABORT] && !batch_q[BATCH_WR_LAST]));
       alloc_overflow: assert (!(alloc_push && alloc_full));
     end

@@ -1,7 +1,7 @@
-// Payload buffer: four banks of 256 cells, one ingress write and up to two reads
-// per clk_400 cycle. Read data is registered once after the bank select and
-// pushed into the cell FIFO of the engine that asked for it. Every cycle with a
-// write or a grant also sends one batch word to the link manager.
+// The payload buffer holds four banks of 256 cells and serves one ingress write
+// and up to two reads per clk_400 cycle. Read data is registered once after the
+// bank select and pushed into the cell FIFO of the engine that asked for it.
+// Every cycle with a write or a grant also sends one batch word to the links.
 module dtm_payload
   import dtm_pkg::*;
 (
@@ -38,6 +38,14 @@ module dtm_payload
 );
 
   localparam int BANKS = 4;
+
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
 
   // grants
   logic [NUM_WL-1:0]      head_room;
@@ -124,9 +132,7 @@ module dtm_payload
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      addressed_bank[p] <= grant_cell[p][CELL_W-1 -: 2];
-    end
+    addressed_bank <= {grant_cell[1][CELL_W-1 -: 2], grant_cell[0][CELL_W-1 -: 2]};
     addressed_wl <= grant_wl;
     addressed_head <= grant_head;
     reading_bank <= addressed_bank;
@@ -183,8 +189,8 @@ module dtm_payload
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!flush) begin
+    always @(posedge clk) begin
+      if (checks_armed && !flush) begin
         hcell_overflow: assert (!(hcell_push[w] && hcell_full[w]));
         bcell_overflow: assert (!(bcell_push[w] && bcell_full[w]));
         one_push: assert (!(loaded_here[0] && loaded_here[1]));
@@ -212,11 +218,12 @@ module dtm_payload
   assign batch_data[BATCH_G1 +: GRANT_W] = grant_word[1];
 
   // checks
-  always_ff @(posedge clk) begin
-    if (!flush) begin
+  always @(posedge clk) begin
+    if (checks_armed && !flush) begin
       batch_overflow: assert (!(batch_push && batch_full));
       grant_banks: assert (!(grant_valid[1] && grant_cell[0][CELL_W-1 -: 2] == grant_cell[1][CELL_W-1 -: 2]));
       grant_write_bank: assert (!(wr_valid && grant_valid[0] && grant_cell[0][CELL_W-1 -: 2] == write_bank));
+      second_write_bank: assert (!(wr_valid && grant_valid[1] && grant_cell[1][CELL_W-1 -: 2] == write_bank));
     end
   end
 

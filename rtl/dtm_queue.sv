@@ -90,15 +90,12 @@ module dtm_queue
   assign wr_ptr_rside = from_gray(wr_gray_rside);
   assign rd_next = rd_ptr + 1'b1;
 
-  always_comb begin
-    if (pop) begin
-      fetch = rd_next != wr_ptr_rside;
-      fetch_addr = rd_next[5:0];
-    end else begin
-      fetch = !head_valid && rd_ptr != wr_ptr_rside;
-      fetch_addr = rd_ptr[5:0];
-    end
-  end
+  // on a pop the word after the head is fetched
+  logic [PTR_W-1:0] fetch_ptr;
+
+  assign fetch_ptr = pop ? rd_next : rd_ptr;
+  assign fetch = (pop || !head_valid) && fetch_ptr != wr_ptr_rside;
+  assign fetch_addr = fetch_ptr[5:0];
 
   always_ff @(posedge rclk) begin
     if (rflush) begin

@@ -1,8 +1,8 @@
 // Read arbiter of the payload buffer. Each clk_400 cycle it grants up to two cell
-// reads in two different banks, never in the bank written that cycle, never for
-// a cell the ingress has not written yet and never beyond the room left in the
-// destination FIFO. Head cells go before body cells, and within each class the
-// engines take turns from a rotating pointer.
+// reads in two banks other than the bank written in that cycle, only for cells
+// the ingress has written and only while the destination FIFO has room. Head
+// cells go before body cells, and within each class the engines take turns
+// from a rotating pointer.
 module dtm_read_arbiter
   import dtm_pkg::*;
 (
@@ -58,7 +58,7 @@ module dtm_read_arbiter
     assign request_index = req_data[w][REQ_INDEX +: CELLS_W];
     assign request_head[w] = req_data[w][REQ_HEAD];
 
-    // a reader must never pass the writer of an open frame
+    // readers stay behind the writer of an open frame
     assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index));
     assign bank_free = ~(write_valid & (write_bank == request_cell[CELL_W-1 -: 2]));
     assign request_free[w] = req_valid[w] & written & bank_free;
