@@ -58,7 +58,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "waterton_dtm_tb",
+    "files": [
+      "tb/dtm_tb_pkg.sv",
+      "tb/dtm_tb_ingress.sv",
+      "tb/dtm_tb_egress.sv",
+      "tb/dtm_tb_response.sv",
+      "tb/dtm_tb_phase.sv",
+      "tb/dtm_tb_tests.sv",
+      "tb/waterton_dtm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=tuning",
+      "+test=budget",
+      "+test=config",
+      "+test=resets +seed=3",
+      "+test=align +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=oversubscribe +seed=6",
+      "+test=buffer +seed=7",
+      "+test=random +seed=8"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/dtm_model.py",
   "macros": [

@@ -193,8 +193,10 @@ wavelength w of the set for which all of the following hold:
 * the queue of w is not almost full (60 of its 64 descriptors),
 * CELLS_HELD[w] plus the frame's cells is at most WL_QUOTA[w].
 
-CELLS_HELD[w] counts the cells of frames dispatched to w that have not been read
-out yet. A wavelength pointer of three bits, zero after a flush, remembers the
+CELLS_HELD[w] counts the cells of frames dispatched to w that have not yet been
+read from the buffer. An engine reads up to two body cells and one head cell
+ahead of its port, so a stalled wavelength can show up to three cells fewer
+than it has not yet sent. A wavelength pointer of three bits, zero after a flush, remembers the
 wavelength of the last dispatch. Among the eligible wavelengths the scheduler
 takes the first one after the pointer in the order pointer+1, pointer+2, and so
 on modulo 8, debits its budget by the frame length and moves the pointer to it.
@@ -230,8 +232,10 @@ Egress frames
 A frame of length L leaves on its wavelength as ``ceil(L/8)`` beats. Beat j
 carries bytes 8j to 8j+7. ``tkeep`` is all ones except on the last beat, which
 keeps ``L mod 8`` bytes (all eight when that is zero) from byte 0 up.
-``tuser[9:0]`` is the ONU-ID and ``tuser[10]`` marks an aborted frame, on every
-beat of the frame. Frames on one wavelength leave in the order in which they
+``tuser[9:0]`` is the ONU-ID on every beat. ``tuser[10]`` marks an aborted
+frame on its last beat and is 0 on the other beats, because with cut-through an
+abort by a late ``in_tlast`` is known only when the frame's last cell is
+written. Frames on one wavelength leave in the order in which they
 were dispatched, with no idle cycle between back-to-back frames while the
 framer holds ``tready`` high.
 
@@ -399,8 +403,10 @@ FRAME_COUNT. The channel map is never reset, so software writes it after power
 up.
 
 Each reset pin must stay low for at least 20 ns, which every domain's
-synchronizer then sees. The ports close within 8.75 ns plus three clk_200
-cycles of the first falling pin, the datapath enters flush in all three domains
+synchronizer then sees. Reset assertion is synchronized into each port's clock,
+so a port may go on for a short while after a pin falls: every port closes
+within 20 ns of the first falling pin (``in_tready`` low, no new frame or
+response started, ``egN_tvalid`` and ``rsp_tvalid`` low under ``rst_200_n``), the datapath enters flush in all three domains
 on the same clk_200 edge, stays in flush for at least 16 ``clk_800`` cycles, and
 leaves it in all three domains on one clk_200 edge, between 31 and 36 ns after
 the last reset pin rises.

@@ -1,0 +1,366 @@
+Verification
+============
+
+The top-level testbench checks Waterton-DTM at its ports against the interface
+(``interface.rst``). It was written from that page and the plan, without the
+RTL units, and it never looks inside the design. A Python reference model
+predicts the outcome of short directed cases, and the bench compares those runs
+exactly. Random and sustained runs are checked by a scoreboard that knows every
+frame it sent. Each run is selected by ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL`` after a summary line for every named check.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``tb/waterton_dtm_tb.sv``
+     - top: ``clk_800`` from ``+period_ns``, ``scan_clk`` at 100 MHz with
+       ``scan_mode`` low, the design as ``dut``, the bench units and a watchdog
+       of 150 us of simulated time
+   * - ``tb/dtm_tb_pkg.sv``
+     - shared state: clock phase, frame table, bench accounts, checks and the
+       frame data pattern
+   * - ``tb/dtm_tb_ingress.sv``
+     - ingress driver for frames and configuration packets, ``in_tready`` rules,
+       ingress rate
+   * - ``tb/dtm_tb_egress.sv``
+     - one framer per wavelength: ``tready`` patterns, stream rules, frame
+       checks, line rate and first-beat latency
+   * - ``tb/dtm_tb_response.sv``
+     - response port: ``rsp_tready`` patterns, responses against the reads in
+       command order
+   * - ``tb/dtm_tb_phase.sv``
+     - edge watcher: on which ``clk_800`` edges the divided-clock outputs change
+   * - ``tb/dtm_tb_tests.sv``
+     - resets, align, frame tick, configuration helpers, traffic generator,
+       directed-case player and the runs
+   * - ``model/dtm_model.py``
+     - reference model of frames and registers
+   * - ``model/dtm_cases.py``
+     - directed cases; runs them through the model and writes
+       ``tests/cases/*.hex``
+   * - ``model/test_dtm_model.py``
+     - hand-worked cases of the model (pytest)
+
+The divided clocks are not ports, so the bench keeps its own account of their
+edges. It pulses ``align`` at the start of every run and takes, from the
+interface, that both divided clocks rise at the second ``clk_800`` rising edge
+after the edge E that samples it, then every second and fourth edge. Every
+output is sampled at the falling edge of ``clk_800`` just before a divided
+rising edge, and every input of that domain changes at the falling edge just
+after one, so the bench never races the design. The resets are driven a quarter
+period after a rising edge.
+
+Every frame carries its serial number in bytes 0 to 3 and a hash of serial and
+byte index in the rest, so the egress side identifies a frame from its first
+beat and checks every byte. Bytes of the last ingress beat beyond the length,
+``in_tuser`` on later beats and ``in_tdata[255:50]`` of commands carry random
+values, which the block must ignore.
+
+What every run checks
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - rule
+   * - ``scoreboard``
+     - every frame that leaves was sent and has not left or been flushed
+       before; ONU in ``tuser[9:0]`` on every beat; ``ceil(L/8)`` beats, ``tlast``
+       on the last only; ``tkeep`` all ones except ``L mod 8`` bytes on the last;
+       every kept byte equal to the sent one, zero after an early ``in_tlast``;
+       a frame that meets a reset may end with the closing beat
+   * - ``wavelength in the ONU's set``
+     - the wavelength is in the set written for the ONU
+   * - ``per-ONU order on a wavelength``
+     - the frames of one ONU leave each wavelength in the order sent
+   * - ``tuser[10] only on aborted frames``
+     - never on a frame without early or late ``in_tlast``; set on the last beat
+       of one that has it, and once set it stays set to the end of the frame
+   * - ``AXI4-Stream valid held until ready``
+     - on every egress port and the response port, a beat offered without
+       ready is offered again unchanged, also across a flush from another
+       domain's reset
+   * - ``in_tready falls only between packets``
+     - ``in_tready`` stays high inside a frame outside a reset
+   * - ``configuration responses``
+     - two beats per read, header ``{16'h0001, address}`` or ``{16'h00EE,
+       address}`` for an unknown one, ``rsp_tlast`` on the second, in command
+       order
+   * - ``align: outputs change on divided edges``, ``align: divided pulses never shortened``
+     - ``in_tready`` changes only after a clk_400 edge and every clk_200 output
+       only after a clk_200 edge of the bench's account; two changes are never
+       closer than two or four ``clk_800`` cycles
+   * - ``R5 in_tready low in reset``, ``R5 egress tvalid low in rst_200_n``, ``R5 rsp_tvalid low in rst_200_n``, ``R5 no frame starts in reset``, ``R5 no response starts in reset``
+     - port rules of the Resets section, in every run that resets
+   * - conservation checks (``* conservation`` and the R1 to R5 ones)
+     - at the end of a phase every frame sent has left exactly once, or is
+       missing and counted in DROP_COUNT; where no drop is possible none may
+       be missing
+
+Runs
+----
+
+Runs are short (15 to 80 us of simulated time) and together take 6 to 9 s on
+one core. Each named check fails its run. The directed cases come from the
+model. The bench resets all three domains before each case, and waits until
+the block is quiet (nothing left to send, no framer offered a beat for 32
+clk_200 cycles) before every step that is not marked as a burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 18
+
+   * - plusargs
+     - what it does
+     - review
+     - checks
+   * - ``+test=workload +seed=1``
+     - 48 single-wavelength ONUs, all eight framers ready 7 of every 9
+       cycles (9.95 of 12.8 Gb/s), 64- to 1,518-byte frames for 5 us, a
+       frame tick every 2 us; then eight queues filled with 65-byte frames
+       while the framers are stalled, released together and fed for 2.5 us
+     - R8
+     - ``line rate at least 100%``, ``ingress rate at least 100%``, ``R8 65-byte
+       frames at line rate``
+   * - ``+test=latency +seed=2``
+     - wavelengths 0 to 6 saturated with 1,000- to 1,518-byte frames, framers
+       always ready; 24 single frames for the idle wavelength 7
+     - R7
+     - ``R7 first beat within 60 ns``
+   * - ``+test=tuning``
+     - model cases ``hold_order`` (the ONU 7 case below), ``tuning`` (tuning
+       ONUs, state 3, software ending a retune, the timer across the wrap of
+       FRAME_COUNT, a timer long passed, the sweep before the compare wraps),
+       ``bonded``, ``retune`` and ``drops`` (ring full, hold quota, wavelength
+       quota at its boundary)
+     - R6, R2
+     - one check per case, ``R6 tuning timer across the wrap``
+   * - ``+test=budget``
+     - model case ``budget_tick``; a frame tick swept over 24 positions from 32
+       ``clk_800`` cycles before a frame's first beat to 14 after it, with the
+       old budget above and below the frame length
+     -
+     - ``budget_tick``, ``tick in the cycle of a debit``
+   * - ``+test=config``
+     - model cases ``frames`` (lengths 64 to 1,518 and their boundaries, length
+       errors, early and late ``in_tlast``, back-to-back frames) and ``config``
+       (reset values, widths, read-only and unknown addresses, the quota sum,
+       two writes and reads in one packet, ignored opcodes); a channel-map
+       write 0 to 9 cycles behind a frame whose lookup writes back (retune mark,
+       return to stable); FRAME_COUNT written near a tick; 64 reads with the
+       response stream stalled; two packets of reads in flight
+     - R4, R6
+     - ``frames, R4 early and late tlast``, ``config``, ``configuration write
+       meets a write-back``, ``FRAME_COUNT write meets a tick``, ``reads wait for
+       the response stream``, ``two reads in flight``
+   * - ``+test=resets +seed=3``
+     - random traffic with random framers and 5% early or late ``in_tlast``;
+       each reset alone with its fall swept over the four ``clk_800`` cycles of
+       a clk_200 period (20 ns, 45 ns at the last slot), all three together at
+       20 ns, four resets of random kind and length at random times, some with
+       a response half taken; a read offered in the first cycle after each
+       reset; then a clean epoch and the whole-buffer check
+     - R5
+     - ``R5 ...`` checks, ``R5 access right after reset``, ``R5 registers after
+       reset``
+   * - ``+test=align +seed=4``
+     - traffic; an align in the present phase under traffic; three aligns that
+       move the divided clocks by 1, 2 and 3 ``clk_800`` cycles while
+       wavelength 0 streams a frame; resets of all domains and of
+       ``rst_800_n`` without align
+     -
+     - ``align: ...`` checks
+   * - ``+test=backpressure +seed=5``
+     - ONU 300 tuning and framer 1 stalled under line-rate traffic on
+       wavelengths 2 to 7; then framers 2, 5 and 7 stalled with reads during
+       the traffic
+     - R2
+     - ``R2 free wavelengths keep line rate``, ``R2 ingress not blocked by held
+       frames``, ``R2 held frames are dropped and counted``, ``three stalled
+       framers, five at line rate``, ``configuration with three framers
+       stalled``
+   * - ``+test=oversubscribe +seed=6``
+     - WL_QUOTA[0] at 400 cells, eight ONUs of wavelength 0 sending 64-byte
+       frames at the full ingress rate for 3 us to a framer ready half the time,
+       so the queue stays almost full and the ring retries in consecutive slots
+     - R1
+     - ``R1 no frame lost at almost full``, ``R1 no cell leaks``
+   * - ``+test=buffer +seed=7``
+     - pauses of ``in_tvalid`` inside frames on idle wavelengths (200 ns after
+       6 beats, random pauses), early and late ``in_tlast``; then twice: quotas
+       and ring filled with every framer stalled, all eight released at once
+       while small frames keep the last free cells in use
+     - R3, R4
+     - ``R4 cut-through behind a paused writer``, ``R4 early and late tlast``,
+       ``R3 last free cells with eight readers``, ``R3 R4 whole buffer free
+       afterwards``
+   * - ``+test=random +seed=8``
+     - 16 single and 4 bonded ONUs, framers ready 40 to 100%, budgets of 2,500
+       bytes reloaded every 1 us, 5% early or late ``in_tlast``, pauses,
+       configuration writes and reads in the traffic
+     -
+     - ``random conservation``, ``random configuration``
+
+The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
+which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
+of ONU 3 sent). Its frame A of 1,518 bytes goes to the ring and its frame B of
+64 bytes, which would fit, joins the ring behind A. Nothing of ONU 7 leaves,
+HOLD_ENTRIES reads 2 and HOLD_CELLS 50, a frame of ONU 9 passes them, and after
+the tick A leaves before B. The case is repeated with B offered in the cycle
+after A.
+
+The whole-buffer check stalls every framer, fills the eight quotas (two
+1,518-byte frames each, 768 cells) and the hold ring (four frames of a tuning
+ONU, 192 cells), and then sends a 1,518-byte and a 512-byte frame that the ring
+must drop. No first beat may wait for ``in_tready``, which leaves room for at
+most 16 lost cells. Cells that the stalled engines have already read are free
+again, so a leak below about 40 cells can pass this check. CELLS_HELD and
+HOLD_CELLS must also read zero afterwards.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - figure
+     - definition
+     - required
+   * - ``line_rate_pct``
+     - workload run, lowest wavelength: beats sent over ``clk_200`` cycles with
+       the framer ready while a frame of that wavelength was in progress or
+       waiting. A frame counts as waiting from 60 ns after its first ingress
+       beat was accepted until its last beat leaves. The workload has only
+       single-wavelength ONUs, so the bench knows every frame's wavelength.
+       Both phases count, the 65-byte phase also on its own.
+     - at least 100, else the run fails
+   * - ``ingress_rate_pct``
+     - workload run: beats accepted over ``clk_400`` cycles with ``in_tvalid``
+       high on a frame while the buffer had room. Room is the bench's own
+       account: cells of frames accepted and not yet left, against 1,024. The
+       generator keeps each wavelength's own account within its quota and
+       below 48 frames, so the quotas and the ring never hold a frame back.
+     - at least 100, else the run fails
+   * - ``first_beat_ns``
+     - latency run: worst time from the ``clk_400`` edge that accepts a frame's
+       first beat to the ``clk_200`` edge after which its first egress beat is
+       valid, over 24 frames for the idle wavelength
+     - at most 60, else the run fails
+   * - ``cycles``
+     - ``clk_800`` cycles of the run
+     -
+
+Assumptions
+-----------
+
+Where the interface is silent the bench assumes the following.
+
+* The block stops taking beats and starting frames or responses within 24
+  ``clk_800`` cycles (30 ns) of a reset pin's fall. From then until 16 cycles
+  after the last pin rises, ``in_tready`` must be low and no frame or response
+  may start. A frame accepted before that and not started by then must never
+  leave.
+* A reset of all three domains counts when all three pins are low at one
+  rising edge. The bench resets either one domain or all three at once.
+* A stalled egress engine may have read up to 8 cells ahead, so CELLS_HELD of a
+  stalled wavelength may read up to 8 below the model.
+* The sweep turns a passed tuning entry stable within 8 us of an idle block.
+* The retune mark compares CELLS_HELD before the frame's own cells. The cases
+  stay clear of that boundary.
+* A write-back to stable changes only the state field of the entry.
+* The model retries the hold ring oldest entry first. The cases are arranged so
+  that the order of retries does not change the outcome.
+* Commands with opcode 0 or 3 give no response and are not counted in
+  CONFIG_ERROR_COUNT.
+* FRAME_COUNT keeps 16 and BUDGET_RELOAD 18 bits of a write.
+* RETUNE_COUNT is not checked when a configuration write cancels the mark.
+* With cut-through, the abort of a late ``in_tlast`` is known only when the
+  last cell is written, so ``tuser[10]`` is required on the last beat and
+  allowed from any beat on. A frame cut by a reset may carry it too.
+
+Model and cases
+---------------
+
+The model decides frames in arrival order with the rotating pointer and the
+hold-ring rule of the Scheduling section. It has no cycle timing: a frame that
+is not a burst arrives after every ready framer has taken its queue, and the
+model refuses a burst frame whose outcome (wavelength, hold, drop or retune
+mark) would change if the queues had drained. Its register reads give the
+value and, for CELLS_HELD of a stalled wavelength, the tolerance above.
+
+.. code-block:: sh
+
+   python3 model/dtm_cases.py            # rewrites tests/cases/*.hex
+   python3 -m pytest -q model            # hand-worked model cases
+
+A case file holds one 64-bit word per step (opcode in bits [63:56]): frame,
+write, read with the expected value, tick, wait for quiet, framer stall mask,
+expected frame per wavelength, compare, command packet bounds, poll. The bench
+plays it and compares the frames that left each wavelength, in order, with the
+model's lists at every compare step.
+
+Each named check was seen to fail once: on the first RTL (below), on a stand-in
+whose outputs are all zero, or in a local copy of the bench with wrong
+expectations (an expected frame changed in every case file, wrong register
+values, inverted rules, tighter bounds) and with a missing case file.
+
+Status on the first RTL
+-----------------------
+
+All eleven runs fail on the first version of the RTL with the bench as written
+(``signoff run ... --only design,bench``, about 6 to 9 s for the runs, two of
+which end at the watchdog). The first miss below shifts every clk_200 handshake by two
+``clk_800`` cycles, so most other errors of those runs follow from it. To see
+past it, a local copy of the bench with its divided-clock account moved to the
+RTL's phase was run as well. The other misses come from those runs and their
+traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - miss
+     - seen
+     - runs
+   * - divided clocks off phase
+     - after ``align`` at edge E both divided clocks first rise at E+4 and keep
+       that phase, two ``clk_800`` cycles off the interface's E+2
+     - all
+   * - ``in_tready`` high in ``rst_400_n``
+     - at start and in every reset, ``in_tready`` stays high for several
+       cycles after ``rst_400_n`` falls
+     - all
+   * - ``egN_tvalid`` and ``rsp_tvalid`` high in ``rst_200_n``
+     - valid stays high for two clk_200 cycles after ``rst_200_n`` falls
+     - resets, align
+   * - ``in_tready`` low inside frames
+     - after reset the block takes a beat every other cycle for about 150 ns;
+       with frames held or dropped it stops inside frames (15 ns seen), so R2's
+       free wavelengths fall to 98.4% and its ingress rate to 69%
+     - all, backpressure, oversubscribe
+   * - configuration write, then a frame
+     - a frame that follows a channel-map write by a few cycles is decided
+       with the old entry
+     - config, align
+   * - ABORT_COUNT and LENGTH_ERROR_COUNT
+     - 1 of 5 length errors and 2 of 6 early or late frames counted
+     - config, buffer
+   * - line rate 99.81%
+     - a frame that starts on an idle wavelength misses one beat after its
+       first cell
+     - workload
+   * - flush
+     - a frame queued before a reset leaves after it with wrong data; after
+       ``rst_200_n`` one wavelength sent 8 beats of one frame and then beats of
+       another; a read offered just after a reset of all three domains gets no
+       response
+     - resets

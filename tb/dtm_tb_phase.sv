@@ -1,0 +1,50 @@
+`timescale 1ns/1ps
+
+// Watches on which clk_800 edges the divided-clock outputs change
+module dtm_tb_phase
+  import dtm_tb_pkg::*;
+#(
+  parameter int SLOW_BITS = 1
+) (
+  input logic                 clk_800,
+  input logic                 in_tready,
+  input logic [SLOW_BITS-1:0] slow_outputs
+);
+
+  logic mid_before;
+  logic [SLOW_BITS-1:0] slow_before;
+  longint mid_changed = -100;
+  longint slow_changed = -100;
+  bit started;
+
+  always @(negedge clk_800) begin
+    longint e;
+    bit reset_moved;
+    e = edge_count;
+    reset_moved = reset_change_edge == e;
+    if (started && phase_valid && !reset_moved) begin
+      if (in_tready !== mid_before) begin
+        check("align: outputs change on divided edges", edge_400(e),
+              $sformatf("in_tready changed at clk_800 edge %0d, off the clk_400 phase", e));
+        check("align: divided pulses never shortened", e - mid_changed >= 2,
+              $sformatf("in_tready changed at edges %0d and %0d", mid_changed, e));
+        mid_changed = e;
+      end
+      if (slow_outputs !== slow_before) begin
+        check("align: outputs change on divided edges", edge_200(e),
+              $sformatf("a clk_200 output changed at clk_800 edge %0d, off the clk_200 phase", e));
+        check("align: divided pulses never shortened", e - slow_changed >= 4,
+              $sformatf("clk_200 outputs changed at edges %0d and %0d", slow_changed, e));
+        slow_changed = e;
+      end
+    end
+    if (reset_moved) begin
+      mid_changed = -100;
+      slow_changed = -100;
+    end
+    started = phase_valid;
+    mid_before = in_tready;
+    slow_before = slow_outputs;
+  end
+
+endmodule

@@ -1,0 +1,1506 @@
+`timescale 1ns/1ps
+
+// Test sequences of the Waterton-DTM testbench, chosen by +test=NAME
+module dtm_tb_tests
+  import dtm_tb_pkg::*;
+(
+  input  logic        clk_800,
+  input  logic        in_tready,
+  output logic        rst_800_n,
+  output logic        rst_400_n,
+  output logic        rst_200_n,
+  output logic        align,
+  output logic        frame_tick,
+  output logic        scan_mode,
+  output logic        scan_en,
+  output logic [15:0] scan_in
+);
+
+  // case file opcodes, as model/dtm_cases.py writes them
+  localparam int OP_FRAME = 'h01;
+  localparam int OP_WRITE = 'h02;
+  localparam int OP_READ = 'h03;
+  localparam int OP_TICK = 'h04;
+  localparam int OP_QUIET = 'h05;
+  localparam int OP_STALL = 'h06;
+  localparam int OP_EXPECT = 'h07;
+  localparam int OP_CHECK = 'h09;
+  localparam int OP_BEGIN = 'h0B;
+  localparam int OP_END_PACKET = 'h0C;
+  localparam int OP_COMMAND = 'h0E;
+  localparam int OP_POLL = 'h0F;
+  localparam int OP_END = 'hFF;
+
+  // length mixes of the generator
+  localparam int MIX = 0;
+  localparam int FIXED = 1;
+  localparam int SMALL = 2;
+  localparam int LARGE = 3;
+
+  string test;
+  int seed;
+  bit [31:0] shadow[int];
+  int population[$];
+  int cell_limit[WAVELENGTHS];
+  int frame_limit = 48;
+  bit generator_stop;
+  bit generator_running;
+  bit ticker_stop;
+  int drop_base;
+
+  initial begin
+    rst_800_n = 0;
+    rst_400_n = 0;
+    rst_200_n = 0;
+    align = 0;
+    frame_tick = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // timing
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_800);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    wait_cycles(int'(time_ns / period_ns + 0.5));
+  endtask
+
+  // the negedge after a clk_200 edge, where the bench drives clk_200 inputs
+  task automatic to_slow_drive_point();
+    do
+      @(negedge clk_800);
+    while (!edge_200(edge_count));
+  endtask
+
+  // quiet: nothing to send, no read open, no ready framer offered a beat for a while
+  task automatic wait_quiet(int cycles = 32, real timeout_ns = 20000.0);
+    int quiet;
+    real start;
+    quiet = 0;
+    start = $realtime;
+    while (quiet < cycles) begin
+      bit busy;
+      to_slow_drive_point();
+      busy = !ingress_idle() || read_queue.size() > 0;
+      for (int w = 0; w < WAVELENGTHS; w++)
+        if (ready_mode[w] != READY_NEVER && egress_valid[w])
+          busy = 1;
+      quiet = busy ? 0 : quiet + 1;
+      if ($realtime - start > timeout_ns) begin
+        check("bench timeouts", 0, "the block did not go quiet");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_idle(real timeout_ns = 20000.0);
+    real start;
+    start = $realtime;
+    while (!ingress_idle()) begin
+      @(negedge clk_800);
+      if ($realtime - start > timeout_ns) begin
+        check("bench timeouts", 0, "ingress packets not taken");
+        return;
+      end
+    end
+  endtask
+
+  // resets and align
+
+  task automatic drive_resets(bit [2:0] pins);
+    @(posedge clk_800);
+    #(period_ns / 4.0);
+    {rst_800_n, rst_400_n, rst_200_n} = pins;
+    reset_change_edge = edge_count;
+  endtask
+
+  // Pulls the pins in low (800, 400, 200 from the left) for length_ns, the
+  // fall placed after the clk_800 edge at the given slot of a clk_200 period.
+  task automatic reset_pulse(bit [2:0] low, real length_ns, int slot);
+    do
+      @(negedge clk_800);
+    while (((edge_count + 1 - phase_origin) % 4 + 4) % 4 != slot);
+    drive_resets(~low);
+    wait_ns(length_ns);
+    drive_resets(3'b111);
+  endtask
+
+  task automatic wait_ready(string name, real timeout_ns = 2000.0);
+    real start;
+    start = $realtime;
+    while (!in_tready) begin
+      @(negedge clk_800);
+      if ($realtime - start > timeout_ns) begin
+        check(name, 0, "in_tready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic full_reset();
+    reset_pulse(3'b111, 30.0, 0);
+    wait_ready("reset");
+  endtask
+
+  // Align sampled high at edge E puts the divided rising edges at E+2+2k and E+2+4k.
+  task automatic align_pulse(int shift);
+    longint target;
+    do begin
+      @(negedge clk_800);
+      target = edge_count + 1;
+    end while (phase_valid && ((target + 2 - phase_origin - shift) % 4 + 4) % 4 != 0);
+    align = 1;
+    phase_old_origin = phase_valid ? phase_origin : target + 2;
+    phase_origin = target + 2;
+    phase_from = target + 2;
+    phase_valid = 1;
+    @(negedge clk_800);
+    align = 0;
+  endtask
+
+  task automatic tick();
+    to_slow_drive_point();
+    frame_tick = 1;
+    to_slow_drive_point();
+    frame_tick = 0;
+  endtask
+
+  task automatic ticker(real interval_ns);
+    ticker_stop = 0;
+    while (!ticker_stop) begin
+      wait_ns(interval_ns);
+      if (!ticker_stop)
+        tick();
+    end
+  endtask
+
+  // configuration
+
+  command_t pending[$];
+
+  function automatic void add_write(int addr, bit [31:0] data);
+    command_t c;
+    c.word = {2'b01, 16'(addr), data};
+    c.is_read = 0;
+    pending.push_back(c);
+    if (addr < 1024)
+      shadow[addr] = data;
+  endfunction
+
+  function automatic void add_read(int addr, bit [31:0] data, int tolerance, bit unknown, bit check_data,
+                                   string name);
+    command_t c;
+    c.word = {2'b10, 16'(addr), 32'd0};
+    c.is_read = 1;
+    c.read.addr = addr;
+    c.read.data = data;
+    c.read.tolerance = tolerance;
+    c.read.unknown = unknown;
+    c.read.check = check_data;
+    c.read.name = name;
+    pending.push_back(c);
+  endfunction
+
+  function automatic void add_command(bit [49:0] word);
+    command_t c;
+    c.word = word;
+    c.is_read = 0;
+    pending.push_back(c);
+  endfunction
+
+  int last_packet;
+
+  function automatic void queue_packet(packet_t p, bit first = 0);
+    p.ticket = ++packets_queued;
+    last_packet = p.ticket;
+    if (first)
+      ingress_queue.push_front(p);
+    else
+      ingress_queue.push_back(p);
+  endfunction
+
+  task automatic wait_packet(int ticket, real timeout_ns = 20000.0);
+    real start;
+    start = $realtime;
+    while (!packets_done.exists(ticket)) begin
+      @(negedge clk_800);
+      if ($realtime - start > timeout_ns) begin
+        check("bench timeouts", 0, "a packet was not taken");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int send_packet(int gap = 0);
+    packet_t p;
+    int reads;
+    reads = 0;
+    p.kind = PK_CONFIG;
+    p.commands = pending.size();
+    p.gap = gap;
+    p.pause_beat = -1;
+    p.pause_cycles = 0;
+    p.pause_percent = 0;
+    foreach (pending[k]) begin
+      command_queue.push_back(pending[k]);
+      reads += pending[k].is_read;
+    end
+    pending.delete();
+    queue_packet(p);
+    return reads;
+  endfunction
+
+  task automatic wait_responses(int target, string name, real timeout_ns = 20000.0);
+    real start;
+    int epoch;
+    start = $realtime;
+    epoch = reset_epoch;
+    while (responses < target && reset_epoch == epoch) begin
+      @(negedge clk_800);
+      if ($realtime - start > timeout_ns) begin
+        check(name, 0, $sformatf("%0d read responses missing", target - responses));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_reg(int addr, bit [31:0] data);
+    add_write(addr, data);
+    void'(send_packet());
+    wait_packet(last_packet);
+  endtask
+
+  task automatic read_reg(int addr, output bit [31:0] data, input string name = "configuration responses");
+    int target;
+    add_read(addr, 0, 0, !known_address(addr), 0, name);
+    target = responses + send_packet();
+    wait_responses(target, name);
+    data = last_read_data;
+  endtask
+
+  task automatic expect_reg(int addr, bit [31:0] data, string name, int tolerance = 0);
+    int target;
+    add_read(addr, data, tolerance, !known_address(addr), 1, name);
+    target = responses + send_packet();
+    wait_responses(target, name);
+  endtask
+
+  function automatic bit [7:0] allowed_of(int onu);
+    bit [31:0] word;
+    bit [7:0] mask;
+    word = shadow.exists(onu) ? shadow[onu] : 32'd0;
+    mask = 0;
+    for (int i = 0; i <= word[13:12]; i++)
+      mask[word[3 * i +: 3]] = 1;
+    return mask;
+  endfunction
+
+  function automatic bit [31:0] entry(int wl0, int wl1 = -1, int wl2 = -1, int wl3 = -1,
+                                      int state = 0, int timer = 0);
+    bit [31:0] word;
+    int count;
+    count = wl3 >= 0 ? 3 : wl2 >= 0 ? 2 : wl1 >= 0 ? 1 : 0;
+    word = 32'(wl0 & 7);
+    if (wl1 >= 0) word |= 32'(wl1 & 7) << 3;
+    if (wl2 >= 0) word |= 32'(wl2 & 7) << 6;
+    if (wl3 >= 0) word |= 32'(wl3 & 7) << 9;
+    word |= 32'(count) << 12;
+    word |= 32'(state & 3) << 14;
+    word |= 32'(timer & 'hFFFF) << 16;
+    return word;
+  endfunction
+
+  task automatic map_onus(int onus[$], bit [31:0] words[$]);
+    foreach (onus[k])
+      add_write(onus[k], words[k]);
+    void'(send_packet());
+    wait_packet(last_packet);
+  endtask
+
+  // frames
+
+  function automatic int unsigned new_frame(int onu, int length, int ending = END_NORMAL,
+                                            int count = 0, int unsigned serial = 0);
+    frame_t f;
+    if (serial == 0)
+      serial = next_serial++;
+    else if (serial >= next_serial)
+      next_serial = serial + 1;
+    f.serial = serial;
+    f.onu = onu;
+    f.length = length;
+    f.ending = ending;
+    f.count = count;
+    f.bad_length = length < 64 || length > 1518;
+    f.allowed = allowed_of(onu);
+    f.state = FS_QUEUED;
+    f.wl = -1;
+    f.beats_in = 0;
+    f.epoch = reset_epoch;
+    f.probe = 0;
+    f.counted = 0;
+    f.outstanding = 0;
+    frames[serial] = f;
+    return serial;
+  endfunction
+
+  function automatic void send_frame(int unsigned serial, int gap = 0, int pause_beat = -1,
+                                     int pause_cycles = 0, int pause_percent = 0);
+    packet_t p;
+    p.kind = PK_FRAME;
+    p.serial = serial;
+    p.gap = gap;
+    p.commands = 0;
+    p.pause_beat = pause_beat;
+    p.pause_cycles = pause_cycles;
+    p.pause_percent = pause_percent;
+    count_outstanding(serial);
+    queue_packet(p);
+  endfunction
+
+  function automatic int unsigned frame(int onu, int length, int ending = END_NORMAL, int count = 0);
+    int unsigned serial;
+    serial = new_frame(onu, length, ending, count);
+    send_frame(serial);
+    return serial;
+  endfunction
+
+  function automatic int pick_length(int mix, int fixed_length);
+    int roll;
+    case (mix)
+      FIXED: return fixed_length;
+      SMALL: return random_range(64, 160);
+      LARGE: return random_range(1000, 1518);
+      default: begin
+        roll = random_range(0, 99);
+        if (roll < 25) return 64;
+        if (roll < 35) return random_range(65, 127);
+        if (roll < 50) return 1518;
+        return random_range(64, 1518);
+      end
+    endcase
+  endfunction
+
+  // Random frames for the ONUs of the population until stopped. Frames of
+  // single-wavelength ONUs are paced so that the bench's own count of their
+  // wavelength stays within cell_limit; bonded ONUs are not paced.
+  task automatic generator(int mix, int fixed_length = 64, int error_percent = 0,
+                           int pause_percent = 0);
+    generator_stop = 0;
+    generator_running = 1;
+    while (!generator_stop) begin
+      int onu;
+      int length;
+      int wl;
+      int ending;
+      int count;
+      int unsigned serial;
+      bit sent;
+      @(negedge clk_800);
+      if (ingress_queue.size() >= 2)
+        continue;
+      sent = 0;
+      for (int attempt = 0; attempt < 4 && !sent; attempt++) begin
+        onu = population[random_range(0, population.size() - 1)];
+        length = pick_length(mix, fixed_length);
+        if (single_wavelength(allowed_of(onu))) begin
+          wl = lowest_wavelength(allowed_of(onu));
+          if (outstanding_cells[wl] + cells_of(length) > cell_limit[wl]
+              || outstanding_frames[wl] >= frame_limit)
+            continue;
+        end
+        ending = END_NORMAL;
+        count = 0;
+        if (error_percent > 0 && chance(error_percent)) begin
+          ending = chance(50) ? END_EARLY : END_LATE;
+          count = ending == END_EARLY ? random_range(1, cells_of(length) - 1) : random_range(1, 3);
+          if (cells_of(length) < 2)
+            ending = END_LATE;
+        end
+        serial = new_frame(onu, length, ending, count);
+        send_frame(serial, 0, -1, 0, pause_percent);
+        sent = 1;
+      end
+    end
+    generator_running = 0;
+  endtask
+
+  task automatic stop_generator();
+    generator_stop = 1;
+    while (generator_running)
+      @(negedge clk_800);
+    wait_ingress_idle();
+  endtask
+
+  task automatic wait_state(int unsigned serial, int state, string name, real timeout_ns = 10000.0);
+    real start;
+    start = $realtime;
+    while (frames[serial].state < state) begin
+      @(negedge clk_800);
+      if ($realtime - start > timeout_ns) begin
+        check(name, 0, $sformatf("frame %0d stuck in state %0d", serial, frames[serial].state));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void set_ready(bit [7:0] mask, int mode, int percent = 100);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      if (mask[w]) begin
+        ready_mode[w] = mode;
+        ready_percent[w] = percent;
+      end
+  endfunction
+
+  function automatic int count_unfinished(int epoch, output string list);
+    int missing;
+    missing = 0;
+    list = "";
+    foreach (frames[serial])
+      if (frames[serial].epoch == epoch && !frames[serial].bad_length
+          && frames[serial].state >= FS_INGRESS && frames[serial].state <= FS_LEAVING) begin
+        missing++;
+        if (missing <= 8)
+          list = {list, $sformatf(" %0d(onu %0d, %0d B)", serial, frames[serial].onu,
+                                  frames[serial].length)};
+      end
+    return missing;
+  endfunction
+
+  // Waits until every frame of this epoch has left, or stays missing for a while.
+  task automatic drain(real timeout_ns = 20000.0);
+    string list;
+    real start;
+    start = $realtime;
+    while (count_unfinished(reset_epoch, list) > 0 && $realtime - start < timeout_ns)
+      wait_ns(100.0);
+    wait_quiet();
+  endtask
+
+  // Every frame of this epoch left exactly once, or was dropped and counted.
+  task automatic conservation(string name, bit drops_allowed);
+    string list;
+    int missing;
+    bit [31:0] drops;
+    drain();
+    missing = count_unfinished(reset_epoch, list);
+    read_reg(DROP_COUNT, drops);
+    drops = (drops - drop_base) & 'hFFFF;
+    if (!drops_allowed)
+      check(name, missing == 0 && drops == 0,
+            $sformatf("%0d frames did not leave, DROP_COUNT rose by %0d:%s", missing, drops, list));
+    else
+      check(name, missing == drops,
+            $sformatf("%0d frames did not leave, DROP_COUNT rose by %0d:%s", missing, drops, list));
+    note($sformatf("[%s] %0d frames missing, %0d counted as dropped", name, missing, drops));
+    foreach (frames[serial])
+      if (frames[serial].epoch == reset_epoch && frames[serial].state >= FS_INGRESS
+          && frames[serial].state <= FS_LEAVING)
+        frames[serial].state = FS_VOID;
+    drop_base = (drop_base + drops) & 'hFFFF;
+  endtask
+
+  // After traffic no cell may stay counted anywhere.
+  task automatic check_empty(string name);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      expect_reg(CELLS_HELD + w, 0, name);
+    expect_reg(HOLD_ENTRIES, 0, name);
+    expect_reg(HOLD_CELLS, 0, name);
+  endtask
+
+  // With every framer stalled we hold the quotas full (768 cells in the queues,
+  // 192 in the ring) and send a 48-cell and a 16-cell frame that the ring must
+  // drop: both must be taken at once, which only a whole buffer of 1,024 cells allows.
+  task automatic check_buffer_free(string name);
+    int onus[$];
+    bit [31:0] words[$];
+    int unsigned dropped[2];
+    int waits;
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(900 + w);
+      words.push_back(entry(w));
+    end
+    onus.push_back(910);
+    words.push_back(entry(0, -1, -1, -1, 2, 'h7FFF));
+    map_onus(onus, words);
+    write_reg(FRAME_COUNT, 0);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      write_reg(WL_QUOTA + w, 96);
+    write_reg(HOLD_QUOTA, 192);
+    set_ready(8'hFF, READY_NEVER);
+    wait_quiet();
+    waits = first_beat_waits;
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      void'(frame(900 + w, 1518));
+      void'(frame(900 + w, 1518));
+    end
+    for (int k = 0; k < 4; k++)
+      void'(frame(910, 1518));
+    dropped[0] = frame(910, 1518);
+    dropped[1] = frame(910, 512);
+    wait_ingress_idle();
+    check(name, first_beat_waits == waits,
+          $sformatf("with 960 cells held, first beats waited %0d cycles for in_tready",
+                    first_beat_waits - waits));
+    wait_ns(300.0);
+    expect_reg(HOLD_ENTRIES, 4, name);
+    write_reg(910, entry(0));
+    set_ready(8'hFF, READY_ALWAYS);
+    conservation(name, 1);
+    check(name, frames[dropped[0]].state == FS_VOID && frames[dropped[1]].state == FS_VOID,
+          "the frames beyond the hold quota were not the ones dropped");
+    check_empty(name);
+  endtask
+
+  // directed cases from the model
+
+  int unsigned case_base;
+
+  task automatic compare_lists(string name);
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      bit same;
+      string seen;
+      string want;
+      same = observed[w].size() == expected[w].size();
+      foreach (expected[w][k])
+        if (k < observed[w].size() && observed[w][k] != expected[w][k])
+          same = 0;
+      if (!same) begin
+        seen = "";
+        want = "";
+        foreach (observed[w][k])
+          seen = {seen, $sformatf(" %0d", observed[w][k] - case_base)};
+        foreach (expected[w][k])
+          want = {want, $sformatf(" %0d", expected[w][k] - case_base)};
+        check(name, 0, $sformatf("wl %0d: frames%s, expected%s", w, seen, want));
+      end else
+        check(name, 1, "");
+    end
+  endtask
+
+  task automatic run_case(string file_name, string name = "");
+    logic [63:0] script [0:4095];
+    int file;
+    int reads;
+    bit in_packet;
+    string path;
+    if (name == "")
+      name = file_name;
+    path = {"tests/cases/", file_name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(name, 0, {"cannot read ", path});
+      return;
+    end
+    $fclose(file);
+    foreach (script[k])
+      script[k] = {8'hFF, 56'd0};
+    $readmemh(path, script);
+    note({"case ", name});
+    full_reset();
+    set_ready(8'hFF, READY_ALWAYS);
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      observed[w].delete();
+      expected[w].delete();
+    end
+    case_base = next_serial;
+    in_packet = 0;
+    reads = 0;
+    for (int k = 0; k < 4096; k++) begin
+      logic [63:0] word;
+      int op;
+      word = script[k];
+      op = word[63:56];
+      if (op == OP_END)
+        break;
+      case (op)
+        OP_FRAME: begin
+          int unsigned serial;
+          if (!word[32])
+            wait_quiet();
+          serial = new_frame(word[9:0], word[20:10], word[23:21], word[31:24],
+                             case_base + word[55:40]);
+          frames[serial].allowed = 8'hFF;
+          send_frame(serial);
+        end
+        OP_WRITE: begin
+          if (!in_packet)
+            wait_quiet();
+          add_write(word[47:32], word[31:0]);
+          if (!in_packet) begin
+            void'(send_packet());
+            wait_packet(last_packet);
+          end
+        end
+        OP_READ: begin
+          if (!in_packet)
+            wait_quiet();
+          add_read(word[47:32], word[31:0], word[54:48], word[55], 1, name);
+          reads++;
+          if (!in_packet) begin
+            int target;
+            target = responses + send_packet();
+            wait_responses(target, name);
+          end
+        end
+        OP_COMMAND: add_command(word[49:0]);
+        OP_BEGIN: begin
+          wait_quiet();
+          in_packet = 1;
+        end
+        OP_END_PACKET: begin
+          int target;
+          in_packet = 0;
+          target = responses + send_packet();
+          wait_responses(target, name);
+        end
+        OP_TICK: begin
+          wait_quiet();
+          tick();
+        end
+        OP_QUIET: wait_quiet();
+        OP_STALL: begin
+          wait_quiet();
+          for (int w = 0; w < WAVELENGTHS; w++)
+            ready_mode[w] = word[w] ? READY_NEVER : READY_ALWAYS;
+        end
+        OP_EXPECT: begin
+          int unsigned serial;
+          serial = case_base + word[15:0];
+          expected[word[18:16]].push_back(serial);
+          check(name, aborted(frames[serial]) == word[19],
+                $sformatf("frame %0d: the bench and the model disagree on its abort", word[15:0]));
+        end
+        OP_CHECK: compare_lists(name);
+        OP_POLL: begin
+          bit [31:0] value;
+          int tries;
+          wait_quiet();
+          for (tries = 0; tries < 40; tries++) begin
+            read_reg(word[47:32], value, name);
+            if (value == word[31:0])
+              break;
+            wait_ns(200.0);
+          end
+          check(name, value == word[31:0],
+                $sformatf("entry %0d still %08h, expected %08h after the sweep", word[47:32], value,
+                          word[31:0]));
+        end
+        default: check(name, 0, $sformatf("unknown case opcode %02h at word %0d", op, k));
+      endcase
+    end
+    wait_quiet();
+    compare_lists(name);
+  endtask
+
+  // start of every run
+
+  task automatic start();
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      ready_mode[w] = READY_ALWAYS;
+      ready_percent[w] = 100;
+      cell_limit[w] = 96;
+    end
+    response_ready_mode = READY_ALWAYS;
+    {rst_800_n, rst_400_n, rst_200_n} = 3'b000;
+    wait_cycles(6);
+    align_pulse(0);
+    wait_cycles(24);
+    drive_resets(3'b111);
+    wait_ready("reset");
+    drop_base = 0;
+  endtask
+
+  // workload: all eight wavelengths at line rate, then 65-byte frames
+
+  task automatic run_workload();
+    int onus[$];
+    bit [31:0] words[$];
+    int lowest;
+    real rate;
+    real r8;
+    for (int i = 0; i < 6; i++)
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        onus.push_back(100 + 8 * i + w);
+        words.push_back(entry(w));
+      end
+    population = onus;
+    map_onus(onus, words);
+    set_ready(8'hFF, READY_LINE);
+    fork
+      ticker(2000.0);
+      generator(MIX);
+    join_none
+    wait_ns(1000.0);
+    clear_rates();
+    measure = 1;
+    wait_ns(5000.0);
+    measure = 0;
+    stop_generator();
+    rate = line_rate(8'hFF, lowest);
+    note($sformatf("mixed frames: lowest line rate %0.2f%% on wl %0d, ingress %0.2f%%", rate, lowest,
+                   ingress_rate()));
+
+    // R8: 65-byte frames, queues filled first so that every engine reads at once
+    drain();
+    set_ready(8'hFF, READY_NEVER);
+    for (int k = 0; k < 30; k++)
+      for (int w = 0; w < WAVELENGTHS; w++)
+        void'(frame(100 + w, 65));
+    wait_ingress_idle();
+    begin
+      longint cycles[WAVELENGTHS];
+      longint beats[WAVELENGTHS];
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        cycles[w] = rate_ready_cycles[w];
+        beats[w] = rate_beats[w];
+      end
+      set_ready(8'hFF, READY_LINE);
+      measure = 1;
+      fork
+        generator(FIXED, 65);
+      join_none
+      wait_ns(2500.0);
+      measure = 0;
+      stop_generator();
+      r8 = 1000.0;
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        real wl_rate;
+        if (rate_ready_cycles[w] == cycles[w])
+          continue;
+        wl_rate = 100.0 * real'(rate_beats[w] - beats[w]) / real'(rate_ready_cycles[w] - cycles[w]);
+        if (wl_rate < r8)
+          r8 = wl_rate;
+      end
+      note($sformatf("65-byte frames: lowest line rate %0.2f%%", r8));
+    end
+    ticker_stop = 1;
+    check("R8 65-byte frames at line rate", r8 >= 100.0,
+          $sformatf("lowest line rate with 65-byte frames %0.2f%%", r8));
+    rate = line_rate(8'hFF, lowest);
+    $display("FIGURE line_rate_pct %0.2f", rate);
+    $display("FIGURE ingress_rate_pct %0.2f", ingress_rate());
+    check("line rate at least 100%", rate >= 100.0,
+          $sformatf("lowest line rate %0.2f%% on wl %0d", rate, lowest));
+    check("ingress rate at least 100%", ingress_rate() >= 100.0,
+          $sformatf("ingress rate %0.2f%%", ingress_rate()));
+    conservation("workload conservation", 0);
+    check_empty("workload conservation");
+  endtask
+
+  // latency: seven wavelengths saturated, single frames for the eighth
+
+  task automatic run_latency();
+    int onus[$];
+    bit [31:0] words[$];
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(200 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    population = {200, 201, 202, 203, 204, 205, 206};
+    set_ready(8'h7F, READY_ALWAYS);
+    set_ready(8'h80, READY_ALWAYS);
+    fork
+      generator(LARGE);
+    join_none
+    wait_ns(800.0);
+    for (int k = 0; k < 24; k++) begin
+      int unsigned serial;
+      wait_ns(real'(random_range(60, 200)));
+      serial = new_frame(207, pick_length(MIX, 64));
+      frames[serial].probe = 1;
+      send_frame(serial);
+      wait_state(serial, FS_LEFT, "R7 first beat within 60 ns");
+      while (egress_valid[7])
+        wait_cycles(4);
+    end
+    stop_generator();
+    $display("FIGURE first_beat_ns %0.2f", worst_first_beat_ns);
+    check("R7 first beat within 60 ns", probes_seen == 24,
+          $sformatf("%0d of 24 probe frames seen", probes_seen));
+    conservation("latency conservation", 0);
+  endtask
+
+  // scheduling cases of the model
+
+  task automatic run_tuning();
+    run_case("hold_order");
+    run_case("tuning", "R6 tuning timer across the wrap");
+    run_case("bonded");
+    run_case("retune");
+    run_case("drops");
+  endtask
+
+  // budgets and the frame tick, with a tick swept across the debit of a frame
+
+  // One frame of ONU 70 and one tick, the tick from 32 clk_800 cycles before the
+  // frame's first beat to 14 after it in steps of two: odd steps hold the frame
+  // back by one clk_400 cycle, which moves the tick two clk_800 cycles earlier.
+  function automatic int unsigned queue_frame_at(int onu, int length, int gap);
+    int unsigned serial;
+    serial = new_frame(onu, length);
+    send_frame(serial, gap);
+    return serial;
+  endfunction
+
+  task automatic tick_near_frame(input int step, input int length, output int unsigned serial);
+    int lead;
+    int first;
+    lead = (step + 1) / 2 - 8;
+    first = lead < 0 ? lead : 0;
+    for (int point = first; point <= lead + 1 || point <= 0; point++) begin
+      to_slow_drive_point();
+      if (point == 0)
+        serial = queue_frame_at(70, length, step % 2);
+      if (point == lead)
+        frame_tick = 1;
+      if (point == lead + 1)
+        frame_tick = 0;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_budget();
+    bit [31:0] value;
+    int after_debit[$];
+    int reload;
+    int length;
+    run_case("budget_tick");
+    full_reset();
+    set_ready(8'hFF, READY_ALWAYS);
+    reload = 4000;
+    length = 1000;
+    write_reg(70, entry(4));
+    write_reg(BUDGET_RELOAD, reload);
+    tick();
+    wait_quiet();
+    for (int step = 0; step < 24; step++) begin
+      int unsigned serial;
+      bit [31:0] count_before;
+      read_reg(FRAME_COUNT, count_before);
+      wait_quiet();
+      tick_near_frame(step, length, serial);
+      read_reg(BUDGET + 4, value);
+      check("tick in the cycle of a debit", value == reload - length || value == reload,
+            $sformatf("step %0d: BUDGET[4] %0d, expected %0d or %0d", step, value, reload - length,
+                      reload));
+      after_debit.push_back(value == reload);
+      expect_reg(BUDGET + 1, reload, "tick in the cycle of a debit");
+      expect_reg(FRAME_COUNT, (count_before + 1) & 'hFFFF, "tick in the cycle of a debit");
+      check("tick in the cycle of a debit", frames[serial].state == FS_LEFT && frames[serial].wl == 4,
+            $sformatf("step %0d: frame %0d did not leave on wl 4", step, serial));
+    end
+    foreach (after_debit[k])
+      if (k > 0)
+        check("tick in the cycle of a debit", !(after_debit[k - 1] && !after_debit[k]),
+              $sformatf("the tick at step %0d came before the debit, at step %0d after it", k, k - 1));
+    check("tick in the cycle of a debit", after_debit[0] == 0 && after_debit[after_debit.size() - 1] == 1,
+          "the sweep did not reach across the debit");
+
+    // the old budget is too small, so the frame waits for the tick whichever comes first
+    for (int step = 4; step < 20; step += 2) begin
+      tick();
+      wait_quiet();
+      void'(frame(70, 1500));
+      void'(frame(70, 1500));
+      void'(frame(70, 500));
+      wait_quiet();
+      expect_reg(BUDGET + 4, 500, "tick in the cycle of a debit");
+      begin
+        int unsigned serial;
+        tick_near_frame(step, length, serial);
+      end
+      expect_reg(BUDGET + 4, reload - length, "tick in the cycle of a debit");
+      expect_reg(HOLD_ENTRIES, 0, "tick in the cycle of a debit");
+    end
+    conservation("budget conservation", 0);
+  endtask
+
+  // configuration cases and the collisions that reach the ports
+
+  task automatic run_config();
+    bit [31:0] value;
+    bit low_seen;
+    int target;
+    run_case("frames", "frames, R4 early and late tlast");
+    run_case("config");
+
+    // a configuration write meets the retune mark of a frame of the same ONU
+    full_reset();
+    set_ready(8'hFF, READY_ALWAYS);
+    write_reg(BACKLOG_THRESHOLD, 0);
+    write_reg(61, entry(2, -1, -1, -1, 1));
+    write_reg(63, entry(5));
+    set_ready(8'h04, READY_NEVER);
+    void'(frame(61, 1518));
+    wait_quiet();
+    for (int gap = 0; gap < 10; gap++) begin
+      bit [31:0] written;
+      write_reg(62, entry(2));
+      wait_quiet();
+      written = entry(3, -1, -1, -1, 0, gap + 1);
+      void'(new_frame(62, 64));
+      frames[next_serial - 1].allowed = 8'h0C;
+      send_frame(next_serial - 1);
+      add_write(62, written);
+      void'(send_packet(gap));
+      wait_quiet();
+      expect_reg(62, written, "configuration write meets a write-back");
+    end
+
+    // the same with the return to stable of a passed timer
+    write_reg(FRAME_COUNT, 50);
+    for (int gap = 0; gap < 10; gap++) begin
+      bit [31:0] written;
+      write_reg(63, entry(5, -1, -1, -1, 2, 50));
+      wait_quiet();
+      written = entry(6, -1, -1, -1, 0, gap + 100);
+      void'(new_frame(63, 64));
+      frames[next_serial - 1].allowed = 8'h60;
+      send_frame(next_serial - 1);
+      add_write(63, written);
+      void'(send_packet(gap));
+      wait_quiet();
+      expect_reg(63, written, "configuration write meets a write-back");
+    end
+    set_ready(8'hFF, READY_ALWAYS);
+
+    // a write to FRAME_COUNT and a tick at about the same time
+    for (int step = 0; step < 8; step++) begin
+      bit [31:0] count;
+      count = 'h4000 + 16 * step;
+      add_write(FRAME_COUNT, count);
+      void'(send_packet());
+      wait_cycles(4 * step);
+      tick();
+      wait_quiet();
+      read_reg(FRAME_COUNT, value);
+      check("FRAME_COUNT write meets a tick", value == count || value == count + 1,
+            $sformatf("FRAME_COUNT %04h after writing %04h", value, count));
+    end
+
+    // reads faster than responses leave hold in_tready low, and none is lost
+    response_ready_mode = READY_NEVER;
+    for (int k = 0; k < 64; k++)
+      add_read(WL_QUOTA + k % 8, 96, 0, 0, 1, "reads wait for the response stream");
+    target = responses + send_packet();
+    low_seen = 0;
+    for (int k = 0; k < 800; k++) begin
+      @(negedge clk_800);
+      if (ingress_busy && !in_tready)
+        low_seen = 1;
+    end
+    check("reads wait for the response stream", low_seen,
+          "in_tready never fell with 64 reads and the response stream stalled");
+    response_ready_mode = READY_ALWAYS;
+    wait_responses(target, "reads wait for the response stream");
+
+    // two packets of reads in flight
+    add_read(HOLD_QUOTA, 192, 0, 0, 1, "two reads in flight");
+    add_read(BACKLOG_THRESHOLD, 0, 0, 0, 1, "two reads in flight");
+    void'(send_packet());
+    add_read(WL_QUOTA + 7, 96, 0, 0, 1, "two reads in flight");
+    add_read('h1005, 0, 0, 1, 1, "two reads in flight");
+    target = responses + send_packet();
+    wait_responses(target, "two reads in flight");
+    conservation("configuration conservation", 0);
+  endtask
+
+  // resets: each alone in mid-traffic, all together, from a random state
+
+  task automatic check_registers_after(string name, bit own);
+    expect_reg(BACKLOG_THRESHOLD, own ? 64 : 100, name);
+    expect_reg(HOLD_QUOTA, own ? 192 : 150, name);
+    expect_reg(WL_QUOTA + 0, own ? 96 : 90, name);
+    expect_reg(BUDGET_RELOAD, own ? 155468 : 150000, name);
+    if (own) begin
+      drop_base = 0;
+      write_reg(BACKLOG_THRESHOLD, 100);
+      write_reg(WL_QUOTA + 0, 90);
+      write_reg(HOLD_QUOTA, 150);
+      write_reg(BUDGET_RELOAD, 150000);
+    end
+  endtask
+
+  task automatic reset_in_traffic(bit [2:0] low, real length_ns, int slot, bit open_response);
+    string name;
+    int target;
+    real start;
+    name = "R5 reset port rules";
+    start = $realtime;
+    while ((!ingress_open || !generator_running) && $realtime - start < 400.0)
+      @(negedge clk_800);
+    if (open_response) begin
+      response_beats_mark = response_beats;
+      response_ready_mode = READY_ONE_BEAT;
+      add_read(FRAME_COUNT, 0, 0, 0, 0, name);
+      void'(send_packet());
+      start = $realtime;
+      while (response_beats == response_beats_mark && $realtime - start < 400.0)
+        @(negedge clk_800);
+    end
+    note($sformatf("reset %03b low for %0.1f ns at slot %0d", low, length_ns, slot));
+    reset_pulse(low, length_ns, slot);
+
+    // an access in the first cycle after the reset: a read goes next in line
+    add_read(BACKLOG_THRESHOLD, low[2] ? 64 : 100, 0, 0, 1, "R5 access right after reset");
+    begin
+      packet_t p;
+      p.kind = PK_CONFIG;
+      p.commands = 1;
+      p.gap = 0;
+      p.pause_beat = -1;
+      p.pause_cycles = 0;
+      p.pause_percent = 0;
+      command_queue.push_front(pending.pop_front());
+      queue_packet(p, 1);
+    end
+    response_ready_mode = READY_RANDOM;
+    wait_ready(name);
+    target = responses + 1;
+    wait_responses(target, "R5 access right after reset");
+    check_registers_after("R5 registers after reset", low[2]);
+  endtask
+
+  task automatic run_resets();
+    int onus[$];
+    bit [31:0] words[$];
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(600 + w);
+      words.push_back(entry(w));
+      onus.push_back(608 + w);
+      words.push_back(entry(w));
+    end
+    onus.push_back(620);
+    words.push_back(entry(0, 4));
+    onus.push_back(621);
+    words.push_back(entry(2, 3, 6));
+    map_onus(onus, words);
+    population = onus;
+    write_reg(BACKLOG_THRESHOLD, 100);
+    write_reg(WL_QUOTA + 0, 90);
+    write_reg(HOLD_QUOTA, 150);
+    write_reg(BUDGET_RELOAD, 150000);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 80;
+    set_ready(8'hFF, READY_RANDOM, 70);
+    response_ready_mode = READY_RANDOM;
+    response_ready_percent = 80;
+    fork
+      generator(MIX, 64, 5);
+    join_none
+
+    // each reset alone, the fall swept over the four clk_800 cycles of a clk_200 period
+    for (int domain = 0; domain < 3; domain++)
+      for (int slot = 0; slot < 4; slot++) begin
+        wait_ns(real'(random_range(100, 250)));
+        reset_in_traffic(3'b100 >> domain, slot == 3 ? 45.0 : 20.0, slot, slot == 1);
+      end
+
+    // all three together at the minimum length
+    for (int slot = 0; slot < 4; slot++) begin
+      wait_ns(real'(random_range(100, 250)));
+      reset_in_traffic(3'b111, 20.0, slot, slot == 2);
+    end
+
+    // from a random state: random traffic, then a random reset at a random cycle
+    for (int k = 0; k < 4; k++) begin
+      bit [2:0] low;
+      low = k == 3 ? 3'b111 : 3'b100 >> random_range(0, 2);
+      wait_ns(real'(random_range(50, 500)));
+      reset_in_traffic(low, real'(random_range(20, 50)), random_range(0, 3), 0);
+    end
+
+    // a clean epoch for the conservation check
+    stop_generator();
+    reset_pulse(3'b111, 20.0, 1);
+    wait_ready("R5 reset port rules");
+    check_registers_after("R5 registers after reset", 1);
+    fork
+      generator(MIX);
+    join_none
+    wait_ns(1500.0);
+    stop_generator();
+    conservation("R5 reset port rules", 0);
+    check_empty("R5 no cell left after resets");
+    check_buffer_free("R5 no cell left after resets");
+  endtask
+
+  // align: the divided clocks at the ports, a realign under traffic and after resets
+
+  task automatic run_align();
+    int onus[$];
+    bit [31:0] words[$];
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(700 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    population = onus;
+    set_ready(8'hFE, READY_RANDOM, 60);
+    set_ready(8'h01, READY_ALWAYS);
+    fork
+      generator(MIX);
+    join_none
+    wait_ns(800.0);
+
+    // an align in the phase the divider already has changes nothing
+    align_pulse(0);
+    wait_ns(600.0);
+    stop_generator();
+    drain();
+
+    // a new phase while wl 0 streams a frame that only the edge watcher checks
+    for (int shift = 1; shift < 4; shift++) begin
+      int unsigned serial;
+      serial = frame(700, 1518);
+      wait_state(serial, FS_LEAVING, "align: outputs change on divided edges");
+      monitor_off[0] = 1;
+      frames[serial].state = FS_WAIVED;
+      release_cells(serial);
+      wait_ns(100.0);
+      note($sformatf("align moves the divided clocks by %0d clk_800 cycles", shift));
+      align_pulse(shift);
+      wait_ns(1000.0);
+      while (egress_valid[0])
+        wait_cycles(4);
+      wait_cycles(16);
+      monitor_off[0] = 0;
+      fork
+        generator(MIX);
+      join_none
+      wait_ns(500.0);
+      stop_generator();
+      drain();
+    end
+
+    // the phase holds across resets without align
+    fork
+      generator(MIX);
+    join_none
+    wait_ns(300.0);
+    reset_pulse(3'b111, 20.0, 2);
+    wait_ready("align: phase holds across reset");
+    wait_ns(400.0);
+    reset_pulse(3'b100, 25.0, 3);
+    wait_ready("align: phase holds across reset");
+    wait_ns(400.0);
+    stop_generator();
+    conservation("align conservation", 0);
+  endtask
+
+  // back-pressure: a tuning ONU and a stalled framer, then three stalled framers
+
+  task automatic run_backpressure();
+    int onus[$];
+    bit [31:0] words[$];
+    int lowest;
+    real rate;
+    bit [31:0] value;
+    onus = {300, 301};
+    words = {entry(0, -1, -1, -1, 2, 'h7000), entry(1)};
+    for (int w = 2; w < WAVELENGTHS; w++) begin
+      onus.push_back(300 + w);
+      words.push_back(entry(w));
+      onus.push_back(310 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    population = onus[2:$];
+    set_ready(8'hFC, READY_LINE);
+    set_ready(8'h02, READY_NEVER);
+    set_ready(8'h01, READY_ALWAYS);
+    fork
+      generator(MIX);
+    join_none
+    fork
+      begin
+        for (int k = 0; k < 36; k++) begin
+          wait_ns(120.0);
+          void'(frame(300, pick_length(MIX, 64)));
+          void'(frame(301, pick_length(MIX, 64)));
+        end
+      end
+    join_none
+    wait_ns(1000.0);
+    clear_rates();
+    measure_mask = 8'hFC;
+    measure = 1;
+    wait_ns(3500.0);
+    measure = 0;
+    stop_generator();
+    rate = line_rate(8'hFC, lowest);
+    note($sformatf("R2: lowest line rate %0.2f%% on wl %0d, ingress %0.2f%%", rate, lowest,
+                   ingress_rate()));
+    check("R2 free wavelengths keep line rate", rate >= 100.0,
+          $sformatf("lowest line rate %0.2f%% on wl %0d", rate, lowest));
+    check("R2 ingress not blocked by held frames", ingress_rate() >= 100.0,
+          $sformatf("ingress rate %0.2f%%", ingress_rate()));
+    read_reg(DROP_COUNT, value);
+    check("R2 held frames are dropped and counted", value > 0, "no frame dropped with the ring overrun");
+    write_reg(300, entry(0));
+    set_ready(8'h02, READY_ALWAYS);
+    conservation("R2 held frames are dropped and counted", 1);
+    foreach (frames[serial])
+      if (frames[serial].state == FS_VOID && frames[serial].onu != 300 && frames[serial].onu != 301
+          && frames[serial].epoch == reset_epoch)
+        check("R2 held frames are dropped and counted", 0,
+              $sformatf("frame %0d of ONU %0d was dropped", serial, frames[serial].onu));
+    check_empty("R2 held frames are dropped and counted");
+
+    // three stalled framers: the other five keep line rate and configuration gets through
+    onus = {300, 301};
+    words = {entry(0), entry(1)};
+    map_onus(onus, words);
+    population = onus;
+    for (int w = 2; w < WAVELENGTHS; w++)
+      population.push_back(300 + w);
+    set_ready(8'hFF, READY_LINE);
+    set_ready(8'hA4, READY_NEVER);
+    fork
+      generator(MIX);
+    join_none
+    wait_ns(1000.0);
+    clear_rates();
+    measure_mask = 8'h5B;
+    measure = 1;
+    for (int k = 0; k < 6; k++) begin
+      real start;
+      start = $realtime;
+      expect_reg(WL_QUOTA + k, 96, "configuration with three framers stalled");
+      check("configuration with three framers stalled", $realtime - start < 1500.0,
+            $sformatf("a read took %0.1f ns", $realtime - start));
+      wait_ns(400.0);
+    end
+    measure = 0;
+    stop_generator();
+    rate = line_rate(8'h5B, lowest);
+    check("three stalled framers, five at line rate", rate >= 100.0,
+          $sformatf("lowest line rate %0.2f%% on wl %0d", rate, lowest));
+    set_ready(8'hFF, READY_ALWAYS);
+    conservation("three stalled framers, five at line rate", 0);
+    check_empty("three stalled framers, five at line rate");
+  endtask
+
+  // R1: one wavelength oversubscribed with minimum frames that retry from the ring
+
+  task automatic run_oversubscribe();
+    int onus[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    for (int k = 0; k < 8; k++) begin
+      onus.push_back(400 + k);
+      words.push_back(entry(0));
+    end
+    for (int w = 1; w < WAVELENGTHS; w++) begin
+      onus.push_back(410 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    for (int w = 1; w < WAVELENGTHS; w++)
+      write_reg(WL_QUOTA + w, 40);
+    write_reg(WL_QUOTA + 0, 400);
+    expect_reg(WL_QUOTA + 0, 400, "R1 no frame lost at almost full");
+    set_ready(8'h01, READY_RANDOM, 50);
+    set_ready(8'hFE, READY_RANDOM, 80);
+    population = onus[0:7];
+    cell_limit[0] = 100000;
+    frame_limit = 100000;
+    fork
+      generator(FIXED, 64);
+    join_none
+    for (int k = 0; k < 6; k++) begin
+      wait_ns(500.0);
+      void'(frame(411 + k % 7, 200));
+    end
+    stop_generator();
+    read_reg(DROP_COUNT, value);
+    note($sformatf("R1: %0d frames dropped at the full ring", value));
+    set_ready(8'h01, READY_ALWAYS);
+    conservation("R1 no frame lost at almost full", 1);
+    check_empty("R1 no cell leaks");
+    write_reg(WL_QUOTA + 0, 96);
+    for (int w = 1; w < WAVELENGTHS; w++)
+      write_reg(WL_QUOTA + w, 96);
+    check_buffer_free("R1 no cell leaks");
+  endtask
+
+  // R3 and R4: the last free cells with every engine reading, and a writer behind the reader
+
+  task automatic run_buffer();
+    int onus[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(500 + w);
+      words.push_back(entry(w));
+    end
+    onus.push_back(510);
+    words.push_back(entry(1, -1, -1, -1, 2, 'h7000));
+    map_onus(onus, words);
+
+    // R4: pauses of in_tvalid inside frames on idle wavelengths
+    set_ready(8'hFF, READY_ALWAYS);
+    begin
+      int unsigned serial;
+      serial = new_frame(503, 1518);
+      send_frame(serial, 0, 6, 80);
+      serial = new_frame(504, 1518);
+      send_frame(serial, 0, 2, 40);
+      serial = new_frame(505, 700);
+      send_frame(serial, 0, 1, 30);
+      wait_quiet();
+      for (int k = 0; k < 12; k++) begin
+        serial = new_frame(500 + k % 8, random_range(64, 1518));
+        send_frame(serial, 0, -1, 0, 30);
+      end
+      serial = new_frame(506, 1518, END_EARLY, 5);
+      send_frame(serial, 0, 3, 30);
+      serial = new_frame(507, 640, END_LATE, 3);
+      send_frame(serial, 0, 2, 25);
+      serial = new_frame(502, 64, END_EARLY, 1);
+      send_frame(serial);
+      serial = new_frame(501, 100, END_LATE, 1);
+      send_frame(serial, 0, 3, 20);
+      wait_quiet();
+    end
+    population = onus[0:7];
+    fork
+      generator(MIX, 64, 20, 10);
+    join_none
+    wait_ns(2000.0);
+    stop_generator();
+    conservation("R4 cut-through behind a paused writer", 0);
+    read_reg(ABORT_COUNT, value);
+    begin
+      int aborts;
+      aborts = 0;
+      foreach (frames[serial])
+        if (aborted(frames[serial]) && frames[serial].state == FS_LEFT)
+          aborts++;
+      check("R4 early and late tlast", value == aborts,
+            $sformatf("ABORT_COUNT %0d, %0d aborted frames sent", value, aborts));
+    end
+    check_empty("R4 cut-through behind a paused writer");
+
+    // R3: fill the quotas and the ring, then release every framer at once and
+    // keep writing small frames into the last free cells
+    for (int round = 0; round < 2; round++) begin
+      set_ready(8'hFF, READY_NEVER);
+      wait_quiet();
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        void'(frame(500 + w, 1518));
+        void'(frame(500 + w, 1518));
+      end
+      for (int k = 0; k < 4; k++)
+        void'(frame(510, 1518));
+      wait_ingress_idle();
+      wait_ns(200.0);
+      for (int w = 0; w < WAVELENGTHS; w++)
+        cell_limit[w] = 96;
+      set_ready(8'hFF, round == 0 ? READY_ALWAYS : READY_RANDOM, 90);
+      fork
+        generator(SMALL);
+      join_none
+      for (int k = 0; k < 10; k++) begin
+        wait_ns(150.0);
+        void'(frame(510, 128));
+      end
+      stop_generator();
+      write_reg(510, entry(1));
+      set_ready(8'hFF, READY_ALWAYS);
+      conservation("R3 last free cells with eight readers", 1);
+      write_reg(510, entry(1, -1, -1, -1, 2, 'h7000));
+    end
+    check_empty("R3 last free cells with eight readers");
+    check_buffer_free("R3 R4 whole buffer free afterwards");
+  endtask
+
+  // random: bonded and single ONUs, random framers, errors, ticks and reads
+
+  task automatic run_random();
+    int onus[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    for (int k = 0; k < 16; k++) begin
+      onus.push_back(800 + k);
+      words.push_back(entry(k % 8));
+    end
+    onus = {onus, 820, 821, 822, 823};
+    words = {words, entry(0, 1), entry(2, 5, 7), entry(3, 4, 6, 1), entry(7, 6)};
+    map_onus(onus, words);
+    population = onus;
+    write_reg(BUDGET_RELOAD, 2500);
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      set_ready(8'(1 << w), READY_RANDOM, random_range(40, 100));
+      cell_limit[w] = 64;
+    end
+    response_ready_mode = READY_RANDOM;
+    response_ready_percent = 60;
+    tick();
+    fork
+      ticker(1000.0);
+      generator(MIX, 64, 5, 5);
+    join_none
+    for (int k = 0; k < 10; k++) begin
+      wait_ns(500.0);
+      read_reg(FRAME_COUNT, value);
+      write_reg(1000 + k, entry(k % 8, (k + 3) % 8));
+      expect_reg(1000 + k, entry(k % 8, (k + 3) % 8), "random configuration");
+    end
+    stop_generator();
+    ticker_stop = 1;
+    write_reg(BUDGET_RELOAD, 155468);
+    tick();
+    set_ready(8'hFF, READY_ALWAYS);
+    conservation("random conservation", 1);
+    check_empty("random conservation");
+  endtask
+
+  // run selection and the end of a run
+
+  initial begin
+    real limit_us;
+    int lowest;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    note($sformatf("test %s, seed %0d, clk_800 period %0.3f ns", test, seed, period_ns));
+    start();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "tuning": run_tuning();
+      "budget": run_budget();
+      "config": run_config();
+      "resets": run_resets();
+      "align": run_align();
+      "backpressure": run_backpressure();
+      "oversubscribe": run_oversubscribe();
+      "buffer": run_buffer();
+      "random": run_random();
+      default: check("bench", 0, {"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", edge_count);
+    report();
+    if (errors == 0 && check_runs.size() > 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
