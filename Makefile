@@ -32,4 +32,5 @@ model:
 cases:
 	python3 model/make_cases.py tests/cases
 
--include flow/flow.mk
+include flow/flow.mk
+include scripts/four_state.mk
