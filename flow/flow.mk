@@ -1,0 +1,104 @@
+# ORFS flow through placement, floorplan and scan checks, early sign-off
+
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_BUILD := build/flow
+FLOW_CORES := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/waterton_dtm/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/waterton_dtm/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_VARS := $(FLOW_BUILD)/objects/asap7/waterton_dtm/base/vars.sh
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+STAMP := python3 flow/scripts/stamp.py --vars $(FLOW_VARS)
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
+
+.PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place
+.PHONY: flow-checks flow-paths flow-picture check-floorplan check-floorplan-cases signoff-early flow-ci flow-clean
+
+# A stage reruns when the digest of what it reads differs from its stamp.
+# Arguments: stage, stamp options, ORFS targets, result that must exist.
+define run-stage
+	@mkdir -p $(FLOW_STAMPS)
+	@digest=$$($(STAMP) $(2)) || exit 1; \
+	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "flow $(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(ORFS) $(3) && \
+	  echo "$$digest" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+flow-vars:
+	@$(ORFS) vars > /dev/null
+
+# synthesis, ahead of the constraints: yosys takes its clock period from ABC_CLOCK_PERIOD_IN_PS
+flow-synth: flow-vars
+	$(call run-stage,synth,--stage synth --skip SDC_FILE --name SYNTH_SCRIPT --name CLOCK_GATE_CELL --name CLOCK_GATE_MIN_FLOPS,do-yosys-canonicalize do-yosys,1_2_yosys.v)
+
+# netlist with constraints, floorplan, macros, taps, grid and scan flops
+flow-floorplan: flow-synth
+	@cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call run-stage,floorplan,--stage floorplan --name SDC_FILE --name CORE_TARGET_UTILIZATION --name CORE_WIDTH_TO_HEIGHT $(addprefix --file ,$(FLOW_SDC) flow/scripts/scan_common.tcl $(FLOW_STAMPS)/synth),do-1_synth do-floorplan,2_floorplan.odb)
+
+# timing-driven global placement and scan stitching
+flow-global-place: flow-floorplan
+	$(call run-stage,global-place,--stage place --name SCAN_CHAINS --file flow/scripts/scan_common.tcl --file $(FLOW_STAMPS)/floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
+
+# repair and detailed placement
+flow-place: flow-global-place
+	$(call run-stage,place,--stage place --file $(FLOW_STAMPS)/global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
+
+# constraints, macros and supplies of the newest placed database
+FLOW_PLACED = $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2> /dev/null | head -1)
+
+flow-checks: flow-vars
+	@test -n "$(FLOW_PLACED)" || { echo "flow-checks: no placed database"; exit 1; }
+	@for mode in func shift; do \
+	  CHECK_VARIABLES=$(FLOW_VARS:.sh=.tcl) CHECK_DATABASE=$(FLOW_PLACED) CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_REPORT=$(FLOW_REPORTS)/unconstrained_$$mode.txt \
+	  $(OPENROAD_CHECK) -log $(FLOW_REPORTS)/design_checks_$$mode.log flow/scripts/check_design.tcl > /dev/null; \
+	  echo "design checks in $$mode mode on $(FLOW_PLACED)"; \
+	  python3 flow/scripts/check_log.py $(FLOW_REPORTS)/design_checks_$$mode.log || exit 1; \
+	done
+
+# worst paths by clock and the Vt mix, and a picture for the run records
+flow-paths: flow-vars
+	@test -n "$(FLOW_PLACED)" || { echo "flow-paths: no placed database"; exit 1; }
+	REPORT_VARIABLES=$(FLOW_VARS:.sh=.tcl) REPORT_DATABASE=$(FLOW_PLACED) REPORT_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
+	  REPORT_COUNT=400 $(OPENROAD_CHECK) flow/scripts/report_paths.tcl > $(FLOW_REPORTS)/paths.txt
+	sed -n '/^summary/,/^paths/p' $(FLOW_REPORTS)/paths.txt
+
+flow-picture:
+	@test -n "$(FLOW_PLACED)" || { echo "flow-picture: no placed database"; exit 1; }
+	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_PLACED) $(FLOW_REPORTS)/placement.png
+
+check-floorplan:
+	@test -n "$(FLOW_PLACED)" || { echo "check-floorplan: no placed database"; exit 1; }
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_PLACED)
+
+# each case must fail the floorplan check
+check-floorplan-cases:
+	@test -n "$(FLOW_PLACED)" || { echo "check-floorplan-cases: no placed database"; exit 1; }
+	@for config in tests/cases/floorplan_*.mk; do \
+	  if openroad -python -exit scripts/check_floorplan.py --config $$config --odb $(FLOW_PLACED) > $(FLOW_REPORTS)/$$(basename $$config .mk).log 2>&1; then \
+	    echo "$$config: passed the floorplan check but must fail"; exit 1; \
+	  else \
+	    echo "$$config: fails as expected"; grep FAIL $(FLOW_REPORTS)/$$(basename $$config .mk).log; \
+	  fi; \
+	done
+
+signoff-early:
+	@test -n "$(FLOW_PLACED)" || { echo "signoff-early: no placed database"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff_early
+
+# what CI runs from a clean checkout
+flow-ci: flow-global-place
+	$(MAKE) --no-print-directory flow-checks check-floorplan check-floorplan-cases signoff-early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow in ``flow/``, with its record beside it when
+the run decided something. Timing is at SS (0.63 V, 100 C) with ideal clocks,
+5% derates and the specification's uncertainty, estimated from placement
+parasitics by ``flow/scripts/report_paths.tcl``. WNS and TNS cover setup on all
+three functional clocks, and the worst clock is named. Hold is the worst hold
+slack, before any hold repair. Overflow is global placement's final overflow.
+No run has reached routing yet, so there is no DRC count. Area is the
+standard-cell area after the stage, without the 15,917 um2 of macros.
+Every figure that rests on the SRAMs rests on their typical-only models and
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001-first-placement.rst>`_
+     - global placement
+     - -179.8 (clk_800)
+     - -19,323
+     - 3.6
+     - 0.099
+     - not routed
+     - 13,158
+   * - `002 <002-channel-blockages.rst>`_
+     - detailed placement failed
+     - not measured
+     - not measured
+     - not measured
+     - 0.099
+     - not routed
+     - 13,115
+   * - `003 <003-bank-channels.rst>`_
+     - detailed placement failed
+     - not measured
+     - not measured
+     - not measured
+     - 0.098
+     - not routed
+     - not measured
+   * - `004 <004-queue-channels.rst>`_
+     - detailed placement, check failed
+     - -372.7 (clk_800)
+     - -13,497
+     - -1.9
+     - 0.099
+     - not routed
+     - not measured
+   * - `005 <005-soft-blockages.rst>`_
+     - detailed placement
+     - -147.4 (clk_800)
+     - -14,286
+     - -3.2
+     - 0.099
+     - not routed
+     - 12,288
