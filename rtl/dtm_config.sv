@@ -32,6 +32,7 @@ module dtm_config
   input  logic                             cm_req_ready,
   input  logic                             cm_rsp_valid,
   input  logic [31:0]                      cm_rsp_rdata,
+  output logic                             cfg_busy,
 
   input  logic [15:0]                      frame_count,
   input  logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -75,6 +76,11 @@ module dtm_config
   logic [31:0] command_data;
 
   assign cmd_pop = (state == IDLE) & cmd_valid & ~flush;
+
+  // Commands and frames share the ingress stream. The scheduler takes no new
+  // descriptor while a command is waiting or in progress, so a frame that
+  // follows a channel-map write is looked up after that write.
+  assign cfg_busy = (state != IDLE) | cmd_valid;
 
   always_ff @(posedge clk) begin
     if (cmd_pop) begin
@@ -237,8 +243,10 @@ module dtm_config
         end
         EXECUTE: begin
           if (map_access) begin
-            if (cm_req_ready) begin
-              state <= read_op ? MAP_WAIT : IDLE;
+            if (cm_req_ready && read_op) begin
+              state <= MAP_WAIT;
+            end else if (cm_req_ready) begin
+              state <= IDLE;
             end
           end else if (read_op) begin
             state <= RESPOND_HEAD;
@@ -327,6 +335,12 @@ module dtm_config
 
   // The ingress counts at most one event per clk_400 cycle, so two low bits
   // carry every step. The counts restart only inside a flush, which we skip.
+  logic [1:0] abort_step;
+  logic [1:0] length_error_step;
+
+  assign abort_step = abort_capture[1:0] - abort_seen[1:0];
+  assign length_error_step = length_error_capture[1:0] - length_error_seen[1:0];
+
   always_ff @(posedge clk) begin
     if (own_reset) begin
       abort_total <= '0;
@@ -334,8 +348,8 @@ module dtm_config
       error_count <= '0;
     end else begin
       if (!flush) begin
-        abort_total <= abort_total + 16'(abort_capture[1:0] - abort_seen[1:0]);
-        length_error_total <= length_error_total + 16'(length_error_capture[1:0] - length_error_seen[1:0]);
+        abort_total <= abort_total + 16'(abort_step);
+        length_error_total <= length_error_total + 16'(length_error_step);
       end
       error_count <= error_count + 16'(rejected_write);
     end
@@ -351,12 +365,12 @@ module dtm_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!own_reset) begin
       quota_sum_kept: assert (quota_sum == quota_total);
       quota_pool: assert (quota_total <= SUM_W'(QUOTA_SUM_MAX));
-      abort_step: assert (abort_capture - abort_seen <= 16'd1 || flush);
-      length_error_step: assert (length_error_capture - length_error_seen <= 16'd1 || flush);
+      abort_rate: assert (abort_capture - abort_seen <= 16'd1 || flush);
+      length_error_rate: assert (length_error_capture - length_error_seen <= 16'd1 || flush);
     end
   end
 

@@ -46,7 +46,8 @@ module dtm_hold_ring
   logic [SLOT_W-1:0]            retry_pointer;
   logic [SLOTS-1:0]             cand_select;
 
-  // ONU compares
+  // ONU compares. The tail is looked up at the insert itself, so a frame whose
+  // older entries all left after its decision is not linked behind a free slot.
   logic [SLOTS-1:0] lookup_match;
   logic [SLOTS-1:0] tail_match;
 
@@ -65,8 +66,8 @@ module dtm_hold_ring
 
   always_comb begin
     free_prefix = ~valid;
-    for (int s = 1; s < SLOTS; s = s * 2) begin
-      free_prefix = free_prefix | (free_prefix << s);
+    for (int k = 0; k < SLOT_W; k++) begin
+      free_prefix = free_prefix | (free_prefix << (1 << k));
     end
   end
 
@@ -184,8 +185,8 @@ module dtm_hold_ring
 
   always_comb begin
     search_prefix = search;
-    for (int s = 1; s < 2 * SLOTS; s = s * 2) begin
-      search_prefix = search_prefix | (search_prefix << s);
+    for (int k = 0; k <= SLOT_W; k++) begin
+      search_prefix = search_prefix | (search_prefix << (1 << k));
     end
   end
 
@@ -254,7 +255,7 @@ module dtm_hold_ring
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!flush) begin
       insert_into_full: assert (!(insert && (&valid)));
       insert_and_retry: assert (!(insert && retry_done));

@@ -47,6 +47,7 @@ module dtm_sched
   output logic                             cm_req_ready,
   output logic                             cm_rsp_valid,
   output logic [31:0]                      cm_rsp_rdata,
+  input  logic                             cfg_busy,
 
   output logic [15:0]                      frame_count,
   output logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -63,8 +64,8 @@ module dtm_sched
   localparam int ROOM_W = QUOTA_W + 1;
   localparam int LIMIT_W = LEN_W + 1;
 
-  // A push shows in q_wr_empty within this many cycles; until then the queue
-  // counts as not empty for the prefetch decision.
+  // A push shows in our captured q_wr_empty within this many cycles; until
+  // then the queue counts as not empty for the prefetch decision.
   localparam int PUSH_HISTORY = 3;
 
   typedef enum logic [2:0] {
@@ -114,6 +115,17 @@ module dtm_sched
   // During a flush the counts may restart, and we only follow them.
   for (genvar w = 0; w < NUM_WL; w++) begin : g_read_delta
     assign read_delta[w] = flush ? 2'd0 : read_capture[w][1:0] - read_seen[w][1:0];
+  end
+
+  // Queue flags, registered so that no decision waits on the queue columns.
+  // A dispatch shows in almost_full three cycles after its decision, so up to
+  // three more dispatches can follow it; raised at 60, the queue never fills.
+  logic [NUM_WL-1:0] full_seen;
+  logic [NUM_WL-1:0] empty_seen;
+
+  always_ff @(posedge clk) begin
+    full_seen <= q_almost_full;
+    empty_seen <= q_wr_empty;
   end
 
   // pipeline registers
@@ -172,7 +184,8 @@ module dtm_sched
   logic                             s4_mark;
   logic [31:0]                      s4_entry;
 
-  // configuration write in the access stage, against older lookups of its entry
+  // A configuration write in the access stage cancels the write-back of every
+  // older lookup of its entry, which would otherwise restore the old fields.
   logic config_write;
   logic cancel_s2;
   logic cancel_s3;
@@ -221,9 +234,13 @@ module dtm_sched
   logic                                      drop_pop;
   logic [2:0]                                drop_claimed;
   logic                                      drop_room;
+  logic                                      desc_ready;
 
   // S0: source select. A pending write-back goes first, then a configuration
   // access, a new descriptor, and in idle slots a retry or a sweep step in turn.
+  // Because a write-back takes the slot right after its decision, a lookup can
+  // miss only the write-backs of the few decisions just before it, which S2 and
+  // S3 forward.
   logic              writeback_take;
   logic              config_take;
   logic              new_take;
@@ -244,8 +261,9 @@ module dtm_sched
   assign writeback_take = ~flush & s4_writeback;
   assign cm_req_ready = ~flush & ~s4_writeback;
   assign config_take = cm_req_ready & cm_req_valid;
-  assign new_take = cm_req_ready & ~cm_req_valid & desc_valid & drop_room;
-  assign idle = cm_req_ready & ~cm_req_valid & ~(desc_valid & drop_room);
+  assign desc_ready = desc_valid & drop_room & ~cfg_busy;
+  assign new_take = cm_req_ready & ~cm_req_valid & desc_ready;
+  assign idle = cm_req_ready & ~cm_req_valid & ~desc_ready;
   assign retry_take = idle & cand_valid & ~sweep_turn;
   assign sweep_take = idle & ~retry_take;
 
@@ -283,7 +301,11 @@ module dtm_sched
       s1_onu <= s4_onu;
       s1_wdata <= s4_entry;
     end else if (config_take) begin
-      s1_kind <= cm_req_write ? KIND_WRITE : KIND_READ;
+      if (cm_req_write) begin
+        s1_kind <= KIND_WRITE;
+      end else begin
+        s1_kind <= KIND_READ;
+      end
       s1_onu <= cm_req_addr;
       s1_wdata <= cm_req_wdata;
     end else if (new_take) begin
@@ -315,7 +337,7 @@ module dtm_sched
     .rd_data      (map_data)
   );
 
-  logic              s1_read;
+  logic               s1_read;
   logic [CELLS_W-1:0] s1_cells;
 
   assign s1_read = s1_valid & ((s1_kind == KIND_NEW) | (s1_kind == KIND_RETRY)
@@ -411,7 +433,6 @@ module dtm_sched
   end
 
   // S3: decision
-  logic [NUM_WL-1:0]       full_seen;
   logic [NUM_WL-1:0]       budget_big;
   logic [NUM_WL-1:0]       budget_fits;
   logic [NUM_WL-1:0]       quota_fits;
@@ -425,10 +446,6 @@ module dtm_sched
   logic [NUM_WL-1:0]       pick;
   logic [NUM_WL-1:0]       pick_upto;
   logic                    dispatch;
-
-  always_ff @(posedge clk) begin
-    full_seen <= q_almost_full;
-  end
 
   // An earlier new descriptor of the same ONU that went to the ring is inserted
   // only in S4, so it is seen here and not by the ring lookup in S2.
@@ -448,8 +465,8 @@ module dtm_sched
 
   always_comb begin
     search_prefix = search;
-    for (int s = 1; s < 2 * NUM_WL; s = s * 2) begin
-      search_prefix = search_prefix | (search_prefix << s);
+    for (int k = 0; k < 4; k++) begin
+      search_prefix = search_prefix | (search_prefix << (1 << k));
     end
   end
 
@@ -459,8 +476,8 @@ module dtm_sched
 
   always_comb begin
     pick_upto = pick;
-    for (int s = 1; s < NUM_WL; s = s * 2) begin
-      pick_upto = pick_upto | (pick_upto << s);
+    for (int k = 0; k < 3; k++) begin
+      pick_upto = pick_upto | (pick_upto << (1 << k));
     end
   end
 
@@ -665,7 +682,7 @@ module dtm_sched
     end
   end
 
-  assign prefetch_free = q_wr_empty & ~recent & ~outstanding & ~busy_capture;
+  assign prefetch_free = empty_seen & ~recent & ~outstanding & ~busy_capture;
   assign prefetch_push = (|(pushed & prefetch_free)) & ~prefetch_full;
   assign prefetch_data = {s4_wl, s4_head};
   assign q_data = {{(QWORD_W - QWORD_PREFETCHED - 1){1'b0}}, prefetch_push, s4_head, s4_len, s4_onu};
@@ -701,7 +718,7 @@ module dtm_sched
 
   // checks
   for (genvar w = 0; w < NUM_WL; w++) begin : g_check
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (!own_reset) begin
         big_flag: assert (budget_big[w] == (budget[w] >= BUDGET_W'(MAX_FRAME_BYTES)));
         debit_within_budget: assert (!(pick[w] && budget[w] < BUDGET_W'(s3_len)));
@@ -713,7 +730,7 @@ module dtm_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!flush) begin
       hold_entries_range: assert (hold_entries <= 6'(HOLD_SLOTS));
       hold_cells_empty: assert ((hold_entries == '0) == (hold_cells == '0));

@@ -567,6 +567,7 @@ module waterton_dtm
   logic                             cm_req_ready;
   logic                             cm_rsp_valid;
   logic [31:0]                      cm_rsp_rdata;
+  logic                             cfg_busy;
   logic [15:0]                      frame_count;
   logic [NUM_WL-1:0][BUDGET_W-1:0]  budget;
   logic [NUM_WL-1:0][QUOTA_W-1:0]   cells_held;
@@ -610,6 +611,7 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
+    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
@@ -642,6 +644,7 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
+    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
