@@ -194,8 +194,9 @@ wavelength w of the set for which all of the following hold:
 * CELLS_HELD[w] plus the frame's cells is at most WL_QUOTA[w].
 
 CELLS_HELD[w] counts the cells of frames dispatched to w that have not yet been
-read from the buffer. An engine reads up to two body cells and one head cell
-ahead of its port, so a stalled wavelength can show up to three cells fewer
+read from the buffer. An engine holds up to four cells that it has read but not
+yet sent (a head cell, two body cells and the beats of one more in its skid
+buffer and serializer), so a stalled wavelength can show up to four cells fewer
 than it has not yet sent. A wavelength pointer of three bits, zero after a flush, remembers the
 wavelength of the last dispatch. Among the eligible wavelengths the scheduler
 takes the first one after the pointer in the order pointer+1, pointer+2, and so
