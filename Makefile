@@ -4,7 +4,7 @@ CONFIG := signoff/waterton_dtm.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all lint bench mutants coverage model cases ci signoff help
+.PHONY: all lint bench mutants coverage model cases ci
 
 all: bench
 
@@ -30,7 +30,11 @@ model:
 	python3 -m pytest -q model
 
 cases:
-	python3 model/make_cases.py tests/cases
+	python3 model/dtm_cases.py
+
+# the test command of CI: each step runs, and one summary line ends it
+ci:
+	scripts/ci.sh lint model bench four-state four-state-bad flow-ci
 
 include flow/flow.mk
 include scripts/four_state.mk

@@ -31,9 +31,9 @@ QUEUE_ALMOST_FULL = 60
 WAVELENGTHS = 8
 ONUS = 1024
 
-# A stalled egress engine may already have read a few cells of its queue, so
-# CELLS_HELD of a stalled wavelength is only known to this tolerance.
-STALL_READ_AHEAD = 8
+# A stalled egress engine holds up to four cells it has read but not sent (head,
+# two body cells, one in its skid buffer), so CELLS_HELD may read that much lower.
+STALL_READ_AHEAD = 4
 
 STABLE, RETUNE, TUNING = 0, 1, 2
 

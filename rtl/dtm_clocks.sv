@@ -2,9 +2,10 @@
 // clk_800 drives the divider directly and reaches the block through a root
 // mux; the divided clocks get their own root muxes. Every reset pin is
 // synchronized into clk_800, and a sequencer there turns any reset into
-// close and flush levels for all three domains. The closes rise 10, 5 and
-// 2.5 ns before the flushes, all flushes rise together and all six fall
-// together, one clk_200 cycle after the common edge where the request ends.
+// close and flush levels for all three domains. The ports close on the first
+// divided edge that can see the reset, all flushes rise together two or more
+// clk_200 cycles later, and all six levels fall together, one clk_200 cycle
+// after the common edge where the request ends.
 module dtm_clocks (
   input  logic clk_800,
   input  logic scan_clk,
@@ -28,8 +29,8 @@ module dtm_clocks (
   output logic all_200
 );
 
-  // common edges, in clk_200 cycles, that a flush outlasts the last sampled reset
-  localparam logic [2:0] FLUSH_TAIL = 3'd5;
+  // clk_800 edges from the synchronized release to the last edge of the request
+  localparam logic [4:0] QUIET_EDGES = 5'd19;
 
   // divider and root muxes
   logic div2_clk;
@@ -67,9 +68,8 @@ module dtm_clocks (
     .clk_out   (clk_slow)
   );
 
-  // reset synchronizers
+  // reset synchronizer
   logic [2:0] pins_n_fast;
-  logic       rst_200_n_slow;
 
   dtm_sync #(.WIDTH(3)) u_reset_sync_fast (
     .clk (clk_fast),
@@ -77,14 +77,22 @@ module dtm_clocks (
     .q   (pins_n_fast)
   );
 
-  dtm_sync u_reset_sync_slow (
-    .clk (clk_slow),
-    .d   (rst_200_n),
-    .q   (rst_200_n_slow)
-  );
-
   assign own_800 = !pins_n_fast[0];
-  assign own_200 = !rst_200_n_slow;
+
+  // own reset of clk_200
+  // We pass rst_200_n through the fast synchronizer and one capture, so the
+  // egress and response ports drop valid within 9 ns of the pin. A second
+  // synchronizer on clk_200 would take up to 10 ns more.
+  logic own_fast;
+
+  always_ff @(posedge clk_fast) begin
+    if (!slow_rise_next)
+      own_fast <= !pins_n_fast[2];
+  end
+
+  always_ff @(posedge clk_slow) begin
+    own_200 <= own_fast;
+  end
 
   // all three resets together
   logic all_fast;
@@ -105,21 +113,22 @@ module dtm_clocks (
   end
 
   // flush request, sampled on common edges
+  // We count the quiet tail in clk_800 edges rather than in common edges, so
+  // the flush ends on the first clk_200 edge at least 30 ns after the
+  // synchronizer releases, whatever the phase of the release.
   logic       any_reset;
   logic       request;
-  logic [2:0] tail_count;
+  logic [4:0] quiet_count;
   logic [2:0] stage;
 
   assign any_reset = pins_n_fast != 3'b111;
-  assign request = any_reset || tail_count != 3'd0;
+  assign request = any_reset || quiet_count != QUIET_EDGES;
 
   always_ff @(posedge clk_fast) begin
-    if (slow_rise_next) begin
-      if (any_reset)
-        tail_count <= FLUSH_TAIL;
-      else if (tail_count != 3'd0)
-        tail_count <= tail_count - 3'd1;
-    end
+    if (any_reset)
+      quiet_count <= '0;
+    else if (quiet_count != QUIET_EDGES)
+      quiet_count <= quiet_count + 5'd1;
   end
 
   // stage[n] rises n common edges after stage[0] and falls with it
@@ -134,13 +143,9 @@ module dtm_clocks (
   // Delay lines place each source one clk_800 cycle after a divided edge,
   // so every capture below happens exactly one edge later in both zero-delay
   // simulation and silicon, and all the levels fall together.
-  logic       close_slow_source;
-  logic [2:0] close_mid_delay;
   logic [3:0] flush_delay;
 
   always_ff @(posedge clk_fast) begin
-    close_slow_source <= stage[0];
-    close_mid_delay <= {close_mid_delay[1:0], stage[1]};
     flush_delay <= {flush_delay[2:0], stage[2]};
     close_800 <= flush_delay[0] || flush_delay[2];
   end
@@ -148,13 +153,29 @@ module dtm_clocks (
   assign flush_800 = flush_delay[3];
 
   always_ff @(posedge clk_mid) begin
-    close_400 <= close_mid_delay[2];
     flush_400 <= flush_delay[2];
   end
 
   always_ff @(posedge clk_slow) begin
-    close_200 <= close_slow_source;
     flush_200 <= flush_delay[0];
+  end
+
+  // port close, straight from the request
+  // The request is held on until the flush delay line has emptied, so that
+  // close_400 and close_200 fall on the same edge as the flushes.
+  logic close_divided;
+
+  always_ff @(posedge clk_fast) begin
+    if (!mid_rise_next)
+      close_divided <= request || flush_delay[1];
+  end
+
+  always_ff @(posedge clk_mid) begin
+    close_400 <= close_divided;
+  end
+
+  always_ff @(posedge clk_slow) begin
+    close_200 <= close_divided;
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Drain of dropped frames. The scheduler hands over {head, cells}, and we queue
-// a few frames and walk each one cell by cell through the drain port of the
-// link manager, which returns the cell's link and pushes the cell onto its free
-// list. A cell of the frame the ingress is still writing is read once written.
+// a few frames and walk them cell by cell through the drain port of the link
+// manager, which returns the cell's link and pushes the cell onto its free list.
+// Two walkers take frames in turn and share the port, so that one walker's link
+// read is in flight while the other asks. A cell of the frame the ingress is
+// still writing is read once written.
 module dtm_drain
   import dtm_pkg::*;
 (
@@ -25,6 +27,7 @@ module dtm_drain
 );
 
   localparam int DEPTH = 4;
+  localparam int WALKERS = 2;
   localparam int FRAME_W = CELL_W + CELLS_W;
   localparam int PROGRESS_W = 1 + CELL_W + CELLS_W;
 
@@ -36,6 +39,17 @@ module dtm_drain
   // arrival, because before that the delayed copy may not show it open yet.
   localparam int PROGRESS_DELAY = 6;
   localparam logic [2:0] SETTLE = 3'(PROGRESS_DELAY + 1);
+
+  // The link manager answers a drain read exactly three cycles after it takes it.
+  localparam int LINK_LATENCY = 3;
+
+  // Checks start with the first flush, because before it the state is
+  // whatever the flops powered up with.
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | flush;
+  end
 
   // open frame progress, captured and delayed
   logic [PROGRESS_W-1:0]                     progress_seen;
@@ -59,14 +73,19 @@ module dtm_drain
   logic [1:0]                    write_pointer;
   logic [1:0]                    read_pointer;
   logic [2:0]                    count;
-  logic                          frame_valid;
-  logic                          frame_done;
-  logic [CELL_W-1:0]             frame_head;
-  logic [CELLS_W-1:0]            frame_cells;
+  logic                          frame_waiting;
+  logic [CELL_W-1:0]             next_head;
+  logic [CELLS_W-1:0]            next_cells;
+  logic [WALKERS-1:0]            walker_busy;
+  logic [WALKERS-1:0]            start;
 
   assign drop_ready = count != 3'(DEPTH);
-  assign frame_valid = count != 3'd0;
-  assign {frame_head, frame_cells} = frames[read_pointer];
+  assign frame_waiting = count != 3'd0;
+  assign {next_head, next_cells} = frames[read_pointer];
+
+  // a waiting frame goes to the first idle walker
+  assign start[0] = frame_waiting & ~walker_busy[0];
+  assign start[1] = frame_waiting & walker_busy[0] & ~walker_busy[1];
 
   always_ff @(posedge clk) begin
     if (drop_valid && drop_ready) begin
@@ -81,69 +100,131 @@ module dtm_drain
       count <= '0;
     end else begin
       write_pointer <= write_pointer + 2'(drop_valid & drop_ready);
-      read_pointer <= read_pointer + 2'(frame_done);
-      count <= count + 3'(drop_valid & drop_ready) - 3'(frame_done);
+      read_pointer <= read_pointer + 2'(|start);
+      count <= count + 3'(drop_valid & drop_ready) - 3'(|start);
     end
   end
 
-  // walk
-  logic [2:0]         settle;
-  logic               waiting;
-  logic [CELLS_W-1:0] index;
-  logic [CELL_W-1:0]  next_cell;
-  logic               written;
-
-  always_ff @(posedge clk) begin
-    if (flush || frame_done) begin
-      settle <= '0;
-    end else if (frame_valid && settle != SETTLE) begin
-      settle <= settle + 3'd1;
-    end
-  end
-
-  assign written = (settle == SETTLE) & ~(late_valid & (late_head == frame_head) & (late_written <= index));
-  assign drain_req_valid = frame_valid & ~waiting & written;
-  assign drain_req_cell = (index == '0) ? frame_head : next_cell;
-  assign frame_done = drain_rsp_valid & (index == frame_cells - CELLS_W'(1));
+  // owner of each link read in flight
+  logic [LINK_LATENCY-1:0] flight_valid;
+  logic [LINK_LATENCY-1:0] flight_owner;
+  logic                    grant_owner;
+  logic                    answer_owner;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      waiting <= 1'b0;
-      index <= '0;
+      flight_valid <= '0;
     end else begin
-      if (drain_req_valid && drain_req_ready) begin
-        waiting <= 1'b1;
-      end else if (drain_rsp_valid) begin
-        waiting <= 1'b0;
+      flight_valid <= {flight_valid[LINK_LATENCY-2:0], drain_req_valid & drain_req_ready};
+    end
+    flight_owner <= {flight_owner[LINK_LATENCY-2:0], grant_owner};
+  end
+
+  assign answer_owner = flight_owner[LINK_LATENCY-1];
+
+  // walkers
+  logic [WALKERS-1:0]              asking;
+  logic [WALKERS-1:0][CELL_W-1:0]  asked_cell;
+  logic [WALKERS-1:0]              answered;
+  logic [WALKERS-1:0]              finished;
+  logic                            turn;
+
+  for (genvar k = 0; k < WALKERS; k++) begin : g_walker
+    logic [CELL_W-1:0]  head;
+    logic [CELLS_W-1:0] cells;
+    logic [CELLS_W-1:0] index;
+    logic [CELLS_W-1:0] ask_index;
+    logic [CELL_W-1:0]  next_cell;
+    logic               waiting;
+    logic [2:0]         settle;
+    logic               written;
+    logic               last;
+
+    assign answered[k] = drain_rsp_valid & (answer_owner == 1'(k));
+    assign last = index == cells - CELLS_W'(1);
+    assign finished[k] = answered[k] & last;
+
+    always_ff @(posedge clk) begin
+      if (flush) begin
+        walker_busy[k] <= 1'b0;
+      end else if (start[k]) begin
+        walker_busy[k] <= 1'b1;
+      end else if (finished[k]) begin
+        walker_busy[k] <= 1'b0;
       end
-      if (frame_done) begin
+    end
+
+    always_ff @(posedge clk) begin
+      if (start[k]) begin
+        head <= next_head;
+        cells <= next_cells;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (flush || start[k]) begin
+        settle <= '0;
+      end else if (walker_busy[k] && settle != SETTLE) begin
+        settle <= settle + 3'd1;
+      end
+    end
+
+    // The answer for one cell is the address of the next, so we ask for the
+    // next cell in the cycle the answer arrives.
+    assign ask_index = answered[k] ? index + CELLS_W'(1) : index;
+    assign asked_cell[k] = answered[k] ? drain_rsp_link[LINK_NEXT +: CELL_W] : ((index == '0) ? head : next_cell);
+    assign written = (settle == SETTLE) & ~(late_valid & (late_head == head) & (late_written <= ask_index));
+    assign asking[k] = walker_busy[k] & (~waiting | answered[k] & ~last) & written;
+
+    always_ff @(posedge clk) begin
+      if (flush || start[k]) begin
+        waiting <= 1'b0;
         index <= '0;
-      end else if (drain_rsp_valid) begin
-        index <= index + CELLS_W'(1);
+      end else begin
+        if (drain_req_ready && grant_owner == 1'(k)) begin
+          waiting <= 1'b1;
+        end else if (answered[k]) begin
+          waiting <= 1'b0;
+        end
+        if (answered[k]) begin
+          index <= index + CELLS_W'(1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (answered[k]) begin
+        next_cell <= drain_rsp_link[LINK_NEXT +: CELL_W];
+      end
+    end
+
+    // checks
+    always @(posedge clk) begin
+      if (checks_armed && !flush) begin
+        response_expected: assert (!(answered[k] && !waiting));
+        abort_on_last: assert (!(answered[k] && drain_rsp_link[LINK_ABORT] && !last));
       end
     end
   end
+
+  // The port goes to the walker whose turn it is, or to the other one.
+  assign grant_owner = asking[turn] ? turn : ~turn;
+  assign drain_req_valid = |asking;
+  assign drain_req_cell = asked_cell[grant_owner];
 
   always_ff @(posedge clk) begin
-    if (drain_rsp_valid) begin
-      next_cell <= drain_rsp_link[LINK_NEXT +: CELL_W];
+    if (flush) begin
+      turn <= 1'b0;
+    end else if (drain_req_valid && drain_req_ready) begin
+      turn <= ~grant_owner;
     end
-  end
-
-  // Checks start with the first flush, because before it the state is
-  // whatever the flops powered up with.
-  logic checks_armed;
-
-  always @(posedge clk) begin
-    checks_armed <= checks_armed | flush;
   end
 
   // checks
   always @(posedge clk) begin
     if (checks_armed && !flush) begin
       frame_size: assert (!(drop_valid && drop_ready && drop_cells == '0));
-      response_expected: assert (!(drain_rsp_valid && !waiting));
-      abort_on_last: assert (!(drain_rsp_valid && drain_rsp_link[LINK_ABORT] && index != frame_cells - CELLS_W'(1)));
+      answer_in_flight: assert (drain_rsp_valid == flight_valid[LINK_LATENCY-1]);
     end
   end
 

@@ -3,8 +3,9 @@
 // issuing the next body request as soon as a link is known and a place is
 // free in bcell_fifo. A send side serializes the head cell and then the body
 // cells straight from their FIFOs, four 64-bit beats a cell, into a skid
-// buffer and the port register. The next frame's head is fetched while the
-// current frame still sends, so back-to-back frames leave without a gap.
+// buffer and the port register. A frame's first beat waits until its first
+// body request is out, and the next frame's head is fetched while the current
+// frame still sends, so frames leave without a gap.
 module dtm_egress
   import dtm_pkg::*;
 #(
@@ -87,7 +88,6 @@ module dtm_egress
 
   // head fetch
   logic head_cell_pending;
-  logic head_link_pending;
   logic head_prefetched;
   logic heads_taken;
   logic head_done;
@@ -106,7 +106,12 @@ module dtm_egress
   logic [1:0]         credit;
   logic [1:0]         tag_count;
   logic [1:0]         tag_last;
+  logic               chain_free;
+  logic               start_pending;
+  logic               start_direct;
   logic               chain_start;
+  logic [CELL_W-1:0]  start_head;
+  logic [CELLS_W-1:0] start_cells;
   logic               chain_next;
   logic               body_req;
   logic               body_last;
@@ -118,11 +123,8 @@ module dtm_egress
 
   // send side
   logic [BEATS_W-1:0] beat_count;
-  logic               info_valid;
-  logic [ONU_W-1:0]   info_onu;
-  logic [BEATS_W-1:0] info_beats;
-  logic [2:0]         info_tail;
   logic               in_head;
+  logic               first_ready;
   logic [1:0]         beat_index;
   logic               last_beat;
   logic               cell_end;
@@ -153,44 +155,49 @@ module dtm_egress
   assign link_last = tag_last[0];
   assign last_link_pop = blink_valid && tag_count != 2'd0 && link_last;
   assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit != 2'd0 && !req_full;
-  assign chain_start = !chain_busy && pending_valid && hlink_valid && credit != 2'd0 && !req_full;
+  assign chain_free = !chain_busy && credit != 2'd0 && !req_full;
+
+  // A prefetched word whose head link is already here starts its chain in
+  // the cycle of its pop; otherwise the chain starts from the pending word.
+  // The head link waiting while pending_valid is low belongs to the word
+  // being popped, because the scheduler prefetches only into an idle engine.
+  assign start_pending = chain_free && pending_valid && hlink_valid;
+  assign start_direct = chain_free && !pending_valid && q_pop && q_prefetched && hlink_valid;
+  assign chain_start = start_pending || start_direct;
+  assign start_head = start_direct ? q_head : pending_head;
+  assign start_cells = start_direct ? q_cells : pending_cells;
   assign body_req = chain_start || chain_next;
-  assign body_last = chain_start ? pending_cells == 6'd2 : chain_index == chain_cells - 6'd1;
+  assign body_last = chain_start ? start_cells == 6'd2 : chain_index == chain_cells - 6'd1;
 
   assign hlink_pop = chain_start;
   assign blink_pop = last_link_pop || chain_next;
 
   // A queue word is taken once the previous head cell and link have both
-  // left their FIFOs; a head request yields to a body request.
-  assign heads_taken = !(head_cell_pending && !hcell_pop) && !(head_link_pending && !hlink_pop);
-  assign start_idle = !current_valid && q_valid && (q_prefetched || (!req_full && !body_req));
-  assign start_busy = current_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !body_req));
+  // left their FIFOs; a head request yields to a body request. The head link
+  // of a popped word is owed exactly while its chain is pending.
+  assign heads_taken = !(head_cell_pending && !hcell_pop) && !(pending_valid && !start_pending);
+  assign start_idle = !current_valid && q_valid && (q_prefetched || (!req_full && !start_pending && !chain_next));
+  assign start_busy = current_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !start_pending && !chain_next));
   assign q_pop = start_idle || start_busy;
   assign head_req = q_pop && !q_prefetched;
-  assign head_done = (head_cell_pending || head_link_pending) && heads_taken;
+  assign head_done = (head_cell_pending || pending_valid) && heads_taken;
 
   assign req_push = head_req || body_req;
 
   // request words
   assign head_word = {6'd0, q_head, 1'b1, q_head};
-  assign start_word = {6'd1, pending_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
+  assign start_word = {6'd1, start_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
   assign next_word = {chain_index, chain_head, 1'b0, blink_data[LINK_NEXT +: CELL_W]};
   assign req_data = head_req ? head_word : chain_start ? start_word : next_word;
 
   // head progress toward the scheduler
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush)
       head_cell_pending <= 1'b0;
-      head_link_pending <= 1'b0;
-    end else if (q_pop) begin
+    else if (q_pop)
       head_cell_pending <= 1'b1;
-      head_link_pending <= 1'b1;
-    end else begin
-      if (hcell_pop)
-        head_cell_pending <= 1'b0;
-      if (hlink_pop)
-        head_link_pending <= 1'b0;
-    end
+    else if (hcell_pop)
+      head_cell_pending <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -218,9 +225,9 @@ module dtm_egress
   always_ff @(posedge clk) begin
     if (flush)
       pending_valid <= 1'b0;
-    else if (q_pop)
+    else if (q_pop && !start_direct)
       pending_valid <= 1'b1;
-    else if (chain_start)
+    else if (start_pending)
       pending_valid <= 1'b0;
   end
 
@@ -240,8 +247,8 @@ module dtm_egress
 
   always_ff @(posedge clk) begin
     if (chain_start) begin
-      chain_head <= pending_head;
-      chain_cells <= pending_cells;
+      chain_head <= start_head;
+      chain_cells <= start_cells;
       chain_index <= 6'd2;
     end else if (chain_next) begin
       chain_index <= chain_index + 6'd1;
@@ -331,21 +338,20 @@ module dtm_egress
     end
   end
 
-  // serializer; a frame found idle starts in the cycle of its queue pop
-  assign info_valid = current_valid || start_idle;
-  assign info_onu = current_valid ? current_onu : q_onu;
-  assign info_beats = current_valid ? current_beats : q_beats;
-  assign info_tail = current_valid ? current_tail : q_len[2:0];
-
+  // serializer
+  // The first beat waits while the frame's chain is still pending. Its first
+  // body cell then arrives a cycle before the fifth beat, which leaves room
+  // for two lost arbitration rounds in the payload buffer.
   assign in_head = beat_count[BEATS_W-1:2] == '0;
+  assign first_ready = beat_count != '0 || !pending_valid;
   assign beat_index = beat_count[1:0];
-  assign last_beat = beat_count + 8'd1 == info_beats;
+  assign last_beat = beat_count + 8'd1 == current_beats;
   assign cell_end = beat_index == 2'd3 || last_beat;
   assign data_ready = in_head ? hcell_valid : bcell_valid;
   assign abort_known = current_abort_known || last_link_pop;
   assign abort_value = current_abort_known ? current_abort : blink_data[LINK_ABORT];
 
-  assign emit = info_valid && data_ready && (!last_beat || abort_known) && skid_ready && !resync;
+  assign emit = current_valid && first_ready && data_ready && (!last_beat || abort_known) && skid_ready && !resync;
   assign frame_done = emit && last_beat;
   assign hcell_pop = emit && in_head && beat_index == 2'd3;
   assign bcell_pop = emit && !in_head && cell_end;
@@ -361,13 +367,13 @@ module dtm_egress
   assign beat_data = cell_word[64*beat_index +: 64];
 
   always_comb begin
-    if (!last_beat || info_tail == 3'd0)
+    if (!last_beat || current_tail == 3'd0)
       beat_keep = 8'hFF;
     else
-      beat_keep = (8'h01 << info_tail) - 8'h01;
+      beat_keep = (8'h01 << current_tail) - 8'h01;
   end
 
-  assign beat = {last_beat, last_beat && abort_value, info_onu, beat_keep, beat_data};
+  assign beat = {last_beat, last_beat && abort_value, current_onu, beat_keep, beat_data};
 
   // skid buffer and port register
   assign skid_valid = emit || close_push;

@@ -1,8 +1,9 @@
 // Ingress of the 256-bit stream. Accepted beats pass an input register and a
-// two-entry skid buffer, are classified in one stage and admitted in the next,
-// where every data beat becomes one cell write. A frame reserves all its cells at
-// its first beat against the count of free cells, so an admitted frame does not
-// wait for cells.
+// two-entry skid buffer, are classified in one stage and written in the next,
+// where every data beat becomes one cell write. The port takes the first beat of
+// a packet only when the frame can be written whole without a stall, and it
+// reserves the frame's cells in the next cycle, so in_tready stays high from a
+// frame's first beat to its last.
 module dtm_ingress
   import dtm_pkg::*;
 (
@@ -45,6 +46,7 @@ module dtm_ingress
 
   localparam int BEAT_W = 1 + 22 + CELL_BITS;
   localparam int AVAIL_W = 11;
+  localparam int MAX_CELLS = (MAX_FRAME_BYTES + 31) / 32;
 
   // admission states
   localparam logic [2:0] IDLE = 3'd0;
@@ -55,26 +57,35 @@ module dtm_ingress
 
   // port register
   logic              ready_q;
+  logic              ready_next;
   logic              accept;
+  logic              first_accept;
   logic              port_valid;
+  logic              port_first;
+  logic              port_offered;
   logic [BEAT_W-1:0] port_beat;
   logic              port_open;
 
   assign in_tready = ready_q & ~close;
   assign accept = in_tvalid & in_tready;
+  assign first_accept = accept & ~port_open;
 
   always_ff @(posedge clk) begin
     if (flush) begin
       port_valid <= 1'b0;
+      port_first <= 1'b0;
     end else begin
       port_valid <= accept;
+      port_first <= first_accept;
     end
   end
 
   // The data register loads every cycle, so the tvalid pin drives only a few
-  // flops and port_valid tells whether the beat is real.
+  // flops and port_valid tells whether the beat is real. A first beat that
+  // waits for in_tready stays on the pins, so the register then shows it too.
   always_ff @(posedge clk) begin
     port_beat <= {in_tlast, in_tuser, in_tdata};
+    port_offered <= in_tvalid;
   end
 
   // The open-frame bit survives every flush, so that after one we can drop the
@@ -87,11 +98,25 @@ module dtm_ingress
     end
   end
 
+  // first beat in the port register
+  logic [LEN_W-1:0]   port_length;
+  logic [CELLS_W-1:0] port_cells;
+  logic               port_config;
+  logic               port_length_ok;
+  logic               reserve_frame;
+
+  assign port_length = port_beat[CELL_BITS+10 +: LEN_W];
+  assign port_cells = CELLS_W'((12'(port_length) + 12'd31) >> 5);
+  assign port_config = port_beat[CELL_BITS+21];
+  assign port_length_ok = port_length >= LEN_W'(MIN_FRAME_BYTES) && port_length <= LEN_W'(MAX_FRAME_BYTES);
+  assign reserve_frame = port_valid & port_first & ~port_config & port_length_ok;
+
   // skid buffer
   logic [1:0][BEAT_W-1:0] skid;
   logic [1:0][BEAT_W-1:0] skid_next;
   logic [1:0]             skid_count;
   logic [1:0]             skid_count_next;
+  logic                   skid_room;
   logic                   head_valid;
   logic [BEAT_W-1:0]      head_beat;
   logic                   head_pop;
@@ -115,14 +140,15 @@ module dtm_ingress
     end
   end
 
+  // room for a beat accepted next cycle even if nothing moves on
+  assign skid_room = ({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1;
+
   always_ff @(posedge clk) begin
     skid <= skid_next;
     if (flush) begin
       skid_count <= 2'd0;
-      ready_q <= 1'b1;
     end else begin
       skid_count <= skid_count_next;
-      ready_q <= ({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1;
     end
   end
 
@@ -162,13 +188,12 @@ module dtm_ingress
     end
   end
 
-  // admission and cell write
+  // cell write and commands
   logic [2:0]         state;
   logic [2:0]         state_next;
   logic [CELLS_W-1:0] remaining;
   logic               held_valid;
   logic [CELL_W-1:0]  held_cell;
-  logic [AVAIL_W-1:0] avail;
   logic               can_write;
   logic               first_beat;
   logic               admit;
@@ -184,8 +209,7 @@ module dtm_ingress
 
   assign can_write = held_valid & alloc_valid;
   assign first_beat = state == IDLE;
-  assign admit = first_beat & class_valid & ~class_config & class_length_ok
-               & (avail >= AVAIL_W'(class_cells)) & ~desc_full & can_write;
+  assign admit = first_beat & class_valid & ~class_config & class_length_ok & can_write;
   assign body_write = (state == DATA) & class_valid & can_write;
   assign pad_write = (state == PAD) & can_write;
   assign cell_write = admit | body_write | pad_write;
@@ -267,16 +291,19 @@ module dtm_ingress
     end
   end
 
-  // Free cells not yet reserved. The held cell is reserved when it is taken,
-  // because a frame pops as many cells as it writes and the last pop is the
-  // next frame's head.
+  // Free cells not yet reserved. A frame is reserved in the cycle after its
+  // first beat, and the held cell when it is taken, because a frame pops as
+  // many cells as it writes and the last pop is the next frame's head.
   logic [CELL_W-1:0]  freed_seen;
   logic [CELL_W-1:0]  freed_last;
   logic [CELL_W-1:0]  freed_new;
   logic [AVAIL_W-1:0] reserve;
+  logic [AVAIL_W-1:0] avail;
+  logic [AVAIL_W-1:0] avail_next;
 
   assign freed_new = freed_seen - freed_last;
-  assign reserve = (admit ? AVAIL_W'(class_cells) : '0) + AVAIL_W'(take_held);
+  assign reserve = (reserve_frame ? AVAIL_W'(port_cells) : '0) + AVAIL_W'(take_held);
+  assign avail_next = avail - reserve + AVAIL_W'(freed_new);
 
   always_ff @(posedge clk) begin
     freed_seen <= freed_count;
@@ -287,7 +314,135 @@ module dtm_ingress
     if (flush) begin
       avail <= AVAIL_W'(TOTAL_CELLS);
     end else begin
-      avail <= avail - reserve + AVAIL_W'(freed_new);
+      avail <= avail_next;
+    end
+  end
+
+  // Descriptors wait here while desc_fifo is full, so a frame's first cell is
+  // never held back by the scheduler. owed counts the reserved frames whose
+  // descriptor has not left yet, and the port starts a frame only while owed
+  // leaves room for it.
+  logic [1:0][DESC_W-1:0] desc_wait;
+  logic [1:0][DESC_W-1:0] desc_wait_next;
+  logic [1:0]             desc_count;
+  logic [1:0]             desc_count_next;
+  logic [DESC_W-1:0]      desc_word;
+  logic                   desc_store;
+  logic [1:0]             owed;
+  logic [1:0]             owed_next;
+
+  assign desc_word = {held_cell, class_length, class_onu};
+  assign desc_push = ~desc_full & ((desc_count != 2'd0) | admit);
+  assign desc_data = (desc_count != 2'd0) ? desc_wait[0] : desc_word;
+  assign desc_store = admit & ((desc_count != 2'd0) | desc_full);
+
+  always_comb begin
+    desc_wait_next = desc_wait;
+    desc_count_next = desc_count;
+    if (desc_push && desc_count != 2'd0) begin
+      desc_wait_next[0] = desc_wait[1];
+      desc_count_next = desc_count - 2'd1;
+    end
+    if (desc_store) begin
+      desc_wait_next[desc_count_next[0]] = desc_word;
+      desc_count_next = desc_count_next + 2'd1;
+    end
+  end
+
+  assign owed_next = owed + 2'(reserve_frame) - 2'(desc_push);
+
+  always_ff @(posedge clk) begin
+    desc_wait <= desc_wait_next;
+    if (flush) begin
+      desc_count <= 2'd0;
+      owed <= 2'd0;
+    end else begin
+      desc_count <= desc_count_next;
+      owed <= owed_next;
+    end
+  end
+
+  // packet at the port
+  logic               front_config;
+  logic               front_length_ok;
+  logic [CELLS_W-1:0] front_cells;
+  logic [CELLS_W-1:0] front_beats;
+  logic               packet_length_ok;
+  logic [CELLS_W-1:0] packet_cells;
+  logic               early_tlast;
+  logic               slow_end;
+
+  always_ff @(posedge clk) begin
+    if (first_accept) begin
+      front_config <= in_tuser[21];
+      front_beats <= CELLS_W'(1);
+    end else if (accept && front_beats != '1) begin
+      front_beats <= front_beats + CELLS_W'(1);
+    end
+    if (port_valid && port_first) begin
+      front_length_ok <= port_length_ok;
+      front_cells <= port_cells;
+    end
+  end
+
+  assign packet_length_ok = (port_valid & port_first) ? port_length_ok : front_length_ok;
+  assign packet_cells = (port_valid & port_first) ? port_cells : front_cells;
+  assign early_tlast = ~front_config & packet_length_ok & ({1'b0, front_beats} + 7'd1 < {1'b0, packet_cells});
+
+  // A packet that may keep the write stage busy after its last beat (commands
+  // that wait for cmd_fifo, zero cells after an early in_tlast, or any packet of
+  // one beat, whose kind we do not decode from the pins) holds the next packet
+  // back until every beat ahead has been written.
+  logic hold;
+  logic hold_next;
+  logic back_idle;
+
+  assign slow_end = accept & in_tlast & (first_accept | front_config | early_tlast);
+  assign back_idle = ~port_valid & (skid_count == 2'd0) & ~class_valid & (state == IDLE);
+  assign hold_next = slow_end | hold & ~back_idle;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  // A first beat is taken without looking at it when the largest frame fits.
+  // Otherwise we wait for it to be offered and read its length from the port
+  // register, which costs two cycles only when the buffer is nearly full.
+  logic peek_valid;
+  logic frame_room;
+  logic start_ok;
+
+  assign peek_valid = port_offered & ~port_valid & ~port_open;
+  assign frame_room = owed_next != 2'd2;
+  assign start_ok = frame_room & (avail_next >= AVAIL_W'(MAX_CELLS))
+                  | peek_valid & (port_config | ~port_length_ok)
+                  | peek_valid & frame_room & (avail_next >= AVAIL_W'(port_cells));
+
+  // in_tready: free at a packet boundary, high inside a frame, and inside a
+  // configuration packet as long as the skid buffer has room
+  always_comb begin
+    if (accept ? in_tlast : ~port_open) begin
+      ready_next = skid_room & ~hold_next & start_ok;
+    end else if (first_accept ? in_tuser[21] : front_config) begin
+      ready_next = skid_room;
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
+
+  // We open the port on the edge that ends a flush, before the held cell has
+  // arrived. The links hand out fresh cells from their first cycle after the
+  // flush, so the held cell is taken two clk_400 cycles later and a frame taken
+  // at once reaches the write stage exactly then.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= ready_next;
     end
   end
 
@@ -329,9 +484,7 @@ module dtm_ingress
     end
   end
 
-  // descriptor and command
-  assign desc_push = admit;
-  assign desc_data = {held_cell, class_length, class_onu};
+  // command
   assign cmd_push = command;
   assign cmd_data = class_data[CMD_W-1:0];
 
@@ -359,9 +512,11 @@ module dtm_ingress
     if (checks_armed && !flush) begin
       skid_overflow: assert (!(port_valid && !head_pop && skid_count == 2'd2));
       alloc_underflow: assert (!(alloc_pop && !alloc_valid));
-      desc_overflow: assert (!(desc_push && desc_full));
+      desc_overflow: assert (!(desc_store && desc_count == 2'd2 && !desc_push));
       cmd_overflow: assert (!(cmd_push && cmd_full));
       avail_range: assert (avail <= AVAIL_W'(TOTAL_CELLS));
+      admit_waits: assert (!(class_valid && first_beat && !class_config && class_length_ok && !can_write));
+      write_waits: assert (!(class_valid && state == DATA && !can_write));
     end
   end
 

@@ -124,6 +124,7 @@ module dtm_links
 
   // drain cell waiting for its free-list push
   logic              drain_pending;
+  logic              drain_pushed;
   logic [CELL_W-1:0] drain_cell;
 
   // banks
@@ -162,9 +163,12 @@ module dtm_links
     assign free_slot = ~write_here & ~grant_read & ~grant_push;
 
     // Free slot: drain push, then drain read, then refill read. The drain goes
-    // first so that its handshake does not wait for the allocation decision.
+    // first so that its handshake does not wait for the allocation decision. A
+    // drain read may go in the cycle that pushes the previous drain cell in
+    // another bank.
     assign drain_push[b] = free_slot & drain_pending & (drain_cell[CELL_W-1 -: 2] == 2'(b));
-    assign drain_read[b] = free_slot & ~drain_pending & drain_req_valid & (drain_req_cell[CELL_W-1 -: 2] == 2'(b));
+    assign drain_read[b] = free_slot & ~drain_push[b] & (~drain_pending | drain_pushed) & drain_req_valid
+                         & (drain_req_cell[CELL_W-1 -: 2] == 2'(b));
     assign refill_issue = free_slot & ~drain_push[b] & ~drain_read[b] & refill_want;
 
     assign push[b] = grant_push | drain_push[b];
@@ -250,6 +254,7 @@ module dtm_links
     end
   end
 
+  assign drain_pushed = |drain_push;
   assign drain_req_ready = |drain_read;
 
   // link results of the grants, to the engines
@@ -312,7 +317,8 @@ module dtm_links
   // drain result
   logic       drain_addressed;
   logic       drain_reading;
-  logic [1:0] drain_bank;
+  logic [1:0] drain_bank_addressed;
+  logic [1:0] drain_bank_reading;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -327,11 +333,10 @@ module dtm_links
   end
 
   always_ff @(posedge clk) begin
-    if (drain_req_ready) begin
-      drain_bank <= drain_req_cell[CELL_W-1 -: 2];
-    end
+    drain_bank_addressed <= drain_req_cell[CELL_W-1 -: 2];
+    drain_bank_reading <= drain_bank_addressed;
     if (drain_reading) begin
-      drain_rsp_link <= link_read[{drain_bank, 5'd0} +: LINK_W];
+      drain_rsp_link <= link_read[{drain_bank_reading, 5'd0} +: LINK_W];
     end
   end
 

@@ -7,7 +7,6 @@ module dtm_tb_egress
   parameter int WL = 0
 ) (
   input  logic        clk_800,
-  input  logic        rst_200_n,
   input  logic        tvalid,
   output logic        tready,
   input  logic        tlast,
@@ -32,7 +31,6 @@ module dtm_tb_egress
   int beats;
   int open_epoch;
   bit open_in_reset;
-  bit abort_seen;
   frame_t f;
 
   initial tready = 0;
@@ -47,18 +45,23 @@ module dtm_tb_egress
     return tlast && tuser == 11'h400 && tkeep == 8'h01 && tdata == 64'd0;
   endfunction
 
-  function automatic void first_beat();
+  // a beat offered by the time the port closed may stay until the framer takes it
+  function automatic bit offered_before_close();
+    return !reset_has_200 && valid_since <= reset_fall_time + CLOSE_NS;
+  endfunction
+
+  function automatic void first_beat(real now);
     string name;
     name = "scoreboard";
     serial = tdata[31:0];
     open = 1;
     beat = 0;
-    abort_seen = 0;
     open_epoch = reset_epoch;
     open_in_reset = reset_window;
     known = frames.exists(serial);
-    check("R5 no frame starts in reset", !ports_closed(),
-          $sformatf("wl %0d starts frame %0d while the datapath is flushed", WL, serial));
+    check("R5 no frame starts in reset", !ports_closed_at(now) || offered_before_close(),
+          $sformatf("wl %0d starts frame %0d %0.2f ns after the first reset pin fell", WL, serial,
+                    now - reset_fall_time));
     if (!known) begin
       check(name, 0, $sformatf("wl %0d: a frame with unknown serial %08h, tuser %03h", WL,
                                 serial, tuser));
@@ -104,12 +107,16 @@ module dtm_tb_egress
     return open_epoch != reset_epoch || open_in_reset || reset_window;
   endfunction
 
-  function automatic void frame_beat();
+  function automatic void frame_beat(real now);
     string name;
     bit [7:0] keep;
+    bit last;
     name = "scoreboard";
 
     if (met_reset() && closing_beat()) begin
+      check("R5 closing beat after the flush", !ports_closed_at(now) || offered_before_close(),
+            $sformatf("wl %0d: closing beat %0.2f ns after the first reset pin fell, before the flush end",
+                      WL, now - reset_fall_time));
       if (known)
         frames[serial].state = FS_VOID;
       if (known)
@@ -123,22 +130,19 @@ module dtm_tb_egress
       return;
     end
 
-    keep = beat == beats - 1 ? last_keep(f.length) : 8'hFF;
+    last = beat == beats - 1;
+    keep = last ? last_keep(f.length) : 8'hFF;
     check(name, tuser[9:0] == f.onu[9:0],
           $sformatf("wl %0d frame %0d beat %0d: tuser ONU %0d, expected %0d", WL, serial, beat,
                     tuser[9:0], f.onu));
-    if (tuser[10])
-      abort_seen = 1;
-    check("tuser[10] only on aborted frames", aborted(f) || met_reset() || !tuser[10],
-          $sformatf("wl %0d frame %0d beat %0d: tuser[10] set on a frame without error", WL,
-                    serial, beat));
-    check("tuser[10] only on aborted frames", !abort_seen || tuser[10],
-          $sformatf("wl %0d frame %0d beat %0d: tuser[10] cleared inside the frame", WL,
-                    serial, beat));
+    if (!last)
+      check("tuser[10] on the last beat of aborted frames", !tuser[10],
+            $sformatf("wl %0d frame %0d beat %0d of %0d: tuser[10] set before the last beat", WL,
+                      serial, beat, beats));
     check(name, tkeep == keep,
           $sformatf("wl %0d frame %0d (%0d bytes) beat %0d: tkeep %02h, expected %02h", WL,
                     serial, f.length, beat, tkeep, keep));
-    check(name, tlast == (beat == beats - 1),
+    check(name, tlast == last,
           $sformatf("wl %0d frame %0d (%0d bytes) beat %0d of %0d: tlast %0d", WL, serial,
                     f.length, beat, beats, tlast));
     for (int k = 0; k < 8; k++) begin
@@ -152,8 +156,11 @@ module dtm_tb_egress
         break;
       end
     end
-    if (tlast || beat == beats - 1) begin
-      check("tuser[10] only on aborted frames", !aborted(f) || met_reset() || tuser[10],
+    if (tlast || last) begin
+      check("tuser[10] on the last beat of aborted frames", aborted(f) || met_reset() || !tuser[10],
+            $sformatf("wl %0d frame %0d: tuser[10] on the last beat of a frame without error", WL,
+                      serial));
+      check("tuser[10] on the last beat of aborted frames", !aborted(f) || met_reset() || tuser[10],
             $sformatf("wl %0d frame %0d: last beat without tuser[10] after an early or late tlast",
                       WL, serial));
       frames[serial].state = FS_LEFT;
@@ -168,23 +175,26 @@ module dtm_tb_egress
   function automatic void sample(longint e);
     bit transfer;
     bit waiting;
+    bit in_200_reset;
     bit [83:0] now_beat;
     real now;
     now = edge_time(e);
     now_beat = {tlast, tuser, tkeep, tdata};
 
-    // port rules: valid low in reset, a valid beat stays until taken
-    if (!rst_200_n)
+    // port rules: valid low from 20 ns into rst_200_n until the flush ends, a valid
+    // beat stays until taken unless rst_200_n takes it back
+    in_200_reset = ports_closed_at(now) && reset_has_200;
+    if (in_200_reset)
       check("R5 egress tvalid low in rst_200_n", !tvalid,
-            $sformatf("eg%0d_tvalid high while rst_200_n is low", WL));
-    if (held && rst_200_n)
+            $sformatf("eg%0d_tvalid high %0.2f ns after rst_200_n fell", WL, now - reset_fall_time));
+    if (held && !(reset_window && reset_has_200))
       check("AXI4-Stream valid held until ready", tvalid && now_beat == held_beat,
             $sformatf("eg%0d: beat withdrawn or changed before tready", WL));
 
     if (tvalid && (!last_valid || last_transfer))
       valid_since = now - 4.0 * period_ns;
     transfer = tvalid && tready;
-    held = tvalid && !tready && rst_200_n;
+    held = tvalid && !tready;
     held_beat = now_beat;
     last_valid = tvalid;
     last_transfer = transfer;
@@ -207,15 +217,15 @@ module dtm_tb_egress
     end
 
     // a beat offered in reset has been flagged above and is not a transfer
-    if (!transfer || !rst_200_n)
+    if (!transfer || in_200_reset)
       return;
     if (!open) begin
       check("scoreboard", !closing_beat(), $sformatf("wl %0d: closing beat without an open frame", WL));
-      first_beat();
+      first_beat(now);
       if (!open)
         return;
     end
-    frame_beat();
+    frame_beat(now);
   endfunction
 
   function automatic void drive();

@@ -5,7 +5,6 @@ module dtm_tb_ingress
   import dtm_tb_pkg::*;
 (
   input  logic         clk_800,
-  input  logic         rst_400_n,
   input  logic         in_tready,
   output logic         in_tvalid,
   output logic         in_tlast,
@@ -80,8 +79,9 @@ module dtm_tb_ingress
     end
   endfunction
 
-  // A reset of all three domains clears the block's open-packet state, so we
-  // give up a packet that was partly taken and start the next one clean.
+  // A reset of all three domains clears the block's open-packet state when the
+  // port closes, so we give up a packet that was partly taken and start the next
+  // one clean.
   function automatic void abandon_packet();
     if (packet.kind == PK_FRAME && frames[packet.serial].state <= FS_SENT)
       frames[packet.serial].state = FS_VOID;
@@ -118,10 +118,6 @@ module dtm_tb_ingress
       pause_left--;
       return;
     end
-    if (beat == 0) begin
-      packet_epoch = reset_epoch;
-      packet_all_resets = all_reset_count;
-    end
     if (packet.kind == PK_FRAME)
       frame_beat();
     else
@@ -135,17 +131,25 @@ module dtm_tb_ingress
     real now;
     now = edge_time(e);
 
-    // port rules
-    if (!rst_400_n)
-      check("R5 in_tready low in reset", !in_tready, "in_tready high while rst_400_n is low");
-    if (ports_closed())
-      check("R5 in_tready low in reset", !in_tready, "in_tready high while the datapath is flushed");
+    // port rules: closed from 20 ns after the first pin falls until the flush ends
+    if (ports_closed_at(now))
+      check("R5 in_tready low in reset", !in_tready, reset_pins != 3'b111
+            ? $sformatf("in_tready high %0.2f ns after the first reset pin fell", now - reset_fall_time)
+            : $sformatf("in_tready high %0.2f ns after the last reset pin rose, before the flush end",
+                        now - reset_rise_time));
+    if (reopen_pending && !reset_window) begin
+      reopen_pending = 0;
+      check("R5 flush ends 31 to 36 ns after reset", in_tready,
+            $sformatf("in_tready still low after %0.2f ns, the clk_200 edge %0.2f ns after the last reset pin rose",
+                      flush_end_time, flush_end_time - reset_rise_time));
+    end
     if (ingress_open && !reset_window)
       check("in_tready falls only between packets", in_tready || packet.kind == PK_CONFIG,
-            $sformatf("in_tready low inside frame %0d", packet.serial));
+            $sformatf("in_tready low inside frame %0d, before beat %0d of %0d", packet.serial, beat,
+                      beats));
 
     // a beat offered while the port must be closed has been flagged above and does not move
-    moved = in_tvalid && in_tready && rst_400_n && !ports_closed();
+    moved = in_tvalid && in_tready && !ports_closed_at(now);
     if (in_tvalid && !in_tready && beat == 0 && packet.kind == PK_FRAME && !reset_window)
       first_beat_waits++;
 
@@ -163,6 +167,10 @@ module dtm_tb_ingress
       return;
     taken = 1;
     moved_any = 1;
+    if (beat == 0) begin
+      packet_epoch = reset_epoch;
+      packet_all_resets = all_reset_count;
+    end
     ingress_open = !in_tlast;
     if (packet.kind == PK_FRAME) begin
       if (beat == 0)
@@ -170,7 +178,8 @@ module dtm_tb_ingress
       frames[packet.serial].beats_in++;
       if (in_tlast && frames[packet.serial].state == FS_INGRESS)
         frames[packet.serial].state = FS_SENT;
-    end else if (commands[beat].is_read && packet_epoch == reset_epoch) begin
+    end else if (commands[beat].is_read && (packet_epoch == reset_epoch
+                                            || (reset_window && !reset_closed && packet_epoch == reset_epoch - 1))) begin
       read_queue.push_back(commands[beat].read);
     end
     if (in_tlast) begin

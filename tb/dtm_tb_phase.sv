@@ -19,10 +19,8 @@ module dtm_tb_phase
 
   always @(negedge clk_800) begin
     longint e;
-    bit reset_moved;
     e = edge_count;
-    reset_moved = reset_change_edge == e;
-    if (started && phase_valid && !reset_moved) begin
+    if (started && phase_valid) begin
       if (in_tready !== mid_before) begin
         check("align: outputs change on divided edges", edge_400(e),
               $sformatf("in_tready changed at clk_800 edge %0d, off the clk_400 phase", e));
@@ -37,10 +35,6 @@ module dtm_tb_phase
               $sformatf("clk_200 outputs changed at edges %0d and %0d", slow_changed, e));
         slow_changed = e;
       end
-    end
-    if (reset_moved) begin
-      mid_changed = -100;
-      slow_changed = -100;
     end
     started = phase_valid;
     mid_before = in_tready;

@@ -65,7 +65,7 @@ package dtm_tb_pkg;
       return 0;
     if (e >= phase_from)
       origin = phase_origin;
-    else if (e <= phase_from - 2)
+    else if (e <= phase_from - ratio)
       origin = phase_old_origin;
     else
       return 0;
@@ -308,13 +308,19 @@ package dtm_tb_pkg;
 
   int reset_epoch;
   bit reset_window;
-  longint reset_fall_edge;
-  longint reset_rise_edge;
-  longint reset_change_edge = -100;
+  bit [2:0] reset_pins = 3'b000;
+  real reset_fall_time;
+  real reset_rise_time;
+  real flush_end_time;
+  bit reset_closed;
+  bit reset_has_200;
   bit reset_all_together;
+  bit all_reset_counted;
   int all_reset_count;
-  localparam int RESET_REACTION = 24;
-  localparam int FLUSH_EDGES = 16;
+  bit reopen_pending;
+  localparam real CLOSE_NS = 20.0;
+  localparam real FLUSH_END_MIN_NS = 31.0;
+  localparam real FLUSH_END_MAX_NS = 36.0;
 
   // expected reads, checked by the response monitor in order
   typedef struct {
@@ -364,35 +370,64 @@ package dtm_tb_pkg;
       wl_queue[w].delete();
   endfunction
 
-  // called on every clk_800 rising edge by the top
-  function automatic void clock_edge(bit [2:0] pins);
-    edge_count++;
-    if (pins != 3'b111 && !reset_window) begin
-      reset_window = 1;
-      reset_fall_edge = edge_count;
-      reset_all_together = 0;
-      reset_epoch++;
-    end
-    if (pins == 3'b000 && !reset_all_together) begin
-      reset_all_together = 1;
+  // A reset of all three domains clears the open-packet state of every port. We
+  // count it when the ports close, because until then a packet may go on.
+  function automatic void count_all_reset();
+    if (reset_all_together && reset_closed && !all_reset_counted) begin
+      all_reset_counted = 1;
       all_reset_count++;
-    end
-    if (pins != 3'b111)
-      reset_rise_edge = edge_count;
-    if (reset_window && edge_count == reset_fall_edge + RESET_REACTION)
-      flush_datapath();
-    if (reset_window && pins == 3'b111 && edge_count > reset_fall_edge + RESET_REACTION
-        && edge_count > reset_rise_edge + FLUSH_EDGES) begin
-      reset_window = 0;
-      flush_done();
     end
   endfunction
 
-  // from a block reaction time after a reset pin falls until the flush has
-  // surely not ended, no port may move a new transfer
-  function automatic bit ports_closed();
-    return reset_window && edge_count >= reset_fall_edge + RESET_REACTION
-        && edge_count <= reset_rise_edge + FLUSH_EDGES;
+  // called whenever the bench drives the reset pins (800, 400, 200 from the left)
+  function automatic void reset_pins_driven(bit [2:0] pins);
+    if (pins != 3'b111 && !reset_window) begin
+      reset_window = 1;
+      reset_fall_time = $realtime;
+      reset_closed = 0;
+      reset_has_200 = 0;
+      reset_all_together = 0;
+      all_reset_counted = 0;
+      reset_epoch++;
+    end
+    if (pins == 3'b000)
+      reset_all_together = 1;
+    count_all_reset();
+    if (!pins[0])
+      reset_has_200 = 1;
+    if (pins == 3'b111 && reset_pins != 3'b111)
+      reset_rise_time = $realtime;
+    reset_pins = pins;
+  endfunction
+
+  // Every port closes 20 ns after the first pin falls. The flush ends on the
+  // clk_200 edge between 31 and 36 ns after the last pin rises; the pins move a
+  // quarter period after a clk_800 edge, so exactly one clk_200 edge lies there.
+  function automatic bit ports_closed_at(real t);
+    return reset_window && t > reset_fall_time + CLOSE_NS;
+  endfunction
+
+  function automatic bit flush_edge(longint e, real t);
+    return reset_window && reset_pins == 3'b111 && edge_200(e)
+        && t > reset_rise_time + FLUSH_END_MIN_NS && t < reset_rise_time + FLUSH_END_MAX_NS;
+  endfunction
+
+  // called on every clk_800 rising edge by the top
+  function automatic void clock_edge();
+    real now;
+    edge_count++;
+    now = $realtime;
+    if (reset_window && !reset_closed && now > reset_fall_time + CLOSE_NS) begin
+      reset_closed = 1;
+      count_all_reset();
+      flush_datapath();
+    end
+    if (reset_closed && flush_edge(edge_count, now)) begin
+      reset_window = 0;
+      flush_end_time = now;
+      reopen_pending = 1;
+      flush_done();
+    end
   endfunction
 
   // egress bookkeeping

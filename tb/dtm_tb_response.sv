@@ -5,7 +5,6 @@ module dtm_tb_response
   import dtm_tb_pkg::*;
 (
   input  logic        clk_800,
-  input  logic        rst_200_n,
   input  logic        rsp_tvalid,
   output logic        rsp_tready,
   input  logic        rsp_tlast,
@@ -14,6 +13,9 @@ module dtm_tb_response
 
   bit held;
   bit [32:0] held_beat;
+  bit last_valid;
+  bit last_transfer;
+  real valid_since;
   bit open;
   int open_epoch;
   bit open_in_reset;
@@ -21,6 +23,11 @@ module dtm_tb_response
   bit [31:0] header;
 
   initial rsp_tready = 0;
+
+  // a beat offered by the time the port closed may stay until it is taken
+  function automatic bit offered_before_close();
+    return !reset_has_200 && valid_since <= reset_fall_time + CLOSE_NS;
+  endfunction
 
   function automatic void response_done(bit [31:0] data);
     read_t read;
@@ -40,21 +47,31 @@ module dtm_tb_response
     responses++;
   endfunction
 
-  function automatic void sample();
+  function automatic void sample(longint e);
     bit transfer;
-    if (!rst_200_n)
-      check("R5 rsp_tvalid low in rst_200_n", !rsp_tvalid, "rsp_tvalid high while rst_200_n is low");
-    if (held && rst_200_n)
+    bit in_200_reset;
+    real now;
+    now = edge_time(e);
+    in_200_reset = ports_closed_at(now) && reset_has_200;
+    if (in_200_reset)
+      check("R5 rsp_tvalid low in rst_200_n", !rsp_tvalid,
+            $sformatf("rsp_tvalid high %0.2f ns after rst_200_n fell", now - reset_fall_time));
+    if (held && !(reset_window && reset_has_200))
       check("AXI4-Stream valid held until ready", rsp_tvalid && {rsp_tlast, rsp_tdata} == held_beat,
             "response beat withdrawn or changed before rsp_tready");
+    if (rsp_tvalid && (!last_valid || last_transfer))
+      valid_since = now - 4.0 * period_ns;
     transfer = rsp_tvalid && rsp_tready;
-    held = rsp_tvalid && !rsp_tready && rst_200_n;
+    held = rsp_tvalid && !rsp_tready;
     held_beat = {rsp_tlast, rsp_tdata};
-    if (!transfer || !rst_200_n)
+    last_valid = rsp_tvalid;
+    last_transfer = transfer;
+    if (!transfer || in_200_reset)
       return;
     response_beats++;
     if (!open) begin
-      check("R5 no response starts in reset", !ports_closed(), "response starts while flushed");
+      check("R5 no response starts in reset", !ports_closed_at(now) || offered_before_close(),
+            $sformatf("response starts %0.2f ns after the first reset pin fell", now - reset_fall_time));
       check("configuration responses", !rsp_tlast, $sformatf("one-beat response %08h", rsp_tdata));
       header = rsp_tdata;
       open = !rsp_tlast;
@@ -65,8 +82,12 @@ module dtm_tb_response
     open = 0;
 
     // after the flush has cleared the reads, this is the held beat or the closing beat
-    if ((open_epoch != reset_epoch || open_in_reset) && edge_count >= reset_fall_edge + RESET_REACTION) begin
+    if ((open_epoch != reset_epoch || open_in_reset) && reset_closed) begin
       check("R5 response closed after reset", rsp_tlast, "open response not closed by rsp_tlast");
+      if (ports_closed_at(now))
+        check("R5 closing beat after the flush", offered_before_close(),
+              $sformatf("response closing beat %0.2f ns after the first reset pin fell, before the flush end",
+                        now - reset_fall_time));
       return;
     end
     check("configuration responses", rsp_tlast, "second response beat without rsp_tlast");
@@ -93,7 +114,7 @@ module dtm_tb_response
       open = 0;
     end
     if (edge_200(next))
-      sample();
+      sample(next);
     else if (edge_200(next - 1))
       drive();
   end

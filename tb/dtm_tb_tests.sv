@@ -115,7 +115,7 @@ module dtm_tb_tests
     @(posedge clk_800);
     #(period_ns / 4.0);
     {rst_800_n, rst_400_n, rst_200_n} = pins;
-    reset_change_edge = edge_count;
+    reset_pins_driven(pins);
   endtask
 
   // Pulls the pins in low (800, 400, 200 from the left) for length_ns, the
@@ -146,17 +146,17 @@ module dtm_tb_tests
     wait_ready("reset");
   endtask
 
-  // Align sampled high at edge E puts the divided rising edges at E+2+2k and E+2+4k.
+  // Align sampled high at edge E puts the divided rising edges at E+4+2k and E+4+4k.
   task automatic align_pulse(int shift);
     longint target;
     do begin
       @(negedge clk_800);
       target = edge_count + 1;
-    end while (phase_valid && ((target + 2 - phase_origin - shift) % 4 + 4) % 4 != 0);
+    end while (phase_valid && ((target + 4 - phase_origin - shift) % 4 + 4) % 4 != 0);
     align = 1;
-    phase_old_origin = phase_valid ? phase_origin : target + 2;
-    phase_origin = target + 2;
-    phase_from = target + 2;
+    phase_old_origin = phase_valid ? phase_origin : target + 4;
+    phase_origin = target + 4;
+    phase_from = target + 4;
     phase_valid = 1;
     @(negedge clk_800);
     align = 0;
@@ -707,6 +707,7 @@ module dtm_tb_tests
     end
     response_ready_mode = READY_ALWAYS;
     {rst_800_n, rst_400_n, rst_200_n} = 3'b000;
+    reset_pins_driven(3'b000);
     wait_cycles(6);
     align_pulse(0);
     wait_cycles(24);

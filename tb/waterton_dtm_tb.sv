@@ -49,7 +49,7 @@ module waterton_dtm_tb;
     dtm_tb_pkg::clk = clk_800;
 
   always @(posedge clk_800)
-    clock_edge({rst_800_n, rst_400_n, rst_200_n});
+    clock_edge();
 
   // watchdog
   initial begin
@@ -149,7 +149,6 @@ module waterton_dtm_tb;
 
   dtm_tb_ingress ingress (
     .clk_800   (clk_800),
-    .rst_400_n (rst_400_n),
     .in_tready (in_tready),
     .in_tvalid (in_tvalid),
     .in_tlast  (in_tlast),
@@ -160,7 +159,6 @@ module waterton_dtm_tb;
   for (genvar w = 0; w < 8; w++) begin : framer
     dtm_tb_egress #(.WL(w)) egress (
       .clk_800   (clk_800),
-      .rst_200_n (rst_200_n),
       .tvalid    (eg_tvalid[w]),
       .tready    (eg_tready[w]),
       .tlast     (eg_tlast[w]),
@@ -172,7 +170,6 @@ module waterton_dtm_tb;
 
   dtm_tb_response response (
     .clk_800    (clk_800),
-    .rst_200_n  (rst_200_n),
     .rsp_tvalid (rsp_tvalid),
     .rsp_tready (rsp_tready),
     .rsp_tlast  (rsp_tlast),
