@@ -41,7 +41,7 @@ set_false_path -hold -from [get_ports rst_800_n] -to $rst_800_first
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_400_n] -to $rst_400_first
 # rst_400_n has no clock, so there is no hold relation at its synchronizer.
 set_false_path -hold -from [get_ports rst_400_n] -to $rst_400_first
-# rst_200_n is asserted asynchronously and meets two synchronizers, both bound to one clk_800 cycle as in functional mode.
+# rst_200_n is asserted asynchronously and only meets its synchronizer, so we bound the wire to one clk_800 cycle as in functional mode.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_200_n] -to $rst_200_first
-# rst_200_n has no clock, so there is no hold relation at its synchronizers.
+# rst_200_n has no clock, so there is no hold relation at its synchronizer.
 set_false_path -hold -from [get_ports rst_200_n] -to $rst_200_first

@@ -17,7 +17,7 @@ STAMP := python3 flow/scripts/stamp.py --vars $(FLOW_VARS)
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
 
 .PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place
-.PHONY: flow-checks flow-paths flow-picture check-floorplan check-floorplan-cases signoff-early flow-ci flow-clean
+.PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-floorplan-cases signoff-early flow-ci flow-clean
 
 # A stage reruns when the digest of what it reads differs from its stamp.
 # Arguments: stage, stamp options, ORFS targets, result that must exist.
@@ -66,6 +66,21 @@ flow-checks: flow-vars
 	  python3 flow/scripts/check_log.py $(FLOW_REPORTS)/design_checks_$$mode.log || exit 1; \
 	done
 
+# each case must fail the design checks
+check-design-cases: flow-vars
+	@test -n "$(FLOW_PLACED)" || { echo "check-design-cases: no placed database"; exit 1; }
+	@for sdc in tests/cases/design_*.sdc; do \
+	  log=$(FLOW_REPORTS)/$$(basename $$sdc .sdc).log; \
+	  CHECK_VARIABLES=$(FLOW_VARS:.sh=.tcl) CHECK_DATABASE=$(FLOW_PLACED) CHECK_SDC=$$sdc \
+	  CHECK_REPORT=$(FLOW_REPORTS)/unconstrained_case.txt \
+	  $(OPENROAD_CHECK) -log $$log flow/scripts/check_design.tcl > /dev/null; \
+	  if python3 flow/scripts/check_log.py $$log > $$log.result; then \
+	    echo "$$sdc: passed the design checks but must fail"; exit 1; \
+	  else \
+	    echo "$$sdc: fails as expected"; grep -v "^design checks" $$log.result | head -3; \
+	  fi; \
+	done
+
 # worst paths by clock and the Vt mix, and a picture for the run records
 flow-paths: flow-vars
 	@test -n "$(FLOW_PLACED)" || { echo "flow-paths: no placed database"; exit 1; }
@@ -98,7 +113,7 @@ signoff-early:
 
 # what CI runs from a clean checkout
 flow-ci: flow-global-place
-	$(MAKE) --no-print-directory flow-checks check-floorplan check-floorplan-cases signoff-early
+	$(MAKE) --no-print-directory flow-checks check-design-cases check-floorplan check-floorplan-cases signoff-early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -393,10 +393,12 @@ module dtm_egress
     .out_ready (tready)
   );
 
-  // The reset pin reaches us one cycle before close, so we gate valid here
-  // rather than wait for the register to clear.
+  // We gate valid with own_reset rather than wait for the register to clear.
+  // tlast goes low with the port register's valid, so it is defined from the
+  // first reset on although the beat registers have no reset.
   assign tvalid = port_valid && !own_reset;
-  assign {tlast, tuser, tkeep, tdata} = port_beat;
+  assign tlast = port_valid && port_beat[BEAT_W-1];
+  assign {tuser, tkeep, tdata} = port_beat[BEAT_W-2:0];
 
   // open frame, kept through every reset but the common one
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module dtm_rsp_port
 );
 
   logic port_valid;
+  logic beat_last;
   logic accept;
   logic open_packet;
   logic resync;
@@ -46,14 +47,15 @@ module dtm_rsp_port
 
   always_ff @(posedge clk) begin
     if (load) begin
-      tlast <= close_push || rsp_data[RSP_W-1];
+      beat_last <= close_push || rsp_data[RSP_W-1];
       tdata <= close_push ? 32'd0 : rsp_data[31:0];
     end
   end
 
-  // The reset pin reaches us one cycle before close, so we gate valid here
-  // rather than wait for the register to clear.
+  // We gate valid with own_reset rather than wait for the register to clear,
+  // and tlast with the register's valid, so that tlast is defined after reset.
   assign tvalid = port_valid && !own_reset;
+  assign tlast = port_valid && beat_last;
   assign accept = tvalid && tready;
 
   // open packet, kept through every reset but the common one

@@ -8,7 +8,9 @@ parasitics by ``flow/scripts/report_paths.tcl``. WNS and TNS cover setup on all
 three functional clocks, and the worst clock is named. Hold is the worst hold
 slack, before any hold repair. Overflow is global placement's final overflow.
 No run has reached routing yet, so there is no DRC count. Area is the
-standard-cell area after the stage, without the 15,917 um2 of macros.
+standard-cell area after detailed placement, taps and the 15,917 um2 of
+macros aside; for runs that stopped before it, the global placer's own
+figure for its movable cells.
 Every figure that rests on the SRAMs rests on their typical-only models and
 is an estimate.
 
@@ -63,3 +65,19 @@ is an estimate.
      - 0.099
      - not routed
      - 12,288
+   * - `006 <006-carry-map.rst>`_
+     - detailed placement
+     - -139.1 (clk_800)
+     - -13,126
+     - -4.8
+     - 0.099
+     - not routed
+     - 12,298
+   * - `007 <007-latest-rtl.rst>`_
+     - detailed placement
+     - -212.5 (clk_800)
+     - -16,760
+     - 0.0
+     - 0.100
+     - not routed
+     - 12,397
