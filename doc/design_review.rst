@@ -39,7 +39,7 @@ bench run (by its plusargs) or flow run that covers it. Runs are listed in
    * - R5
      - ``rst_400_n`` falls mid-frame and a beat is taken by logic in reset; ``rst_200_n`` leaves a frame on an egress port without ``tlast``.
      - high
-     - Reset assertion is synchronized into each port's clock and ports close two cycles before the flush; an open-packet bit survives the domain's reset, the ingress discards to the next ``in_tlast`` and outputs send a closing beat.
+     - Reset assertion is synchronized into each port's clock and every port closes at least two cycles before the flush; an open-packet bit survives the domain's reset, the ingress discards to the next ``in_tlast`` and outputs send a closing beat.
      - ``+test=resets``
    * - R6
      - The 16-bit tuning timer wraps after 8.19 s and a retuned ONU is seen as tuning again.

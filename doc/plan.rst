@@ -319,13 +319,16 @@ The divider has no functional reset. Only ``align`` changes its phase, so the
 divided clocks run while any reset is asserted and keep the phase that the
 cluster set.
 
-Each reset pin has its own two-flop synchronizer into clk_800, and the own
-domain's pin one into that domain. Any reset starts a flush of the whole
-datapath, which lasts at least 16 clk_800 cycles and ends in all three domains
-between the same two clk_200 edges. Two cycles before the flush begins, every
-port closes: ``in_tready`` falls from its register, and valid outputs take no new
-beat. A beat already valid on an output stays until it is taken, except during
-the port's own domain reset, when AXI4-Stream allows ``tvalid`` to fall.
+Each reset pin has its own two-flop synchronizer into clk_800. From there one
+capture register per domain gives the domain's own reset, the request to close
+its ports and the flush. Any reset starts a flush of the whole datapath, which
+lasts at least 35 ns and ends in all three domains on the same clk_200 edge,
+32 to 36 ns after the last pin rises. Every port closes on the first edge of its
+clock that sees the request, at least two cycles before the flush begins and
+within 9 ns of the falling pin in the resets run: ``in_tready`` falls, and valid
+outputs take no new beat. A beat already valid on an output stays until it is
+taken, except during the port's own domain reset, when AXI4-Stream allows
+``tvalid`` to fall.
 Configuration registers keep their values unless their own domain is reset. A
 stream port keeps an open-packet bit through every reset but the one of all
 three domains, so after a reset the ingress discards to the next ``in_tlast`` and

@@ -22,3 +22,44 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# test ports: scan_in and scan_out are held quiet in functional mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# every port in shift mode, on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[files]
+synth = "build/flow/results/asap7/waterton_dtm/base/1_2_yosys.v"
+
+# the three reset pins, each released through its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_800_n", "rst_400_n", "rst_200_n"]
+modes = ["func"]
+reason = "asynchronous reset pins; each reaches only its dtm_sync chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_800_n", "rst_400_n", "rst_200_n"]
+modes = ["shift"]
+reason = "the same synchronizer chains, shifted on scan_clk"
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the 16 chains and the clock gates' test enables are added after synthesis"
