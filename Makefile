@@ -34,7 +34,7 @@ cases:
 
 # the test command of CI: each step runs, and one summary line ends it
 ci:
-	scripts/ci.sh lint model bench four-state four-state-bad flow-ci
+	scripts/ci.sh lint model bench mutants four-state four-state-bad flow-ci
 
 include flow/flow.mk
 include scripts/four_state.mk
