@@ -81,3 +81,11 @@ is an estimate.
      - 0.100
      - not routed
      - 12,397
+   * - `008 <008-skid-depth.rst>`_
+     - bench only (``SKID_DEPTH`` 2)
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not placed

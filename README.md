@@ -7,29 +7,44 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
+![placement of run 007](runs/007-latest-rtl.png)
+
+The layout above is run 007 after detailed placement: the payload row of eight
+256x128 macros along the south edge in four facing pairs, the link and
+channel-map macros in the middle band, the four columns of queue macros east of
+them, and the egress engines in the east strip.
+
 The design is **not signed off**. This checkout carries the RTL, the testbench,
-the constraints and the flow through placement; clock tree, routing and the
-full sign-off run come next (see Status).
+the constraints and the flow through detailed placement; the clock tree,
+routing and the whole sign-off run come next, and every check that needs them
+stands open in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured | run |
+Figures come from the bench on commit 47b27b3 (`make bench`), placement run
+007 (`runs/007-latest-rtl.rst`) and the early sign-off run on that database.
+Placement timing is at SS with ideal clocks and placement parasitics, an
+estimate, and rests on the SRAMs' typical-only models.
+
+| target | specification | measured | from |
 |---|---|---|---|
-| clk_800 setup, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | not yet routed | |
-| hold at SS and FF | >= 0 | not yet routed | |
-| line rate, lowest wavelength | `line_rate_pct` >= 100 | | |
-| ingress rate | `ingress_rate_pct` >= 100 | | |
-| first beat after entry | `first_beat_ns` <= 60 | | |
-| utilization | 53% | | |
-| aspect | 1.3 to 1 | | |
-| SLVT share of cells | <= 32% | | |
-| insertion delay clk_800 / divided | 350 / 420 ps | not yet built | |
-| skew per domain and per crossing pair | <= 80 ps | not yet built | |
-| static IR drop per rail | <= 3% | not yet routed | |
+| clk_800 setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | -212.5 ps placed | run 007 |
+| clk_400 setup | slack >= 0 | -151.0 ps placed | run 007 |
+| clk_200 setup | slack >= 0 | +515.4 ps placed | run 007 |
+| hold at SS and FF | >= 0 | not built (no clock tree) | |
+| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | bench, workload run |
+| ingress rate | `ingress_rate_pct` >= 100 | 100 | bench, workload run |
+| first beat after entry | `first_beat_ns` <= 60 | 35 | bench, latency run |
+| utilization | 53% | 53.3% | run 007 |
+| aspect | 1.3 to 1 | 1.300 (263.95 x 203.04 um core) | run 007 |
+| SLVT share of cells | <= 32% | 3.6% | run 007 |
+| placed cells | about 50,000 | 77,870 (taps aside), `SKID_DEPTH` 4 | run 007 |
+| insertion delay clk_800 / divided | 350 / 420 ps | not built | |
+| skew per domain and per crossing pair | <= 80 ps | not built | |
+| static IR drop per rail | <= 3% | not routed | |
+| constraints against the limits | `signoff` sdc | 21 of 21 items pass | early run on run 007 |
 
-## Layout
-
-The layout picture of the latest placement run is in `runs/`.
+Timing is flat: the block is one level, so sign-off times it whole.
 
 ## Tools
 
@@ -42,7 +57,7 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the model's tests, the flow through global placement, the floorplan and scan check, and the early sign-off run |
+| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, mutants, the four-state check and its failing case, the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make lint` | Verilator lint of the RTL list in `design.json` |
 | `make model` | tests of the reference model |
@@ -65,4 +80,24 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 ## Status
 
-Open items stand in `signoff/pending`.
+Closed: the RTL of every unit, the testbench (eleven runs, all passing, with
+the three throughput and latency figures met), mutants (bars passed, eight
+survivors listed in `doc/verification.rst`), the four-state reset check, the
+constraints for both modes (early sign-off clean), and the flow through
+detailed placement with the floorplan and scan check.
+
+Open:
+
+* Placed timing misses the step's bound on two RTL paths, the channel-map read
+  into the scheduler's decision (clk_800) and the prefetch FIFO into the payload
+  arbitration (clk_400); `runs/007-latest-rtl.rst` has the paths.
+* The block places 77,870 cells against a plan of about 50,000. `SKID_DEPTH` 2,
+  the setting nearest 50,000 (about 70,000), fails the latency run (one frame's
+  first beat at 382.5 ns), so the block stays at the planned 4.
+* Clock trees, routing, GDS and the whole sign-off run are not built yet; their
+  checks stand in `signoff/pending`.
+* Coverage is not yet measured; it joins CI at RTL freeze, which has not been
+  declared.
+
+`make ci` needs `signoff`, ORFS and the tools above; it takes about 25 minutes,
+most of it the flow through global placement.
