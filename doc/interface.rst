@@ -152,7 +152,12 @@ A packet starts with the first beat after the previous ``in_tlast``. When
 A frame is admitted at its first beat only when the buffer holds free cells for
 all of it (one cell is 32 bytes). Until then ``in_tready`` stays low, so
 ``in_tready`` falls only between packets, for a configuration command that
-must wait (below), or during a reset. While there is room the block accepts one
+must wait (below), or during a reset. Inside a frame it stays high. Between
+packets it also falls for a few cycles in these cases: a first beat waits two
+clk_400 cycles when fewer than 48 cells are free, because the block reads the
+length before it takes the beat; and after a configuration packet, a frame
+with an early ``in_tlast`` or a one-beat packet, the next packet waits until
+the cells of the previous one are written. While there is room the block accepts one
 beat on every clk_400 cycle. Frames leave cut through: the scheduler decides on
 a frame at its first beat, and a frame may start to leave before its last beat
 has arrived. A frame never leaves faster than it arrived, because each cell is

@@ -152,7 +152,10 @@ clk_200 cycles) before every step that is not marked as a burst.
        frames at line rate``
    * - ``+test=latency +seed=2``
      - wavelengths 0 to 6 saturated with 1,000- to 1,518-byte frames, framers
-       always ready; 24 single frames for the idle wavelength 7
+       always ready; 24 single frames for the idle wavelength 7; then each of
+       wavelengths 0 to 6 idle in turn with the other seven saturated, four
+       single frames each, the second followed by a back-to-back pair, so that
+       frames also arrive on an idle wavelength after a prefetched one
      - R7
      - ``R7 first beat within 60 ns``
    * - ``+test=tuning``
@@ -166,20 +169,26 @@ clk_200 cycles) before every step that is not marked as a burst.
    * - ``+test=budget``
      - model case ``budget_tick``; a frame tick swept over 24 positions from 32
        ``clk_800`` cycles before a frame's first beat to 14 after it, with the
-       old budget above and below the frame length
+       old budget above and below the frame length; every BUDGET[w] read after
+       a 64- and a 65-byte debit with BUDGET_RELOAD at 2^17, so that the budget
+       left differs from the reload in all 18 bits; a budget spent to zero
+       holds the next frame in the ring until the tick
      -
-     - ``budget_tick``, ``tick in the cycle of a debit``
+     - ``budget_tick``, ``tick in the cycle of a debit``, ``budgets between
+       ticks``
    * - ``+test=config``
      - model cases ``frames`` (lengths 64 to 1,518 and their boundaries, length
        errors, early and late ``in_tlast``, back-to-back frames) and ``config``
        (reset values, widths, read-only and unknown addresses, the quota sum,
        two writes and reads in one packet, ignored opcodes); a channel-map
        write 0 to 9 cycles behind a frame whose lookup writes back (retune mark,
-       return to stable); FRAME_COUNT written near a tick; 64 reads with the
+       return to stable), both to the frame's own ONU and to another ONU, whose
+       write must leave the write-back in place; FRAME_COUNT written near a tick; 64 reads with the
        response stream stalled; two packets of reads in flight
      - R4, R6
      - ``frames, R4 early and late tlast``, ``config``, ``configuration write
-       meets a write-back``, ``FRAME_COUNT write meets a tick``, ``reads wait for
+       meets a write-back``, ``configuration write beside a write-back``,
+       ``FRAME_COUNT write meets a tick``, ``reads wait for
        the response stream``, ``two reads in flight``
    * - ``+test=resets +seed=3``
      - random traffic with random framers and 5% early or late ``in_tlast``;
@@ -215,19 +224,28 @@ clk_200 cycles) before every step that is not marked as a burst.
      - ``R1 no frame lost at almost full``, ``R1 no cell leaks``
    * - ``+test=buffer +seed=7``
      - pauses of ``in_tvalid`` inside frames on idle wavelengths (200 ns after
-       6 beats, random pauses), early and late ``in_tlast``; then twice: quotas
-       and ring filled with every framer stalled, all eight released at once
-       while small frames keep the last free cells in use
+       6 beats, random pauses), early and late ``in_tlast``; twice, 6 frames
+       of 64 to 200 bytes per wavelength queued behind stalled framers, once
+       back to back and once with 3 to 40 idle ingress cycles before each, read
+       500 ns later; then twice: quotas and ring filled with every framer
+       stalled, all eight released at once while small frames keep the last
+       free cells in use; then twice the ring filled to HOLD_QUOTA and two
+       or three frames with ``in_tvalid`` pauses dropped while they are still
+       being written, before the whole-buffer check
      - R3, R4
      - ``R4 cut-through behind a paused writer``, ``R4 early and late tlast``,
-       ``R3 last free cells with eight readers``, ``R3 R4 whole buffer free
+       ``R4 short frames back to back``, ``R3 last free cells with eight
+       readers``, ``R4 frames dropped while written``, ``R3 R4 whole buffer free
        afterwards``
    * - ``+test=random +seed=8``
-     - 16 single and 4 bonded ONUs, framers ready 40 to 100%, budgets of 2,500
-       bytes reloaded every 1 us, 5% early or late ``in_tlast``, pauses,
+     - every pair of wavelengths as a bonded set, one frame each after a frame
+       that leaves the pointer at each of the eight wavelengths; then 16 single
+       and 4 bonded ONUs, framers ready 40 to 100%, budgets of 2,500 bytes
+       reloaded every 1 us, 5% early or late ``in_tlast``, pauses,
        configuration writes and reads in the traffic
      -
-     - ``random conservation``, ``random configuration``
+     - ``rotating pick over bonded sets``, ``random conservation``, ``random
+       configuration``
 
 The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
 which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
@@ -273,7 +291,7 @@ Figures
    * - ``first_beat_ns``
      - latency run: worst time from the ``clk_400`` edge that accepts a frame's
        first beat to the ``clk_200`` edge after which its first egress beat is
-       valid, over 24 frames for the idle wavelength
+       valid, over the 52 single frames for an idle wavelength
      - at most 60, else the run fails
    * - ``cycles``
      - ``clk_800`` cycles of the run

@@ -137,6 +137,7 @@ module dtm_drain
     logic [CELL_W-1:0]  next_cell;
     logic               waiting;
     logic [2:0]         settle;
+    logic               open_seen;
     logic               written;
     logic               last;
 
@@ -169,11 +170,22 @@ module dtm_drain
       end
     end
 
+    // Once settled, a frame that the delayed progress shows closed is written
+    // whole. We stop comparing then, because its head, freed by our first
+    // read, may come back as the head of a later open frame.
+    always_ff @(posedge clk) begin
+      if (flush || start[k]) begin
+        open_seen <= 1'b1;
+      end else if (settle == SETTLE && !late_valid) begin
+        open_seen <= 1'b0;
+      end
+    end
+
     // The answer for one cell is the address of the next, so we ask for the
     // next cell in the cycle the answer arrives.
     assign ask_index = answered[k] ? index + CELLS_W'(1) : index;
     assign asked_cell[k] = answered[k] ? drain_rsp_link[LINK_NEXT +: CELL_W] : ((index == '0) ? head : next_cell);
-    assign written = (settle == SETTLE) & ~(late_valid & (late_head == head) & (late_written <= ask_index));
+    assign written = (settle == SETTLE) & ~(open_seen & late_valid & (late_head == head) & (late_written <= ask_index));
     assign asking[k] = walker_busy[k] & (~waiting | answered[k] & ~last) & written;
 
     always_ff @(posedge clk) begin

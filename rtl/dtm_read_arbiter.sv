@@ -30,6 +30,17 @@ module dtm_read_arbiter
   output logic [1:0]                     grant_head
 );
 
+  // The head of a frame is freed as soon as it is read, so the ingress may
+  // reuse it as the head of the frame it writes next while an engine still
+  // reads the old frame, and the progress rule would stall that engine on the
+  // wrong frame. We therefore note for each engine whether its frame was the
+  // open one when its head was granted (head_open), and copy that to body_open
+  // when the frame's first body cell is granted, since a head for the next
+  // frame may be granted before the current frame's body is done. Both clear
+  // whenever no frame is open, which happens between any two frames.
+  logic [NUM_WL-1:0] head_open;
+  logic [NUM_WL-1:0] body_open;
+
   // candidates, one head and one body per engine
   logic [2:0]                     prefetch_wl;
   logic [CELL_W-1:0]              prefetch_cell;
@@ -59,7 +70,8 @@ module dtm_read_arbiter
     assign request_head[w] = req_data[w][REQ_HEAD];
 
     // readers stay behind the writer of an open frame
-    assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index));
+    assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index)
+                       & ((request_index == CELLS_W'(1)) ? head_open[w] : body_open[w]));
     assign bank_free = ~(write_valid & (write_bank == request_cell[CELL_W-1 -: 2]));
     assign request_free[w] = req_valid[w] & written & bank_free;
 
@@ -153,6 +165,32 @@ module dtm_read_arbiter
 
   assign prefetch_pop = grant_valid[0] & first_head & head_from_prefetch[first_wl]
                       | grant_valid[1] & second_head & head_from_prefetch[second_wl];
+
+  // frames read behind the writer
+  for (genvar w = 0; w < NUM_WL; w++) begin : g_open
+    logic head_granted;
+    logic first_body_granted;
+
+    assign head_granted = grant_valid[0] & (first_wl == 3'(w)) & first_head
+                        | grant_valid[1] & (second_wl == 3'(w)) & second_head;
+    assign first_body_granted = (grant_valid[0] & (first_wl == 3'(w)) & ~first_head
+                                 | grant_valid[1] & (second_wl == 3'(w)) & ~second_head)
+                              & (req_data[w][REQ_INDEX +: CELLS_W] == CELLS_W'(1));
+
+    always_ff @(posedge clk) begin
+      if (flush || !open_valid) begin
+        head_open[w] <= 1'b0;
+        body_open[w] <= 1'b0;
+      end else begin
+        if (head_granted) begin
+          head_open[w] <= open_head == head_cell[w];
+        end
+        if (first_body_granted) begin
+          body_open[w] <= head_open[w];
+        end
+      end
+    end
+  end
 
   // rotation, to the engine after the last one served
   always_ff @(posedge clk) begin

@@ -821,9 +821,39 @@ module dtm_tb_tests
         wait_cycles(4);
     end
     stop_generator();
+
+    // every other wavelength idle in turn, with single frames after a back-to-back pair
+    for (int w = 0; w < WAVELENGTHS - 1; w++) begin
+      population.delete();
+      for (int v = 0; v < WAVELENGTHS; v++)
+        if (v != w)
+          population.push_back(200 + v);
+      fork
+        generator(LARGE);
+      join_none
+      wait_ns(300.0);
+      while (outstanding_frames[w] > 0 || egress_valid[w])
+        wait_cycles(4);
+      wait_ns(100.0);
+      for (int k = 0; k < 4; k++) begin
+        int unsigned serial;
+        serial = new_frame(200 + w, pick_length(MIX, 64));
+        frames[serial].probe = 1;
+        send_frame(serial);
+        if (k == 1) begin
+          void'(frame(200 + w, pick_length(MIX, 64)));
+          void'(frame(200 + w, 64));
+        end
+        wait_state(serial, FS_LEFT, "R7 first beat within 60 ns");
+        while (outstanding_frames[w] > 0 || egress_valid[w])
+          wait_cycles(4);
+        wait_ns(real'(random_range(60, 200)));
+      end
+      stop_generator();
+    end
     $display("FIGURE first_beat_ns %0.2f", worst_first_beat_ns);
-    check("R7 first beat within 60 ns", probes_seen == 24,
-          $sformatf("%0d of 24 probe frames seen", probes_seen));
+    check("R7 first beat within 60 ns", probes_seen == 52,
+          $sformatf("%0d of 52 probe frames seen", probes_seen));
     conservation("latency conservation", 0);
   endtask
 
@@ -919,6 +949,47 @@ module dtm_tb_tests
       expect_reg(BUDGET + 4, reload - length, "tick in the cycle of a debit");
       expect_reg(HOLD_ENTRIES, 0, "tick in the cycle of a debit");
     end
+
+    // Budgets between ticks. A reload of 2^17 less 64 or 65 bytes differs from
+    // the reload in every one of the 18 bits, so no budget bit can follow the
+    // reload unseen.
+    for (int w = 0; w < WAVELENGTHS; w++)
+      write_reg(80 + w, entry(w));
+    write_reg(BUDGET_RELOAD, 'h20000);
+    for (int short_length = 64; short_length <= 65; short_length++) begin
+      tick();
+      wait_quiet();
+      for (int w = 0; w < WAVELENGTHS; w++)
+        void'(frame(80 + w, short_length));
+      wait_quiet();
+      wait_ns(200.0);
+      for (int w = 0; w < WAVELENGTHS; w++)
+        expect_reg(BUDGET + w, 'h20000 - short_length, "budgets between ticks");
+    end
+
+    // a budget spent between ticks holds the next frame until the tick
+    write_reg(BUDGET_RELOAD, reload);
+    tick();
+    wait_quiet();
+    for (int n = 0; n < 4; n++)
+      void'(frame(70, length));
+    wait_quiet();
+    expect_reg(BUDGET + 4, 0, "budgets between ticks");
+    begin
+      int unsigned serial;
+      serial = frame(70, 64);
+      wait_quiet();
+      wait_ns(500.0);
+      expect_reg(BUDGET + 4, 0, "budgets between ticks");
+      expect_reg(HOLD_ENTRIES, 1, "budgets between ticks");
+      check("budgets between ticks", frames[serial].state < FS_LEAVING,
+            $sformatf("frame %0d left on a spent budget", serial));
+      tick();
+      wait_quiet();
+      check("budgets between ticks", frames[serial].state == FS_LEFT && frames[serial].wl == 4,
+            $sformatf("frame %0d did not leave on wl 4 after the tick", serial));
+      expect_reg(BUDGET + 4, reload - 64, "budgets between ticks");
+    end
     conservation("budget conservation", 0);
   endtask
 
@@ -968,6 +1039,39 @@ module dtm_tb_tests
       void'(send_packet(gap));
       wait_quiet();
       expect_reg(63, written, "configuration write meets a write-back");
+    end
+    set_ready(8'hFF, READY_ALWAYS);
+
+    // a write to another ONU's entry leaves the write-back in flight alone
+    write_reg(FRAME_COUNT, 50);
+    write_reg(71, entry(3));
+    write_reg(72, entry(5));
+    set_ready(8'h08, READY_NEVER);
+    void'(frame(71, 1518));
+    wait_quiet();
+    for (int gap = 0; gap < 10; gap++) begin
+      bit [31:0] written;
+      write_reg(73, entry(3));
+      wait_quiet();
+      written = entry(4, -1, -1, -1, 2, gap + 200);
+      void'(frame(73, 64));
+      add_write(74, written);
+      void'(send_packet(gap));
+      wait_quiet();
+      expect_reg(73, entry(3, -1, -1, -1, 1), "configuration write beside a write-back");
+      expect_reg(74, written, "configuration write beside a write-back");
+    end
+    for (int gap = 0; gap < 10; gap++) begin
+      bit [31:0] written;
+      write_reg(75, entry(6, -1, -1, -1, 2, 50 - gap));
+      wait_quiet();
+      written = entry(1, -1, -1, -1, 1, gap + 300);
+      void'(frame(75, 64));
+      add_write(76, written);
+      void'(send_packet(gap));
+      wait_quiet();
+      expect_reg(75, entry(6, -1, -1, -1, 0, 50 - gap), "configuration write beside a write-back");
+      expect_reg(76, written, "configuration write beside a write-back");
     end
     set_ready(8'hFF, READY_ALWAYS);
 
@@ -1370,6 +1474,26 @@ module dtm_tb_tests
       send_frame(serial, 0, 3, 20);
       wait_quiet();
     end
+    // short frames queued behind stalled framers leave back to back, and cells
+    // written with idle ingress cycles between them are read long afterwards
+    for (int round = 0; round < 2; round++) begin
+      set_ready(8'hFF, READY_NEVER);
+      wait_quiet();
+      for (int k = 0; k < 6; k++)
+        for (int w = 0; w < WAVELENGTHS; w++) begin
+          int unsigned serial;
+          serial = new_frame(500 + w, k % 4 == 3 ? 200 : 64 + 32 * (k % 2));
+          send_frame(serial, round == 0 ? 0 : random_range(3, 40));
+        end
+      wait_ingress_idle();
+      wait_ns(500.0);
+      set_ready(8'hFF, round == 0 ? READY_ALWAYS : READY_RANDOM, 60);
+      wait_ns(1000.0);
+      set_ready(8'hFF, READY_ALWAYS);
+      wait_quiet();
+    end
+    conservation("R4 short frames back to back", 0);
+
     population = onus[0:7];
     fork
       generator(MIX, 64, 20, 10);
@@ -1419,7 +1543,69 @@ module dtm_tb_tests
       write_reg(510, entry(1, -1, -1, -1, 2, 'h7000));
     end
     check_empty("R3 last free cells with eight readers");
+
+    // Frames dropped while they are still being written, two or three close
+    // together so that both drain walkers work. A frame of 48 cells lost here
+    // shows in the whole-buffer check below.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++)
+        void'(frame(510, 1518));
+      wait_ingress_idle();
+      expect_reg(HOLD_CELLS, 192, "R4 frames dropped while written");
+      begin
+        int unsigned serial;
+        serial = new_frame(510, 1518);
+        send_frame(serial, 0, 6 + 10 * round, 40 + 80 * round);
+        serial = new_frame(510, 1518);
+        send_frame(serial, 0, 3 + round, 20, round == 2 ? 30 : 0);
+        if (round > 0) begin
+          serial = new_frame(510, 1000 + 200 * round);
+          send_frame(serial, 0, 2, 10);
+        end
+      end
+      wait_ingress_idle();
+      wait_ns(300.0);
+      write_reg(510, entry(1));
+      conservation("R4 frames dropped while written", 1);
+      write_reg(510, entry(1, -1, -1, -1, 2, 'h7000));
+    end
+    check_empty("R4 frames dropped while written");
     check_buffer_free("R3 R4 whole buffer free afterwards");
+  endtask
+
+  // Every pair of wavelengths as a bonded set, after each pointer position. With
+  // every framer ready and short frames, every wavelength of a set is eligible,
+  // so the pick is the first of the set after the last dispatch.
+  task automatic pick_sweep();
+    int onus[$];
+    bit [31:0] words[$];
+    int unsigned serials[$];
+    int expected[$];
+    for (int a = 0; a < WAVELENGTHS; a++)
+      for (int b = a + 1; b < WAVELENGTHS; b++) begin
+        onus.push_back(840 + onus.size());
+        words.push_back(entry(a, b));
+      end
+    map_onus(onus, words);
+    set_ready(8'hFF, READY_ALWAYS);
+    for (int start = 0; start < WAVELENGTHS; start++) begin
+      foreach (onus[k]) begin
+        int a;
+        int b;
+        a = words[k][2:0];
+        b = words[k][5:3];
+        void'(frame(800 + start, 64));
+        serials.push_back(frame(onus[k], 64));
+        expected.push_back((a - start + 7) % 8 < (b - start + 7) % 8 ? a : b);
+        wait_ns(40.0);
+      end
+      wait_quiet();
+    end
+    foreach (serials[k])
+      check("rotating pick over bonded sets", frames[serials[k]].state == FS_LEFT
+            && frames[serials[k]].wl == expected[k],
+            $sformatf("frame %0d of ONU %0d left on wl %0d, expected wl %0d", serials[k],
+                      frames[serials[k]].onu, frames[serials[k]].wl, expected[k]));
   endtask
 
   // random: bonded and single ONUs, random framers, errors, ticks and reads
@@ -1435,6 +1621,7 @@ module dtm_tb_tests
     onus = {onus, 820, 821, 822, 823};
     words = {words, entry(0, 1), entry(2, 5, 7), entry(3, 4, 6, 1), entry(7, 6)};
     map_onus(onus, words);
+    pick_sweep();
     population = onus;
     write_reg(BUDGET_RELOAD, 2500);
     for (int w = 0; w < WAVELENGTHS; w++) begin
