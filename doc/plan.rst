@@ -145,8 +145,11 @@ Scheduler
 One decision is made per clk_800 cycle. Its sources, in priority order, are a
 new descriptor, a retry from the hold ring and a step of the channel-map sweep.
 A configuration access to the channel map takes the macro in place of a lookup.
-The pipeline is: source select, channel-map read, registered entry with the
-per-wavelength preparation, decision, and queue write with the write-backs.
+The pipeline is: source select, channel-map read, registered entry,
+per-wavelength preparation (timer compare, set decode, hold-ring lookup, quota
+room), decision, and queue write with the write-backs. The entry is registered
+straight after the macro because the macro's 240 ps clock-to-output left no
+room for the timer compare and set decode in the same cycle (run 007).
 
 The decision is the critical loop, because the next decision needs the debit.
 Budget check, pick and debit are one clk_800 cycle. Each wavelength keeps a flag,
@@ -210,10 +213,10 @@ overlaps the queue pointer's synchronization.
      - 800
      - 2
      - 2.5
-   * - channel-map read
+   * - channel-map read and registered entry
      - 800
-     - 2
-     - 2.5
+     - 3
+     - 3.75
    * - budget check, pick, debit
      - 800
      - 1
@@ -241,7 +244,7 @@ overlaps the queue pointer's synchronization.
    * - total
      -
      -
-     - 48.75
+     - 50.0
 
 The prefetch needs about 15 ns from the decision (prefetch FIFO into clk_400,
 grant, macro read, read register, head FIFO into clk_200), while the

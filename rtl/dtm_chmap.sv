@@ -1,6 +1,7 @@
 // Channel map: one 32-bit entry per ONU in four banks selected by ONU-ID[1:0].
-// The scheduler drives one access per cycle from its request register, and the
-// read data comes out of the bank's macro in the next cycle.
+// The scheduler drives one access per cycle from its request register. The read
+// data comes out of the bank's macro in the next cycle and is registered once
+// after the bank select, so it reaches the scheduler two cycles after the access.
 module dtm_chmap
   import dtm_pkg::*;
 (
@@ -30,11 +31,14 @@ module dtm_chmap
     );
   end
 
-  // read select
+  // The macro's clock to output takes a fifth of the cycle, so nothing but
+  // the bank select sits between the macro and this register.
   always_ff @(posedge clk) begin
     read_bank <= access_onu[1:0];
   end
 
-  assign rd_data = bank_data[read_bank];
+  always_ff @(posedge clk) begin
+    rd_data <= bank_data[read_bank];
+  end
 
 endmodule

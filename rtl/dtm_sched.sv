@@ -1,8 +1,9 @@
 // Scheduler: one decision per clk_800 cycle on a new descriptor, a hold-ring
 // retry or a channel-map sweep step. Each lookup reads the ONU's channel-map entry
-// (S1), registers it with everything that does not depend on the previous decision
-// (S2), checks budgets and quotas, picks and debits in one cycle (S3), and then
-// writes the queue, the hold ring, the drain and the entry's write-back (S4).
+// (S1), registers the raw entry (S2), prepares from it everything that does not
+// depend on the previous decision (S3), checks budgets and quotas, picks and debits
+// in one cycle (S4), and then writes the queue, the hold ring, the drain and the
+// entry's write-back (S5).
 module dtm_sched
   import dtm_pkg::*;
 (
@@ -147,8 +148,6 @@ module dtm_sched
   logic [SLOT_W-1:0]                s2_slot;
   logic [CELLS_W-1:0]               s2_cells;
   logic [LIMIT_W-1:0]               s2_len_limit;
-  logic                             s2_match_s3;
-  logic                             s2_match_s4;
 
   logic                             s3_valid;
   kind_t                            s3_kind;
@@ -158,17 +157,10 @@ module dtm_sched
   logic [SLOT_W-1:0]                s3_slot;
   logic [CELLS_W-1:0]               s3_cells;
   logic [LIMIT_W-1:0]               s3_len_limit;
-  logic [31:0]                      s3_entry;
-  logic [NUM_WL-1:0]                s3_set;
-  logic                             s3_stable;
-  logic                             s3_passed;
-  logic                             s3_single;
   logic                             s3_cancel;
-  logic                             s3_ring_block;
-  logic                             s3_same_prev;
-  logic                             s3_new_behind;
-  logic [NUM_WL-1:0][ROOM_W-1:0]    s3_quota_room;
-  logic [ROOM_W-1:0]                s3_hold_room;
+  logic                             s3_match_s5;
+  logic                             s3_bypass_hit;
+  logic [31:0]                      s3_bypass;
 
   logic                             s4_valid;
   kind_t                            s4_kind;
@@ -176,13 +168,33 @@ module dtm_sched
   logic [LEN_W-1:0]                 s4_len;
   logic [CELL_W-1:0]                s4_head;
   logic [SLOT_W-1:0]                s4_slot;
-  logic [NUM_WL-1:0]                s4_pick;
-  logic                             s4_insert;
-  logic                             s4_retry_done;
-  logic                             s4_retry_success;
-  logic                             s4_writeback;
-  logic                             s4_mark;
+  logic [CELLS_W-1:0]               s4_cells;
+  logic [LIMIT_W-1:0]               s4_len_limit;
   logic [31:0]                      s4_entry;
+  logic [NUM_WL-1:0]                s4_set;
+  logic                             s4_stable;
+  logic                             s4_passed;
+  logic                             s4_single;
+  logic                             s4_cancel;
+  logic                             s4_ring_block;
+  logic                             s4_same_prev;
+  logic                             s4_new_behind;
+  logic [NUM_WL-1:0][ROOM_W-1:0]    s4_quota_room;
+  logic [ROOM_W-1:0]                s4_hold_room;
+
+  logic                             s5_valid;
+  kind_t                            s5_kind;
+  logic [ONU_W-1:0]                 s5_onu;
+  logic [LEN_W-1:0]                 s5_len;
+  logic [CELL_W-1:0]                s5_head;
+  logic [SLOT_W-1:0]                s5_slot;
+  logic [NUM_WL-1:0]                s5_pick;
+  logic                             s5_insert;
+  logic                             s5_retry_done;
+  logic                             s5_retry_success;
+  logic                             s5_writeback;
+  logic                             s5_mark;
+  logic [31:0]                      s5_entry;
 
   // A configuration write in the access stage cancels the write-back of every
   // older lookup of its entry, which would otherwise restore the old fields.
@@ -190,11 +202,13 @@ module dtm_sched
   logic cancel_s2;
   logic cancel_s3;
   logic cancel_s4;
+  logic cancel_s5;
 
   assign config_write = s1_valid & (s1_kind == KIND_WRITE);
   assign cancel_s2 = config_write & (s1_onu == s2_onu);
   assign cancel_s3 = config_write & (s1_onu == s3_onu);
   assign cancel_s4 = config_write & (s1_onu == s4_onu);
+  assign cancel_s5 = config_write & (s1_onu == s5_onu);
 
   // hold ring
   logic                             ring_hit;
@@ -208,7 +222,7 @@ module dtm_sched
   dtm_hold_ring u_hold_ring (
     .clk           (clk),
     .flush         (flush),
-    .lookup_onu    (s2_onu),
+    .lookup_onu    (s3_onu),
     .lookup_hit    (ring_hit),
     .cand_valid    (cand_valid),
     .cand_slot     (cand_slot),
@@ -216,13 +230,13 @@ module dtm_sched
     .cand_len      (cand_len),
     .cand_head     (cand_head),
     .launch        (launch),
-    .insert        (s4_insert & ~flush),
-    .insert_onu    (s4_onu),
-    .insert_len    (s4_len),
-    .insert_head   (s4_head),
-    .retry_done    (s4_retry_done & ~flush),
-    .retry_success (s4_retry_success),
-    .retry_slot    (s4_slot)
+    .insert        (s5_insert & ~flush),
+    .insert_onu    (s5_onu),
+    .insert_len    (s5_len),
+    .insert_head   (s5_head),
+    .retry_done    (s5_retry_done & ~flush),
+    .retry_success (s5_retry_success),
+    .retry_slot    (s5_slot)
   );
 
   // drop queue toward the drain
@@ -239,8 +253,8 @@ module dtm_sched
   // S0: source select. A pending write-back goes first, then a configuration
   // access, a new descriptor, and in idle slots a retry or a sweep step in turn.
   // Because a write-back takes the slot right after its decision, a lookup can
-  // miss only the write-backs of the few decisions just before it, which S2 and
-  // S3 forward.
+  // miss only the write-backs of the three decisions just before it, which S2,
+  // S3 and S4 forward.
   logic              writeback_take;
   logic              config_take;
   logic              new_take;
@@ -250,16 +264,19 @@ module dtm_sched
   logic              sweep_turn;
   logic [ONU_W-1:0]  sweep_onu;
 
-  // A new descriptor may end in a drop three cycles later, so we take one only
+  // A new descriptor may end in a drop four cycles later, so we take one only
   // while the drop queue has a place for it and for every new one ahead of it.
+  // The claims and the used places never add up to more than DROP_DEPTH, so
+  // three bits hold the sum. A fifth new descriptor back to back waits a cycle.
   assign drop_claimed = drop_used
                       + 3'(s1_valid & (s1_kind == KIND_NEW))
                       + 3'(s2_valid & (s2_kind == KIND_NEW))
-                      + 3'(s3_valid & (s3_kind == KIND_NEW));
+                      + 3'(s3_valid & (s3_kind == KIND_NEW))
+                      + 3'(s4_valid & (s4_kind == KIND_NEW));
   assign drop_room = drop_claimed < 3'(DROP_DEPTH);
 
-  assign writeback_take = ~flush & s4_writeback;
-  assign cm_req_ready = ~flush & ~s4_writeback;
+  assign writeback_take = ~flush & s5_writeback;
+  assign cm_req_ready = ~flush & ~s5_writeback;
   assign config_take = cm_req_ready & cm_req_valid;
   assign desc_ready = desc_valid & drop_room & ~cfg_busy;
   assign new_take = cm_req_ready & ~cm_req_valid & desc_ready;
@@ -290,7 +307,7 @@ module dtm_sched
       s1_access <= 1'b0;
     end else begin
       s1_valid <= writeback_take | config_take | new_take | idle;
-      s1_access <= ~(writeback_take & cancel_s4) & (writeback_take | config_take | new_take | idle);
+      s1_access <= ~(writeback_take & cancel_s5) & (writeback_take | config_take | new_take | idle);
     end
   end
 
@@ -298,8 +315,8 @@ module dtm_sched
     s1_write <= writeback_take | (config_take & cm_req_write);
     if (writeback_take) begin
       s1_kind <= KIND_WRITEBACK;
-      s1_onu <= s4_onu;
-      s1_wdata <= s4_entry;
+      s1_onu <= s5_onu;
+      s1_wdata <= s5_entry;
     end else if (config_take) begin
       if (cm_req_write) begin
         s1_kind <= KIND_WRITE;
@@ -360,46 +377,16 @@ module dtm_sched
     s2_slot <= s1_slot;
     s2_cells <= s1_cells;
     s2_len_limit <= {1'b0, s1_len} + LIMIT_W'(MAX_FRAME_BYTES);
-    s2_match_s3 <= s1_onu == s3_onu;
-    s2_match_s4 <= s1_onu == s4_onu;
   end
 
-  // S2: entry, with the write-backs that our read missed. The decision now in
-  // S4 was in S3 at our read, and the write-back now in S1 was then in S4.
-  logic [31:0]             entry;
-  logic [15:0]             timer_left;
-  logic                    timer_passed;
-  logic                    tuning;
-  logic                    lookup;
-  logic                    decision;
-  logic [NUM_WL-1:0]       member;
-  logic [1:0]              extra_count;
+  // S2: map read. The macro drives only the map's entry register. We catch here
+  // the two write-backs that reach the macro just after our read: the one in S1
+  // now and the one that S0 takes now.
+  logic bypass_now;
+  logic bypass_next;
 
-  always_comb begin
-    if (s2_match_s3 && s4_writeback) begin
-      entry = s4_entry;
-    end else if (s2_match_s4 && s1_access && s1_kind == KIND_WRITEBACK) begin
-      entry = s1_wdata;
-    end else begin
-      entry = map_data;
-    end
-  end
-
-  assign timer_left = entry[ENTRY_TIMER +: 16] - frame_count;
-  assign timer_passed = timer_left[15] | (timer_left == 16'd0);
-  assign tuning = entry[ENTRY_STATE + 1] & ~timer_passed;
-  assign lookup = (s2_kind == KIND_NEW) | (s2_kind == KIND_RETRY) | (s2_kind == KIND_SWEEP);
-  assign decision = (s2_kind == KIND_NEW) | (s2_kind == KIND_RETRY);
-  assign extra_count = entry[ENTRY_COUNT +: 2];
-
-  always_comb begin
-    for (int w = 0; w < NUM_WL; w++) begin
-      member[w] = (entry[2:0] == 3'(w))
-                | ((extra_count >= 2'd1) & (entry[5:3] == 3'(w)))
-                | ((extra_count >= 2'd2) & (entry[8:6] == 3'(w)))
-                | ((extra_count == 2'd3) & (entry[11:9] == 3'(w)));
-    end
-  end
+  assign bypass_now = s1_valid & s1_access & (s1_kind == KIND_WRITEBACK) & (s1_onu == s2_onu);
+  assign bypass_next = writeback_take & ~cancel_s5 & (s5_onu == s2_onu);
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -417,22 +404,81 @@ module dtm_sched
     s3_slot <= s2_slot;
     s3_cells <= s2_cells;
     s3_len_limit <= s2_len_limit;
-    s3_entry <= entry;
-    s3_set <= member & {NUM_WL{s2_valid & decision & ~tuning}};
-    s3_stable <= (entry[ENTRY_STATE +: 2] == STATE_STABLE) | (entry[ENTRY_STATE + 1] & timer_passed);
-    s3_passed <= lookup & entry[ENTRY_STATE + 1] & timer_passed;
-    s3_single <= extra_count == 2'd0;
     s3_cancel <= cancel_s2;
-    s3_ring_block <= (s2_kind == KIND_NEW) & (ring_hit | ((s2_onu == s4_onu) & s4_insert));
-    s3_same_prev <= s2_onu == s3_onu;
-    s3_new_behind <= (s2_kind == KIND_NEW) & (s2_onu == s3_onu);
-    for (int w = 0; w < NUM_WL; w++) begin
-      s3_quota_room[w] <= {1'b0, cfg_wl_quota[w]} - ROOM_W'(s2_cells);
-    end
-    s3_hold_room <= {1'b0, cfg_hold_quota} - ROOM_W'(s2_cells);
+    s3_match_s5 <= s2_onu == s4_onu;
+    s3_bypass_hit <= bypass_next | bypass_now;
+    s3_bypass <= bypass_next ? s5_entry : s1_wdata;
   end
 
-  // S3: decision
+  // S3: entry, with the write-backs that our read missed. The decision now in
+  // S5 was in S4 a cycle ago, and the older ones are in the bypass.
+  logic [31:0]             entry;
+  logic [15:0]             timer_left;
+  logic                    timer_passed;
+  logic                    tuning;
+  logic                    lookup;
+  logic                    decision;
+  logic [NUM_WL-1:0]       member;
+  logic [1:0]              extra_count;
+
+  always_comb begin
+    if (s3_match_s5 && s5_writeback) begin
+      entry = s5_entry;
+    end else if (s3_bypass_hit) begin
+      entry = s3_bypass;
+    end else begin
+      entry = map_data;
+    end
+  end
+
+  assign timer_left = entry[ENTRY_TIMER +: 16] - frame_count;
+  assign timer_passed = timer_left[15] | (timer_left == 16'd0);
+  assign tuning = entry[ENTRY_STATE + 1] & ~timer_passed;
+  assign lookup = (s3_kind == KIND_NEW) | (s3_kind == KIND_RETRY) | (s3_kind == KIND_SWEEP);
+  assign decision = (s3_kind == KIND_NEW) | (s3_kind == KIND_RETRY);
+  assign extra_count = entry[ENTRY_COUNT +: 2];
+
+  always_comb begin
+    for (int w = 0; w < NUM_WL; w++) begin
+      member[w] = (entry[2:0] == 3'(w))
+                | ((extra_count >= 2'd1) & (entry[5:3] == 3'(w)))
+                | ((extra_count >= 2'd2) & (entry[8:6] == 3'(w)))
+                | ((extra_count == 2'd3) & (entry[11:9] == 3'(w)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_kind <= s3_kind;
+    s4_onu <= s3_onu;
+    s4_len <= s3_len;
+    s4_head <= s3_head;
+    s4_slot <= s3_slot;
+    s4_cells <= s3_cells;
+    s4_len_limit <= s3_len_limit;
+    s4_entry <= entry;
+    s4_set <= member & {NUM_WL{s3_valid & decision & ~tuning}};
+    s4_stable <= (entry[ENTRY_STATE +: 2] == STATE_STABLE) | (entry[ENTRY_STATE + 1] & timer_passed);
+    s4_passed <= lookup & entry[ENTRY_STATE + 1] & timer_passed;
+    s4_single <= extra_count == 2'd0;
+    s4_cancel <= s3_cancel | cancel_s3;
+    s4_ring_block <= (s3_kind == KIND_NEW) & (ring_hit | ((s3_onu == s5_onu) & s5_insert));
+    s4_same_prev <= s3_onu == s4_onu;
+    s4_new_behind <= (s3_kind == KIND_NEW) & (s3_onu == s4_onu);
+    for (int w = 0; w < NUM_WL; w++) begin
+      s4_quota_room[w] <= {1'b0, cfg_wl_quota[w]} - ROOM_W'(s3_cells);
+    end
+    s4_hold_room <= {1'b0, cfg_hold_quota} - ROOM_W'(s3_cells);
+  end
+
+  // S4: decision
   logic [NUM_WL-1:0]       budget_big;
   logic [NUM_WL-1:0]       budget_fits;
   logic [NUM_WL-1:0]       quota_fits;
@@ -448,17 +494,17 @@ module dtm_sched
   logic                    dispatch;
 
   // An earlier new descriptor of the same ONU that went to the ring is inserted
-  // only in S4, so it is seen here and not by the ring lookup in S2.
-  assign in_ring = s3_ring_block | (s3_new_behind & s4_insert);
+  // only in S5, so it is seen here and not by the ring lookup in S3.
+  assign in_ring = s4_ring_block | (s4_new_behind & s5_insert);
 
   for (genvar w = 0; w < NUM_WL; w++) begin : g_fit
     // Below 1,518 the budget has no bits above the length's width.
-    assign budget_fits[w] = budget_big[w] | (budget[w][LEN_W-1:0] >= s3_len);
-    assign quota_fits[w] = ~s3_quota_room[w][QUOTA_W] & (cells_held[w] <= s3_quota_room[w][QUOTA_W-1:0]);
+    assign budget_fits[w] = budget_big[w] | (budget[w][LEN_W-1:0] >= s4_len);
+    assign quota_fits[w] = ~s4_quota_room[w][QUOTA_W] & (cells_held[w] <= s4_quota_room[w][QUOTA_W-1:0]);
     assign backlog_over[w] = cells_held[w] > cfg_backlog;
   end
 
-  assign eligible = s3_set & ~full_seen & budget_fits & quota_fits & {NUM_WL{s3_valid & ~in_ring & ~flush}};
+  assign eligible = s4_set & ~full_seen & budget_fits & quota_fits & {NUM_WL{s4_valid & ~in_ring & ~flush}};
 
   // rotating pick, first eligible after the last pick
   assign search = {eligible, eligible & pick_after};
@@ -505,51 +551,51 @@ module dtm_sched
   logic       writeback;
   logic [1:0] next_state;
 
-  assign live = s3_valid & ~flush;
-  assign new_frame = live & (s3_kind == KIND_NEW);
-  assign retry = live & (s3_kind == KIND_RETRY);
+  assign live = s4_valid & ~flush;
+  assign new_frame = live & (s4_kind == KIND_NEW);
+  assign retry = live & (s4_kind == KIND_RETRY);
   assign ring_full = hold_entries == 6'(HOLD_SLOTS);
-  assign hold_over = s3_hold_room[QUOTA_W] | (hold_cells > s3_hold_room[QUOTA_W-1:0]);
+  assign hold_over = s4_hold_room[QUOTA_W] | (hold_cells > s4_hold_room[QUOTA_W-1:0]);
   assign insert = new_frame & ~dispatch & ~ring_full & ~hold_over;
   assign drop = new_frame & ~dispatch & (ring_full | hold_over);
 
-  // A write-back now in S4 was decided on the same entry as ours; we take its
+  // A write-back now in S5 was decided on the same entry as ours; we take its
   // value so that a second frame neither undoes nor repeats its retune mark.
-  assign cancel = s3_cancel | cancel_s3;
-  assign forward = s3_same_prev & s4_writeback;
-  assign current = forward ? s4_entry : s3_entry;
-  assign stable = forward ? (s4_entry[ENTRY_STATE +: 2] == STATE_STABLE) : s3_stable;
-  assign mark = dispatch & s3_single & stable & (|(pick & backlog_over)) & ~cancel;
-  assign writeback = live & ~cancel & (mark | (s3_passed & ~forward));
-  assign next_state = (s3_kind == KIND_READ) ? current[ENTRY_STATE +: 2]
+  assign cancel = s4_cancel | cancel_s4;
+  assign forward = s4_same_prev & s5_writeback;
+  assign current = forward ? s5_entry : s4_entry;
+  assign stable = forward ? (s5_entry[ENTRY_STATE +: 2] == STATE_STABLE) : s4_stable;
+  assign mark = dispatch & s4_single & stable & (|(pick & backlog_over)) & ~cancel;
+  assign writeback = live & ~cancel & (mark | (s4_passed & ~forward));
+  assign next_state = (s4_kind == KIND_READ) ? current[ENTRY_STATE +: 2]
                     : mark ? STATE_RETUNE : STATE_STABLE;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      s4_valid <= 1'b0;
-      s4_insert <= 1'b0;
-      s4_retry_done <= 1'b0;
-      s4_writeback <= 1'b0;
-      s4_mark <= 1'b0;
-      s4_pick <= '0;
+      s5_valid <= 1'b0;
+      s5_insert <= 1'b0;
+      s5_retry_done <= 1'b0;
+      s5_writeback <= 1'b0;
+      s5_mark <= 1'b0;
+      s5_pick <= '0;
     end else begin
-      s4_valid <= s3_valid;
-      s4_insert <= insert;
-      s4_retry_done <= retry;
-      s4_writeback <= writeback;
-      s4_mark <= mark;
-      s4_pick <= pick;
+      s5_valid <= s4_valid;
+      s5_insert <= insert;
+      s5_retry_done <= retry;
+      s5_writeback <= writeback;
+      s5_mark <= mark;
+      s5_pick <= pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_kind <= s3_kind;
-    s4_onu <= s3_onu;
-    s4_len <= s3_len;
-    s4_head <= s3_head;
-    s4_slot <= s3_slot;
-    s4_retry_success <= dispatch;
-    s4_entry <= {current[31:ENTRY_STATE+2], next_state, current[ENTRY_STATE-1:0]};
+    s5_kind <= s4_kind;
+    s5_onu <= s4_onu;
+    s5_len <= s4_len;
+    s5_head <= s4_head;
+    s5_slot <= s4_slot;
+    s5_retry_success <= dispatch;
+    s5_entry <= {current[31:ENTRY_STATE+2], next_state, current[ENTRY_STATE-1:0]};
   end
 
   // budgets: debit, frame tick, or both in one cycle
@@ -564,12 +610,12 @@ module dtm_sched
   logic [NUM_WL-1:0]                 big_take;
 
   assign reload_big = cfg_budget_reload >= BUDGET_W'(MAX_FRAME_BYTES);
-  assign reload_debit_big = cfg_budget_reload >= BUDGET_W'(s3_len_limit);
-  assign reload_debit = (cfg_budget_reload < BUDGET_W'(s3_len)) ? '0 : cfg_budget_reload - BUDGET_W'(s3_len);
+  assign reload_debit_big = cfg_budget_reload >= BUDGET_W'(s4_len_limit);
+  assign reload_debit = (cfg_budget_reload < BUDGET_W'(s4_len)) ? '0 : cfg_budget_reload - BUDGET_W'(s4_len);
 
   for (genvar w = 0; w < NUM_WL; w++) begin : g_budget
-    assign debit[w] = budget[w] - BUDGET_W'(s3_len);
-    assign debit_big[w] = budget[w] >= BUDGET_W'(s3_len_limit);
+    assign debit[w] = budget[w] - BUDGET_W'(s4_len);
+    assign debit_big[w] = budget[w] >= BUDGET_W'(s4_len_limit);
     assign budget_keep[w] = tick ? cfg_budget_reload : budget[w];
     assign big_keep[w] = tick ? reload_big : budget_big[w];
     assign budget_take[w] = tick ? reload_debit : debit[w];
@@ -595,7 +641,7 @@ module dtm_sched
 
   for (genvar w = 0; w < NUM_WL; w++) begin : g_held
     assign held_drained[w] = cells_held[w] - QUOTA_W'(read_delta[w]);
-    assign held_filled[w] = cells_held[w] + QUOTA_W'(s3_cells) - QUOTA_W'(read_delta[w]);
+    assign held_filled[w] = cells_held[w] + QUOTA_W'(s4_cells) - QUOTA_W'(read_delta[w]);
 
     always_ff @(posedge clk) begin
       if (flush) begin
@@ -615,10 +661,10 @@ module dtm_sched
       hold_cells <= '0;
     end else if (insert) begin
       hold_entries <= hold_entries + 1'b1;
-      hold_cells <= hold_cells + QUOTA_W'(s3_cells);
+      hold_cells <= hold_cells + QUOTA_W'(s4_cells);
     end else if (retry && dispatch) begin
       hold_entries <= hold_entries - 1'b1;
-      hold_cells <= hold_cells - QUOTA_W'(s3_cells);
+      hold_cells <= hold_cells - QUOTA_W'(s4_cells);
     end
   end
 
@@ -641,7 +687,7 @@ module dtm_sched
 
   always_ff @(posedge clk) begin
     if (drop_push) begin
-      drop_slots[drop_write_pointer] <= {s3_head, s3_cells};
+      drop_slots[drop_write_pointer] <= {s4_head, s4_cells};
     end
   end
 
@@ -657,15 +703,15 @@ module dtm_sched
     end
   end
 
-  // S4: queue write and head-cell prefetch
+  // S5: queue write and head-cell prefetch
   logic [NUM_WL-1:0]                   pushed;
   logic [PUSH_HISTORY-1:0][NUM_WL-1:0] push_history;
   logic [NUM_WL-1:0]                   recent;
   logic [NUM_WL-1:0]                   outstanding;
   logic [NUM_WL-1:0]                   prefetch_free;
-  logic [2:0]                          s4_wl;
+  logic [2:0]                          s5_wl;
 
-  assign pushed = s4_pick & {NUM_WL{~flush}};
+  assign pushed = s5_pick & {NUM_WL{~flush}};
   assign q_push = pushed;
 
   always_comb begin
@@ -676,16 +722,16 @@ module dtm_sched
   end
 
   always_comb begin
-    s4_wl = '0;
+    s5_wl = '0;
     for (int w = 0; w < NUM_WL; w++) begin
-      s4_wl = s4_wl | (s4_pick[w] ? 3'(w) : 3'd0);
+      s5_wl = s5_wl | (s5_pick[w] ? 3'(w) : 3'd0);
     end
   end
 
   assign prefetch_free = empty_seen & ~recent & ~outstanding & ~busy_capture;
   assign prefetch_push = (|(pushed & prefetch_free)) & ~prefetch_full;
-  assign prefetch_data = {s4_wl, s4_head};
-  assign q_data = {{(QWORD_W - QWORD_PREFETCHED - 1){1'b0}}, prefetch_push, s4_head, s4_len, s4_onu};
+  assign prefetch_data = {s5_wl, s5_head};
+  assign q_data = {{(QWORD_W - QWORD_PREFETCHED - 1){1'b0}}, prefetch_push, s5_head, s5_len, s5_onu};
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -693,18 +739,18 @@ module dtm_sched
       outstanding <= '0;
     end else begin
       push_history <= {push_history[PUSH_HISTORY-2:0], pushed};
-      outstanding <= (s4_pick & {NUM_WL{prefetch_push}}) | (outstanding & ~(done_capture ^ done_seen));
+      outstanding <= (s5_pick & {NUM_WL{prefetch_push}}) | (outstanding & ~(done_capture ^ done_seen));
     end
   end
 
   // configuration read data
-  assign cm_rsp_valid = s4_valid & ~flush & (s4_kind == KIND_READ);
-  assign cm_rsp_rdata = s4_entry;
+  assign cm_rsp_valid = s5_valid & ~flush & (s5_kind == KIND_READ);
+  assign cm_rsp_rdata = s5_entry;
 
   // event counts
   logic retune;
 
-  assign retune = s4_mark & ~cancel_s4 & ~flush;
+  assign retune = s5_mark & ~cancel_s5 & ~flush;
 
   always_ff @(posedge clk) begin
     if (own_reset) begin
@@ -721,7 +767,7 @@ module dtm_sched
     always @(posedge clk) begin
       if (!own_reset) begin
         big_flag: assert (budget_big[w] == (budget[w] >= BUDGET_W'(MAX_FRAME_BYTES)));
-        debit_within_budget: assert (!(pick[w] && budget[w] < BUDGET_W'(s3_len)));
+        debit_within_budget: assert (!(pick[w] && budget[w] < BUDGET_W'(s4_len)));
       end
       if (!flush) begin
         read_step: assert (read_capture[w] - read_seen[w] <= QUOTA_W'(2));
