@@ -364,3 +364,31 @@ tolerance follows it.
 An earlier version of the RTL also failed ``R5 flush ends 31 to 36 ns after
 reset`` in every run, with ``in_tready`` rising one clk_200 period after the
 flush-end edge (38.4 ns after the pins rose at the first release).
+
+Mutants
+-------
+
+``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars on
+commit d78bb87 (CI's clean checkout). Seven drawn mutants survive, and each is
+a miss of the bench until a test catches it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - status
+   * - ``dtm_sched.sv``: ``s1_onu == s4_onu`` stuck at 1 in the write-back cancel
+     - the config run's write to another ONU beside a write-back caught it before the channel-map entry gained its register stage; the windows moved with the stage and the test no longer lands in them
+   * - ``dtm_sched.sv``: ``~cancel`` stuck at 1 in the retune mark
+     - no test yet: a configuration write to the same ONU while its retune mark is being decided
+   * - ``dtm_egress.sv``: ``prefetch_done`` stuck at 1 on engine 2
+     - the latency run still passes; the engine then fetches the head itself within 60 ns, so this may cost only latency margin
+   * - ``dtm_egress.sv``: ``tag_count`` bit 1 stuck at 0 on engine 2
+     - no test yet for two body requests in flight at once on one engine
+   * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0
+     - likely not visible at the ports, since the repeated write lands on the cell just read; not proved
+   * - ``dtm_read_arbiter.sv``: ``first_wl == w`` stuck at 1 for engine 1
+     - no test yet
+   * - ``dtm_ingress.sv``: bit 9 of ABORT_COUNT
+     - a long counter out of a short run's reach

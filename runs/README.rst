@@ -89,3 +89,11 @@ is an estimate.
      - not placed
      - not routed
      - not placed
+   * - `009 <009-registered-entry.rst>`_
+     - detailed placement
+     - -97.4 (clk_400)
+     - -10,348
+     - -0.5
+     - not recorded
+     - not routed
+     - not recorded

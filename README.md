@@ -7,9 +7,9 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![placement of run 007](runs/007-latest-rtl.png)
+![placement of run 009](runs/009-registered-entry.png)
 
-The layout above is run 007 after detailed placement: the payload row of eight
+The layout above is run 009 after detailed placement: the payload row of eight
 256x128 macros along the south edge in four facing pairs, the link and
 channel-map macros in the middle band, the four columns of queue macros east of
 them, and the egress engines in the east strip.
@@ -21,28 +21,28 @@ stands open in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the bench on commit 47b27b3 (`make bench`), placement run
-007 (`runs/007-latest-rtl.rst`) and the early sign-off run on that database.
+Figures come from the bench on commit d78bb87 (`make bench`), placement run
+009 (`runs/009-registered-entry.rst`) and the early sign-off run on that database.
 Placement timing is at SS with ideal clocks and placement parasitics, an
 estimate, and rests on the SRAMs' typical-only models.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_800 setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | -212.5 ps placed | run 007 |
-| clk_400 setup | slack >= 0 | -151.0 ps placed | run 007 |
-| clk_200 setup | slack >= 0 | +515.4 ps placed | run 007 |
+| clk_800 setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | -48.0 ps placed | run 009 |
+| clk_400 setup | slack >= 0 | -97.4 ps placed | run 009 |
+| clk_200 setup | slack >= 0 | +507.9 ps placed | run 009 |
 | hold at SS and FF | >= 0 | not built (no clock tree) | |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | bench, workload run |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | bench, workload run |
-| first beat after entry | `first_beat_ns` <= 60 | 35 | bench, latency run |
-| utilization | 53% | 53.3% | run 007 |
-| aspect | 1.3 to 1 | 1.300 (263.95 x 203.04 um core) | run 007 |
-| SLVT share of cells | <= 32% | 3.6% | run 007 |
-| placed cells | about 50,000 | 77,870 (taps aside), `SKID_DEPTH` 4 | run 007 |
+| first beat after entry | `first_beat_ns` <= 60 | 40 | bench, latency run |
+| utilization | 53% | 53.2% | run 009 |
+| aspect | 1.3 to 1 | 1.300 (264.71 x 203.58 um core) | run 009 |
+| SLVT share of cells | <= 32% | 3.7% | run 009 |
+| placed cells | about 50,000 | 78,236 (taps aside), `SKID_DEPTH` 4 | run 009 |
 | insertion delay clk_800 / divided | 350 / 420 ps | not built | |
 | skew per domain and per crossing pair | <= 80 ps | not built | |
 | static IR drop per rail | <= 3% | not routed | |
-| constraints against the limits | `signoff` sdc | 21 of 21 items pass | early run on run 007 |
+| constraints against the limits | `signoff` sdc | 21 of 21 items pass | early run on run 007, and in CI |
 
 Timing is flat: the block is one level, so sign-off times it whole.
 
@@ -81,19 +81,21 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 ## Status
 
 Closed: the RTL of every unit, the testbench (eleven runs, all passing, with
-the three throughput and latency figures met), mutants (bars passed, eight
+the three throughput and latency figures met), mutants (bars passed, seven
 survivors listed in `doc/verification.rst`), the four-state reset check, the
 constraints for both modes (early sign-off clean), and the flow through
 detailed placement with the floorplan and scan check.
 
 Open:
 
-* Placed timing misses the step's bound on two RTL paths, the channel-map read
-  into the scheduler's decision (clk_800) and the prefetch FIFO into the payload
-  arbitration (clk_400); `runs/007-latest-rtl.rst` has the paths.
-* The block places 77,870 cells against a plan of about 50,000. `SKID_DEPTH` 2,
-  the setting nearest 50,000 (about 70,000), fails the latency run (one frame's
-  first beat at 382.5 ns), so the block stays at the planned 4.
+* Placed timing at SS is within the step's 5% bound (clk_800 -48.0 ps, clk_400
+  -97.4 ps, run 009) but not met: the prefetch FIFO's words feed the payload
+  arbitration across the clk_800 to clk_400 crossing, and the decision's frame
+  length reaches the write-back and configuration read paths;
+  `runs/009-registered-entry.rst` has the paths.
+* The block places 78,236 cells against a plan of about 50,000. `SKID_DEPTH` 2,
+  the setting nearest 50,000 (about 70,000), fails the latency run (first beat up to
+  612.5 ns, run 008), so the block stays at the planned 4.
 * Clock trees, routing, GDS and the whole sign-off run are not built yet; their
   checks stand in `signoff/pending`.
 * Coverage is not yet measured; it joins CI at RTL freeze, which has not been
