@@ -54,4 +54,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
-export SKIP_REPORT_METRICS = 0
+# The stock metrics reports are skipped, because report_checks -from an input
+# can hang where a mux selects the clock ahead of a port's reference pin. The
+# flow-paths target writes the timing reports instead.
+export SKIP_REPORT_METRICS = 1
+
+# Both corners at every stage from here: setup at SS, hold at FF too. The
+# macros have a typical view only, which the SDC derates by 10%.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
+# and hung on the register leaves after it, then the SDC again with
+# propagated clocks and port budgets counted from the tree, then repair
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl

@@ -13,10 +13,12 @@ FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.s
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+# CORNERS and the corner libraries are ours, so the ORFS variable list does not name them.
 STAMP := python3 flow/scripts/stamp.py --vars $(FLOW_VARS)
+CORNER_NAMES := --name CORNERS --name SLOW_LIB_FILES --name FAST_LIB_FILES
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place
+.PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final
 .PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-floorplan-cases signoff-early flow-ci flow-clean
 
 # A stage reruns when the digest of what it reads differs from its stamp.
@@ -43,15 +45,31 @@ flow-synth: flow-vars
 # netlist with constraints, floorplan, macros, taps, grid and scan flops
 flow-floorplan: flow-synth
 	@cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(call run-stage,floorplan,--stage floorplan --name SDC_FILE --name CORE_TARGET_UTILIZATION --name CORE_WIDTH_TO_HEIGHT $(addprefix --file ,$(FLOW_SDC) flow/scripts/scan_common.tcl $(FLOW_STAMPS)/synth),do-1_synth do-floorplan,2_floorplan.odb)
+	$(call run-stage,floorplan,--stage floorplan $(CORNER_NAMES) --name SDC_FILE --name CORE_TARGET_UTILIZATION --name CORE_WIDTH_TO_HEIGHT $(addprefix --file ,$(FLOW_SDC) flow/scripts/scan_common.tcl $(FLOW_STAMPS)/synth),do-1_synth do-floorplan,2_floorplan.odb)
 
 # timing-driven global placement and scan stitching
 flow-global-place: flow-floorplan
-	$(call run-stage,global-place,--stage place --name SCAN_CHAINS --file flow/scripts/scan_common.tcl --file $(FLOW_STAMPS)/floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
+	$(call run-stage,global-place,--stage place --name SCAN_CHAINS $(CORNER_NAMES) --file flow/scripts/scan_common.tcl --file $(FLOW_STAMPS)/floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
 
 # repair and detailed placement
 flow-place: flow-global-place
-	$(call run-stage,place,--stage place --file $(FLOW_STAMPS)/global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
+	$(call run-stage,place,--stage place --file $(FLOW_STAMPS)/global-place $(CORNER_NAMES),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
+
+# clock trees, the SRAM clock pins on their leaves, repair with propagated clocks
+flow-cts: flow-place
+	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
+
+# global routing with repair on its parasitics
+flow-grt: flow-cts
+	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
+
+# detailed routing and fill cells
+flow-route: flow-grt
+	$(call run-stage,route,--stage route $(CORNER_NAMES) --file $(FLOW_STAMPS)/grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+
+# metal fill, final report, netlist and GDS
+flow-final: flow-route
+	$(call run-stage,final,--stage final $(CORNER_NAMES) --file $(FLOW_STAMPS)/route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # constraints, macros and supplies of the newest placed database
 FLOW_PLACED = $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2> /dev/null | head -1)
@@ -105,6 +123,16 @@ check-floorplan-cases:
 	  else \
 	    echo "$$config: fails as expected"; grep FAIL $(FLOW_REPORTS)/$$(basename $$config .mk).log; \
 	  fi; \
+	done
+	@for case in tests/cases/floorplan_*.py; do \
+	  name=$$(basename $$case .py); \
+	  openroad -python -exit $$case $(FLOW_PLACED) $(FLOW_BUILD)/$$name.odb > $(FLOW_REPORTS)/$$name.log 2>&1 || exit 1; \
+	  if openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_BUILD)/$$name.odb >> $(FLOW_REPORTS)/$$name.log 2>&1; then \
+	    echo "$$case: passed the floorplan check but must fail"; exit 1; \
+	  else \
+	    echo "$$case: fails as expected"; grep FAIL $(FLOW_REPORTS)/$$name.log; \
+	  fi; \
+	  rm -f $(FLOW_BUILD)/$$name.odb; \
 	done
 
 signoff-early:

@@ -25,6 +25,7 @@ DOMAIN_ROOTS = {"u_mux_fast": "clk_800", "u_mux_mid": "clk_400", "u_mux_slow": "
 UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 4.0
 ASPECT_TOLERANCE = 0.01
+SLVT_SHARE_MAX = 32.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--config", required=True)
@@ -69,17 +70,30 @@ core = block.getCoreArea()
 die = block.getDieArea()
 
 # utilization: cells, taps and macros over the core
+# Fill and decap cells from the routing stage count as empty space.
 cell_area = 0
 macros = []
+logic_cells = 0
+slvt_cells = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         macros.append(inst)
+    elif master.getName().startswith(("FILLER", "DECAP")):
+        continue
+    elif not master.getName().startswith("TAPCELL"):
+        logic_cells += 1
+        slvt_cells += master.getName().endswith("_SL")
     cell_area += master.getWidth() * master.getHeight()
 utilization = 100.0 * cell_area / (core.dx() * core.dy())
 target = TARGETS["CORE_TARGET_UTILIZATION"]
 report("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
        f"{utilization:.2f}% (target {target}%, -{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE})")
+
+# SLVT share of the standard cells, taps, fill and decap aside
+slvt_share = 100.0 * slvt_cells / max(logic_cells, 1)
+report("SLVT share", logic_cells > 0 and slvt_share <= SLVT_SHARE_MAX,
+       f"{slvt_cells} of {logic_cells} cells, {slvt_share:.1f}% (at most {SLVT_SHARE_MAX}%)")
 
 # aspect of the core
 aspect = core.dx() / core.dy()

@@ -43,6 +43,8 @@ output_ns = [0.0, 2.0]
 
 [files]
 synth = "build/flow/results/asap7/waterton_dtm/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/waterton_dtm/base/6_final.odb"
+gds = "build/flow/results/asap7/waterton_dtm/base/6_final.gds"
 
 # the three reset pins, each released through its own two-flop synchronizer
 [[crossing]]
