@@ -113,7 +113,9 @@ Units
 
 SRAMs, clock muxes and synchronizers sit behind wrappers (``dtm_sram_256x128``,
 ``dtm_sram_256x32``, ``dtm_regfile_64x64``, ``dtm_clock_mux``, ``dtm_sync``).
-Clock gates are inferred in synthesis on ``ICGx1_ASAP7_75t_R``.
+The block has no clock gates. Every register enable stays a multiplexer in front
+of its flop, because behind the 259 gates that synthesis inferred the tree
+builder left 300 to 400 ps of skew in each domain (run 010).
 
 Crossings between rates
 -----------------------

@@ -30,8 +30,6 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE =
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
 export CORE_TARGET_UTILIZATION = 53
@@ -67,10 +65,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
-# and hung on the register leaves after it, then the SDC again with
-# propagated clocks and port budgets counted from the tree, then repair
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
+# and hung on the register leaves after it, the roots delayed to the insertion
+# targets, then the SDC again with propagated clocks, then repair. Without
+# -no_insertion_delay the tree builder delays the divider's branch by 340 ps to
+# match the root mux, where the divider must run early.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -40,7 +40,7 @@ flow-vars:
 
 # synthesis, ahead of the constraints: yosys takes its clock period from ABC_CLOCK_PERIOD_IN_PS
 flow-synth: flow-vars
-	$(call run-stage,synth,--stage synth --skip SDC_FILE --name SYNTH_SCRIPT --name CLOCK_GATE_CELL --name CLOCK_GATE_MIN_FLOPS,do-yosys-canonicalize do-yosys,1_2_yosys.v)
+	$(call run-stage,synth,--stage synth --skip SDC_FILE --name SYNTH_SCRIPT,do-yosys-canonicalize do-yosys,1_2_yosys.v)
 
 # netlist with constraints, floorplan, macros, taps, grid and scan flops
 flow-floorplan: flow-synth

@@ -97,3 +97,11 @@ is an estimate.
      - not recorded
      - not routed
      - not recorded
+   * - `010 <010-clock-gates.rst>`_
+     - clock tree, stopped in hold repair
+     - -276.5 (clk_800, both corners)
+     - -2,317
+     - -737.3
+     - not recorded
+     - not routed
+     - not recorded

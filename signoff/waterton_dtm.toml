@@ -64,4 +64,4 @@ reason = "the same synchronizer chains, shifted on scan_clk"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the 16 chains and the clock gates' test enables are added after synthesis"
+reason = "scan flops and the 16 chains are added after synthesis"

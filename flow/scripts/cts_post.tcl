@@ -78,6 +78,58 @@ foreach entry $waterton_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(WATERTON_SDC)
 estimate_parasitics -placement
+
+# Mean late arrival of a domain's register clock pins at SS, less the 5% late
+# derate, in ps from the clk_800 pin. The divider runs early by design and is
+# left out.
+proc waterton_domain_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match *u_divider* [get_full_name $pin]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 912 "no registers found on $clock"
+  }
+  return [expr {$total / $count / 1.05}]
+}
+
+proc waterton_report_means {label} {
+  foreach clock {clk_800 clk_400 clk_200} {
+    lappend means "$clock [format %.1f [waterton_domain_mean $clock]]"
+  }
+  puts "cts_post: mean insertion $label: [join $means {, }] ps"
+}
+
+# Root delays: the divided roots are matched to the later of the two, and the
+# clk_800 root lands 70 ps ahead of them, which is the plan's 350 against 420
+# ps. A BUFx12 stage adds about 22 ps at SS.
+set stage_delay 22.0
+set crossing_offset 70.0
+waterton_report_means "after the tree"
+set divided [expr {max([waterton_domain_mean clk_400], [waterton_domain_mean clk_200])}]
+set dbu [$block getDbUnitsPerMicron]
+foreach {clock mux target} [list clk_400 u_clocks.u_mux_mid.u_mux $divided \
+                                 clk_200 u_clocks.u_mux_slow.u_mux $divided \
+                                 clk_800 u_clocks.u_mux_fast.u_mux [expr {$divided - $crossing_offset}]] {
+  set stages [expr {int(round(($target - [waterton_domain_mean $clock]) / $stage_delay))}]
+  set driver [$block findInst $mux]
+  if {$driver eq "NULL"} {
+    utl::error FLW 913 "root mux $mux not found"
+  }
+  set root [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name root_delay_${clock}_$stage
+  }
+  puts "cts_post: $clock root delayed by $stages stages"
+}
+estimate_parasitics -placement
+waterton_report_means "after the root delays"
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 repair_timing_helper
 detailed_placement

@@ -17,3 +17,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: [llength $waterton_macro_clocks] macro clock pins taken off the tree"
+
+# The divider's BUFx2 drives the mid and slow root muxes across the clock
+# block, with 140 ps slews at SS, so it gets the clock tree's buffer.
+set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach name {u_clocks.u_divider.u_div2_buf u_clocks.u_divider.u_div4_buf} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![$inst swapMaster $tree_buffer]} {
+    utl::error FLW 911 "cannot resize $name"
+  }
+}

@@ -1,4 +1,4 @@
-# Flat synthesis with inferred clock gates, for the ORFS yosys step
+# Flat synthesis for the ORFS yosys step
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
@@ -17,9 +17,9 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# Every enable shared by enough flops becomes an ICG. SE is tied low here and
-# moves to scan_en when the flops are swapped for scan flops.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# No clock gates are inferred. Behind 259 inferred gates the tree builder left
+# 300 to 400 ps of skew in each domain, far over the 80 ps target, so every
+# enable stays a multiplexer in front of its flop.
 
 # flops and latches
 techmap -map $::env(LATCH_MAP_FILE)
