@@ -57,11 +57,11 @@ flow-place: flow-global-place
 
 # clock trees, the SRAM clock pins on their leaves, repair with propagated clocks
 flow-cts: flow-place
-	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
+	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --name SETUP_REPAIR_MOVES --file flow/scripts/repair.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
 # global routing with repair on its parasitics
 flow-grt: flow-cts
-	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
+	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --name SETUP_REPAIR_MOVES --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
 
 # detailed routing and fill cells
 flow-route: flow-grt

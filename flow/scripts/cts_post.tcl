@@ -131,6 +131,9 @@ foreach {clock mux target} [list clk_400 u_clocks.u_mux_mid.u_mux $divided \
 estimate_parasitics -placement
 waterton_report_means "after the root delays"
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+
+# repair
+source $::env(PROJECT_DIR)/flow/scripts/repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
