@@ -38,3 +38,4 @@ ci:
 
 include flow/flow.mk
 include scripts/four_state.mk
+include scripts/scan_shift.mk

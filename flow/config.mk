@@ -64,7 +64,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export SETUP_REPAIR_MOVES = 60
+export SETUP_REPAIR_MOVES = 0
 
 # Clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
 # and hung on the register leaves after it, the roots delayed to the insertion
