@@ -86,7 +86,8 @@
       "+test=backpressure +seed=5",
       "+test=oversubscribe +seed=6",
       "+test=buffer +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=overlap +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -128,8 +128,8 @@ What every run checks
 Runs
 ----
 
-Runs are short (15 to 75 us of simulated time, against a watchdog of 150 us)
-and together take about 5 s on one core. Each named check fails its run. The directed cases come from the
+Runs are short (15 to 131 us of simulated time, against a watchdog of 150 us)
+and together take about 12 s on one core. Each named check fails its run. The directed cases come from the
 model. The bench resets all three domains before each case, and waits until
 the block is quiet (nothing left to send, no framer offered a beat for 32
 clk_200 cycles) before every step that is not marked as a burst.
@@ -155,7 +155,10 @@ clk_200 cycles) before every step that is not marked as a burst.
        always ready; 24 single frames for the idle wavelength 7; then each of
        wavelengths 0 to 6 idle in turn with the other seven saturated, four
        single frames each, the second followed by a back-to-back pair, so that
-       frames also arrive on an idle wavelength after a prefetched one
+       frames also arrive on an idle wavelength after a prefetched one; then
+       each of the eight idle in turn while the other seven take 64-byte
+       frames, whose head reads compete with the idle one's, eight 64-byte
+       frames each
      - R7
      - ``R7 first beat within 60 ns``
    * - ``+test=tuning``
@@ -172,10 +175,12 @@ clk_200 cycles) before every step that is not marked as a burst.
        old budget above and below the frame length; every BUDGET[w] read after
        a 64- and a 65-byte debit with BUDGET_RELOAD at 2^17, so that the budget
        left differs from the reload in all 18 bits; a budget spent to zero
-       holds the next frame in the ring until the tick
+       holds the next frame in the ring until the tick; the five sweep
+       positions around the debit again with BUDGET_RELOAD (500) below the
+       frame length (1,000)
      -
      - ``budget_tick``, ``tick in the cycle of a debit``, ``budgets between
-       ticks``
+       ticks``, ``budget below the frame at the tick``
    * - ``+test=config``
      - model cases ``frames`` (lengths 64 to 1,518 and their boundaries, length
        errors, early and late ``in_tlast``, back-to-back frames) and ``config``
@@ -183,13 +188,19 @@ clk_200 cycles) before every step that is not marked as a burst.
        two writes and reads in one packet, ignored opcodes); a channel-map
        write 0 to 9 cycles behind a frame whose lookup writes back (retune mark,
        return to stable), both to the frame's own ONU and to another ONU, whose
-       write must leave the write-back in place; FRAME_COUNT written near a tick; 64 reads with the
-       response stream stalled; two packets of reads in flight
+       write must leave the write-back in place; FRAME_COUNT written near a
+       tick; 64 reads with the response stream stalled, then 48 with it ready
+       a quarter of the time; two packets of reads in flight; 128 entries
+       written as tuning with a passed timer and read back while the sweep
+       writes them back; a retried frame's retune mark among 24 channel-map
+       writes, in two sets of eight rounds (below)
      - R4, R6
      - ``frames, R4 early and late tlast``, ``config``, ``configuration write
        meets a write-back``, ``configuration write beside a write-back``,
        ``FRAME_COUNT write meets a tick``, ``reads wait for
-       the response stream``, ``two reads in flight``
+       the response stream``, ``two reads in flight``, ``map commands meet
+       sweep write-backs``, ``configuration write beside a retried mark``,
+       ``configuration write meets a retried mark``
    * - ``+test=resets +seed=3``
      - random traffic with random framers and 5% early or late ``in_tlast``;
        each reset alone with its fall swept over the four ``clk_800`` cycles of
@@ -246,6 +257,16 @@ clk_200 cycles) before every step that is not marked as a burst.
      -
      - ``rotating pick over bonded sets``, ``random conservation``, ``random
        configuration``
+   * - ``+test=overlap +seed=9``
+     - four frames of one ONU queued behind a packet of reads that waits for
+       the stalled response stream, so that the scheduler decides them in
+       consecutive cycles, once with a retune mark and once with a passed
+       timer; then each wavelength in turn takes 100-byte frames back to back
+       for 3 us while the other seven take 64- to 160-byte frames, every
+       framer ready
+     -
+     - ``back-to-back decisions of one ONU``, ``four-cell frames back to
+       back``
 
 The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
 which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
@@ -254,6 +275,22 @@ of ONU 3 sent). Its frame A of 1,518 bytes goes to the ring and its frame B of
 HOLD_ENTRIES reads 2 and HOLD_CELLS 50, a frame of ONU 9 passes them, and after
 the tick A leaves before B. The case is repeated with B offered in the cycle
 after A.
+
+In the retried-mark rounds ONU 81 has only wavelength 3, whose framer is
+stalled behind a 640-byte frame, and BACKLOG_THRESHOLD is 0. With
+BUDGET_RELOAD at 700 its 100-byte frame waits in the ring for the tick. The
+tick comes in the middle of a packet of 24 channel-map writes, which starts one
+clk_400 cycle later in each of eight rounds. When the writes go to another
+ONU, every round must end with ONU 81 marked for retune and RETUNE_COUNT one
+higher. When they rewrite ONU 81 itself, the entry must end as written and
+RETUNE_COUNT may rise by at most one, and at least one round must leave it
+unchanged, which shows that a write met the retry between its lookup and its
+write-back.
+
+The back-to-back decisions check that only the first of the four frames sets
+the retune mark (RETUNE_COUNT one higher, entry marked) or returns a passed
+timer to stable (entry stable with its timer, RETUNE_COUNT unchanged), and that
+all four leave on the ONU's wavelength.
 
 The whole-buffer check stalls every framer, fills the eight quotas (two
 1,518-byte frames each, 768 cells) and the hold ring (four frames of a tuning
@@ -315,7 +352,12 @@ Where the interface is silent the bench assumes the following.
 * Commands with opcode 0 or 3 give no response and are not counted in
   CONFIG_ERROR_COUNT.
 * FRAME_COUNT keeps 16 and BUDGET_RELOAD 18 bits of a write.
-* RETUNE_COUNT is not checked when a configuration write cancels the mark.
+* A retune mark that a configuration write cancels is not counted in
+  RETUNE_COUNT. Where the bench can't tell whether the write came before or
+  after the write-back, it accepts both counts.
+* When BUDGET_RELOAD is below the length of a frame that is charged in the
+  cycle of a tick, the interface gives no budget. The bench only requires
+  that it is not above BUDGET_RELOAD.
 
 Model and cases
 ---------------
@@ -350,9 +392,11 @@ expectations inverted.
 Status
 ------
 
-All eleven runs pass on the RTL of this commit (``signoff run ... --only
-lock,design,bench``, 53 s with the build). The figures are met:
-``line_rate_pct`` 100, ``ingress_rate_pct`` 100 and ``first_beat_ns`` 35.
+All twelve runs pass on the RTL of this commit (``signoff run
+signoff/waterton_dtm.toml --only lock,design,bench``, 80 s with the build). The
+figures are met: ``line_rate_pct`` 100, ``ingress_rate_pct`` 100 and
+``first_beat_ns`` 42.5, against 40 before the round with 64-byte frames on the
+other wavelengths was added to the latency run.
 
 The tuning run failed earlier on CELLS_HELD of a stalled wavelength: with
 framer 6 stalled and 12 frames of 2 cells queued, CELLS_HELD[6] read 20 where
@@ -365,30 +409,107 @@ An earlier version of the RTL also failed ``R5 flush ends 31 to 36 ns after
 reset`` in every run, with ``in_tready`` rising one clk_200 period after the
 flush-end edge (38.4 ns after the pins rose at the first release).
 
+Coverage
+--------
+
+``signoff run signoff/waterton_dtm.toml --only coverage`` measures this bench,
+all twelve runs together, on the RTL. One point is excluded in
+``signoff/waterton_dtm.toml``: the ``default`` arm of the configuration state
+machine, because its three state bits only ever hold the seven codes of the
+state type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - eleven runs, before
+     - twelve runs, now
+   * - lines
+     - 99.78% (1,332 of 1,335)
+     - 100% (1,333 of 1,333)
+   * - branches
+     - 98.55% (610 of 619)
+     - 99.84% (617 of 618)
+   * - worst file, branches
+     - ``dtm_sched.sv``, 4 of 60 points missed
+     - ``dtm_links.sv``, 1 of 42 points missed
+
+The worst files are counted from the command's per-run data. The points
+closed are the unknown addresses 0x1050, 0x1064 and 0x10F0 (model case
+``config``), a response header that waits for a full response FIFO, a
+channel-map command that waits for a write-back, the write-back forwarding
+between decisions of one ONU in consecutive cycles, and a tick in the cycle of
+a debit larger than BUDGET_RELOAD. The point still missed is the allocator
+finding a bank with no cell ready. That needs every cell of a bank taken since
+the last flush while a frame is written, which the quotas (960 cells) and the
+read-ahead of the stalled engines keep out of reach of a short run.
+
 Mutants
 -------
 
-``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars on
-commit d78bb87 (CI's clean checkout). Seven drawn mutants survive, and each is
-a miss of the bench until a test catches it:
+``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars with
+this bench. It passed them before as well, but with seven survivors, of which
+four are now killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - eleven runs, before
+     - twelve runs, now
+   * - all modules
+     - 26 of 30
+     - 27 of 30
+     - 29 of 30
+   * - control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20
+
+A survivor is a miss of the bench until a test catches it or it is shown to
+change no port.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - survivor
+   * - mutant
      - status
    * - ``dtm_sched.sv``: ``s1_onu == s4_onu`` stuck at 1 in the write-back cancel
-     - the config run's write to another ONU beside a write-back caught it before the channel-map entry gained its register stage; the windows moved with the stage and the test no longer lands in them
+     - killed by ``configuration write beside a retried mark`` (config run).
+       A new frame can't be in S4 while a configuration write is in S1,
+       because a waiting command holds new descriptors back, so the rounds
+       use a retried frame, whose retry does not wait for commands.
    * - ``dtm_sched.sv``: ``~cancel`` stuck at 1 in the retune mark
-     - no test yet: a configuration write to the same ONU while its retune mark is being decided
+     - killed by ``configuration write meets a retried mark`` (config run),
+       where a cancelled mark raises RETUNE_COUNT in every round
+   * - ``dtm_egress.sv``: ``tag_count`` bit 1 stuck at 0 in the decrement on
+       engine 2
+     - killed by ``four-cell frames back to back`` (overlap run), where
+       engine 2 hangs. The count goes wrong only when a second chain starts
+       while two body requests were in flight just before, which needs
+       frames of four cells back to back under load.
    * - ``dtm_egress.sv``: ``prefetch_done`` stuck at 1 on engine 2
-     - the latency run still passes; the engine then fetches the head itself within 60 ns, so this may cost only latency margin
-   * - ``dtm_egress.sv``: ``tag_count`` bit 1 stuck at 0 on engine 2
-     - no test yet for two body requests in flight at once on one engine
+     - killed by ``R7 first beat within 60 ns`` (latency run). Without the
+       prefetch, engine 2 fetches the head itself and its first beats come
+       after 55 ns to 62.5 ns. Only the round with 64-byte frames on the other
+       wavelengths reaches 62.5 ns, in one or two of its eight frames for
+       wavelength 2, so the kill depends on the seed.
    * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0
-     - likely not visible at the ports, since the repeated write lands on the cell just read; not proved
+     - survives. Every read of bank 0 then writes the last written cell over
+       the cell it reads. The macro returns the old data, and that cell is
+       free from then on and written again before its next read, so no port
+       can show it.
    * - ``dtm_read_arbiter.sv``: ``first_wl == w`` stuck at 1 for engine 1
-     - no test yet
+     - survives. The engine's ``body_open`` flag is then copied from
+       ``head_open`` at any body grant while its next request is a first body
+       cell. An engine's requests are granted in order, so the copy takes the
+       value that its own first body grant copies a little later, unless the
+       head cell it reads was freed and taken again by the frame being written
+       in between. Then a body read waits behind that writer, which only
+       delays it. No run reached that case.
    * - ``dtm_ingress.sv``: bit 9 of ABORT_COUNT
-     - a long counter out of a short run's reach
+     - survives. The configuration block uses only the two low bits of the
+       ingress count and keeps its own 16-bit ABORT_COUNT, so this bit
+       reaches no port.

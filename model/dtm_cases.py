@@ -423,13 +423,14 @@ def config():
 
     # read-only and unknown addresses
     for addr in (DROP_COUNT, BUDGET + 3, CELLS_HELD + 7, HOLD_CELLS, 0x0400, 0x1004, 0x1018,
-                 0x1047, 0x2000, 0xFFFF):
+                 0x1047, 0x1050, 0x10F0, 0x2000, 0xFFFF):
         case.write(addr, 0x55)
     case.read(CONFIG_ERROR_COUNT)
     case.read(DROP_COUNT)
     case.read(BUDGET + 3)
     case.begin()
-    for addr in (0x0400, 0x1004, 0x100F, 0x1018, 0x1028, 0x1038, 0x1047, 0x8000, 0xFFFF):
+    for addr in (0x0400, 0x1004, 0x100F, 0x1018, 0x1028, 0x1038, 0x1047, 0x1050, 0x1064,
+                 0x10F0, 0x8000, 0xFFFF):
         case.read(addr)
     case.end()
 

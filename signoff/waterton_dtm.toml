@@ -65,3 +65,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are added after synthesis"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "dtm_config"
+text = ["default: begin"]
+reason = "state_t has seven codes and state is written only with them, so the eighth code of its three bits never occurs"

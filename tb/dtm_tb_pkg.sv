@@ -329,6 +329,8 @@ package dtm_tb_pkg;
     int tolerance;
     bit unknown;
     bit check;
+    bit either;
+    bit [31:0] other;
     string name;
   } read_t;
 

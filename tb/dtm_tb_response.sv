@@ -39,7 +39,10 @@ module dtm_tb_response
     read = read_queue.pop_front();
     check(read.name, header == {read.unknown ? 16'h00EE : 16'h0001, 16'(read.addr)},
           $sformatf("read of %04h: header %08h", read.addr, header));
-    if (read.check)
+    if (read.check && read.either)
+      check(read.name, data == read.data || data == read.other,
+            $sformatf("read of %04h: %08h, expected %08h or %08h", read.addr, data, read.data, read.other));
+    else if (read.check)
       check(read.name, data <= read.data && data + read.tolerance >= read.data,
             $sformatf("read of %04h: %0d (%08h), expected %0d%s", read.addr, data, data,
                       read.data, read.tolerance > 0 ? $sformatf(" less at most %0d", read.tolerance) : ""));

@@ -201,8 +201,17 @@ module dtm_tb_tests
     c.read.tolerance = tolerance;
     c.read.unknown = unknown;
     c.read.check = check_data;
+    c.read.either = 0;
+    c.read.other = 0;
     c.read.name = name;
     pending.push_back(c);
+  endfunction
+
+  // a read that may return either of two values
+  function automatic void add_read_either(int addr, bit [31:0] data, bit [31:0] other, string name);
+    add_read(addr, data, 0, 0, 1, name);
+    pending[pending.size() - 1].read.either = 1;
+    pending[pending.size() - 1].read.other = other;
   endfunction
 
   function automatic void add_command(bit [49:0] word);
@@ -556,6 +565,19 @@ module dtm_tb_tests
     check_empty(name);
   endtask
 
+  // Reads an entry until the sweep has written it back, for at most 8 us.
+  task automatic poll_entry(int onu, bit [31:0] want, string name);
+    bit [31:0] value;
+    for (int tries = 0; tries < 40; tries++) begin
+      read_reg(onu, value, name);
+      if (value == want)
+        break;
+      wait_ns(200.0);
+    end
+    check(name, value == want, $sformatf("entry %0d still %08h, expected %08h after the sweep", onu, value,
+                                         want));
+  endtask
+
   // directed cases from the model
 
   int unsigned case_base;
@@ -677,18 +699,8 @@ module dtm_tb_tests
         end
         OP_CHECK: compare_lists(name);
         OP_POLL: begin
-          bit [31:0] value;
-          int tries;
           wait_quiet();
-          for (tries = 0; tries < 40; tries++) begin
-            read_reg(word[47:32], value, name);
-            if (value == word[31:0])
-              break;
-            wait_ns(200.0);
-          end
-          check(name, value == word[31:0],
-                $sformatf("entry %0d still %08h, expected %08h after the sweep", word[47:32], value,
-                          word[31:0]));
+          poll_entry(word[47:32], word[31:0], name);
         end
         default: check(name, 0, $sformatf("unknown case opcode %02h at word %0d", op, k));
       endcase
@@ -851,9 +863,35 @@ module dtm_tb_tests
       end
       stop_generator();
     end
+
+    // every wavelength idle in turn while the other seven take 64-byte frames,
+    // whose head reads compete with the probe's
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      population.delete();
+      for (int v = 0; v < WAVELENGTHS; v++)
+        if (v != w)
+          population.push_back(200 + v);
+      fork
+        generator(FIXED, 64);
+      join_none
+      wait_ns(300.0);
+      while (outstanding_frames[w] > 0 || egress_valid[w])
+        wait_cycles(4);
+      for (int k = 0; k < 8; k++) begin
+        int unsigned serial;
+        wait_ns(real'(random_range(20, 100)));
+        serial = new_frame(200 + w, 64);
+        frames[serial].probe = 1;
+        send_frame(serial);
+        wait_state(serial, FS_LEFT, "R7 first beat within 60 ns");
+        while (outstanding_frames[w] > 0 || egress_valid[w])
+          wait_cycles(4);
+      end
+      stop_generator();
+    end
     $display("FIGURE first_beat_ns %0.2f", worst_first_beat_ns);
-    check("R7 first beat within 60 ns", probes_seen == 52,
-          $sformatf("%0d of 52 probe frames seen", probes_seen));
+    check("R7 first beat within 60 ns", probes_seen == 116,
+          $sformatf("%0d of 116 probe frames seen", probes_seen));
     conservation("latency conservation", 0);
   endtask
 
@@ -932,6 +970,39 @@ module dtm_tb_tests
               $sformatf("the tick at step %0d came before the debit, at step %0d after it", k, k - 1));
     check("tick in the cycle of a debit", after_debit[0] == 0 && after_debit[after_debit.size() - 1] == 1,
           "the sweep did not reach across the debit");
+
+    // The steps next to the debit again, with BUDGET_RELOAD below the length. A
+    // frame decided after the tick waits in the ring until the reload is raised,
+    // and no budget may be left above the reload.
+    begin
+      int last_before;
+      last_before = 0;
+      foreach (after_debit[k])
+        if (!after_debit[k])
+          last_before = k;
+      for (int step = last_before - 3; step <= last_before + 1; step++) begin
+        int unsigned serial;
+        bit [31:0] held;
+        if (step < 0 || step > 23)
+          continue;
+        write_reg(BUDGET_RELOAD, reload);
+        tick();
+        wait_quiet();
+        write_reg(BUDGET_RELOAD, 500);
+        wait_quiet();
+        tick_near_frame(step, length, serial);
+        read_reg(BUDGET + 4, value);
+        read_reg(HOLD_ENTRIES, held);
+        check("budget below the frame at the tick", value <= 500 && held <= 1,
+              $sformatf("step %0d: BUDGET[4] %0d with BUDGET_RELOAD 500, %0d held", step, value, held));
+        note($sformatf("step %0d: BUDGET[4] %0d, %0d frame held", step, value, held));
+        write_reg(BUDGET_RELOAD, reload);
+        tick();
+        wait_quiet();
+        check("budget below the frame at the tick", frames[serial].state == FS_LEFT && frames[serial].wl == 4,
+              $sformatf("step %0d: frame %0d did not leave on wl 4", step, serial));
+      end
+    end
 
     // the old budget is too small, so the frame waits for the tick whichever comes first
     for (int step = 4; step < 20; step += 2) begin
@@ -1105,6 +1176,16 @@ module dtm_tb_tests
     response_ready_mode = READY_ALWAYS;
     wait_responses(target, "reads wait for the response stream");
 
+    // the same with the response stream ready a quarter of the time
+    response_ready_mode = READY_RANDOM;
+    response_ready_percent = 25;
+    for (int k = 0; k < 48; k++)
+      add_read(WL_QUOTA + k % 8, 96, 0, 0, 1, "reads wait for the response stream");
+    target = responses + send_packet();
+    wait_responses(target, "reads wait for the response stream");
+    response_ready_mode = READY_ALWAYS;
+    response_ready_percent = 100;
+
     // two packets of reads in flight
     add_read(HOLD_QUOTA, 192, 0, 0, 1, "two reads in flight");
     add_read(BACKLOG_THRESHOLD, 0, 0, 0, 1, "two reads in flight");
@@ -1113,7 +1194,77 @@ module dtm_tb_tests
     add_read('h1005, 0, 0, 1, 1, "two reads in flight");
     target = responses + send_packet();
     wait_responses(target, "two reads in flight");
+
+    // Channel-map commands while the sweep writes back passed timers. The reads
+    // may find an entry already made stable, and the sweep must get to all of them.
+    read_reg(FRAME_COUNT, value);
+    for (int onu = 512; onu < 640; onu++)
+      add_write(onu, entry(onu % 8, -1, -1, -1, 2, value - 1));
+    void'(send_packet());
+    for (int onu = 512; onu < 640; onu++)
+      add_read_either(onu, entry(onu % 8, -1, -1, -1, 2, value - 1), entry(onu % 8, -1, -1, -1, 0, value - 1),
+                      "map commands meet sweep write-backs");
+    target = responses + send_packet();
+    wait_responses(target, "map commands meet sweep write-backs");
+    for (int onu = 512; onu < 640; onu += 31)
+      poll_entry(onu, entry(onu % 8, -1, -1, -1, 0, value - 1), "map commands meet sweep write-backs");
+
+    retry_meets_writes(0, "configuration write beside a retried mark");
+    retry_meets_writes(1, "configuration write meets a retried mark");
     conservation("configuration conservation", 0);
+  endtask
+
+  // A frame of ONU 81 waits in the ring for the tick, which comes while a packet
+  // of channel-map writes goes on, so that its retry and retune mark fall among
+  // the writes. The packet starts one clk_400 cycle later in each round. Writes
+  // to another ONU leave the mark alone. Writes of ONU 81 itself cancel the mark
+  // of a retry that they meet between its lookup and its write-back, and a
+  // cancelled mark is not counted.
+  task automatic retry_meets_writes(bit own, string name);
+    bit [31:0] marks_before;
+    bit [31:0] marks_after;
+    bit [31:0] value;
+    int cancelled;
+    cancelled = 0;
+    write_reg(BUDGET_RELOAD, 700);
+    write_reg(BACKLOG_THRESHOLD, 0);
+    map_onus({80, 81, 82}, {entry(3), entry(3), entry(5)});
+    for (int gap = 0; gap < 8; gap++) begin
+      set_ready(8'h08, READY_NEVER);
+      tick();
+      wait_quiet();
+      void'(frame(80, 640));
+      void'(frame(81, 100));
+      wait_quiet();
+      expect_reg(HOLD_ENTRIES, 1, name);
+      read_reg(RETUNE_COUNT, marks_before);
+      for (int k = 0; k < 24; k++)
+        add_write(own ? 81 : 82, own ? entry(3) : entry(5, -1, -1, -1, 0, k));
+      to_slow_drive_point();
+      void'(send_packet(gap));
+      wait_cycles(32);
+      tick();
+      wait_packet(last_packet);
+      wait_quiet();
+      expect_reg(HOLD_ENTRIES, 0, name);
+      read_reg(RETUNE_COUNT, marks_after);
+      read_reg(81, value);
+      if (own) begin
+        check(name, value == entry(3) && marks_after - marks_before <= 1,
+              $sformatf("round %0d: entry %08h, RETUNE_COUNT %0d after %0d", gap, value, marks_after, marks_before));
+        if (marks_after == marks_before)
+          cancelled++;
+      end else
+        check(name, value == entry(3, -1, -1, -1, 1) && marks_after == marks_before + 1,
+              $sformatf("round %0d: entry %08h, RETUNE_COUNT %0d after %0d", gap, value, marks_after, marks_before));
+      write_reg(81, entry(3));
+      set_ready(8'h08, READY_ALWAYS);
+      wait_quiet();
+    end
+    if (own)
+      check(name, cancelled > 0, "no write met the retry between its lookup and its write-back");
+    write_reg(BUDGET_RELOAD, 155468);
+    tick();
   endtask
 
   // resets: each alone in mid-traffic, all together, from a random state
@@ -1650,6 +1801,94 @@ module dtm_tb_tests
     check_empty("random conservation");
   endtask
 
+  // Frames of one ONU decided in consecutive cycles. A packet of reads waits for
+  // the stalled response stream, so four frames queue up behind it and reach the
+  // scheduler back to back once the stream is released. Only the first may set
+  // the retune mark or return the entry to stable, and the others see its
+  // write-back.
+  task automatic back_to_back(bit passed, string name);
+    bit [31:0] marks_before;
+    bit [31:0] count;
+    int unsigned serials[$];
+    int target;
+    int wl;
+    wl = passed ? 6 : 4;
+    read_reg(FRAME_COUNT, count);
+    write_reg(BACKLOG_THRESHOLD, passed ? 64 : 2);
+    map_onus({90, 91}, {passed ? entry(6, -1, -1, -1, 2, count - 3) : entry(4), entry(wl)});
+    set_ready(8'(1 << wl), READY_NEVER);
+    void'(frame(91, 1518));
+    wait_quiet();
+    read_reg(RETUNE_COUNT, marks_before);
+    response_ready_mode = READY_NEVER;
+    for (int k = 0; k < 6; k++)
+      add_read(WL_QUOTA + k, 96, 0, 0, 1, name);
+    target = responses + send_packet();
+    for (int k = 0; k < 4; k++)
+      serials.push_back(frame(90, 64));
+    wait_ingress_idle();
+    wait_ns(100.0);
+    response_ready_mode = READY_ALWAYS;
+    wait_responses(target, name);
+    wait_quiet();
+    expect_reg(RETUNE_COUNT, passed ? marks_before : marks_before + 1, name);
+    expect_reg(90, passed ? entry(6, -1, -1, -1, 0, count - 3) : entry(4, -1, -1, -1, 1), name);
+    set_ready(8'hFF, READY_ALWAYS);
+    wait_quiet();
+    foreach (serials[k])
+      check(name, frames[serials[k]].state == FS_LEFT && frames[serials[k]].wl == wl,
+            $sformatf("frame %0d of ONU 90 did not leave on wl %0d", serials[k], wl));
+  endtask
+
+  // 100-byte frames for one wavelength until stopped
+  bit train_stop;
+
+  task automatic train(int target);
+    while (!train_stop) begin
+      @(negedge clk_800);
+      if (outstanding_cells[target] + 4 <= 90 && ingress_queue.size() < 3)
+        void'(frame(950 + target, 100));
+    end
+  endtask
+
+  // Four-cell frames back to back on one wavelength while the other seven take
+  // short frames, every framer ready. The engine then starts the cell chain of
+  // the next frame before the last link of the one it sends has come back, so it
+  // has two body requests in flight.
+  task automatic four_cell_train(int target, real time_ns);
+    population.delete();
+    for (int w = 0; w < WAVELENGTHS; w++)
+      if (w != target)
+        population.push_back(950 + w);
+    train_stop = 0;
+    fork
+      generator(SMALL);
+      train(target);
+    join_none
+    wait_ns(time_ns);
+    train_stop = 1;
+    stop_generator();
+  endtask
+
+  task automatic run_overlap();
+    int onus[$];
+    bit [31:0] words[$];
+    back_to_back(0, "back-to-back decisions of one ONU");
+    back_to_back(1, "back-to-back decisions of one ONU");
+    conservation("back-to-back decisions of one ONU", 0);
+
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(950 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    set_ready(8'hFF, READY_ALWAYS);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      four_cell_train(w, 3000.0);
+    conservation("four-cell frames back to back", 0);
+    check_empty("four-cell frames back to back");
+  endtask
+
   // run selection and the end of a run
 
   initial begin
@@ -1674,6 +1913,7 @@ module dtm_tb_tests
       "oversubscribe": run_oversubscribe();
       "buffer": run_buffer();
       "random": run_random();
+      "overlap": run_overlap();
       default: check("bench", 0, {"unknown test ", test});
     endcase
     finish_run();
