@@ -85,7 +85,7 @@ Units
      - input register and skid, classify, divert configuration, admit and reserve, write cells, issue descriptors
    * - ``dtm_payload``
      - clk_400
-     - eight 256x128 macros as four banks; one write and two reads per cycle; read arbitration
+     - eight 256x128 macros as four banks; one write and two reads per cycle; prefetch word register, read arbitration
    * - ``dtm_links``
      - clk_800
      - four 256x32 link macros, free lists, allocation, next-cell reads, frees
@@ -128,7 +128,10 @@ only these forms:
 * ``dtm_xfifo``, a small flop FIFO whose storage and write pointer sit in the
   write domain and whose read pointer sits in the read domain. Each pointer is
   captured by one register on the other side, and a word crosses through the
-  FIFO's read multiplexer once its pointer has crossed.
+  FIFO's read multiplexer once its pointer has crossed. The prefetch FIFO's
+  word is loaded into a clk_400 register in the payload buffer before the read
+  arbitration, because the path from its storage through the arbitration did
+  not fit in the 1.25 ns of a clk_800 to clk_400 crossing.
 * A running count in the source domain, captured by one register in the
   destination, which adds the difference. Cells freed, cells read per
   wavelength and the ingress error counters cross this way.
@@ -248,10 +251,10 @@ overlaps the queue pointer's synchronization.
      -
      - 50.0
 
-The prefetch needs about 15 ns from the decision (prefetch FIFO into clk_400,
-grant, macro read, read register, head FIFO into clk_200), while the
-descriptor needs about 22.5 ns to reach the engine, so the cell is waiting when
-the descriptor arrives. The bench reports the measured worst case as
+The prefetch needs about 17.5 ns from the decision (prefetch FIFO into clk_400,
+word register, grant, macro read, read register, head FIFO into clk_200), while
+the descriptor needs about 22.5 ns to reach the engine, so the cell is waiting
+when the descriptor arrives. The bench reports the measured worst case as
 ``first_beat_ns`` (see ``verification.rst``).
 
 Throughput

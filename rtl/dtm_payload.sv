@@ -47,6 +47,32 @@ module dtm_payload
     checks_armed <= checks_armed | flush;
   end
 
+  // prefetch word register
+  // The prefetch FIFO is written at clk_800, so a path from its storage gets
+  // only 1.25 ns to a clk_400 flop. We load its word here and let the arbiter
+  // see the register alone. A word is refilled in the cycle it is granted.
+  logic                  prefetch_held;
+  logic [PREFETCH_W-1:0] prefetch_word;
+  logic                  prefetch_taken;
+  logic                  prefetch_load;
+
+  assign prefetch_load = prefetch_valid & (~prefetch_held | prefetch_taken);
+  assign prefetch_pop = prefetch_load;
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      prefetch_held <= 1'b0;
+    else if (prefetch_load)
+      prefetch_held <= 1'b1;
+    else if (prefetch_taken)
+      prefetch_held <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_load)
+      prefetch_word <= prefetch_data;
+  end
+
   // grants
   logic [NUM_WL-1:0]      head_room;
   logic [NUM_WL-1:0]      body_room;
@@ -64,9 +90,9 @@ module dtm_payload
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_pop        (req_pop),
-    .prefetch_valid (prefetch_valid),
-    .prefetch_data  (prefetch_data),
-    .prefetch_pop   (prefetch_pop),
+    .prefetch_valid (prefetch_held),
+    .prefetch_data  (prefetch_word),
+    .prefetch_pop   (prefetch_taken),
     .write_valid    (wr_valid),
     .write_bank     (write_bank),
     .open_valid     (open_valid),
@@ -221,6 +247,7 @@ module dtm_payload
   always @(posedge clk) begin
     if (checks_armed && !flush) begin
       batch_overflow: assert (!(batch_push && batch_full));
+      prefetch_grant: assert (!(prefetch_taken && !prefetch_held));
       grant_banks: assert (!(grant_valid[1] && grant_cell[0][CELL_W-1 -: 2] == grant_cell[1][CELL_W-1 -: 2]));
       grant_write_bank: assert (!(wr_valid && grant_valid[0] && grant_cell[0][CELL_W-1 -: 2] == write_bank));
       second_write_bank: assert (!(wr_valid && grant_valid[1] && grant_cell[1][CELL_W-1 -: 2] == write_bank));
