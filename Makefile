@@ -39,3 +39,4 @@ ci:
 include flow/flow.mk
 include scripts/four_state.mk
 include scripts/scan_shift.mk
+include scripts/views.mk
