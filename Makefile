@@ -4,7 +4,7 @@ CONFIG := signoff/waterton_dtm.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all lint bench mutants coverage model cases ci
+.PHONY: all lint bench mutants coverage model cases ci signoff signoff-full
 
 all: bench
 
@@ -34,7 +34,17 @@ cases:
 
 # the test command of CI: each step runs, and one summary line ends it
 ci:
-	scripts/ci.sh lint model bench mutants four-state four-state-bad flow-ci
+	scripts/ci.sh lint model bench mutants coverage four-state four-state-bad flow-ci
+
+# From a clean checkout to GDS, then the sign-off command and every own script.
+# It takes hours and runs outside CI.
+signoff:
+	STEP_LOGS=$(BUILD)/signoff_steps STEP_LABEL=signoff scripts/ci.sh \
+	  flow-final signoff-full check-final four-state four-state-bad scan-shift scan-shift-bad \
+	  clock-skew clock-skew-bad views
+
+signoff-full:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
 
 include flow/flow.mk
 include scripts/four_state.mk

@@ -65,6 +65,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SETUP_REPAIR_MOVES = 0
+export HOLD_REPAIR = 0
 
 # Clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
 # and hung on the register leaves after it, the roots delayed to the insertion
@@ -77,6 +78,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-# routing, with the repair of repair.tcl on global-route parasitics
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/repair.tcl
+# routing, without repair on global-route parasitics for now
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl

@@ -19,7 +19,7 @@ CORNER_NAMES := --name CORNERS --name SLOW_LIB_FILES --name FAST_LIB_FILES
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
 
 .PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final
-.PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-floorplan-cases signoff-early flow-ci flow-clean
+.PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-final check-floorplan-cases signoff-early flow-ci flow-clean
 
 # A stage reruns when the digest of what it reads differs from its stamp.
 # Arguments: stage, stamp options, ORFS targets, result that must exist.
@@ -57,11 +57,11 @@ flow-place: flow-global-place
 
 # clock trees, the SRAM clock pins on their leaves, repair with propagated clocks
 flow-cts: flow-place
-	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --name SETUP_REPAIR_MOVES --file flow/scripts/repair.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
+	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --name SETUP_REPAIR_MOVES --name HOLD_REPAIR --file flow/scripts/repair.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
 # global routing with repair on its parasitics
 flow-grt: flow-cts
-	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --name SETUP_REPAIR_MOVES --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
+	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
 
 # detailed routing and fill cells
 flow-route: flow-grt
@@ -113,6 +113,10 @@ flow-picture:
 check-floorplan:
 	@test -n "$(FLOW_PLACED)" || { echo "check-floorplan: no placed database"; exit 1; }
 	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_PLACED)
+
+# the same targets on the routed database, fill and decap aside
+check-final:
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/6_final.odb
 
 # each case must fail the floorplan check
 check-floorplan-cases:
