@@ -105,3 +105,11 @@ is an estimate.
      - not recorded
      - not routed
      - not recorded
+   * - `011 <011-no-clock-gates.rst>`_
+     - clock tree, stopped in hold repair
+     - -188.5 (clk_400, placed)
+     - -22,847 (placed)
+     - -331.5 (after the tree)
+     - not recorded
+     - not routed
+     - not recorded
