@@ -51,6 +51,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # The stock metrics reports are skipped, because report_checks -from an input
 # can hang where a mux selects the clock ahead of a port's reference pin. The
