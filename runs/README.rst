@@ -113,3 +113,11 @@ is an estimate.
      - not recorded
      - not routed
      - not recorded
+   * - `012 <012-prefetch-register.rst>`_
+     - global routing, stopped
+     - -8.5 (clk_800, placed)
+     - -9.4 (placed)
+     - 3.3 (placed)
+     - not recorded
+     - not routed
+     - not recorded
