@@ -81,4 +81,10 @@ export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # routing, without repair on global-route parasitics for now
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The first detailed route left 37,242 violations after its first pass, at
+# about 18 minutes and 40 GB a pass, so this pass stops after two and its
+# violations are listed. The kit has no antenna rules.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
