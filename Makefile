@@ -50,3 +50,4 @@ include flow/flow.mk
 include scripts/four_state.mk
 include scripts/scan_shift.mk
 include scripts/views.mk
+include scripts/clock_skew.mk

@@ -315,8 +315,13 @@ The divider sits beside the ``clk_800`` pin on its own early branch. Its
 clock-to-output and the divided trees together make up the 420 ps, which
 balances the divided clocks against neighbours on the same root. The divided
 clocks are generated clocks defined on the buffer cell after each divider
-register. Skew is held to 80 ps within each domain and between launch and
-capture of every crossing. The domain means differ by 70 ps (420 against 350),
+register. Each domain gets one register tree from its root mux, built
+without the tree builder's insertion-delay balancing, which would otherwise
+delay the divider's branch to match the root mux. After the tree the flow
+delays the root muxes by buffer stages, so that the divided means match and
+clk_800 lands 70 ps ahead of them. The SRAM clock pins are kept off the tree
+builder and joined to the nearest register leaf of their domain. Skew is held
+to 80 ps within each domain and between launch and capture of every crossing. The domain means differ by 70 ps (420 against 350),
 so the flops on each crossing get their own leaf buffers after the tree. The
 clk_800 side is moved about 35 ps later and the divided side about 35 ps
 earlier, which brings each pair within about 20 ps and keeps every flop within

@@ -513,3 +513,44 @@ change no port.
      - survives. The configuration block uses only the two low bits of the
        ingress count and keeps its own 16-bit ABORT_COUNT, so this bit
        reaches no port.
+
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command judges the netlist and layout. What it does not measure
+is covered by the project's own scripts, each of which was seen to fail on a
+case in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - command
+     - what it holds
+     - failing case
+   * - ``make four-state``
+     - Icarus run of the RTL from unknown flop contents through reset: no
+       control output is unknown after reset
+     - ``four_state_no_skid_reset.sed``
+   * - ``make scan-shift``
+     - the 16 chains traced in the final netlist from ``scan_in`` through the
+       SI pins to ``scan_out``, then a pattern shifted through all of them in
+       Icarus with ``scan_mode`` and ``scan_en`` high: each chain shows it after
+       exactly its traced length, with its traced inversion, and never unknown
+     - ``scan_shift_broken_link.sed``, ``scan_shift_stopped_clock.sed``
+   * - ``make check-floorplan``, ``make check-final``
+     - utilization (cells, taps and macros over the core), aspect, SLVT share,
+       macro count, orientation and keep-outs, pin sides and order, pin and
+       wire layers, and the scan chains (one domain each, none ending on a
+       synchronizer's first stage)
+     - ``floorplan_square_config.mk``, ``floorplan_all_slvt.py``
+   * - ``make clock-skew``
+     - clock arrival at SS from the ``clk_800`` pin for every register: mean
+       insertion and skew per domain, and the difference for every crossing
+       flop pair, against 80 ps
+     - ``clock_skew_late_flop.tcl``
+
+The scan shift simulation is zero-delay apart from a 20 ps clock-to-output on
+flops, so shift-mode hold is left to timing. On the placed netlist of run 011
+every chain passed (1,097 to 1,318 flops); the final netlist's result is in
+the run record that names it.

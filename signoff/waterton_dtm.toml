@@ -1,6 +1,9 @@
 include = "signoff/waterton_dtm.limits.toml"
 design = "design.json"
 
+# about 110,000 cells, flat
+patience = 3
+
 # macros, with our own behavioural models
 [[macro]]
 name = "fakeram_256x128"

@@ -4,11 +4,17 @@ set ::clock_skew_procs_only 1
 source [file join [file dirname [file normalize [info script]]] ../../scripts/clock_skew.tcl]
 
 namespace eval crossing_leaves {
-  # Largest move from the domain mean, and the error at which a group is left
+  # Target move from the domain mean, the bound on every moved flop around
+  # it, and the error at which a group is left
   variable reach 35.0
+  variable bound 40.0
   variable tolerance 5.0
   variable rounds 10
   variable deepest 2
+  # Each tap loads the tree net above the leaf and delays every sink below
+  # it, so a net takes only a few.
+  variable taps_per_net 2
+  variable taps {}
   variable sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
   # The leaf net and the tree nets above it, up to the net of the first driver
@@ -45,12 +51,17 @@ namespace eval crossing_leaves {
     return $found
   }
 
-  # Options from earliest to latest: the highest tree net with the largest
-  # buffer first, the leaf net with the smallest buffer last
-  proc options {levels count} {
+  # Options from earliest to latest, the highest tree net with the largest
+  # buffer first. The divided side never stays on its leaf net, where a
+  # buffer can only add delay, and the clk_800 side never leaves it.
+  proc options {levels count direction} {
     variable sizes
     set found {}
-    for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+    set lowest [expr {$direction eq "earlier" ? 1 : 0}]
+    if {$direction ne "earlier"} {
+      set levels 1
+    }
+    for {set level [expr {$levels - 1}]} {$level >= $lowest} {incr level -1} {
       foreach size $sizes {
         if {$size eq "BUFx2_ASAP7_75t_L" && $count > 12} continue
         lappend found [list $level $size]
@@ -64,6 +75,7 @@ namespace eval crossing_leaves {
   # nets, so they are estimated again after a resize too.
   proc apply {group} {
     set buffer [sta::sta_to_db_inst [dict get $group buffer]]
+    variable taps
     set pin [dict get $group input]
     set output [[lindex [dict get $group pins] 0] net]
     lassign [lindex [dict get $group options] [dict get $group option]] level size
@@ -76,6 +88,8 @@ namespace eval crossing_leaves {
     set net [lindex [dict get $group nets] $level]
     if {[$input getNet] ne $net} {
       set before [$pin net]
+      dict incr taps [$input getNet] -1
+      dict incr taps $net
       $input disconnect
       $input connect $net
       $buffer setLocation {*}[lindex [dict get $group locations] $level]
@@ -86,12 +100,24 @@ namespace eval crossing_leaves {
     }
   }
 
-  proc mean_arrival {group scene} {
+  # The group's mean arrival less its target, or how far its first flop
+  # moved past the bound around the domain mean, and 1 for the latter
+  proc measure {group scene} {
+    variable bound
     set times {}
     foreach pin [dict get $group pins] {
       lappend times [clock_skew::arrival $pin [dict get $group clock] rise $scene late]
     }
-    return [clock_skew::mean $times]
+    set centre [dict get $group centre]
+    if {[dict get $group direction] eq "earlier"} {
+      set overrun [expr {min([tcl::mathfunc::min {*}$times] - ($centre - $bound), 0)}]
+    } else {
+      set overrun [expr {max([tcl::mathfunc::max {*}$times] - ($centre + $bound), 0)}]
+    }
+    if {$overrun != 0} {
+      return [list $overrun 1]
+    }
+    return [list [expr {[clock_skew::mean $times] - [dict get $group target]}] 0]
   }
 
   proc domain_means {registers} {
@@ -126,21 +152,64 @@ namespace eval crossing_leaves {
     }
   }
 
+  # Among the options from low to high whose net can take another tap and
+  # that were not tried, the one nearest to the aim, or -1
+  proc nearest_open {options nets current tried low high aim} {
+    variable taps
+    variable taps_per_net
+    set best -1
+    for {set option $low} {$option <= $high} {incr option} {
+      if {[dict exists $tried $option]} continue
+      set net [lindex $nets [lindex $options $option 0]]
+      if {$net ne $current && [dict exists $taps $net] && [dict get $taps $net] >= $taps_per_net} continue
+      if {$best < 0 || abs($option - $aim) < abs($best - $aim)} {
+        set best $option
+      }
+    }
+    return $best
+  }
+
+  proc remove {group} {
+    variable taps
+    set buffer [sta::sta_to_db_inst [dict get $group buffer]]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set before [[dict get $group input] net]
+    set leaf [lindex [dict get $group nets] 0]
+    foreach pin [dict get $group pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    dict incr taps $input -1
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    est::estimate_parasitic_net $before
+    est::estimate_parasitic_net [[lindex [dict get $group pins] 0] net]
+  }
+
+  proc input_net {group} {
+    return [[[sta::sta_to_db_inst [dict get $group buffer]] findITerm A] getNet]
+  }
+
   # Bisection over the options, which run from early to late. Returns 1
   # while the group still steps.
   proc step {group_name scene} {
     variable tolerance
     upvar $group_name group
     set option [dict get $group option]
-    set error [expr {[mean_arrival $group $scene] - [dict get $group target]}]
+    lassign [measure $group $scene] error overrun
     dict set group tried $option $error
     if {$error > 0} {
       dict set group high [expr {$option - 1}]
     } else {
       dict set group low [expr {$option + 1}]
     }
-    set next [expr {([dict get $group low] + [dict get $group high]) / 2}]
-    if {abs($error) > $tolerance && [dict get $group low] <= [dict get $group high] && ![dict exists $group tried $next]} {
+    set low [dict get $group low]
+    set high [dict get $group high]
+    set next [nearest_open [dict get $group options] [dict get $group nets] [input_net $group] [dict get $group tried] \
+      $low $high [expr {($low + $high) / 2}]]
+    if {($overrun || abs($error) > $tolerance) && $next >= 0} {
       dict set group option $next
       apply $group
       return 1
@@ -166,9 +235,10 @@ namespace eval crossing_leaves {
       return 0
     }
     set option [dict get $group option]
-    set error [expr {[mean_arrival $group $scene] - [dict get $group target]}]
+    lassign [measure $group $scene] error overrun
     set next [expr {$option + ($error > 0 ? -1 : 1)}]
-    if {abs($error) <= $tolerance || $next < 0 || $next >= [llength [dict get $group options]]} {
+    if {(!$overrun && abs($error) <= $tolerance) || $next < 0 || $next >= [llength [dict get $group options]]
+        || [nearest_open [dict get $group options] [dict get $group nets] [input_net $group] {} $next $next $next] != $next} {
       return 0
     }
     if {[dict exists $group came] && [lindex [dict get $group came] 0] == $next} {
@@ -228,8 +298,16 @@ proc waterton_crossing_leaves {{scene slow}} {
     set shift [expr {$target - [dict get $registers $name arrival]}]
     if {abs($shift) <= $crossing_leaves::tolerance} continue
     set net [[sta::sta_to_db_pin [dict get $registers $name pin]] getNet]
-    dict lappend groups [list $net [expr {$shift > 0 ? "later" : "earlier"}]] [list $name $target]
+    dict lappend groups [list $net [expr {$shift > 0 ? "later" : "earlier"}]] [list $name $target $shift]
   }
+
+  # The groups that need to move earliest go first, since the tree nets
+  # above them take only a few taps.
+  set order {}
+  dict for {key members} $groups {
+    lappend order [list $key [clock_skew::mean [lmap member $members {lindex $member 2}]]]
+  }
+  set order [lsort -real -index 1 $order]
 
   # While the buffers are trimmed, the registers' data arcs are disabled, so
   # a timing update covers the clock network alone and takes milliseconds
@@ -252,16 +330,22 @@ proc waterton_crossing_leaves {{scene slow}} {
     set moved 0
     set stuck 0
     set state {}
+    set crossing_leaves::taps {}
 
     # own leaf buffers
-    dict for {key members} $groups {
+    foreach entry $order {
+      lassign $entry key shift
+      set members [dict get $groups $key]
       lassign $key net direction
       set nets [crossing_leaves::ancestors $net]
-      if {$direction eq "earlier" && [llength $nets] < 2} {
-        incr stuck [llength $members]
+      set flops [lmap member $members {lindex $member 0}]
+      set options [crossing_leaves::options [llength $nets] [llength $flops] $direction]
+      set first [lsearch -exact $options [list [lindex $options 0 0] BUFx4_ASAP7_75t_L]]
+      set option [crossing_leaves::nearest_open $options $nets "" {} 0 [expr {[llength $options] - 1}] $first]
+      if {$option < 0} {
+        incr stuck [llength $flops]
         continue
       }
-      set flops [lmap member $members {lindex $member 0}]
       set pins [lmap flop $flops {dict get $registers $flop pin}]
       set x 0
       set y 0
@@ -278,22 +362,20 @@ proc waterton_crossing_leaves {{scene slow}} {
       est::estimate_parasitic_net [[lindex $pins 0] net]
       incr added
       incr moved [llength $flops]
-
-      # divided side one net up, clk_800 side on its own leaf net
-      set options [crossing_leaves::options [llength $nets] [llength $flops]]
-      set level [expr {$direction eq "earlier" ? 1 : 0}]
-      set group [dict create pins $pins clock [dict get $registers [lindex $flops 0] clock] \
+      set clock [dict get $registers [lindex $flops 0] clock]
+      set group [dict create pins $pins clock $clock centre [lindex [dict get $domain_means $clock] 0] direction $direction \
         target [clock_skew::mean [lmap member $members {lindex $member 1}]] buffer $buffer input $input nets $nets \
-        locations [crossing_leaves::locations $nets $centre] options $options \
-        option [lsearch -exact $options [list $level BUFx4_ASAP7_75t_L]] low 0 high [expr {[llength $options] - 1}] \
-        tried {} done 0 settled 0]
+        locations [crossing_leaves::locations $nets $centre] options $options option $option \
+        low 0 high [expr {[llength $options] - 1}] tried {} done 0 settled 0 shift $shift]
       crossing_leaves::apply $group
       dict set state $added $group
     }
 
     # trim by measured arrival
+    set measured 0
     for {set round 0} {$round < $crossing_leaves::rounds} {incr round} {
       sta::worst_slack_cmd max
+      incr measured
       set stepping 0
       dict for {index group} $state {
         if {[dict get $group done]} continue
@@ -302,8 +384,11 @@ proc waterton_crossing_leaves {{scene slow}} {
       }
       if {$stepping == 0} break
     }
+
+    # settle what the other groups' steps moved
     for {set round 0} {$round < 2 * $crossing_leaves::rounds} {incr round} {
       sta::worst_slack_cmd max
+      incr measured
       set stepping 0
       dict for {index group} $state {
         incr stepping [crossing_leaves::settle group $scene]
@@ -311,8 +396,20 @@ proc waterton_crossing_leaves {{scene slow}} {
       }
       if {$stepping == 0} break
     }
-    crossing_leaves::summary [clock_skew::registers $scene late] $pairs trimmed
-    set ::crossing_leaves_debug $state
+
+    # A buffer that leaves its flops farther from the target than they
+    # started, or one of them past the bound, is taken out again.
+    sta::worst_slack_cmd max
+    dict for {index group} $state {
+      lassign [crossing_leaves::measure $group $scene] error overrun
+      if {$overrun || abs($error) >= abs([dict get $group shift])} {
+        crossing_leaves::remove $group
+        dict unset state $index
+        incr added -1
+        incr moved -[llength [dict get $group pins]]
+        incr stuck [llength [dict get $group pins]]
+      }
+    }
   } message failure]
   unset_disable_timing $cut
   if {$failed} {
@@ -343,7 +440,7 @@ proc waterton_crossing_leaves {{scene slow}} {
       set farthest [expr {max($farthest, abs([dict get $registers $name arrival] - $centre))}]
     }
   }
-  puts [format "crossing_leaves: %d buffers for %d of %d crossing flops in %d rounds, %d left on the root, farthest %.1f ps from its domain mean, %d s" \
-    $added $moved [dict size $meetings] [expr {min($round + 1, $crossing_leaves::rounds)}] $stuck $farthest [expr {[clock seconds] - $started}]]
+  puts [format "crossing_leaves: %d buffers for %d of %d crossing flops in %d rounds, %d left as they were, farthest %.1f ps from its domain mean, %d s" \
+    $added $moved [dict size $meetings] $measured $stuck $farthest [expr {[clock seconds] - $started}]]
   return $added
 }
