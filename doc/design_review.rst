@@ -65,7 +65,7 @@ bench run (by its plusargs) or flow run that covers it. Runs are listed in
      - Crossing skew spends 70 of its 80 ps on the difference of the domain means before any tree spread.
      - high
      - Crossing flops get their own leaf buffers after the tree, about 35 ps later on the clk_800 side and 35 ps earlier on the divided side.
-     - skew script on the clock-tree run (not yet run)
+     - ``make clock-skew``. Run 013's routed tree, without the leaf buffers, has 1,179 pairs over 80 ps (open). On a copy of its tree before routing the leaf-buffer hook left 2 of 2,097 crossing flops' pairs over 80 ps.
    * - S1
      - The engine pops descriptor A and empties its queue; the scheduler, which still sees the queue non-empty, writes B without a head read, and the engine waits for a held cell that never comes, or reads and frees a head twice.
      - high

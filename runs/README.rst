@@ -7,7 +7,9 @@ the run decided something. Timing is at SS (0.63 V, 100 C) with ideal clocks,
 parasitics by ``flow/scripts/report_paths.tcl``. WNS and TNS cover setup on all
 three functional clocks, and the worst clock is named. Hold is the worst hold
 slack, before any hold repair. Overflow is global placement's final overflow.
-No run has reached routing yet, so there is no DRC count. Area is the
+Run 013 is the first routed run; its timing and DRC figures come from the
+whole sign-off run (extracted parasitics, propagated clocks, both corners), and
+its DRC count is the router's own after its last pass. Area is the
 standard-cell area after detailed placement, taps and the 15,917 um2 of
 macros aside; for runs that stopped before it, the global placer's own
 figure for its movable cells.
@@ -120,4 +122,12 @@ is an estimate.
      - 3.3 (placed)
      - not recorded
      - not routed
+     - not recorded
+   * - `013 <013-first-full-pass.rst>`_
+     - GDS, whole sign-off run
+     - -37.6 (func, SS)
+     - -1,020
+     - -306.3 (func, SS)
+     - 0 (global route)
+     - 2,743 (router)
      - not recorded

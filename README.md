@@ -7,44 +7,50 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![placement of run 009](runs/009-registered-entry.png)
+![layout of run 013](runs/013-first-full-pass.png)
 
-The layout above is run 009 after detailed placement: the payload row of eight
-256x128 macros along the south edge in four facing pairs, the link and
-channel-map macros in the middle band, the four columns of queue macros east of
-them, and the egress engines in the east strip.
+The layout above is run 013, routed, with fill: the payload row of eight
+256x128 macros along the south edge in facing pairs, the link and channel-map
+macros in the middle band, the four columns of queue macros east of them, and
+the egress engines in the east strip.
 
-The design is **not signed off**. This checkout carries the RTL, the testbench,
-the constraints and the flow through detailed placement; the clock tree,
-routing and the whole sign-off run come next, and every check that needs them
-stands open in `signoff/pending`.
+The design is **not signed off**. Run 013 took it to GDS without any timing
+repair and through the whole sign-off run in both modes, so that every open
+item is known; `signoff` reports SIGNOFF OPEN with the items listed in
+`signoff/pending`.
+
+RTL freeze is declared at commit 1880ed6, the prefetch register. From here an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the bench on commit d78bb87 (`make bench`), placement run
-009 (`runs/009-registered-entry.rst`) and the early sign-off run on that database.
-Placement timing is at SS with ideal clocks and placement parasitics, an
-estimate, and rests on the SRAMs' typical-only models.
+Timing, electrical and layout figures come from the whole sign-off run on run
+013 (`runs/013-first-full-pass.rst`), with extracted parasitics and 5% OCV;
+clock figures from `make clock-skew` on the same database; bench figures from
+`make bench`. Figures that rest on the SRAMs' typical-only models are
+estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_800 setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | -48.0 ps placed | run 009 |
-| clk_400 setup | slack >= 0 | -97.4 ps placed | run 009 |
-| clk_200 setup | slack >= 0 | +507.9 ps placed | run 009 |
-| hold at SS and FF | >= 0 | not built (no clock tree) | |
+| setup, SS 0.63 V 100 C, func | slack >= 0 | -37.6 ps, 82 endpoints, no repair yet | run 013 |
+| hold, func, SS / FF | >= 0 | -306.3 / -202.2 ps, no repair yet | run 013 |
+| hold, shift, FF | >= 0 | -150.4 ps, no repair yet | run 013 |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | bench, workload run |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | bench, workload run |
-| first beat after entry | `first_beat_ns` <= 60 | 40 | bench, latency run |
-| utilization | 53% | 53.2% | run 009 |
-| aspect | 1.3 to 1 | 1.300 (264.71 x 203.58 um core) | run 009 |
-| SLVT share of cells | <= 32% | 3.7% | run 009 |
-| placed cells | about 50,000 | 78,236 (taps aside), `SKID_DEPTH` 4 | run 009 |
-| insertion delay clk_800 / divided | 350 / 420 ps | not built | |
-| skew per domain and per crossing pair | <= 80 ps | not built | |
-| static IR drop per rail | <= 3% | not routed | |
-| constraints against the limits | `signoff` sdc | 21 of 21 items pass | early run on run 007, and in CI |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | bench, latency run |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 ps | 485 / 572 / 547 ps (SS mean) | run 013, `make clock-skew` |
+| skew per domain | <= 80 ps | 115 / 185 / 159 ps | run 013, `make clock-skew` |
+| skew per crossing flop pair | <= 80 ps | 1,179 pairs over, worst 207.7 ps | run 013, `make clock-skew` |
+| utilization | 53% | 54.5% | run 013, `make check-final` |
+| aspect | 1.3 to 1 | 1.300 (277.99 x 213.84 um core) | run 013 |
+| SLVT share of cells | <= 32% | 3.2% | run 013 |
+| pin sides and order, M1 to M7 | as planned | pass | run 013, `make check-final` |
+| placed cells | about 50,000 | 112,641 (taps, fill and decap aside) | run 013 |
+| static IR drop per rail | <= 3% | passes | run 013, sign-off ir |
+| DRC, LVS | clean | 66 markers, 91 shorts | run 013 |
 
-Timing is flat: the block is one level, so sign-off times it whole.
+Timing is flat: the block is one level, so sign-off times it whole, and no
+abstract or budget stands between levels.
 
 ## Tools
 
@@ -57,10 +63,16 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, mutants, the four-state check and its failing case, the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
+| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, mutants, coverage, the four-state check and its failing case, the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole `signoff run`, and every own script below with its failing cases, then the hand-off views; it takes about two hours on 8 threads and needs about 45 GB |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
-| `make lint` | Verilator lint of the RTL list in `design.json` |
-| `make model` | tests of the reference model |
+| `make flow-final` | the flow to GDS, each stage rerun only when the content of what it reads changed |
+| `make check-final` | the floorplan, pin and scan targets on the routed database |
+| `make clock-skew` | insertion and skew per domain and for every crossing flop pair |
+| `make scan-shift` | scan shift simulation through all 16 chains of the final netlist |
+| `make four-state` | four-state reset simulation of the RTL in Icarus |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC for both modes, pin order |
+| `make lint`, `make model` | Verilator lint, tests of the reference model |
 
 ## Layout of the repository
 
@@ -80,26 +92,31 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 ## Status
 
-Closed: the RTL of every unit, the testbench (eleven runs, all passing, with
-the three throughput and latency figures met), mutants (bars passed, seven
-survivors listed in `doc/verification.rst`), the four-state reset check, the
-constraints for both modes (early sign-off clean), and the flow through
-detailed placement with the floorplan and scan check.
+Closed: the RTL of every unit (frozen at 1880ed6), the testbench (twelve
+runs, all passing on the RTL and on the final netlist), coverage (100% of
+lines, 99.84% of branches), mutants (29 of 30 and 18 of 20, the three
+survivors listed in `doc/verification.rst`), equivalence, crossings, power and
+IR drop, the constraints for both modes, the floorplan and scan targets, and
+the scan shift simulation of the final netlist.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-* Placed timing at SS is within the step's 5% bound (clk_800 -48.0 ps, clk_400
-  -97.4 ps, run 009) but not met: the prefetch FIFO's words feed the payload
-  arbitration across the clk_800 to clk_400 crossing, and the decision's frame
-  length reaches the write-back and configuration read paths;
-  `runs/009-registered-entry.rst` has the paths.
-* The block places 78,236 cells against a plan of about 50,000. `SKID_DEPTH` 2,
-  the setting nearest 50,000 (about 70,000), fails the latency run (first beat up to
-  612.5 ns, run 008), so the block stays at the planned 4.
-* Clock trees, routing, GDS and the whole sign-off run are not built yet; their
-  checks stand in `signoff/pending`.
-* Coverage is not yet measured; it joins CI at RTL freeze, which has not been
-  declared.
+* Timing repair has not run yet. Setup misses by 37.6 ps. Hold misses in
+  both modes, most of all where the divider's early outputs enable clk_800
+  registers (-306 ps) and along the scan chains in shift mode.
+* Clock skew is 115 to 185 ps per domain and 1,179 crossing pairs exceed
+  80 ps; insertion is 485 to 572 ps against 350 and 420 ps. The crossing-leaf
+  hook (`flow/scripts/crossing_leaves.tcl`) is written and tried on a copy of
+  the tree, where it left 2 pairs over 80 ps, but the flow does not call it
+  yet. The `align` register sits on the divider's early branch, so its port
+  skew fails.
+* Slew and capacitance misses (no repair after global routing), and the
+  shorts and DRC markers of a detailed route stopped after three passes.
+* 112,641 placed cells against a plan of about 50,000. Every enable is a
+  multiplexer, because the trees behind inferred clock gates could not meet
+  the skew target (run 010). `SKID_DEPTH` stays at 4 (run 008).
+* The Liberty views have arcs only for ports timed on clk_800, because
+  the divided clocks are generated inside the block.
 
-`make ci` needs `signoff`, ORFS and the tools above; it takes about 25 minutes,
-most of it the flow through global placement.
+`make ci` needs `signoff`, ORFS and the tools above; it took about 25 minutes
+before coverage joined it, most of it the flow through global placement.
