@@ -551,6 +551,6 @@ case in ``tests/cases/``.
      - ``clock_skew_late_flop.tcl``
 
 The scan shift simulation is zero-delay apart from a 20 ps clock-to-output on
-flops, so shift-mode hold is left to timing. On the placed netlist of run 011
-every chain passed (1,097 to 1,318 flops); the final netlist's result is in
-the run record that names it.
+flops, so shift-mode hold is left to timing. On the final netlist of run 013
+every chain passed (19,603 scan flops, 1,275 to 1,316 a chain, 164 s).
+``make clock-skew`` failed on that run (``runs/013-first-full-pass.rst``).
