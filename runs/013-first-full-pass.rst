@@ -59,6 +59,14 @@ final netlist, coverage, mutants, power, IR drop, placement, macros and grid::
   lvs shorts: 91 shorts
   drc: 66 markers in six rules that stock blocks do not break (M4.AUX.3, M4.S.1, M4.S.2, V4, V5, V6 spacing)
 
+With those items in ``signoff/pending`` a second whole run ended::
+
+  SIGNOFF OPEN waterton_dtm (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` wrote every hand-off view from this database in about 9
+minutes (GDS 165 MB, SPEF 207 MB, Liberty at SS and FF, LEF, netlist, SDC for
+both modes, 1,045 pins in the pin order file).
+
 Setup misses by only 37.6 ps without any repair, on the decision's length
 into ``u_sched.cells_held``. The hold misses follow from the clock plan. The
 divider's outputs are used as enables by clk_800 registers, and the divider

@@ -16,8 +16,9 @@ the egress engines in the east strip.
 
 The design is **not signed off**. Run 013 took it to GDS without any timing
 repair and through the whole sign-off run in both modes, so that every open
-item is known; `signoff` reports SIGNOFF OPEN with the items listed in
-`signoff/pending`.
+item is known. `signoff run` ends in SIGNOFF OPEN: 23 checks pass, and
+routing, drc, lvs, slack, clocks and electrical are open, each listed in
+`signoff/pending` with its figure.
 
 RTL freeze is declared at commit 1880ed6, the prefetch register. From here an
 RTL change needs a reason from a report, a review or a failing test.
