@@ -118,6 +118,9 @@ Open, each with its figure in `signoff/pending`:
   the skew target (run 010). `SKID_DEPTH` stays at 4 (run 008).
 * The Liberty views have arcs only for ports timed on clk_800, because
   the divided clocks are generated inside the block.
+* `make signoff` has not yet run in one piece from a clean checkout. Its
+  steps ran one by one on run 013, apart from the failing cases of the
+  clock skew and scan shift checks, which ran on earlier databases.
 
 `make ci` needs `signoff`, ORFS and the tools above; it took about 25 minutes
 before coverage joined it, most of it the flow through global placement.
