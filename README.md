@@ -122,5 +122,6 @@ Open, each with its figure in `signoff/pending`:
   steps ran one by one on run 013, apart from the failing cases of the
   clock skew and scan shift checks, which ran on earlier databases.
 
-`make ci` needs `signoff`, ORFS and the tools above; it took about 25 minutes
-before coverage joined it, most of it the flow through global placement.
+`make ci` needs `signoff`, ORFS and the tools above. A clean clone of commit
+c9c958b ran it in about 33 minutes (`ci: 8 passed, 0 failed`), 26 of them in
+the flow through global placement and its checks.
