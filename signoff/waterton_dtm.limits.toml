@@ -82,3 +82,8 @@ min = 100.0
 [[goal]]
 figure = "bench_first_beat_ns"
 max = 60.0
+
+# outline at RTL freeze: 53% utilization of the routed content at 1.3 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 64000.0
