@@ -118,14 +118,16 @@ and four. Their rising edges always coincide with rising edges of ``clk_800``,
 and every clk_200 rising edge is also a clk_400 rising edge. The divider is not
 reset, so all three clocks run while the resets are asserted.
 
-``align`` is sampled on ``clk_800``. When it is high at a rising edge E, both
-divided clocks rise at the fourth ``clk_800`` rising edge after E, and from then
-on clk_400 rises every second and clk_200 every fourth ``clk_800`` edge. If the
-divider already has this phase, align changes nothing. Otherwise the divider
-holds its state for one to three ``clk_800`` cycles, so a divided clock pulse is
-only ever stretched, never shortened. The ports on clk_400 and clk_200 follow
-the divided clocks, so a neighbour block on the same ``clk_800`` root that
-divides with the same align pulse sees the same edges.
+``align`` is sampled by one register on ``clk_800``. When it is high at a
+rising edge E, both divided clocks rise on the fourth ``clk_800`` rising edge
+after E (E+4) and on every fourth edge after that, and clk_400 rises alone on
+E+6, E+10 and so on. Between E and E+4 the only divided rising edge that can
+come is one of clk_400 on E+2. If the divider already has this phase, align changes
+nothing. Otherwise the divider holds its state for one to three ``clk_800``
+cycles, so a divided clock pulse is only ever stretched, never shortened. The
+ports on clk_400 and clk_200 follow the divided clocks, so a neighbour block on
+the same ``clk_800`` root that divides with the same align pulse sees the same
+edges.
 
 Ingress frames
 --------------

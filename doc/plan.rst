@@ -332,6 +332,40 @@ The divider has no functional reset. Only ``align`` changes its phase, so the
 divided clocks run while any reset is asserted and keep the phase that the
 cluster set.
 
+The divider also tells the reset sequencer in ``dtm_clocks`` whether the coming
+``clk_800`` edge is a clk_400 or clk_200 rising edge (``mid_rise_next``,
+``slow_rise_next``). The sequencer's registers use this as an enable, so that
+every level is steady on the edges where a divided domain captures it, in
+zero-delay simulation as in silicon. These are paths from the divider's early
+branch to the clk_800 leaves. In run 013 the divider's registers had about 75 ps
+of insertion and the leaves 485 ps on average, and the paths missed hold by
+306.3 ps at SS. The two predictions now cross into the leaves once, into two
+flops on the falling edge of ``clk_fast`` (``mid_rise_fast``,
+``slow_rise_fast``), and every enable in the sequencer is taken from them. Their
+hold margin is half a cycle less the tree offset, 625 - 410 = 215 ps with the
+figures of run 013, plus the divider's clock-to-output. Even at the latest
+clk_800 leaf of that run (576 ps) 125 ps remain, so hold is met by the structure
+and not by hold buffers. The enables then have half a cycle, 625 ps, for setup.
+The flops sample each prediction half a cycle after the divider moves, so the
+enables act on exactly the same edges as when they took the divider's outputs
+directly. The flow's scan swap only puts in rising-edge scan flops (SDFH), so
+these two flops stay out of the scan chains, as the divider's registers do.
+
+A copy of the divider's state machine on the leaves, driven from the registered
+align, would also meet hold by its structure. We did not take it because the
+copy would have to follow the divider exactly through every align, and nothing
+in the design would show it if the two drifted apart. The falling-edge flops
+carry the divider's own prediction and add two flops.
+
+The ``align`` port is registered on the leaves (``align_fast``) like every other
+input timed on ``clk_800``. While it was registered in the divider, the port
+skew check of run 013 read 409 ps on ``clk_800``. The divider takes
+``align_fast`` straight into its hold logic, without a register of its own, so
+the divided clocks still rise on the fourth edge after the one that samples the
+port, as the interface states. This path runs from the leaves back to the early
+branch, so the tree offset of about 410 ps is its hold margin and leaves about
+840 ps of the cycle for the hold logic.
+
 Each reset pin has its own two-flop synchronizer into clk_800. From there one
 capture register per domain gives the domain's own reset, the request to close
 its ports and the flush. Any reset starts a flush of the whole datapath, which
@@ -342,6 +376,25 @@ within 9 ns of the falling pin in the resets run: ``in_tready`` falls, and valid
 outputs take no new beat. A beat already valid on an output stays until it is
 taken, except during the port's own domain reset, when AXI4-Stream allows
 ``tvalid`` to fall.
+
+Counted in ``clk_800`` edges, the levels reach the divided domains on the edges
+below. P is the edge before the first pin falls (``rst_200_n`` for
+``own_200``), and R the edge before the last pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+   * - ``close_400``, ``close_200`` and ``own_200`` rise
+     - the first edge of the domain from P+4 on
+   * - every close and flush level falls
+     - C+4, where C is the first clk_200 edge from R+22 on
+
+For example, when P is a common edge, ``close_400`` and ``own_200`` rise on
+P+4. When P is the edge after a common edge, ``close_400`` rises on P+5 and
+``own_200`` on P+7.
+
 Configuration registers keep their values unless their own domain is reset. A
 stream port keeps an open-packet bit through every reset but the one of all
 three domains, so after a reset the ingress discards to the next ``in_tlast`` and

@@ -1,11 +1,10 @@
 // Clocks, resets and flush sequencing for the three domains.
-// clk_800 drives the divider directly and reaches the block through a root
-// mux; the divided clocks get their own root muxes. Every reset pin is
-// synchronized into clk_800, and a sequencer there turns any reset into
-// close and flush levels for all three domains. The ports close on the first
-// divided edge that can see the reset, all flushes rise together two or more
-// clk_200 cycles later, and all six levels fall together, one clk_200 cycle
-// after the common edge where the request ends.
+// clk_800 drives the divider directly on an early branch and reaches the
+// block through a root mux, and the divided clocks get their own root muxes.
+// The divider's edge predictions enter the clk_800 leaves only through two
+// falling-edge flops, which give every enable of the sequencer. Every reset
+// pin is synchronized into clk_800, where a sequencer turns any reset into the
+// close, flush and reset levels of all three domains.
 module dtm_clocks (
   input  logic clk_800,
   input  logic scan_clk,
@@ -32,6 +31,18 @@ module dtm_clocks (
   // clk_800 edges from the synchronized release to the last edge of the request
   localparam logic [4:0] QUIET_EDGES = 5'd19;
 
+  // align port register
+  // The divider takes align from this leaf register, so that the port is
+  // registered on the leaves like every other clk_800 input. The initial
+  // value, as in the divider, only keeps four-state simulation out of X.
+  logic align_fast;
+
+  initial align_fast = 1'b0;
+
+  always_ff @(posedge clk_fast) begin
+    align_fast <= align;
+  end
+
   // divider and root muxes
   logic div2_clk;
   logic div4_clk;
@@ -40,7 +51,7 @@ module dtm_clocks (
 
   dtm_divider u_divider (
     .clk            (clk_800),
-    .align          (align),
+    .align_seen     (align_fast),
     .div2_clk       (div2_clk),
     .div4_clk       (div4_clk),
     .mid_rise_next  (mid_rise_next),
@@ -68,6 +79,20 @@ module dtm_clocks (
     .clk_out   (clk_slow)
   );
 
+  // divider predictions on the leaves
+  // The divider runs about 410 ps ahead of these leaves (run 013), so its
+  // outputs would miss hold at any rising-edge leaf register. We sample them
+  // on the falling edge instead, which leaves half a cycle less that offset
+  // as hold margin and half a cycle of setup into the enables below. The scan
+  // swap makes only rising-edge scan flops, so these two stay out of the chains.
+  logic mid_rise_fast;
+  logic slow_rise_fast;
+
+  always_ff @(negedge clk_fast) begin
+    mid_rise_fast <= mid_rise_next;
+    slow_rise_fast <= slow_rise_next;
+  end
+
   // reset synchronizer
   logic [2:0] pins_n_fast;
 
@@ -86,7 +111,7 @@ module dtm_clocks (
   logic own_fast;
 
   always_ff @(posedge clk_fast) begin
-    if (!slow_rise_next)
+    if (!slow_rise_fast)
       own_fast <= !pins_n_fast[2];
   end
 
@@ -100,7 +125,7 @@ module dtm_clocks (
   // We update all_fast only on edges where no divided clock rises, so that
   // zero-delay simulation captures it on the same edge as the silicon.
   always_ff @(posedge clk_fast) begin
-    if (!mid_rise_next)
+    if (!mid_rise_fast)
       all_fast <= pins_n_fast == 3'b000;
   end
 
@@ -133,7 +158,7 @@ module dtm_clocks (
 
   // stage[n] rises n common edges after stage[0] and falls with it
   always_ff @(posedge clk_fast) begin
-    if (slow_rise_next) begin
+    if (slow_rise_fast) begin
       stage[0] <= request;
       stage[1] <= request && stage[0];
       stage[2] <= request && stage[1];
@@ -166,7 +191,7 @@ module dtm_clocks (
   logic close_divided;
 
   always_ff @(posedge clk_fast) begin
-    if (!mid_rise_next)
+    if (!mid_rise_fast)
       close_divided <= request || flush_delay[1];
   end
 

@@ -1,12 +1,13 @@
 // Divide clk_800 by two and four, phased by align.
 // The state (div2, div4) steps 00 -> 11 -> 01 -> 10 -> 00, so clk_200 rises
-// only together with clk_400. After the clk_800 edge that samples align high
-// (edge A), both divided clocks rise together on edges A+4, A+8, ... and
-// clk_400 alone on A+2, A+6, ...; the divider reaches that phase by holding
-// its state for 0 to 3 edges, so a divided pulse is only ever stretched.
+// only together with clk_400. After the edge A that loads the align port
+// register (align_seen, on the clk_800 leaves) high, both divided clocks rise
+// on A+4 and every fourth edge after it, and clk_400 alone halfway between.
+// The divider gets there by holding its state for 0 to 3 edges, so a divided
+// pulse is only ever stretched, and before A+4 only clk_400 can rise, on A+2.
 module dtm_divider (
   input  logic clk,
-  input  logic align,
+  input  logic align_seen,
   output logic div2_clk,
   output logic div4_clk,
   output logic mid_rise_next,
@@ -18,7 +19,6 @@ module dtm_divider (
   // drops it.
   logic       div2;
   logic       div4;
-  logic       align_seen;
   logic [1:0] hold_left;
   logic [1:0] hold_need;
   logic [1:0] hold_count;
@@ -27,18 +27,16 @@ module dtm_divider (
   initial begin
     div2 = 1'b0;
     div4 = 1'b0;
-    align_seen = 1'b0;
     hold_left = 2'd0;
   end
 
   // holds owed at this edge, so that 00 is reached at edge A+3
+  // align_seen is launched on the leaves, about 410 ps after this early branch
+  // in run 013. The path has that offset as hold margin and gives it up from
+  // its setup.
   assign hold_need = {~div4, ~div2};
   assign hold_count = align_seen ? hold_need : hold_left;
   assign hold = hold_count != 2'd0;
-
-  always_ff @(posedge clk) begin
-    align_seen <= align;
-  end
 
   always_ff @(posedge clk) begin
     if (hold)

@@ -6,12 +6,14 @@ module dtm_tb_phase
 #(
   parameter int SLOW_BITS = 1
 ) (
-  input logic                 clk_800,
-  input logic                 in_tready,
-  input logic [SLOW_BITS-1:0] slow_outputs
+  input logic                   clk_800,
+  input logic                   in_tready,
+  input logic [WAVELENGTHS-1:0] eg_tvalid,
+  input logic [SLOW_BITS-1:0]   slow_outputs
 );
 
   logic mid_before;
+  logic [WAVELENGTHS-1:0] valid_before;
   logic [SLOW_BITS-1:0] slow_before;
   longint mid_changed = -100;
   longint slow_changed = -100;
@@ -36,8 +38,19 @@ module dtm_tb_phase
         slow_changed = e;
       end
     end
+
+    // edges of the last changes, for the exact checks of the align run
+    if (in_tready === 1'b0 && mid_before === 1'b1)
+      ready_fell_edge = e;
+    if (in_tready === 1'b1 && mid_before === 1'b0)
+      ready_rose_edge = e;
+    for (int w = 0; w < WAVELENGTHS; w++)
+      if (eg_tvalid[w] === 1'b0 && valid_before[w] === 1'b1)
+        valid_fell_edge[w] = e;
+
     started = phase_valid;
     mid_before = in_tready;
+    valid_before = eg_tvalid;
     slow_before = slow_outputs;
   end
 

@@ -59,6 +59,11 @@ package dtm_tb_pkg;
   longint phase_old_origin;
   bit phase_valid;
 
+  // clk_800 edges of the last in_tready and egress tvalid changes, from the edge watcher
+  longint ready_fell_edge = -1;
+  longint ready_rose_edge = -1;
+  longint valid_fell_edge[WAVELENGTHS];
+
   function automatic bit on_phase(longint e, int ratio);
     longint origin;
     if (!phase_valid)

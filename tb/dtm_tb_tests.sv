@@ -147,20 +147,35 @@ module dtm_tb_tests
   endtask
 
   // Align sampled high at edge E puts the divided rising edges at E+4+2k and E+4+4k.
+  localparam int ALIGN_EDGES = 4;
+
+  // align high around the target edge, called at the falling edge before it
+  task automatic align_at(longint target);
+    align = 1;
+    phase_old_origin = phase_valid ? phase_origin : target + ALIGN_EDGES;
+    phase_origin = target + ALIGN_EDGES;
+    phase_from = target + ALIGN_EDGES;
+    phase_valid = 1;
+    @(negedge clk_800);
+    align = 0;
+  endtask
+
   task automatic align_pulse(int shift);
     longint target;
     do begin
       @(negedge clk_800);
       target = edge_count + 1;
-    end while (phase_valid && ((target + 4 - phase_origin - shift) % 4 + 4) % 4 != 0);
-    align = 1;
-    phase_old_origin = phase_valid ? phase_origin : target + 4;
-    phase_origin = target + 4;
-    phase_from = target + 4;
-    phase_valid = 1;
-    @(negedge clk_800);
-    align = 0;
+    end while (phase_valid && ((target + ALIGN_EDGES - phase_origin - shift) % 4 + 4) % 4 != 0);
+    align_at(target);
   endtask
+
+  // first clk_800 edge from e on that is an edge of the divided clock, by the bench's account
+  function automatic longint divided_edge_from(longint e, int ratio);
+    for (int k = 0; k < 16; k++)
+      if (on_phase(e + k, ratio))
+        return e + k;
+    return -1;
+  endfunction
 
   task automatic tick();
     to_slow_drive_point();
@@ -1387,6 +1402,76 @@ module dtm_tb_tests
     check_buffer_free("R5 no cell left after resets");
   endtask
 
+  // The pins set in low fall after edge P, at the given slot of a clk_200
+  // period, and rise after edge R, and align is sampled at E = R+18, moving the
+  // divided clocks by shift edges. The ports close on the first divided edge
+  // from P+4 on (in_tready for close_400, eg1_tvalid, which holds a beat, for
+  // own_200). The flush ends on C+4, C being the first clk_200 edge from R+22
+  // on, and that is the first edge after align, E+4.
+  task automatic align_and_reset(bit [2:0] low, int slot, int shift);
+    longint fall;
+    longint rise;
+    longint target;
+    longint close_mid;
+    longint close_slow;
+    longint reopen;
+    real start;
+
+    // one beat held on wl 1
+    set_ready(8'h02, READY_NEVER);
+    void'(frame(701, 64));
+    start = $realtime;
+    while (!egress_valid[1] && $realtime - start < 2000.0)
+      @(negedge clk_800);
+    check("bench timeouts", egress_valid[1], "no beat held on wl 1");
+    ready_fell_edge = -1;
+    ready_rose_edge = -1;
+    valid_fell_edge[1] = -1;
+
+    // fall
+    do
+      @(negedge clk_800);
+    while (((edge_count + 1 - phase_origin) % 4 + 4) % 4 != slot);
+    drive_resets(~low);
+    fall = edge_count;
+    close_mid = divided_edge_from(fall + 4, 2);
+    close_slow = divided_edge_from(fall + 4, 4);
+
+    // rise, with R+22 a common edge of the wanted phase and the pins low for at least 20 ns
+    do
+      @(negedge clk_800);
+    while (edge_count + 1 < fall + 17 || ((edge_count + 1 + 22 - phase_origin - shift) % 4 + 4) % 4 != 0);
+    drive_resets(3'b111);
+    rise = edge_count;
+
+    // align
+    target = rise + 18;
+    while (edge_count + 1 != target)
+      @(negedge clk_800);
+    align_at(target);
+    reopen = divided_edge_from(rise + 22, 4) + 4;
+    note($sformatf("reset %03b low after edge %0d, released after %0d, align at %0d, shift %0d",
+                   low, fall, rise, target, shift));
+    wait_ready("align: reset levels on divided edges");
+
+    // The edge watcher records on the same falling edges, so we read it two cycles later.
+    wait_cycles(2);
+
+    check("align: reset levels on divided edges", ready_fell_edge == close_mid,
+          $sformatf("in_tready fell at edge %0d, expected %0d (pins fell after %0d)",
+                    ready_fell_edge, close_mid, fall));
+    check("align: reset levels on divided edges", valid_fell_edge[1] == close_slow,
+          $sformatf("eg1_tvalid fell at edge %0d, expected %0d (pins fell after %0d)",
+                    valid_fell_edge[1], close_slow, fall));
+    check("align: first divided edge after align", ready_rose_edge == target + ALIGN_EDGES + 4,
+          $sformatf("in_tready rose at edge %0d, so the first clk_200 edge came %0d edges after the align edge %0d, not %0d",
+                    ready_rose_edge, ready_rose_edge - 4 - target, target, ALIGN_EDGES));
+    check("align: reset levels on divided edges", ready_rose_edge == reopen,
+          $sformatf("in_tready rose at edge %0d, expected %0d (pins rose after %0d)",
+                    ready_rose_edge, reopen, rise));
+    set_ready(8'h02, READY_RANDOM, 60);
+  endtask
+
   // align: the divided clocks at the ports, a realign under traffic and after resets
 
   task automatic run_align();
@@ -1434,6 +1519,18 @@ module dtm_tb_tests
       stop_generator();
       drain();
     end
+
+    // exact edges of the reset levels and of the first edges after align
+    align_and_reset(3'b001, 0, 1);
+    align_and_reset(3'b111, 1, 2);
+    align_and_reset(3'b011, 2, 3);
+    align_and_reset(3'b101, 3, 0);
+    fork
+      generator(MIX);
+    join_none
+    wait_ns(500.0);
+    stop_generator();
+    drain();
 
     // the phase holds across resets without align
     fork

@@ -188,6 +188,7 @@ module waterton_dtm_tb;
   dtm_tb_phase #(.SLOW_BITS(8 * 85 + 34)) phase (
     .clk_800      (clk_800),
     .in_tready    (in_tready),
+    .eg_tvalid    (eg_tvalid),
     .slow_outputs (slow_outputs)
   );
 
