@@ -15,15 +15,18 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module waterton_dtm $$(python3 scripts/design_files.py) macros/*.v $(BUILD)/lint/kit_cells.v
 
-# bench and function checks through the sign-off command
+# bench and function checks through the sign-off command, on every core
+# unless SIGNOFF_CORES limits them
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) --only coverage $(SIGNOFF_JOBS) --out $(BUILD)/signoff/coverage
 
 # reference model and the directed cases it generates
 model:
@@ -32,9 +35,12 @@ model:
 cases:
 	python3 model/dtm_cases.py
 
-# the test command of CI: each step runs, and one summary line ends it
+# The test command of CI: the flow runs on its FLOW_CORES beside the other
+# steps, which share the remaining cores. One summary line ends it.
+CI_CORES = $(shell cores=$$(( $$(nproc) - $(FLOW_CORES) )); echo $$(( cores > 0 ? cores : 1 )))
+
 ci:
-	scripts/ci.sh lint model bench mutants coverage four-state four-state-bad flow-ci
+	SIGNOFF_CORES=$(CI_CORES) scripts/ci.sh lint model bench mutants coverage four-state four-state-bad -- flow-ci
 
 # From a clean checkout to GDS, then the sign-off command and every own script.
 # It takes hours and runs outside CI.

@@ -16,7 +16,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
 # CORNERS and the corner libraries are ours, so the ORFS variable list does not name them.
 STAMP := python3 flow/scripts/stamp.py --vars $(FLOW_VARS)
 CORNER_NAMES := --name CORNERS --name SLOW_LIB_FILES --name FAST_LIB_FILES
-OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
+# In CI the checks on a placed database run one at a time beside the early
+# sign-off run, and the two share the flow's cores.
+CHECK_CORES := 2
+EARLY_CORES := $(shell echo $$(( $(FLOW_CORES) - $(CHECK_CORES) )))
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(CHECK_CORES)
 
 .PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final
 .PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-final check-floorplan-cases signoff-early flow-ci flow-clean
@@ -141,11 +145,13 @@ check-floorplan-cases:
 
 signoff-early:
 	@test -n "$(FLOW_PLACED)" || { echo "signoff-early: no placed database"; exit 1; }
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) -j $(EARLY_CORES) --out $(BUILD)/signoff_early
 
-# what CI runs from a clean checkout
+# What CI runs from a clean checkout. The early sign-off run, the longest
+# check, starts first and the others follow beside it.
 flow-ci: flow-global-place
-	$(MAKE) --no-print-directory flow-checks check-design-cases check-floorplan check-floorplan-cases signoff-early
+	$(MAKE) --no-print-directory --jobs 2 --keep-going --output-sync=target \
+	  signoff-early flow-checks check-design-cases check-floorplan check-floorplan-cases
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

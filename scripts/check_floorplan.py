@@ -193,8 +193,21 @@ def driver(net):
     return None
 
 
+# Before the clock tree one clock net reaches thousands of flops, so each
+# net's domain is found once and kept by name.
+net_domains = {}
+
+
 def domain(inst):
     net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return "open"
+    if net.getName() not in net_domains:
+        net_domains[net.getName()] = net_domain(net)
+    return net_domains[net.getName()]
+
+
+def net_domain(net):
     for _ in range(64):
         if net is None:
             return "open"

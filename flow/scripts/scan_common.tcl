@@ -6,8 +6,23 @@ set ::scan_domain_roots {u_mux_fast clk_800 u_mux_mid clk_400 u_mux_slow clk_200
 # The clock domain of a register, found by walking its clock net back through
 # buffers, inverters and clock gates. A register clocked straight from a port
 # gets that port's name; such registers (the divider) cannot shift on scan_clk.
+# The answer is kept for each clock net by name, because before the clock tree
+# one net reaches thousands of flops and the driver search would repeat for
+# each of them. Every hook sources this file again, which empties the table.
+array unset ::scan_net_domain
 proc scan_clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {![info exists ::scan_net_domain($name)]} {
+    set ::scan_net_domain($name) [scan_net_domain $net]
+  }
+  return $::scan_net_domain($name)
+}
+
+proc scan_net_domain {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       return "port:[$bterm getName]"
