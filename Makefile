@@ -47,7 +47,7 @@ ci:
 signoff:
 	STEP_LOGS=$(BUILD)/signoff_steps STEP_LABEL=signoff scripts/ci.sh \
 	  flow-final signoff-full check-final four-state four-state-bad scan-shift scan-shift-bad \
-	  clock-skew clock-skew-bad views
+	  clock-skew clock-skew-bad views views-check views-check-bad
 
 signoff-full:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
