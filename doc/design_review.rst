@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the plan and requirements
-alone. Each row is a failing case that held for the plan, with its fix and the
-bench run (by its plusargs) or flow run that covers it. Runs are listed in
+alone. The rows C1 to C10 come from a review of the clocking change of commit
+386e612 (the align port register and the falling-edge flops after the
+divider), again from the requirements and the changed plan section alone. Each
+row is a failing case that held for the plan, with its fix and the bench run
+(by its plusargs) or flow run that covers it. Runs are listed in
 ``verification.rst`` and flow runs in ``runs/``.
 
 .. list-table::
@@ -91,3 +94,53 @@ bench run (by its plusargs) or flow run that covers it. Runs are listed in
      - high
      - Reset assertion is synchronized into each port's clock, ``in_tready`` comes from a register, a valid beat stays until taken (except during the port's own reset), and the logic behind a port is flushed only after the port has closed.
      - ``+test=resets``
+   * - C1
+     - The align register on the leaves and the falling-edge flops after the divider form clk_800 paths across a built-in tree offset of about 410 ps, far over the 80 ps skew of a domain.
+     - medium
+     - The offset is by design: the divider must run early. The divider's registers are a kind of their own in ``make clock-skew`` and stay out of the domain skew, and sign-off's port-skew check sees only ``align_fast``, a leaf register.
+     - ``make clock-skew`` and the sign-off ``clocks`` class on run 014 (see ``runs/``).
+   * - C2
+     - The half-cycle margins assume a 50% duty cycle and leave out OCV and the hold uncertainty.
+     - medium
+     - STA times both halves with the 5% derate and the SDC's uncertainty; the margins stated in the plan are figures to be checked, not limits.
+     - Setup and hold through ``mid_rise_fast``, ``slow_rise_fast`` and ``align_fast`` in the sign-off ``slack`` class at SS and FF, run 014. A duty cycle other than 50% is not analysed.
+   * - C3
+     - The margins are quoted from run 013's tree, which missed its insertion targets, and do not bound the falling-edge flops' own position.
+     - low
+     - The flops stand with the divider's cluster, and the tree of run 014 is built to new insertion targets.
+     - Sign-off ``slack`` on run 014.
+   * - C4
+     - An align pulse during reset could be lost if ``align_fast`` were reset or gated.
+     - medium
+     - ``align_fast`` has no reset and no gating.
+     - ``+test=align`` (the align run pulses align with every reset slot).
+   * - C5
+     - The divider has no reset, so four-state simulation could keep the sequencer unknown until the first align.
+     - medium
+     - The divider's registers and ``align_fast`` start from an initial value in simulation only.
+     - ``make four-state`` passes (35 control outputs defined).
+   * - C6
+     - The prediction for edge E+1 might miss an align sampled at E and announce a divided edge that the hold removes.
+     - medium
+     - The predictions are formed from the divider state and ``align_fast`` together, so the hold is in them.
+     - ``+test=align``: the enables fire on the divided edges at every align phase (4 of 4 and 12 of 12 checks).
+   * - C7
+     - An align near a reset edge stretches divided pulses, which moves the port close and the flush end off the stated edges.
+     - low
+     - The interface states the edges for an align that is not near a reset edge.
+     - Not covered: no run places align at every offset around a reset edge.
+   * - C8
+     - The falling-edge flops and the divider are outside the scan chains, so in capture the sequencer's enables are not controlled.
+     - low
+     - Accepted: the sequencer is covered by the functional bench, not by scan capture.
+     - Not covered: no capture simulation.
+   * - C9
+     - In shift mode the leaves run on scan_clk while the divider stays on clk_800, so align_fast to the divider and the divider to the falling-edge flops cross between the two.
+     - medium
+     - The shift SDC has no clk_800; those paths are untimed in shift mode and an align is needed after test.
+     - Sign-off ``slack`` and ``design`` in shift mode, run 014 (no unconstrained endpoint reported).
+   * - C10
+     - Same edges as before and hold met without buffers cannot be shown by zero-delay RTL simulation.
+     - medium
+     - The align run is repeated on the final netlist by the sign-off bench's gate-level step.
+     - Gate-level bench of the sign-off run on run 014; the hold repair log shows whether buffers went onto these nets.

@@ -53,10 +53,11 @@ earliest and latest nominal arrivals at clk_800 registers, as
 the figure to balance against, which is the mean in the table.
 
 The divided clocks need ``align``. The pulse is one ``clk_800`` cycle long
-and is sampled by a register on the divider's early branch. PLACEHOLDER, to be filled in when the added align register is in:
-both divided clocks rise N edges of ``clk_800`` after the edge that samples
-``align`` high, then clk_400 on every second and clk_200 on every fourth
-edge. The divider reaches that phase by holding its state, so a divided pulse
+and is sampled by a register on the ``clk_800`` leaves (``align_fast``), which
+the divider reads. Both divided clocks rise 4 edges of ``clk_800`` after the
+edge E that samples ``align`` high (E+4), then clk_400 on every second and
+clk_200 on every fourth edge. Between E and E+4 the only divided edge that can
+come is one of clk_400 on E+2. The divider reaches that phase by holding its state, so a divided pulse
 is stretched and never shortened, and a pulse that finds the phase already set
 changes nothing. Every block that divides ``clk_800`` must see the same
 ``align`` edge, so the chip routes ``align`` from one clk_800 register to all

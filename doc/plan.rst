@@ -311,22 +311,68 @@ Clocks, resets and modes
      -
      - every register in shift mode
 
-The divider sits beside the ``clk_800`` pin on its own early branch. Its
-clock-to-output and the divided trees together make up the 420 ps, which
-balances the divided clocks against neighbours on the same root. The divided
-clocks are generated clocks defined on the buffer cell after each divider
-register. Each domain gets one register tree from its root mux, built
-without the tree builder's insertion-delay balancing, which would otherwise
-delay the divider's branch to match the root mux. After the tree the flow
-delays the root muxes by buffer stages, so that the divided means match and
-clk_800 lands 70 ps ahead of them. The SRAM clock pins are kept off the tree
-builder and joined to the nearest register leaf of their domain. Skew is held
-to 80 ps within each domain and between launch and capture of every crossing. The domain means differ by 70 ps (420 against 350),
-so the flops on each crossing get their own leaf buffers after the tree. The
-clk_800 side is moved about 35 ps later and the divided side about 35 ps
-earlier, which brings each pair within about 20 ps and keeps every flop within
-40 ps of its domain mean. What remains is absorbed by clk_800 to clk_400 hold at
-the fast corner and clk_400 to clk_800 setup at the slow one.
+The divided clocks are generated clocks defined on the buffer cell after each
+divider register. The divider, its two clock buffers and the three root muxes
+stand in one fixed row of strong SLVT cells at the centroid of the registers,
+so that every tree starts from the middle of its sinks. A BUFx16f at the
+``clk_800`` pin drives the 100 um to that row, and one after each root mux
+drives its trunk to the tree's first buffer. Each domain then gets one register
+tree of SLVT BUFx12, with clusters of up to 30 sinks within 80 um, built without
+the tree builder's insertion-delay balancing, which would otherwise delay the
+divider's branch to match the root mux.
+
+The insertion targets follow from the stages on each path, at SS with the
+placement estimate of the clock layers (figures from the trials of run 014 on
+run 013's netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk_800``
+     - ``clk_400``, ``clk_200``
+   * - pin and pin buffer
+     - 30 ps
+     - 30 ps
+   * - wire to the row
+     - 30 ps
+     - 30 ps
+   * - divider register and its clock buffer
+     -
+     - 105 ps
+   * - root mux and trunk buffer
+     - 50 ps
+     - 50 ps
+   * - tree, first buffer to leaf
+     - 165 ps (5 levels)
+     - 225 to 255 ps (7 levels)
+   * - total after the tree
+     - 277 ps
+     - 441 to 471 ps
+
+A level of the tree costs about 29 ps. To land within the 40 ps tolerance of
+420 ps after the trims, the divided trees must come out of the builder at no
+more than 460 ps, and ``clk_800`` then lands 70 ps ahead of the later of them,
+within 40 ps of 350 ps only if that is 460 ps or less. With seven levels the
+divided trees reach 441 to 471 ps, so the slower ``clk_200`` tree is about 10
+ps too deep, and clusters of 40 or 50 sinks did not take off a level (439 to
+469 ps and 429 to 464 ps in the trials). After the tree the flow trims each root by BUFx12 stages
+next to its mux, one at a time until the domain mean is within half a stage of
+its aim: the divided means are matched to the later of the two, and
+``clk_800`` lands 70 ps ahead of them. The trims are the only balancing, so a
+tree that comes out deeper than these figures shows at once as a domain that
+misses its target. ``make clock-skew`` fails a domain whose mean is more than
+40 ps off its target. The chip's tree is balanced to the stated insertion, so
+that error shows as skew at every port register, and it gets half of the 80 ps
+budget.
+
+The SRAM clock pins are kept off the tree builder and joined to the register
+leaf of their domain whose nearest sink is closest. Skew is held to 80 ps within
+each domain and between launch and capture of every crossing. The domain means
+differ by 70 ps (420 against 350), so the flops on each crossing get their own
+leaf buffers after the tree. The clk_800 side is moved about 35 ps later and the
+divided side about 35 ps earlier, which brings each pair within about 20 ps and
+keeps every flop within 40 ps of its domain mean.
 
 The divider has no functional reset. Only ``align`` changes its phase, so the
 divided clocks run while any reset is asserted and keep the phase that the
@@ -463,9 +509,29 @@ and the configuration decoder take the west strip by their pins. The egress
 engines and skid buffers take the east strip, the largest logic region. The
 scheduler, channel map, link manager and their eight 256x32 macros sit in the
 middle band north of the payload row. The eight queue macros stand as four
-columns of two (56 um tall) at the east side of that band, pins facing the
-egress engines, with each queue's write register at its pins. The clock root and
-divider are north-centre.
+columns of two (56 um tall) east of the pairs, pins facing the egress engines,
+with each queue's write register at its pins. The divider and the three root
+muxes stand at the registers' centroid (see the clock trees below).
+
+The channel at a macro's pins is sized from the pins. Every pin leaves the
+macro's edge on M4 and turns onto an M5 track of its own in the channel, so the
+pins at one height need their count times the M5 pitch (0.048 um). A queue
+macro has 208 connected pins on one edge, which takes 10.0 um. Its channel also
+holds the write register and the logic at the read pins, and the 14 um channels
+of run 013 left 66 DRC markers and most of the router's markers on M4 and V4 to
+V6 there, so a queue channel is twice the figure, 20.0 um. The link and
+channel-map pairs face their 75 pins each into one channel, 7.2 um of M5, which
+a soft blockage keeps free of other logic, so the 8 um channel stands.
+``scripts/check_floorplan.py`` holds both widths on every placed and routed
+database.
+
+The core is sized from the synthesized netlist, with each flop counted as its
+scan twin, the estimated tap cells and the macros, for 53% at 1.3 to 1. The
+tree, placement repair and timing repair add standard cells inside the fixed
+outline (5.8% of their area in run 013, which had no timing repair), so the
+sizing allows 7% for them and the routed block must land within one point of
+53%. The die is the core with a margin of eight rows and must stay within
+64,000 um2.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes
 and M7 straps, whose pins feed the block. Macros join the grid from M4 to M5.

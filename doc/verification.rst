@@ -106,6 +106,15 @@ What every run checks
      - ``in_tready`` changes only after a clk_400 edge and every clk_200 output
        only after a clk_200 edge of the bench's account, also when a reset pin
        moves; two changes are never closer than two or four ``clk_800`` cycles
+   * - ``align: first divided edge after align``
+     - with a reset timed so that the flush can end only through the first
+       common edge after an align sampled on edge E, ``in_tready`` rises on
+       E+8, which holds only if the first ``clk_200`` edge is E+4
+   * - ``align: reset levels on divided edges``
+     - ``in_tready`` falls (``close_400``), ``eg1_tvalid`` falls with a held
+       beat (``own_200``) and ``in_tready`` rises at the flush end on exactly
+       the edges of ``doc/plan.rst``, for every reset slot and an align shift
+       of 0 to 3 edges
    * - ``R5 in_tready low in reset``
      - ``in_tready`` low at every clk_400 edge from 20 ns after the first reset
        pin falls up to and including the flush-end edge; a beat offered there
@@ -215,7 +224,8 @@ clk_200 cycles) before every step that is not marked as a burst.
      - traffic; an align in the present phase under traffic; three aligns that
        move the divided clocks by 1, 2 and 3 ``clk_800`` cycles while
        wavelength 0 streams a frame; resets of all domains and of
-       ``rst_800_n`` without align
+       ``rst_800_n`` without align; four align-and-reset
+       rounds with every reset slot and align shifts of 0 to 3
      -
      - ``align: ...`` checks
    * - ``+test=backpressure +seed=5``

@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/clock_root.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
@@ -58,33 +59,39 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # flow-paths target writes the timing reports instead.
 export SKIP_REPORT_METRICS = 1
 
-# Both corners at every stage from here: setup at SS, hold at FF too. The
-# macros have a typical view only, which the SDC derates by 10%.
-export CORNERS = slow fast
+# Every stage times the slow corner alone. With the fast corner loaded too, the
+# first full timing took 53 s against 17 s, and setup repair after the tree did
+# not finish 22 endpoints in three minutes against 21 s (run 014). Hold is
+# repaired at SS with a margin, because the block's hold misses come from clock
+# skew, which is largest at SS (run 013: func hold -306 ps at SS, -202 at FF).
+# The macros have a typical view only, which the SDC derates by 10%.
+export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# for the FF timing view only
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-export SETUP_REPAIR_MOVES = 0
-export HOLD_REPAIR = 0
 
-# Clock tree: LVT BUFx12 with M5 wire estimates, the SRAMs kept off the tree
-# and hung on the register leaves after it, the roots delayed to the insertion
-# targets, then the SDC again with propagated clocks, then repair. Without
-# -no_insertion_delay the tree builder delays the divider's branch by 340 ps to
-# match the root mux, where the divider must run early.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+# Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
+# tree and hung on the register leaves after it, the roots trimmed to the
+# insertion targets, own leaves for the crossing flops, then the SDC again with
+# propagated clocks, then repair. Without -no_insertion_delay the tree builder
+# delays the divider's branch by 340 ps to match the root mux, where the
+# divider must run early. Larger clusters (30 sinks within 80 um) saved about
+# 20 ps of insertion in run 014's trials, but left leaf wires of 16 ps and hold
+# misses on scan paths inside a domain, so the clusters stay at the tool's
+# defaults. The clock nets get their rule at global routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -no_insertion_delay -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-# routing, without repair on global-route parasitics for now
-export SKIP_INCREMENTAL_REPAIR = 1
+# routing: clock layers and rule, then repair on global-route parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 
-# The first detailed route left 37,242 violations after its first pass, at
-# about 18 minutes and 40 GB a pass, so this pass stops after two and its
-# violations are listed. The kit has no antenna rules.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing runs to the end. With 8 threads it peaked at 43 GB of the
+# machine's 47 GB in run 013, so it gets 6. The kit has no antenna rules.
+export ROUTE_CORES = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl

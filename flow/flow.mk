@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # CORNERS and the corner libraries are ours, so the ORFS variable list does not name them.
 STAMP := python3 flow/scripts/stamp.py --vars $(FLOW_VARS)
-CORNER_NAMES := --name CORNERS --name SLOW_LIB_FILES --name FAST_LIB_FILES
+CORNER_NAMES := --name CORNERS --name SLOW_LIB_FILES
 # In CI the checks on a placed database run one at a time beside the early
 # sign-off run, and the two share the flow's cores.
 CHECK_CORES := 2
@@ -53,7 +53,7 @@ flow-floorplan: flow-synth
 
 # timing-driven global placement and scan stitching
 flow-global-place: flow-floorplan
-	$(call run-stage,global-place,--stage place --name SCAN_CHAINS $(CORNER_NAMES) --file flow/scripts/scan_common.tcl --file $(FLOW_STAMPS)/floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
+	$(call run-stage,global-place,--stage place --name SCAN_CHAINS $(CORNER_NAMES) --file flow/scripts/scan_common.tcl --file flow/scripts/scan_stitch.tcl --file flow/scripts/clock_root.tcl --file $(FLOW_STAMPS)/floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
 
 # repair and detailed placement
 flow-place: flow-global-place
@@ -61,15 +61,16 @@ flow-place: flow-global-place
 
 # clock trees, the SRAM clock pins on their leaves, repair with propagated clocks
 flow-cts: flow-place
-	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --name SETUP_REPAIR_MOVES --name HOLD_REPAIR --file flow/scripts/repair.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
+	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --file flow/scripts/crossing_leaves.tcl --file scripts/clock_skew.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
 # global routing with repair on its parasitics
 flow-grt: flow-cts
 	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
 
-# detailed routing and fill cells
+# detailed routing and fill cells, with fewer threads for memory
+ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
 flow-route: flow-grt
-	$(call run-stage,route,--stage route $(CORNER_NAMES) --file $(FLOW_STAMPS)/grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
 # metal fill, final report, netlist and GDS
 flow-final: flow-route
@@ -120,7 +121,7 @@ check-floorplan:
 
 # the same targets on the routed database, fill and decap aside
 check-final:
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/6_final.odb --routed
 
 # each case must fail the floorplan check
 check-floorplan-cases:

@@ -50,7 +50,7 @@ is an estimate.
      - not measured
      - 0.098
      - not routed
-     - not measured
+     - not kept (database overwritten)
    * - `004 <004-queue-channels.rst>`_
      - detailed placement, check failed
      - -372.7 (clk_800)
@@ -58,7 +58,7 @@ is an estimate.
      - -1.9
      - 0.099
      - not routed
-     - not measured
+     - not kept (database overwritten)
    * - `005 <005-soft-blockages.rst>`_
      - detailed placement
      - -147.4 (clk_800)
@@ -98,7 +98,7 @@ is an estimate.
      - -0.5
      - not recorded
      - not routed
-     - not recorded
+     - not kept (database overwritten)
    * - `010 <010-clock-gates.rst>`_
      - clock tree, stopped in hold repair
      - -276.5 (clk_800, both corners)
@@ -106,7 +106,7 @@ is an estimate.
      - -737.3
      - not recorded
      - not routed
-     - not recorded
+     - not kept (database overwritten)
    * - `011 <011-no-clock-gates.rst>`_
      - clock tree, stopped in hold repair
      - -188.5 (clk_400, placed)
@@ -114,7 +114,7 @@ is an estimate.
      - -331.5 (after the tree)
      - not recorded
      - not routed
-     - not recorded
+     - not kept (database overwritten)
    * - `012 <012-prefetch-register.rst>`_
      - global routing, stopped
      - -8.5 (clk_800, placed)
@@ -122,7 +122,7 @@ is an estimate.
      - 3.3 (placed)
      - not recorded
      - not routed
-     - not recorded
+     - not kept (database overwritten)
    * - `013 <013-first-full-pass.rst>`_
      - GDS, whole sign-off run
      - -37.6 (func, SS)
@@ -130,4 +130,12 @@ is an estimate.
      - -306.3 (func, SS)
      - 0 (global route)
      - 2,743 (router)
-     - not recorded
+     - 15,566
+   * - `014 <014-tree-trials.rst>`_
+     - trials on run 013's placement, clock tree
+     - not measured
+     - not measured
+     - +20.0 (after hold repair, SS)
+     - not routed
+     - not routed
+     - 15,566 (run 013's placement)

@@ -18,18 +18,19 @@ TARGETS = {
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DOMAIN_ROOTS = {"u_mux_fast": "clk_800", "u_mux_mid": "clk_400", "u_mux_slow": "clk_200"}
 
-# The outline is sized for 53% from the synthesized netlist with its scan
-# flops and the estimated taps, so the floorplan lands within 1 point of it.
-# Placement repair then adds buffers and upsizes cells inside the fixed
-# outline, which we allow up to 4 points before the outline must grow.
+# The routed block holds 53% within 1 point. The outline is sized ahead for
+# the cells that the tree and repair add, so a placed database reads up to 4
+# points below that.
 UTILIZATION_BELOW = 1.0
-UTILIZATION_ABOVE = 4.0
+UTILIZATION_ABOVE = 1.0
+UTILIZATION_BELOW_PLACED = 4.0
 ASPECT_TOLERANCE = 0.01
 SLVT_SHARE_MAX = 32.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--config", required=True)
 parser.add_argument("--odb", required=True)
+parser.add_argument("--routed", action="store_true", help="hold utilization to the routed band")
 arguments = parser.parse_args()
 
 failures = []
@@ -87,8 +88,9 @@ for inst in block.getInsts():
     cell_area += master.getWidth() * master.getHeight()
 utilization = 100.0 * cell_area / (core.dx() * core.dy())
 target = TARGETS["CORE_TARGET_UTILIZATION"]
-report("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-       f"{utilization:.2f}% (target {target}%, -{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE})")
+below = UTILIZATION_BELOW if arguments.routed else UTILIZATION_BELOW_PLACED
+report("utilization", target - below <= utilization <= target + UTILIZATION_ABOVE,
+       f"{utilization:.2f}% (target {target}%, -{below}/+{UTILIZATION_ABOVE})")
 
 # SLVT share of the standard cells, taps, fill and decap aside
 slvt_share = 100.0 * slvt_cells / max(logic_cells, 1)
@@ -119,6 +121,39 @@ for inst in macros:
             break
 report("macro keep-outs", halo_x > 0 and halo_y > 0 and not crowded,
        f"halo {halo_x / dbu} x {halo_y / dbu} um, rows inside: {', '.join(crowded) or 'none'}")
+# channels: the pins of one height times the M5 pitch, twice that where the
+# channel also holds the registers at the pins (queue columns)
+m5_pitch = block.getTech().findLayer("M5").getPitch()
+
+
+def signal_pins(inst):
+    return sum(1 for iterm in inst.getITerms()
+               if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"))
+
+
+def gaps(masters):
+    rows = {}
+    for inst in macros:
+        if inst.getMaster().getName() in masters:
+            rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    for row in rows.values():
+        row.sort(key=lambda inst: inst.getBBox().xMin())
+        for west, east in zip(row, row[1:]):
+            yield west, east, east.getBBox().xMin() - west.getBBox().xMax()
+
+
+narrow = []
+for west, east, gap in gaps({"fakeregfile_64x64"}):
+    need = 2 * signal_pins(west) * m5_pitch
+    if gap < need:
+        narrow.append(f"{west.getName()} {gap / dbu:.1f} < {need / dbu:.1f} um")
+for west, east, gap in gaps({"fakeram7_256x32"}):
+    if west.getOrient() == "MY" and east.getOrient() == "R0":
+        need = max(8 * dbu, (signal_pins(west) + signal_pins(east)) * m5_pitch)
+        if gap < need:
+            narrow.append(f"{west.getName()} {gap / dbu:.1f} < {need / dbu:.1f} um")
+report("macro channels", not narrow, ", ".join(narrow[:4]) or "queue and pair channels at their pin-derived widths")
+
 blockages = [blockage for blockage in block.getBlockages() if blockage.isSoft() or blockage.getMaxDensity() > 0]
 report("channel blockages", len(blockages) > 0, f"{len(blockages)} soft or partial blockages")
 

@@ -3,6 +3,11 @@
 namespace eval clock_skew {
   variable clocks {clk_800 clk_400 clk_200}
   variable limit 80.0
+  # Mean insertion per domain, and how far it may stray. The chip's tree is
+  # balanced to these figures, so an error shows as skew at every port
+  # register, and it gets half of the 80 ps budget.
+  variable insertion {clk_800 350.0 clk_400 420.0 clk_200 420.0}
+  variable insertion_tolerance 40.0
 
   # Arrival of the clock's active edge at a register clock pin, in ps from the
   # clk_800 pin, mid-way between early and late unless the side is late. The
@@ -222,6 +227,8 @@ namespace eval clock_skew {
   proc main {} {
     variable clocks
     variable limit
+    variable insertion
+    variable insertion_tolerance
     set started [clock seconds]
 
     # inputs
@@ -304,6 +311,10 @@ namespace eval clock_skew {
           dict set reached $clock 1
           if {$high - $low > $limit} {
             lappend failed "$clock skew [format %.1f [expr {$high - $low}]] ps over $limit"
+          }
+          set target [dict get $insertion $clock]
+          if {abs($average - $target) > $insertion_tolerance} {
+            lappend failed "$clock mean insertion [format %.1f $average] ps, target $target +/- $insertion_tolerance"
           }
         }
       }

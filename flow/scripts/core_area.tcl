@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
     set macro_rows [expr {$macro_rows + double([[$inst getMaster] getHeight]) / $dbu / $row_height}]
   }
 }
+# Placement repair, the clock trees and timing repair add cells inside the
+# fixed outline: 5.8% of the standard-cell area in run 013, which had no timing
+# repair, and the tree, crossing leaves and hold repair of run 014 added about
+# 1%. We size the core for 7% more, so that the routed block lands on the
+# target.
+set growth 1.07
+set cell_area [expr {$cell_area * $growth}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {sqrt($core_area * $ratio)}]
 set rows [expr {$width / $ratio / $row_height}]
@@ -63,6 +70,6 @@ set core_uy [expr {$margin + $height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
 
-puts [format "core sizing: cells %.1f um2 (%d flops as scan flops), taps %.1f um2, macros %.1f um2 (%d)" \
+puts [format "core sizing: cells %.1f um2 with growth (%d flops as scan flops), taps %.1f um2, macros %.1f um2 (%d)" \
   $cell_area [dict size $swapped] $tap_total $macro_area $macro_count]
 puts [format "core sizing: %.3f x %.3f um at %.0f%%, die %s" $width $height [expr {$target * 100}] $::env(DIE_AREA)]

@@ -36,16 +36,56 @@ proc waterton_leaf_nets {root} {
   return $leaves
 }
 
-proc waterton_driver_location {net} {
+# Distance from a point to the nearest register clock pin on a leaf net. The
+# leaf's wire passes its sinks, so this is about the branch that a new pin adds.
+# Measured to the leaf's driver instead, eight hung SRAM pins ended up to 40 um
+# from their leaf and had 185 ps of clock slew (run 013).
+proc waterton_sink_distance {net x y} {
+  set best ""
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [[$iterm getInst] getLocation]
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[waterton_is_tree_cell [$iterm getInst]]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
     }
   }
-  return ""
+  return $best
 }
 
+# The tree builder buffers the net from the row buffer to the divider and the
+# three root muxes once more, two levels and 59 ps on every domain in a trial
+# on run 013's netlist. The row buffer drives them alone.
 set block [ord::get_db_block]
+set row_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match clk_800_row_buffer* [$inst getName]]} {
+    set row_buffer $inst
+  }
+}
+if {$row_buffer eq ""} {
+  utl::error FLW 915 "no clk_800 row buffer found"
+}
+set extra {}
+set queue [list [[$row_buffer findITerm Y] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend extra [$inst getName]
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $extra] > 0} {
+  remove_buffers {*}$extra
+}
+puts "cts_post: [llength $extra] tree buffers taken off the clk_800 row net"
+
 foreach entry $waterton_macro_clocks {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
@@ -60,9 +100,8 @@ foreach entry $waterton_macro_clocks {
   set best ""
   set best_distance 0
   foreach leaf [waterton_leaf_nets $root] {
-    set location [waterton_driver_location $leaf]
-    if {$location eq ""} continue
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    set distance [waterton_sink_distance $leaf $x $y]
+    if {$distance eq ""} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -72,7 +111,7 @@ foreach entry $waterton_macro_clocks {
     set best $root
   }
   $iterm connect $best
-  puts "cts_post: $inst_name/$pin on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+  puts "cts_post: $inst_name/$pin on [$best getName], nearest sink [expr {$best_distance / 1000.0}] um away"
 }
 
 set ::clock_tree_built 1
@@ -103,37 +142,55 @@ proc waterton_report_means {label} {
   puts "cts_post: mean insertion $label: [join $means {, }] ps"
 }
 
-# Root delays: the divided roots are matched to the later of the two, and the
+# Root trims: the divided roots are matched to the later of the two, and the
 # clk_800 root lands 70 ps ahead of them, which is the plan's 350 against 420
-# ps. A BUFx12 stage adds about 22 ps at SS.
-set stage_delay 22.0
-set crossing_offset 70.0
-waterton_report_means "after the tree"
-set divided [expr {max([waterton_domain_mean clk_400], [waterton_domain_mean clk_200])}]
-set dbu [$block getDbUnitsPerMicron]
-foreach {clock mux target} [list clk_400 u_clocks.u_mux_mid.u_mux $divided \
-                                 clk_200 u_clocks.u_mux_slow.u_mux $divided \
-                                 clk_800 u_clocks.u_mux_fast.u_mux [expr {$divided - $crossing_offset}]] {
-  set stages [expr {int(round(($target - [waterton_domain_mean $clock]) / $stage_delay))}]
+# ps. A BUFx12 next to the root mux adds 10 to 22 ps, depending on the trunk
+# it then drives, so each root gets one stage at a time until its mean is
+# within half a stage of its aim.
+proc waterton_trim {clock mux aim} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set driver [$block findInst $mux]
   if {$driver eq "NULL"} {
     utl::error FLW 913 "root mux $mux not found"
   }
-  set root [[$driver findITerm Y] getNet]
   lassign [$driver getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name root_delay_${clock}_$stage
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set mean [waterton_domain_mean $clock]
+  set step 20.0
+  set stages 0
+  while {$aim - $mean > $step / 2 && $stages < 30} {
+    set root [[$driver findITerm Y] getNet]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] -location $location \
+      -buffer_name root_delay_${clock}_$stages
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [waterton_domain_mean $clock]
+    set step [expr {max($mean - $previous, 5.0)}]
+    incr stages
   }
-  puts "cts_post: $clock root delayed by $stages stages"
+  puts "cts_post: $clock root delayed by $stages stages to [format %.1f $mean] ps (aim [format %.1f $aim])"
 }
+
+set crossing_offset 70.0
+waterton_report_means "after the tree"
+set divided [expr {max([waterton_domain_mean clk_400], [waterton_domain_mean clk_200])}]
+waterton_trim clk_400 u_clocks.u_mux_mid.u_mux $divided
+waterton_trim clk_200 u_clocks.u_mux_slow.u_mux $divided
+waterton_trim clk_800 u_clocks.u_mux_fast.u_mux [expr {$divided - $crossing_offset}]
 estimate_parasitics -placement
 waterton_report_means "after the root delays"
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 
-# repair
-source $::env(PROJECT_DIR)/flow/scripts/repair.tcl
+# own leaf buffers for the flops on clk_800 crossings
+source [file join $::env(PROJECT_DIR) flow scripts crossing_leaves.tcl]
+waterton_crossing_leaves slow
+estimate_parasitics -placement
+waterton_report_means "after the crossing leaves"
+
+# Repair with scan_en free, so that the shift paths into the scan inputs get
+# their hold buffers too.
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

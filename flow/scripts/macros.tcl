@@ -60,16 +60,36 @@ foreach bank [lsort -integer [dict keys $banks]] {
 set payload_east $x
 set payload_top [expr {$core_ly + [height_of $low]}]
 
+# Channel widths from the pins that face a channel. A macro's pins leave its
+# edge on M4, and each one turns onto an M5 track of its own in the channel, so
+# the pins of one height need their count times the M5 pitch. A channel that
+# also holds the registers at the pins is twice that (the 14 um queue channels
+# of run 013, against 10 um of M5, left the router's markers on M4 and V4 to V6
+# there). A soft blockage keeps other logic out of the link and channel-map
+# channels, so those take the bare figure.
+proc facing_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+set m5_pitch [expr {double([[[ord::get_db_tech] findLayer M5] getPitch]) / $dbu}]
+
 # Middle band, north of the payload row: the link macros and the channel map
 # as facing pairs, links below, next to the west strip of ingress logic.
 set band_gap 8.0
 set west_strip 45.0
-set pair_channel 8.0
 set pair_gap 6.0
 set band_y [expr {$payload_top + $band_gap}]
 set links [macros_by fakeram7_256x32 {u_links.*g_bank\W+(\d+)}]
 set chmap [macros_by fakeram7_256x32 {u_chmap.*g_bank\W+(\d+)}]
+set pair_pins [facing_pins [lindex [dict get $links 0] 0]]
+set pair_channel [expr {max(8.0, 2 * $pair_pins * $m5_pitch)}]
 set y $band_y
+set band_east 0.0
 foreach group [list $links $chmap] {
   set x [expr {$core_lx + $west_strip}]
   set order [lsort -integer [dict keys $group]]
@@ -80,25 +100,29 @@ foreach group [list $links $chmap] {
     set channel_west $x
     set x [put $east [expr {$x + $pair_channel}] $y R0]
     lappend channels [list $channel_west $y [expr {$x - [width_of $east]}] [expr {$y + [height_of $east]}]]
+    set band_east [expr {max($band_east, $x)}]
     set x [expr {$x + $pair_gap}]
   }
   set y [expr {$y + [height_of $west] + $band_gap}]
 }
 
-# Queue macros as four columns of two at the east end of the band, pins facing
-# east toward the egress engines. The last column's pins face the east strip,
-# and each column's write registers sit in the channel on its pin side.
-set queue_channel 14.0
+# Queue macros as four columns of two east of the pairs, pins facing east
+# toward the egress engines. The last column's pins face the east strip, and
+# each column's write registers sit in the channel on its pin side.
 set queues [macros_by fakeregfile_64x64 {g_wl\W+(\d+)}]
 set order [lsort -integer [dict keys $queues]]
-set column_width [width_of [lindex [dict get $queues [lindex $order 0]] 0]]
-set x [expr {$payload_east - 4 * ($column_width + $queue_channel)}]
+set first_queue [lindex [dict get $queues [lindex $order 0]] 0]
+set column_width [width_of $first_queue]
+set queue_channel [expr {2 * [facing_pins $first_queue] * $m5_pitch}]
+set x [expr {$band_east + $band_gap}]
 foreach {lower upper} $order {
   set bottom [lindex [dict get $queues $lower] 0]
   set top [lindex [dict get $queues $upper] 0]
   put $top $x [expr {$band_y + [height_of $bottom]}] MY
   set x [expr {[put $bottom $x $band_y MY] + $queue_channel}]
 }
+puts [format "macros: pair channels %.1f um (%d pins a macro), queue channels %.1f um, queue columns end at %.1f um" \
+  $pair_channel $pair_pins $queue_channel [expr {$x - $queue_channel}]]
 
 # The channels of the link and channel-map pairs hold the registers at their
 # pins and the hold buffers those pins need, and every bus to the pins enters

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small layout picture of a database for the run records: macros, cells, blockages and pins."""
+"""Small layout picture of a database for the run records: macros, cells, blockages, pins, and on a routed database the M7 straps and clock wires."""
 import argparse
 import json
 import pathlib
@@ -24,7 +24,7 @@ block = database.getChip().getBlock()
 def box(b):
     return [b.xMin(), b.yMin(), b.xMax(), b.yMax()]
 found = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()), "macro": [], "cell": [],
-         "tap": [], "blockage": [], "pin": [], "dbu": block.getDbUnitsPerMicron()}
+         "tap": [], "blockage": [], "pin": [], "strap": [], "clock": [], "dbu": block.getDbUnitsPerMicron()}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -41,6 +41,21 @@ for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for b in bpin.getBoxes():
             found["pin"].append(box(b))
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if not sbox.isVia() and sbox.getTechLayer().getName() == "M7":
+                    found["strap"].append(box(sbox))
+    elif net.getSigType() == "CLOCK" and net.getWire() is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                if not segment.shape.isVia():
+                    found["clock"].append(box(segment.shape))
 json.dump(found, open(sys.argv[2], "w"))
 """
 
@@ -60,8 +75,10 @@ styles = {
     "core": (0xa0a0a0, 8, 1),
     "blockage": (0xe0a000, 4, 5),
     "tap": (0x40a040, 3, 0),
-    "cell": (0x3060c0, 2, 0),
+    "cell": (0x3060c0, 2, 3),
     "macro": (0xc04040, 5, 0),
+    "strap": (0x909090, 9, 2),
+    "clock": (0xffa000, 10, 0),
     "pin": (0xffff00, 6, 0),
 }
 view = lay.LayoutView()
@@ -78,6 +95,8 @@ for name, (colour, number, pattern) in styles.items():
         shape = db.Box(*b[:4])
         if name == "pin":
             shape = shape.enlarged(found["dbu"] // 2, found["dbu"] // 2)
+        elif name == "clock":
+            shape = shape.enlarged(found["dbu"] // 12, found["dbu"] // 12)
         top.shapes(layer).insert(shape)
     properties = lay.LayerProperties()
     properties.source = f"{number}/0"
