@@ -110,6 +110,24 @@ until it moves.
      - clk_200
      - 8 bytes, byte k in bits [8k+7:8k]
 
+Parameter
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - default
+     - accepted
+     - meaning
+   * - ``SKID_DEPTH``
+     - 2
+     - 2 to 8
+     - beats that each egress port can hold behind its port register
+
+The depth sets how many beats an engine can send ahead while its framer holds
+``tready`` low.
+
 Clocks and align
 ----------------
 

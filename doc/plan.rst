@@ -196,6 +196,15 @@ queue is empty as its write side sees it, no prefetch is outstanding and the
 engine's head place is free. The engine raises its busy flag in the cycle it pops
 a descriptor, so the scheduler sees the flag before it sees the queue empty.
 
+Beats leave through a skid buffer of ``SKID_DEPTH`` entries and the port
+register. The buffer's ready is a register computed from its occupancy, so
+``tready`` never reaches the engine combinationally. The specification
+accepts 2 to 8 entries and the block is built with 2, the setting nearest the
+planned 50,000 cells. One engine synthesized alone measured 2,191 cells at
+depth 2 and 3,008 at depth 4 (run 005), so the eight engines are about 6,500
+cells smaller than at 4. ``make bench-depths`` runs the bench at 4 and 8 as
+well.
+
 Latency
 -------
 
@@ -272,7 +281,14 @@ free-list refill). The drain uses a bank that is left free.
 An engine's cell round trip (request, grant, macro read, cell and link word
 back) is about 15 ns, against 20 ns to send a full cell, so one engine keeps its
 port busy with two body cells in flight. The skid buffer absorbs gaps in
-arbitration.
+arbitration. It fills only while the framer holds ``tready`` low, and its
+registered ready stops the engine for a cycle each time it is full. At the
+line-rate pattern of the workload run (two of nine cycles low) it held
+``SKID_DEPTH`` - 1 beats in about four of five busy cycles and ``SKID_DEPTH``
+beats in the rest (run 015). At depth 2 that is mostly one beat, so a body
+cell that comes back late costs a ready cycle sooner. On other seeds of the
+workload run, run 015 saw one or two lost ready cycles on 11 of 60 seeds at
+depth 2, 2 of 60 at depth 4 and 1 of 60 at depth 8.
 
 Clocks, resets and modes
 ------------------------

@@ -408,6 +408,14 @@ figures are met: ``line_rate_pct`` 100, ``ingress_rate_pct`` 100 and
 ``first_beat_ns`` 42.5, against 40 before the round with 64-byte frames on the
 other wavelengths was added to the latency run.
 
+The bench runs at the default ``SKID_DEPTH`` of 2. ``make bench-depths``
+builds copies of the top with 4 and 8 and runs the same twelve runs on each,
+and it fails when any run at any depth fails. All pass at the three depths
+with the same figures (run 015). With the skid buffer's index one bit short at
+depth 8 it failed ten runs there, while depth 4 passed. The runs have fixed
+seeds. At seeds 1 to 60 the workload run lost one or two ready cycles on 11
+seeds at depth 2, 2 at depth 4 and 1 at depth 8 (run 015).
+
 The tuning run failed earlier on CELLS_HELD of a stalled wavelength: with
 framer 6 stalled and 12 frames of 2 cells queued, CELLS_HELD[6] read 20 where
 24 were held, so the engine had read four cells ahead of its port. The

@@ -9,7 +9,7 @@
 module dtm_egress
   import dtm_pkg::*;
 #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 2
 ) (
   input  logic                 clk,
   input  logic                 close,

@@ -3,7 +3,7 @@
 // combinationally. A beat passes straight into the port register when the
 // buffer is empty.
 module dtm_skid #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 2,
   parameter int WIDTH = 84
 ) (
   input  logic             clk,

@@ -6,7 +6,7 @@
 module waterton_dtm
   import dtm_pkg::*;
 #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 2
 ) (
   // clock, reset, align, test
   input  logic         clk_800,

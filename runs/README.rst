@@ -139,3 +139,11 @@ is an estimate.
      - not routed
      - not routed
      - 15,566 (run 013's placement)
+   * - `015 <015-skid-depth-two.rst>`_
+     - bench only, ``SKID_DEPTH`` 2, 4 and 8
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not placed

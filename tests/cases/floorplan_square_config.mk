@@ -9,7 +9,7 @@ export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 $(PROJECT_DIR)/scripts/design_files.py))
-export VERILOG_TOP_PARAMS = SKID_DEPTH 4
+export VERILOG_TOP_PARAMS = SKID_DEPTH 2
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM macros

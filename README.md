@@ -64,9 +64,10 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, mutants, coverage, the four-state check and its failing case, the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
+| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths, mutants, coverage, the four-state check and its failing case, the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
 | `make signoff` | from a clean checkout: the flow to GDS, the whole `signoff run`, and every own script below with its failing cases, then the hand-off views; it takes about two hours on 8 threads and needs about 45 GB |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
+| `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
 | `make flow-final` | the flow to GDS, each stage rerun only when the content of what it reads changed |
 | `make check-final` | the floorplan, pin and scan targets on the routed database |
 | `make clock-skew` | insertion and skew per domain and for every crossing flop pair |
@@ -115,7 +116,9 @@ Open, each with its figure in `signoff/pending`:
   shorts and DRC markers of a detailed route stopped after three passes.
 * 112,641 placed cells against a plan of about 50,000. Every enable is a
   multiplexer, because the trees behind inferred clock gates could not meet
-  the skew target (run 010). `SKID_DEPTH` stays at 4 (run 008).
+  the skew target (run 010). `SKID_DEPTH` is 2 in the RTL from run 015, but
+  `flow/config.mk` still passes 4 to synthesis, so every layout so far has
+  four-entry skid buffers.
 * The Liberty views have arcs only for ports timed on clk_800, because
   the divided clocks are generated inside the block.
 * `make signoff` has not yet run in one piece from a clean checkout. Its
