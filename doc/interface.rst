@@ -169,6 +169,14 @@ A packet starts with the first beat after the previous ``in_tlast``. When
    * - length below 64 or above 1,518
      - the whole packet is discarded and counted in LENGTH_ERROR_COUNT
 
+ABORT_COUNT (0x1041) is where software sees these frames, because
+``tuser[10]`` reaches only the framer. It counts a frame once, when the
+ingress finds its error: at the early ``in_tlast``, or at the beat that
+completes the length without one. The frame counts whether it is then sent,
+held or dropped. A packet with a bad length counts only in LENGTH_ERROR_COUNT.
+Like the other counters it is cleared only by ``rst_800_n``, so the resets of
+the other two domains, which flush the datapath, leave it as it was.
+
 A frame is admitted at its first beat only when the buffer holds free cells for
 all of it (one cell is 32 bytes). Until then ``in_tready`` stays low, so
 ``in_tready`` falls only between packets, for a configuration command that

@@ -510,12 +510,126 @@ the project keeps its own models of all three in ``macros/``.
 Size and floorplan
 ------------------
 
-Macro area is 8 x 1,404.5 + 8 x 351.1 + 8 x 234.1 = 15,917 um2. The first
-estimate of standard-cell area is 7,500 um2, so 53% utilization (cells, taps and
-macros over the core) needs a core of about 44,200 um2, 240 by 185 um at 1.3 to
-1. That leaves about 100 um of height above the 84 um payload row. The outline
-is fixed from the measured area at RTL freeze (``runs/`` gives each run's
-figures).
+Macro area is 8 x 1,404.5 + 8 x 351.1 + 8 x 234.1 = 15,917 um2. The plan
+first estimated 50,000 placed cells and 7,500 um2 of standard cells. Synthesis
+of the RTL of run 017 (``SKID_DEPTH`` 2, no clock gates) gives 103,624 cells
+and 18,242 flops in 13,082 um2, and the table replaces that estimate. Flat
+synthesis names only the registers, so each gate is counted with the unit
+whose register or macro input cone reaches it first (``scripts/unit_size.py``
+on ``1_synth.odb``, which wrote this table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+     - area (um2)
+   * - ``g_wl[*].u_egress``
+     - 2,944
+     - 27,985
+     - 3,026
+   * - ``g_wl[*].u_bcell_fifo``
+     - 4,160
+     - 18,076
+     - 2,470
+   * - ``u_sched``
+     - 2,406
+     - 14,015
+     - 1,893
+   * - ``u_payload``
+     - 1,663
+     - 12,227
+     - 1,440
+   * - ``g_wl[*].u_hcell_fifo``
+     - 2,080
+     - 7,085
+     - 1,033
+   * - ``u_ingress``
+     - 1,564
+     - 5,397
+     - 853
+   * - ``u_config``
+     - 355
+     - 2,774
+     - 327
+   * - ``u_links``
+     - 374
+     - 2,772
+     - 326
+   * - ``g_wl[*].u_req_fifo``
+     - 496
+     - 2,394
+     - 310
+   * - ``g_wl[*].u_queue``
+     - 504
+     - 2,111
+     - 295
+   * - ``u_batch_fifo``
+     - 217
+     - 1,622
+     - 194
+   * - ``u_drain``
+     - 270
+     - 1,164
+     - 156
+   * - ``u_rsp_fifo``
+     - 280
+     - 1,062
+     - 147
+   * - ``g_wl[*].u_blink_fifo``
+     - 224
+     - 1,023
+     - 137
+   * - ``outside every register cone``
+     - 8
+     - 857
+     - 60
+   * - ``u_cmd_fifo``
+     - 212
+     - 769
+     - 113
+   * - ``u_rsp_port``
+     - 36
+     - 585
+     - 58
+   * - ``u_desc_fifo``
+     - 136
+     - 517
+     - 73
+   * - ``u_prefetch_fifo``
+     - 120
+     - 436
+     - 64
+   * - ``g_wl[*].u_hlink_fifo``
+     - 104
+     - 335
+     - 51
+   * - ``u_alloc_fifo``
+     - 52
+     - 310
+     - 39
+   * - ``u_clocks``
+     - 35
+     - 105
+     - 16
+   * - ``u_tick``
+     - 2
+     - 3
+     - 1
+   * - total
+     - 18,242
+     - 103,624
+     - 13,082
+
+Flops are 18% of the cells and carry most of the rest with them, because
+without clock gates every enable is a multiplexer in front of its flop. The
+egress engines hold 2,944 flops with their skid buffers, the body and head
+cell FIFOs of the eight wavelengths 6,240,
+the scheduler 2,406 (hold ring, budgets and quotas) and the payload's read
+and write registers 1,663. The decision to build without clock gates (run 010)
+stands for this release; its cost is given in ``runs/`` (run 016). The core is
+sized from these figures (see below), which puts the die at 282.3 by 218.2 um.
 
 The payload row runs along the south edge, flush with the core. It holds four
 facing pairs of 256x128 macros, one pair per bank, with the pins of both turned

@@ -174,10 +174,11 @@ clk_200 cycles) before every step that is not marked as a burst.
      - model cases ``hold_order`` (the ONU 7 case below), ``tuning`` (tuning
        ONUs, state 3, software ending a retune, the timer across the wrap of
        FRAME_COUNT, a timer long passed, the sweep before the compare wraps),
-       ``bonded``, ``retune`` and ``drops`` (ring full, hold quota, wavelength
-       quota at its boundary)
+       ``bonded``, ``retune``, ``drops`` (ring full, hold quota, wavelength
+       quota at its boundary) and ``held_prefetch`` (below)
      - R6, R2
-     - one check per case, ``R6 tuning timer across the wrap``
+     - one check per case, ``R6 tuning timer across the wrap``, ``held head
+       prefetched beside a cut-through read``
    * - ``+test=budget``
      - model case ``budget_tick``; a frame tick swept over 24 positions from 32
        ``clk_800`` cycles before a frame's first beat to 14 after it, with the
@@ -186,10 +187,12 @@ clk_200 cycles) before every step that is not marked as a burst.
        left differs from the reload in all 18 bits; a budget spent to zero
        holds the next frame in the ring until the tick; the five sweep
        positions around the debit again with BUDGET_RELOAD (500) below the
-       frame length (1,000)
+       frame length (1,000); last, model case ``held_prefetch_first_body``
+       (below), which failed on the RTL before the arbiter fix
      -
      - ``budget_tick``, ``tick in the cycle of a debit``, ``budgets between
-       ticks``, ``budget below the frame at the tick``
+       ticks``, ``budget below the frame at the tick``, ``held head prefetched
+       before a first body read``
    * - ``+test=config``
      - model cases ``frames`` (lengths 64 to 1,518 and their boundaries, length
        errors, early and late ``in_tlast``, back-to-back frames) and ``config``
@@ -273,10 +276,11 @@ clk_200 cycles) before every step that is not marked as a burst.
        consecutive cycles, once with a retune mark and once with a passed
        timer; then each wavelength in turn takes 100-byte frames back to back
        for 3 us while the other seven take 64- to 160-byte frames, every
-       framer ready
+       framer ready; then 1,036 frames with early or late ``in_tlast`` in four
+       batches, with a reset of one domain alone between batches (below)
      -
      - ``back-to-back decisions of one ONU``, ``four-cell frames back to
-       back``
+       back``, ``ABORT_COUNT past 1,024 and through resets``
 
 The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
 which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
@@ -301,6 +305,40 @@ The back-to-back decisions check that only the first of the four frames sets
 the retune mark (RETUNE_COUNT one higher, entry marked) or returns a passed
 timer to stable (entry stable with its timer, RETUNE_COUNT unchanged), and that
 all four leave on the ONU's wavelength.
+
+The two held-prefetch cases put a frame from the hold ring on an engine that
+reads a frame behind its paused writer. Only a frame from the ring can reach a
+wavelength after the frame being written, because every other frame was
+decided before that frame's first beat. The scheduler prefetches its head as
+soon as the engine has sent the head cell of the frame it reads, so this is
+the one way in which the read arbiter sees a next head while the current
+frame is still being written.
+
+In each of the eleven rounds of ``held_prefetch`` a 64-byte frame of the
+tuning ONU 600 waits in the ring, four other wavelengths read 640-byte frames,
+and the 320-byte frame of ONU 601 is sent for wavelength 1 with ``in_tvalid``
+low for 100 clk_400 cycles before its fifth beat. A frame tick 20 to 70 ns
+after that frame's first beat (5 ns steps) releases ONU 600's frame to
+wavelength 1. Both frames must leave whole, ONU 601's first. On the RTL
+before the arbiter fix, the arbiter mutant below showed only when the prefetch
+came after the frame's second body read and before its third body request.
+Run alone, the rounds with delays of 35, 40 and 45 ns failed with that mutant
+and the others passed.
+
+``held_prefetch_first_body`` pauses the writer of a 1,518-byte frame after its
+first beat for 400 cycles, and the tick comes 150 ns after that beat. The
+engine has then sent the head cell, and its first body read waits for the
+writer when the released head is prefetched.
+
+ABORT_COUNT is added up in the configuration block from the two low bits of
+the ingress count, so each of its higher bits has only its own adder behind
+it. The overlap run ends with 64-byte frames for the eight wavelengths, early
+``in_tlast`` on the first beat and late ``in_tlast`` one beat after the length
+in turn, in batches of 300, 301, 430 and 5 frames. These take the register
+past 512 and 1,024. Between the batches ``rst_400_n``, ``rst_200_n`` and
+``rst_800_n`` are pulsed alone for 20 ns with the block quiet. ABORT_COUNT
+must read the number of aborted frames after every batch, keep its value
+through the first two resets and read 0 after the third.
 
 The whole-buffer check stalls every framer, fills the eight quotas (two
 1,518-byte frames each, 768 cells) and the hold ring (four frames of a tuning
@@ -387,9 +425,12 @@ the read-ahead of a stalled engine.
 
 A case file holds one 64-bit word per step (opcode in bits [63:56]): frame,
 write, read with the expected value, tick, wait for quiet, framer stall mask,
-expected frame per wavelength, compare, command packet bounds, poll. The bench
-plays it and compares the frames that left each wavelength, in order, with the
-model's lists at every compare step.
+expected frame per wavelength, compare, command packet bounds, poll, an
+``in_tvalid`` pause for the next frame (before which beat, for how many
+clk_400 cycles), and a tick a given time after the first beat of the last
+frame, without waiting for quiet. The bench plays it and compares the frames
+that left each wavelength, in order, with the model's lists at every compare
+step.
 
 Each named check was seen to fail once: on the RTL (below), on a stand-in
 whose outputs are all zero, or in a local copy of the bench with wrong
@@ -397,16 +438,84 @@ expectations (an expected frame changed in every case file, wrong register
 values, inverted rules, tighter bounds) and with a missing case file. The reset
 window rules failed with the closing time set to 2 ns, the phase checks with
 align taken at E+2, and the abort and closing-beat rules with their
-expectations inverted.
+expectations inverted. ``held head prefetched beside a cut-through read``
+failed with an expected frame changed. The scoreboard fails in
+``held_prefetch`` with the arbiter mutant below in a local copy of the RTL
+(the round with a 35 ns delay), and in ``held_prefetch_first_body`` on the RTL
+before the arbiter fix. ``ABORT_COUNT past 1,024 and through resets`` failed on local copies
+of the configuration block with bit 9 of ABORT_COUNT held at 0 (601 read as
+89) and with the count cleared in every flush (0 after the reset of
+``rst_400_n``).
 
 Status
 ------
 
 All twelve runs pass on the RTL of this commit (``signoff run
-signoff/waterton_dtm.toml --only lock,design,bench``, 80 s with the build). The
-figures are met: ``line_rate_pct`` 100, ``ingress_rate_pct`` 100 and
-``first_beat_ns`` 42.5, against 40 before the round with 64-byte frames on the
-other wavelengths was added to the latency run.
+signoff/waterton_dtm.toml --only lock,design,bench``, 79 s with the build on
+three cores). The figures are met: ``line_rate_pct`` 100, ``ingress_rate_pct``
+100 and ``first_beat_ns`` 42.5, against 40 before the round with 64-byte
+frames on the other wavelengths was added to the latency run.
+
+The budget run failed in its last case, ``held_prefetch_first_body``, on the
+RTL before this fix. Wavelength 1 sent bytes 32
+onward of the 1,518-byte frame from a cell that had not been written, and the
+free list of bank 3 then failed its ``list_size`` assertion (81 us into the
+budget run)::
+
+   80958.750 ns ERROR [scoreboard] wl 1 frame 94 byte 32: 91, expected 33
+   [80986000] %Error: dtm_free_list.sv:113: Assertion failed in
+   waterton_dtm_tb.dut.u_links.g_bank[3].u_free_list.list_size
+
+The read arbiter kept one flag per engine, ``head_open``, that was set when the
+frame of the engine's last granted head was the one being written, and a first
+body read waits behind the writer only while that flag is set. This assumed
+that no head of a next frame is granted before the current frame's first body
+read. That holds for heads that come through the engine's request FIFO, which
+is granted in order, but not for a prefetch. A frame that leaves the hold ring
+at a tick is older than the open frame, and its head is prefetched once the
+engine has sent its head cell. A trace of the arbiter for engine 1, from a
+monitor bound into a local build, shows the sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - arbiter event
+     - ``open_written``
+     - ``head_open`` after
+   * - 80,781.9
+     - prefetched head 512 granted, the open 1,518-byte frame
+     - 1
+     - 1
+   * - 80,799.4
+     - first body request (cell 768) waits for the writer
+     - 1
+     - 1
+   * - 80,936.9
+     - prefetched head 0 granted, the frame released from the ring
+     - 1
+     - 0
+   * - 80,939.4
+     - cell 768 granted ahead of the writer
+     - 1
+     - 0
+
+The engine then followed the unwritten cell's link. The interface requires that
+a read of a cell of the frame being written waits until that cell is written.
+
+The fix is in ``dtm_read_arbiter.sv`` alone. Each engine now marks a granted
+head whose first body read is still to come (``first_due``). A head granted
+while that mark is set, which can only be a prefetch, keeps its flag in
+``next_open``, and ``next_open`` moves to ``head_open`` when the first body
+read is granted, so the waiting read keeps the flag of its own frame. With the
+fix, the same trace keeps ``head_open`` at 1 at 80,936.9 ns, and cell 768 is
+granted at 81,774.4 ns with ``open_written`` at 3. An engine can hold at most
+two such heads, because it takes a third only after the second frame's head
+cell has been sent, and the assertion ``two_heads_ahead`` checks that. It failed on a local copy of the
+arbiter that sets the second mark at every head grant and never clears it
+(tuning run, 3.6 us). A monitor in a local build showed that of the twelve
+runs only ``held_prefetch_first_body`` grants a head while a first body read
+is due.
 
 The bench runs at the default ``SKID_DEPTH`` of 2. ``make bench-depths``
 builds copies of the top with 4 and 8 and runs the same twelve runs on each,
@@ -431,26 +540,31 @@ Coverage
 --------
 
 ``signoff run signoff/waterton_dtm.toml --only coverage`` measures this bench,
-all twelve runs together, on the RTL. One point is excluded in
-``signoff/waterton_dtm.toml``: the ``default`` arm of the configuration state
-machine, because its three state bits only ever hold the seven codes of the
-state type.
+all twelve runs together, on the RTL (98 s on three cores). One point is
+excluded in ``signoff/waterton_dtm.toml``: the ``default`` arm of the
+configuration state machine, because its three state bits only ever hold the
+seven codes of the state type. The last column is this commit, with the
+held-prefetch and ABORT_COUNT tests and the arbiter fix.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - eleven runs, before
-     - twelve runs, now
+     - eleven runs
+     - twelve runs
+     - this commit
    * - lines
      - 99.78% (1,332 of 1,335)
      - 100% (1,333 of 1,333)
+     - 100% (1,364 of 1,364)
    * - branches
      - 98.55% (610 of 619)
      - 99.84% (617 of 618)
+     - 99.84% (628 of 629)
    * - worst file, branches
      - ``dtm_sched.sv``, 4 of 60 points missed
      - ``dtm_links.sv``, 1 of 42 points missed
+     - ``dtm_links.sv``, its one point missed (line 107)
 
 The worst files are counted from the command's per-run data. The points
 closed are the unknown addresses 0x1050, 0x1064 and 0x10F0 (model case
@@ -465,28 +579,41 @@ read-ahead of the stalled engines keep out of reach of a short run.
 Mutants
 -------
 
-``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars with
-this bench. It passed them before as well, but with seven survivors, of which
-four are now killed.
+``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars on
+this commit. It needs every run to pass with no mutant on, so before the
+arbiter fix it could only run with ``held_prefetch_first_body`` left out of
+the budget run. The figures below come from four runs on three cores: the
+mutant run of caf5530 (5 min 12 s), the mutant run of caf5530 plus the new
+tests without that case (4 min 49 s), the same again on the RTL before the fix
+(6 min 11 s), and this commit (5 min 33 s).
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - bar
-     - eleven runs, before
-     - twelve runs, now
+     - caf5530
+     - plus the new tests
+     - the same, again
+     - this commit
    * - all modules
      - 26 of 30
-     - 27 of 30
      - 29 of 30
+     - 29 of 30
+     - 28 of 30
+     - 28 of 30
    * - control logic
      - 14 of 20
-     - 16 of 20
      - 18 of 20
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
 
-A survivor is a miss of the bench until a test catches it or it is shown to
-change no port.
+The last two runs drew the same mutants and differ from each other only in the
+run that caught some of them first. Both have mutant 17 among the survivors,
+which the earlier run of the same RTL and tests did not, and we have not found
+why. A survivor is a miss of the bench until a test catches it or it is shown
+to change no port. The first four rows were killed before caf5530.
 
 .. list-table::
    :header-rows: 1
@@ -514,23 +641,49 @@ change no port.
        after 55 ns to 62.5 ns. Only the round with 64-byte frames on the other
        wavelengths reaches 62.5 ns, in one or two of its eight frames for
        wavelength 2, so the kill depends on the seed.
-   * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0
-     - survives. Every read of bank 0 then writes the last written cell over
-       the cell it reads. The macro returns the old data, and that cell is
-       free from then on and written again before its next read, so no port
-       can show it.
    * - ``dtm_read_arbiter.sv``: ``first_wl == w`` stuck at 1 for engine 1
-     - survives. The engine's ``body_open`` flag is then copied from
-       ``head_open`` at any body grant while its next request is a first body
-       cell. An engine's requests are granted in order, so the copy takes the
-       value that its own first body grant copies a little later, unless the
-       head cell it reads was freed and taken again by the frame being written
-       in between. Then a body read waits behind that writer, which only
-       delays it. No run reached that case.
-   * - ``dtm_ingress.sv``: bit 9 of ABORT_COUNT
-     - survives. The configuration block uses only the two low bits of the
-       ingress count and keeps its own 16-bit ABORT_COUNT, so this bit
-       reaches no port.
+       (mutant 94)
+     - killed by ``held head prefetched beside a cut-through read`` (tuning
+       run, model case ``held_prefetch``), and by no other run. The engine
+       then takes any body grant on the first grant port for its own first
+       body grant while its request FIFO shows a first body request, which
+       an empty FIFO does with the stale word of an earlier frame. Before the
+       fix ``head_open`` still held the current frame's flag at that point,
+       so only a head prefetched from the hold ring in between could clear
+       it. With the fix, ``head_open`` holds the flag of the next head from
+       the real first body grant on, which is clear. In the round that fails,
+       the frame of ONU 601 is prefetched into the idle engine while it is
+       written, its first body read is granted with four cells written, and
+       the stale word clears ``body_open`` 5 ns later. The rest of its body
+       reads no longer wait for the paused writer, and wavelength 1 sends
+       cells that are not yet written.
+   * - ``dtm_clocks.sv``: ``close_divided`` inverted (mutant 17)
+     - survives. Each of the twelve runs gives the same cycle count and
+       figures with it as without it, and its equivalence proof in the
+       mutant run ends with an empty log, so it is not shown to change no
+       port either.
+   * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0 (mutant 18)
+     - survives. Every read of bank 0 then writes the bank's last written data
+       over the cell it reads, after the macro has returned the old data. A
+       port could show that only if the cell were read again before it is
+       written again. A cell is read once for the frame that wrote it, and
+       its next read is for a frame that has written it since, so a second
+       read without a write between would be a fault of its own, with one
+       frame's data in another frame, which the scoreboard fails with or
+       without the mutant. The held-prefetch cases break the timing of cell
+       reuse in the two ways we found, a next head taken while a frame is
+       read behind its writer, and a read ahead of the writer. Neither shows
+       this mutant, and the second failed on the RTL before the arbiter fix.
+   * - ``dtm_ingress.sv``: bit 9 of the ingress abort count held at 0
+       (mutant 91)
+     - survives, and no bench can catch it. The configuration block adds up
+       ABORT_COUNT from the two low bits of the ingress count
+       (``abort_step``), so bits 15 to 2 of that count reach no port. Their
+       only reader is the simulation assertion ``abort_rate``, and synthesis
+       removes them (run 013's synthesized netlist keeps ``abort_count[1:0]``
+       alone). The ingress count of length errors is built the same way.
+       ABORT_COUNT itself is tested at its port by ``ABORT_COUNT past 1,024
+       and through resets`` (overlap run).
 
 Checks on the netlist and layout
 --------------------------------

@@ -26,6 +26,8 @@ OP_BEGIN = 0x0B
 OP_END_PACKET = 0x0C
 OP_COMMAND = 0x0E
 OP_POLL = 0x0F
+OP_PAUSE = 0x10
+OP_TICK_AFTER = 0x11
 OP_END = 0xFF
 
 ENDINGS = {"normal": 0, "early": 1, "late": 2}
@@ -87,9 +89,13 @@ class Case:
 
     # traffic
 
-    def frame(self, onu, length, ending="normal", count=0, burst=False):
+    def frame(self, onu, length, ending="normal", count=0, burst=False, pause=None):
+        """pause=(beat, cycles) holds in_tvalid low before that beat for that many clk_400 cycles."""
         if not burst:
             self.settle()
+        if pause is not None:
+            beat, cycles = pause
+            self.emit(OP_PAUSE, (beat << 16) | cycles)
         serial = self.dtm.frame(onu, length, ending, burst)
         index = self.dtm.serial
         value = onu | (length << 10) | (ENDINGS[ending] << 21) | (count << 24)
@@ -102,6 +108,11 @@ class Case:
         self.settle()
         self.dtm.tick()
         self.emit(OP_TICK)
+
+    def tick_after(self, delay_ns):
+        """A frame tick delay_ns after the first beat of the last frame, without waiting for quiet."""
+        self.dtm.tick()
+        self.emit(OP_TICK_AFTER, delay_ns)
 
     def stall(self, wavelengths):
         self.settle()
@@ -510,7 +521,47 @@ def frames():
     return case
 
 
-CASES = [frames, hold_order, budget_tick, tuning, bonded, retune, drops, config]
+def held_prefetch():
+    case = Case("held_prefetch", "a held frame's head is prefetched while a cut-through frame is read")
+    map_onus(case, {601: entry([1]), 612: entry([2]), 613: entry([3]), 614: entry([4]),
+                    615: entry([5])})
+
+    # The tick releases a frame of ONU 600 from the ring to wavelength 1, whose
+    # engine reads a frame of ONU 601 whose writer pauses after its fourth
+    # beat. The delays put the released head's prefetch before, inside and
+    # after the cycles between the frame's second body read and its third
+    # body request, while four other engines read body cells.
+    for delay in range(20, 75, 5):
+        case.write(600, entry([1], TUNING, timer=case.dtm.frame_count + 1))
+        case.frame(600, 64)
+        for wl in range(2, 6):
+            case.frame(610 + wl, 640, burst=wl > 2)
+        case.frame(601, 320, burst=True, pause=(4, 100))
+        case.tick_after(delay)
+        case.check()
+    case.read(HOLD_ENTRIES)
+    case.finish()
+    return case
+
+
+def held_prefetch_first_body():
+    case = Case("held_prefetch_first_body",
+                "a held frame's head is prefetched while a cut-through frame's first body read waits")
+    map_onus(case, {600: entry([1], TUNING, timer=1), 601: entry([1])})
+
+    # The writer of ONU 601's frame pauses after its first beat, so the
+    # engine of wavelength 1 has sent the head cell and its first body read
+    # waits when the tick releases ONU 600's frame to the same wavelength.
+    case.frame(600, 64)
+    case.frame(601, 1518, pause=(1, 400))
+    case.tick_after(150)
+    case.check()
+    case.finish()
+    return case
+
+
+CASES = [frames, hold_order, budget_tick, tuning, bonded, retune, drops, config, held_prefetch,
+         held_prefetch_first_body]
 
 
 def main():

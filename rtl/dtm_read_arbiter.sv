@@ -36,10 +36,19 @@ module dtm_read_arbiter
   // wrong frame. We therefore note for each engine whether its frame was the
   // open one when its head was granted (head_open), and copy that to body_open
   // when the frame's first body cell is granted, since a head for the next
-  // frame may be granted before the current frame's body is done. Both clear
-  // whenever no frame is open, which happens between any two frames.
+  // frame may be granted before the current frame's body is done. The flags
+  // clear whenever no frame is open, which happens between any two frames.
+  //
+  // A prefetched head can be granted while the current frame's first body
+  // read still waits, for a frame released from the hold ring. That head's
+  // flag is kept in next_open and moves to head_open at the first body grant,
+  // so the waiting read keeps its own flag. first_due and next_due mark the
+  // heads whose first body read is still to come.
   logic [NUM_WL-1:0] head_open;
   logic [NUM_WL-1:0] body_open;
+  logic [NUM_WL-1:0] next_open;
+  logic [NUM_WL-1:0] first_due;
+  logic [NUM_WL-1:0] next_due;
 
   // candidates, one head and one body per engine
   logic [2:0]                     prefetch_wl;
@@ -181,13 +190,36 @@ module dtm_read_arbiter
       if (flush || !open_valid) begin
         head_open[w] <= 1'b0;
         body_open[w] <= 1'b0;
-      end else begin
-        if (head_granted) begin
-          head_open[w] <= open_head == head_cell[w];
-        end
-        if (first_body_granted) begin
-          body_open[w] <= head_open[w];
-        end
+        next_open[w] <= 1'b0;
+      end else if (first_body_granted) begin
+        body_open[w] <= head_open[w];
+        head_open[w] <= next_open[w];
+        next_open[w] <= 1'b0;
+      end else if (head_granted && first_due[w]) begin
+        next_open[w] <= open_head == head_cell[w];
+      end else if (head_granted) begin
+        head_open[w] <= open_head == head_cell[w];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (flush) begin
+        first_due[w] <= 1'b0;
+        next_due[w] <= 1'b0;
+      end else if (first_body_granted) begin
+        first_due[w] <= next_due[w];
+        next_due[w] <= 1'b0;
+      end else if (head_granted) begin
+        first_due[w] <= 1'b1;
+        next_due[w] <= first_due[w];
+      end
+    end
+
+    // An engine takes a third head only after its oldest frame's first body
+    // read, because the head before it must have been sent.
+    always @(posedge clk) begin
+      if (!flush) begin
+        two_heads_ahead: assert (!(head_granted && next_due[w]));
       end
     end
   end

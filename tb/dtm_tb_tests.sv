@@ -29,6 +29,8 @@ module dtm_tb_tests
   localparam int OP_END_PACKET = 'h0C;
   localparam int OP_COMMAND = 'h0E;
   localparam int OP_POLL = 'h0F;
+  localparam int OP_PAUSE = 'h10;
+  localparam int OP_TICK_AFTER = 'h11;
   localparam int OP_END = 'hFF;
 
   // length mixes of the generator
@@ -597,6 +599,11 @@ module dtm_tb_tests
 
   int unsigned case_base;
 
+  // in_tvalid pause of the next case frame, and the last frame queued
+  int case_pause_beat = -1;
+  int case_pause_cycles = 0;
+  int unsigned case_last_serial;
+
   task automatic compare_lists(string name);
     for (int w = 0; w < WAVELENGTHS; w++) begin
       bit same;
@@ -662,7 +669,24 @@ module dtm_tb_tests
           serial = new_frame(word[9:0], word[20:10], word[23:21], word[31:24],
                              case_base + word[55:40]);
           frames[serial].allowed = 8'hFF;
-          send_frame(serial);
+          send_frame(serial, 0, case_pause_beat, case_pause_cycles);
+          case_pause_beat = -1;
+          case_pause_cycles = 0;
+          case_last_serial = serial;
+        end
+        OP_PAUSE: begin
+          case_pause_beat = word[31:16];
+          case_pause_cycles = word[15:0];
+        end
+        OP_TICK_AFTER: begin
+          real start;
+          start = $realtime;
+          while (frames[case_last_serial].beats_in == 0 && $realtime - start < 20000.0)
+            @(negedge clk_800);
+          check(name, frames[case_last_serial].beats_in > 0,
+                $sformatf("frame %0d not taken before its tick", case_last_serial - case_base));
+          wait_ns(real'(word[31:0]));
+          tick();
         end
         OP_WRITE: begin
           if (!in_packet)
@@ -918,6 +942,7 @@ module dtm_tb_tests
     run_case("bonded");
     run_case("retune");
     run_case("drops");
+    run_case("held_prefetch", "held head prefetched beside a cut-through read");
   endtask
 
   // budgets and the frame tick, with a tick swept across the debit of a frame
@@ -1077,6 +1102,7 @@ module dtm_tb_tests
       expect_reg(BUDGET + 4, reload - 64, "budgets between ticks");
     end
     conservation("budget conservation", 0);
+    run_case("held_prefetch_first_body", "held head prefetched before a first body read");
   endtask
 
   // configuration cases and the collisions that reach the ports
@@ -1967,6 +1993,62 @@ module dtm_tb_tests
     stop_generator();
   endtask
 
+  // ABORT_COUNT past 512 and 1,024, and through the reset of each domain
+  // alone, of which only rst_800_n clears it
+  task automatic send_aborts(int count, inout int unsigned expected, input string name);
+    bit [31:0] value;
+    for (int k = 0; k < count; k++) begin
+      if (k % 2 == 0)
+        void'(frame(960 + k % 8, 64, END_EARLY, 1));
+      else
+        void'(frame(960 + k % 8, 64, END_LATE, 1));
+      if (k % 128 == 127)
+        wait_ingress_idle();
+    end
+    expected = (expected + count) & 'hFFFF;
+    wait_quiet();
+    read_reg(ABORT_COUNT, value, name);
+    check(name, value == expected, $sformatf("ABORT_COUNT %0d, expected %0d", value, expected));
+  endtask
+
+  task automatic reset_keeps_aborts(bit [2:0] low, inout int unsigned expected, input string name);
+    bit [31:0] value;
+    wait_quiet();
+    reset_pulse(low, 20.0, 0);
+    wait_ready(name);
+    if (low[2])
+      expected = 0;
+    read_reg(ABORT_COUNT, value, name);
+    check(name, value == expected,
+          $sformatf("ABORT_COUNT %0d after a reset of %03b, expected %0d", value, low, expected));
+  endtask
+
+  task automatic abort_count_check();
+    string name;
+    int onus[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    int unsigned expected;
+    name = "ABORT_COUNT past 1,024 and through resets";
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      onus.push_back(960 + w);
+      words.push_back(entry(w));
+    end
+    map_onus(onus, words);
+    set_ready(8'hFF, READY_ALWAYS);
+    wait_quiet();
+    read_reg(ABORT_COUNT, value, name);
+    expected = value;
+    send_aborts(300, expected, name);
+    reset_keeps_aborts(3'b010, expected, name);
+    send_aborts(301, expected, name);
+    reset_keeps_aborts(3'b001, expected, name);
+    send_aborts(430, expected, name);
+    reset_keeps_aborts(3'b100, expected, name);
+    send_aborts(5, expected, name);
+    conservation(name, 0);
+  endtask
+
   task automatic run_overlap();
     int onus[$];
     bit [31:0] words[$];
@@ -1984,6 +2066,7 @@ module dtm_tb_tests
       four_cell_train(w, 3000.0);
     conservation("four-cell frames back to back", 0);
     check_empty("four-cell frames back to back");
+    abort_count_check();
   endtask
 
   // run selection and the end of a run

@@ -94,12 +94,19 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 ## Status
 
-Closed: the RTL of every unit (frozen at 1880ed6), the testbench (twelve
-runs, all passing on the RTL and on the final netlist), coverage (100% of
-lines, 99.84% of branches), mutants (29 of 30 and 18 of 20, the three
-survivors listed in `doc/verification.rst`), equivalence, crossings, power and
-IR drop, the constraints for both modes, the floorplan and scan targets, and
-the scan shift simulation of the final netlist.
+Closed: the RTL of every unit (frozen at 1880ed6, then changed once in the
+read arbiter, below), the testbench (twelve runs, all passing on the RTL),
+coverage (100% of lines, 99.84% of branches), mutants (28 of 30 and 19 of 20,
+the three survivors listed in `doc/verification.rst`), equivalence,
+crossings, power and IR drop, the constraints for both modes, the floorplan
+and scan targets, and the scan shift simulation of the final netlist.
+
+The model case `held_prefetch_first_body` failed in the budget run on a fault
+of the read arbiter: a head prefetched from the hold ring let a cut-through
+frame's first body read overtake its paused writer. The arbiter now keeps the
+flag of such a head apart until that read is granted (`doc/verification.rst`,
+Status). Run 013, and every check above that was made on its netlist or
+layout, predate this fix.
 
 Open, each with its figure in `signoff/pending`:
 
