@@ -21,7 +21,7 @@ set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # functional ports, held by the tester while it shifts
-set functional_inputs [get_ports {in_tvalid in_tlast in_tuser* in_tdata* eg*_tready rsp_tready frame_tick}]
+set functional_inputs [get_ports {in_tvalid in_tlast in_tuser* in_tdata* eg*_tready rsp_tready frame_tick align}]
 set functional_outputs [get_ports {in_tready eg*_tvalid eg*_tlast eg*_tuser* eg*_tkeep* eg*_tdata* rsp_tvalid rsp_tlast rsp_tdata*}]
 set_input_delay {*}$scan_outside -max 2000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
