@@ -628,7 +628,10 @@ egress engines hold 2,944 flops with their skid buffers, the body and head
 cell FIFOs of the eight wavelengths 6,240,
 the scheduler 2,406 (hold ring, budgets and quotas) and the payload's read
 and write registers 1,663. The decision to build without clock gates (run 010)
-stands for this release; its cost is given in ``runs/`` (run 016). The core is
+stands for this release. Its cost, measured on the synthesized netlists
+with ideal clocks and no wires (run 016, at ``SKID_DEPTH`` 4): 110,579 cells
+against 78,340 with the 260 gates, and 66.1 mW against 57.8 mW for the
+workload run at TT, of which 8.0 mW is in the clock network. The core is
 sized from these figures (see below), which puts the die at 282.3 by 218.2 um.
 
 The payload row runs along the south edge, flush with the core. It holds four

@@ -147,3 +147,11 @@ is an estimate.
      - not placed
      - not placed
      - not placed
+   * - `016 <016-clock-gate-cost.rst>`_
+     - synthesis and workload power only, with and without clock gates
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - 13,934 and 11,024 (synthesis, ungated and gated)
