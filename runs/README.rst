@@ -155,3 +155,11 @@ is an estimate.
      - not placed
      - not placed
      - 13,934 and 11,024 (synthesis, ungated and gated)
+   * - `017 <017-repaired-tree.rst>`_
+     - detailed routing, stopped in the third pass
+     - +0.7 (SS, global-route estimate, after repair)
+     - 0
+     - +20.0 (SS, after repair)
+     - 0 (global route)
+     - 7,932 (router, second pass)
+     - 14,549
