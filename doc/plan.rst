@@ -512,8 +512,8 @@ Size and floorplan
 
 Macro area is 8 x 1,404.5 + 8 x 351.1 + 8 x 234.1 = 15,917 um2. The plan
 first estimated 50,000 placed cells and 7,500 um2 of standard cells. Synthesis
-of the RTL of run 017 (``SKID_DEPTH`` 2, no clock gates) gives 103,624 cells
-and 18,242 flops in 13,082 um2, and the table replaces that estimate. Flat
+of the RTL of run 018 (``SKID_DEPTH`` 2, no clock gates) gives 104,034 cells
+and 18,266 flops in 13,138 um2, and the table replaces that estimate. Flat
 synthesis names only the registers, so each gate is counted with the unit
 whose register or macro input cone reaches it first (``scripts/unit_size.py``
 on ``1_synth.odb``, which wrote this table).
@@ -527,88 +527,88 @@ on ``1_synth.odb``, which wrote this table).
      - area (um2)
    * - ``g_wl[*].u_egress``
      - 2,944
-     - 27,985
-     - 3,026
+     - 27,892
+     - 3,020
    * - ``g_wl[*].u_bcell_fifo``
      - 4,160
-     - 18,076
-     - 2,470
+     - 18,066
+     - 2,469
    * - ``u_sched``
      - 2,406
-     - 14,015
-     - 1,893
+     - 13,954
+     - 1,895
    * - ``u_payload``
-     - 1,663
-     - 12,227
-     - 1,440
+     - 1,687
+     - 12,468
+     - 1,476
    * - ``g_wl[*].u_hcell_fifo``
      - 2,080
-     - 7,085
-     - 1,033
+     - 7,360
+     - 1,049
    * - ``u_ingress``
      - 1,564
-     - 5,397
+     - 5,393
      - 853
    * - ``u_config``
      - 355
-     - 2,774
+     - 2,779
      - 327
    * - ``u_links``
      - 374
-     - 2,772
-     - 326
+     - 2,739
+     - 324
    * - ``g_wl[*].u_req_fifo``
      - 496
-     - 2,394
-     - 310
+     - 2,420
+     - 314
    * - ``g_wl[*].u_queue``
      - 504
-     - 2,111
+     - 2,118
      - 295
    * - ``u_batch_fifo``
      - 217
-     - 1,622
-     - 194
+     - 1,637
+     - 198
    * - ``u_drain``
      - 270
-     - 1,164
+     - 1,179
      - 156
-   * - ``u_rsp_fifo``
-     - 280
-     - 1,062
-     - 147
    * - ``g_wl[*].u_blink_fifo``
      - 224
-     - 1,023
-     - 137
-   * - ``outside every register cone``
-     - 8
-     - 857
-     - 60
+     - 1,046
+     - 139
+   * - ``u_rsp_fifo``
+     - 280
+     - 1,032
+     - 145
    * - ``u_cmd_fifo``
      - 212
-     - 769
-     - 113
+     - 816
+     - 116
+   * - ``outside every register cone``
+     - 8
+     - 785
+     - 57
    * - ``u_rsp_port``
      - 36
-     - 585
-     - 58
+     - 616
+     - 60
    * - ``u_desc_fifo``
      - 136
-     - 517
-     - 73
+     - 570
+     - 77
    * - ``u_prefetch_fifo``
      - 120
-     - 436
-     - 64
+     - 416
+     - 62
    * - ``g_wl[*].u_hlink_fifo``
      - 104
      - 335
      - 51
    * - ``u_alloc_fifo``
      - 52
-     - 310
-     - 39
+     - 305
+     - 38
    * - ``u_clocks``
      - 35
      - 105
@@ -618,21 +618,21 @@ on ``1_synth.odb``, which wrote this table).
      - 3
      - 1
    * - total
-     - 18,242
-     - 103,624
-     - 13,082
+     - 18,266
+     - 104,034
+     - 13,138
 
 Flops are 18% of the cells and carry most of the rest with them, because
 without clock gates every enable is a multiplexer in front of its flop. The
 egress engines hold 2,944 flops with their skid buffers, the body and head
-cell FIFOs of the eight wavelengths 6,240,
-the scheduler 2,406 (hold ring, budgets and quotas) and the payload's read
-and write registers 1,663. The decision to build without clock gates (run 010)
+cell FIFOs of the eight wavelengths 6,240, the scheduler 2,406 (hold ring,
+budgets and quotas) and the payload's read and write registers 1,687, among
+them the read arbiter. The decision to build without clock gates (run 010)
 stands for this release. Its cost, measured on the synthesized netlists
 with ideal clocks and no wires (run 016, at ``SKID_DEPTH`` 4): 110,579 cells
 against 78,340 with the 260 gates, and 66.1 mW against 57.8 mW for the
 workload run at TT, of which 8.0 mW is in the clock network. The core is
-sized from these figures (see below), which puts the die at 282.3 by 218.2 um.
+sized from these figures (see below), which puts the die at 282.6 by 218.4 um (61,736 um2).
 
 The payload row runs along the south edge, flush with the core. It holds four
 facing pairs of 256x128 macros, one pair per bank, with the pins of both turned
