@@ -163,3 +163,11 @@ is an estimate.
      - 0 (global route)
      - 7,932 (router, second pass)
      - 14,549
+   * - `018 <018-release-run.rst>`_
+     - ``make signoff`` from a clean checkout, in detailed routing when recorded
+     - +1.3 (SS, global-route estimate, after repair)
+     - 0
+     - +20.0 (SS, after repair)
+     - 0 (global route)
+     - 675 (router, eleventh pass)
+     - see the record
