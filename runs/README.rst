@@ -170,4 +170,4 @@ is an estimate.
      - +20.0 (SS, after repair)
      - 0 (global route)
      - 675 (router, eleventh pass)
-     - see the record
+     - 14,585
