@@ -69,15 +69,30 @@ Repair, slow corner alone:
 
 Detailed routing, violations after each pass::
 
-  47154, 8787, 7084, 2059, 1453, 1170, 1029, 937, 837, 735, 675
+  47154, 8787, 7084, 2059, 1453, 1170, 1029, 937, 837, 735, 675, 596, 533, 500, 491, 482, 469, 708
 
 The first two passes took about 20 minutes each, the later ones about 3.5
-minutes, each taking off about a tenth of what was left.
+minutes; from the twelfth pass on each took off only about 2%, and the
+seventeenth went back up to 708. The
+router's report after the fifteenth pass holds 482 markers, and 480 of them
+are of one kind, on 106 nets, all of them clock nets above the leaves::
+
+  violation type: Rect Only
+  	srcs: net:clknet_7_31__leaf_clk_mid
+  	bbox = (167.2800, 98.3840) - (167.3040, 98.4110) on Layer M5
+
+M4 and M5 take rectangles only in this kit, and the double width of the
+clock rule (``flow/scripts/grt_pre.tcl``) gives wires of two widths that meet
+in non-rectangular shapes there (262 markers on M5, 220 on M4). The leaves,
+without the rule, have none. The fix for the next run is to keep the double
+width to M6 and M7 and give M4 and M5 double spacing alone; it was not tried
+in this session.
 
 Not checked
 -----------
 
-At the time of writing the run was still in detailed routing, so nothing
+The run was still in detailed routing when the session ended, so nothing
 after it (fill, GDS, the sign-off run, the own scripts on the routed
-database and the views) had run. The README and ``signoff/pending`` say how
+database and the views) ran, and ``make signoff`` has not finished in one
+piece. The README and ``signoff/pending`` say how
 far it got.

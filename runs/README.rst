@@ -169,5 +169,5 @@ is an estimate.
      - 0
      - +20.0 (SS, after repair)
      - 0 (global route)
-     - 675 (router, eleventh pass)
+     - 708 (router, seventeenth pass, still running)
      - 14,585

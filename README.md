@@ -17,8 +17,10 @@ the egress engines in the east strip.
 The design is **not signed off**. The last sign-off run is still that of run
 013, which had no timing repair (SIGNOFF OPEN, 23 checks passed; routing,
 drc, lvs, slack, clocks and electrical open, each in `signoff/pending` with
-its run 013 figure). Run 018, `make signoff` from a clean checkout of commit
-521429e, is the release run; its figures replace this section when it ends.
+its figure). Run 018, `make signoff` from a clean checkout of commit
+521429e, was meant as the release run; it stopped in detailed routing
+(below), so release 1.0 is not cut yet and the views in `build/views` were
+last written from run 013.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -65,8 +67,14 @@ replaces it:
 * Insertion stays about 55 ps over the targets in every domain: the divided
   trees come out of the builder about one level (29 ps) too deep, and
   clk_800 then lands 70 ps ahead of them (`doc/plan.rst`, runs 014 and 017).
-* The whole sign-off run, routed skew and the crossing pairs on the routed
-  database wait for run 018.
+* Run 018 did not finish detailed routing in this session: 47,154
+  violations after the first pass, 469 after the sixteenth, then 708. 480 of
+  the 482 markers of the fifteenth pass are Rect Only on M4 and M5, all on
+  the 106 clock nets above the leaves, whose double-width rule makes
+  non-rectangular shapes on those rect-only layers (runs/018). Next: double
+  width on M6 and M7 only. So the whole sign-off run, routed skew, the
+  crossing pairs on the routed database and the views of the release are
+  still to come, and `make signoff` has not finished in one piece.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). The resets run fails at seed 7 at
   every depth (not yet looked into). Mutant survivors: `write_q` stuck at 1
@@ -74,7 +82,6 @@ replaces it:
   (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
-* `make signoff` has not yet finished in one piece.
 
 ## Tools
 
