@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+This note is a draft. The run meant as the release run (run 018) stopped in
+detailed routing, so the figures marked TBD(release run) are not there yet,
+and 1.0 is not cut.
+
 Release 1.0 hands Waterton-DTM over to chip integration as one hard block,
 ``waterton_dtm``. The views come from run TBD(release run) at commit
 TBD(release run), and ``make views`` on that run's database rebuilds every
@@ -112,9 +116,11 @@ skew in each domain against 80 ps (run 010). Every
 enable is therefore a multiplexer in front of its flop. That took synthesis
 from 76,658 to 110,573 cells (run 011), and the routed block holds 112,641
 against a plan of about 50,000. Every flop is also clocked on every cycle,
-so the clock power is that of an ungated design. A figure for the power that
-gating would save was not measured. The sign-off run gave 121.2 mW in all for
-the workload run on run 013.
+so the clock power is that of an ungated design. On the synthesized
+netlists, with ideal clocks and no wires, gating would take 32,239 cells and
+8.3 mW off the workload run at TT (66.1 against 57.8 mW, 8.0 mW of it in the
+clock network, run 016). The sign-off run gave 121.2 mW in all for the
+workload run on run 013.
 
 The divided clocks start behind the divider, so clk_800 to clk_400 paths are
 hold-critical at FF and clk_400 to clk_800 paths setup-critical at SS, and
