@@ -125,8 +125,8 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 `make ci` runs its steps in two groups side by side: the flow on eight cores,
 the other steps on the rest. From an empty build of commit caf5530 with the
 grouped steps it ran in 963 s, about 16 minutes (`ci: 8 passed, 0 failed`),
-with other jobs on the machine; the bench-depths step was added after that
-run.
+with other jobs on the machine. A clean clone of commit cd796d8, with the
+bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`).
 
 ## Layout of the repository
 
