@@ -71,6 +71,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Repair after global routing sees both corners. With SS alone there, hold
+# was +20.0 ps at SS and -36.8 ps at FF on run 018's global-route database
+# (the same parasitics timed with the FF libraries alone): synchronizer stages
+# and scan links, whose clock-to-output shrinks at FF more than the skew
+# between their leaves. Repair after the tree keeps SS alone for its speed.
+export GRT_CORNERS = slow fast
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and hung on the register leaves after it, the roots trimmed to the

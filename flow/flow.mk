@@ -63,9 +63,10 @@ flow-place: flow-global-place
 flow-cts: flow-place
 	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --file flow/scripts/crossing_leaves.tcl --file scripts/clock_skew.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
-# global routing with repair on its parasitics
+# global routing with repair on its parasitics, at both corners
+GRT_CORNERS := $(shell sed -n 's/^export GRT_CORNERS = //p' $(FLOW_CONFIG))
 flow-grt: flow-cts
-	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
+	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --name GRT_CORNERS --name FAST_LIB_FILES --file $(FLOW_STAMPS)/cts,CORNERS='$(GRT_CORNERS)' do-5_1_grt,5_1_grt.odb)
 
 # detailed routing and fill cells, with fewer threads for memory
 ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
