@@ -333,7 +333,7 @@ stand in one fixed row of strong SLVT cells at the centroid of the registers,
 so that every tree starts from the middle of its sinks. A BUFx16f at the
 ``clk_800`` pin drives the 100 um to that row, and one after each root mux
 drives its trunk to the tree's first buffer. Each domain then gets one register
-tree of SLVT BUFx12, with clusters of up to 30 sinks within 80 um, built without
+tree of SLVT BUFx12, with the tool's default clusters, built without
 the tree builder's insertion-delay balancing, which would otherwise delay the
 divider's branch to match the root mux.
 
@@ -668,6 +668,27 @@ sizing allows 7% for them and the routed block must land within one point of
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes
 and M7 straps, whose pins feed the block. Macros join the grid from M4 to M5.
+Clock nets route on M4 to M7, and the nets above the leaves keep one free track
+on each side (double spacing). Their wires keep the layer's own width, because
+the technology LEF allows only the widths of its width table there (0.024 um,
+then 0.12 um on M4 and M5), and a double-width rule left the router with
+Rect Only markers it could not clear (run 018).
+
+Timing repair
+-------------
+
+Repair runs three times, each on better parasitics. After the tree it works at
+SS alone, because a second corner made the first timing three times slower and
+setup repair did not finish (run 014). After global routing it works at SS and
+FF, because run 018's global-route database had +20.0 ps of hold at SS and
+-36.8 ps at FF, on synchronizer stages and scan links whose clock-to-output
+shrinks more than the skew between their leaves. Hold is repaired with a 20 ps
+margin and ``scan_en`` free, so shift paths get their buffers in the same
+pass. After detailed routing, ``flow/scripts/eco.tcl`` extracts the layout,
+times it at both corners and, if anything misses, repairs it with a 5 ps hold
+margin, legalizes, removes the wires of every net whose pins changed or moved
+and routes them again. With nothing to repair it passes the database on
+unchanged.
 
 Power and IR drop
 -----------------

@@ -71,12 +71,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-# Repair after global routing sees both corners. With SS alone there, hold
-# was +20.0 ps at SS and -36.8 ps at FF on run 018's global-route database
-# (the same parasitics timed with the FF libraries alone): synchronizer stages
-# and scan links, whose clock-to-output shrinks at FF more than the skew
-# between their leaves. Repair after the tree keeps SS alone for its speed.
-export GRT_CORNERS = slow fast
+# Hold at FF is repaired after global routing in a session of its own with
+# the FF libraries alone (flow/scripts/hold_fast.tcl). Run 018's global-route
+# database had hold +20.0 ps at SS and -36.8 ps at FF timed so. With both
+# corners loaded in the global-route stage, the divided clocks took their SS
+# latency up to the divider at FF too, and repair saw 14,811 hold misses down
+# to -197.9 ps (run 019's first start).
+export HOLD_FAST_MARGIN = 10
+# After detailed routing the parasitics are extracted, so the ECO keeps only
+# a small hold margin at each corner.
+export ECO_HOLD_MARGIN = 5
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and hung on the register leaves after it, the roots trimmed to the

@@ -22,20 +22,25 @@ CHECK_CORES := 2
 EARLY_CORES := $(shell echo $$(( $(FLOW_CORES) - $(CHECK_CORES) )))
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(CHECK_CORES)
 
-.PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final
+.PHONY: flow-vars flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-grt-fast flow-route flow-eco flow-final
 .PHONY: flow-checks check-design-cases flow-paths flow-picture check-floorplan check-final check-floorplan-cases signoff-early flow-ci flow-clean
 
-# A stage reruns when the digest of what it reads differs from its stamp.
+# A stage reruns when the digest of what it reads differs from its stamp. The
+# manifest beside the stamp lists what was hashed, and a rerun prints what
+# differs from the last one.
 # Arguments: stage, stamp options, ORFS targets, result that must exist.
 define run-stage
 	@mkdir -p $(FLOW_STAMPS)
-	@digest=$$($(STAMP) $(2)) || exit 1; \
+	@digest=$$($(STAMP) $(2) --manifest $(FLOW_STAMPS)/$(1).inputs.new) || exit 1; \
 	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow $(1): inputs unchanged"; \
 	else \
+	  if [ -f $(FLOW_STAMPS)/$(1).inputs ]; then \
+	    echo "flow $(1): inputs changed"; diff $(FLOW_STAMPS)/$(1).inputs $(FLOW_STAMPS)/$(1).inputs.new | cut -c1-200 | head -20; \
+	  fi; \
 	  rm -f $(FLOW_STAMPS)/$(1) && \
 	  $(ORFS) $(3) && \
-	  echo "$$digest" > $(FLOW_STAMPS)/$(1); \
+	  echo "$$digest" > $(FLOW_STAMPS)/$(1) && mv $(FLOW_STAMPS)/$(1).inputs.new $(FLOW_STAMPS)/$(1).inputs; \
 	fi
 endef
 
@@ -63,19 +68,66 @@ flow-place: flow-global-place
 flow-cts: flow-place
 	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --file flow/scripts/crossing_leaves.tcl --file scripts/clock_skew.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
-# global routing with repair on its parasitics, at both corners
-GRT_CORNERS := $(shell sed -n 's/^export GRT_CORNERS = //p' $(FLOW_CONFIG))
+# global routing with repair on its parasitics
 flow-grt: flow-cts
-	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --name GRT_CORNERS --name FAST_LIB_FILES --file $(FLOW_STAMPS)/cts,CORNERS='$(GRT_CORNERS)' do-5_1_grt,5_1_grt.odb)
+	$(call run-stage,grt,--stage grt $(CORNER_NAMES) --file $(FLOW_STAMPS)/cts,do-5_1_grt,5_1_grt.odb)
+
+# Hold at FF on the global-route database, in a session with the FF libraries
+# alone. It reads the global router's database, kept as 5_1_grt_slow.odb for
+# each new global route, and writes 5_1_grt.odb.
+HOLD_FAST_LOG := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base/5_1_hold_fast.log
+flow-grt-fast: flow-grt
+	@if [ ! -f $(FLOW_RESULTS)/5_1_grt_slow.odb ] || ! cmp -s $(FLOW_STAMPS)/grt $(FLOW_STAMPS)/grt.kept; then \
+	  cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_slow.odb && cp $(FLOW_STAMPS)/grt $(FLOW_STAMPS)/grt.kept; \
+	fi
+	@digest=$$($(STAMP) --name FAST_LIB_FILES --name WATERTON_SDC --name HOLD_FAST_MARGIN --name DONT_USE_CELLS \
+	  --file flow/scripts/hold_fast.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/grt) || exit 1; \
+	if [ "$$(cat $(FLOW_STAMPS)/grt-fast 2>/dev/null)" = "$$digest" ]; then \
+	  echo "flow grt-fast: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/grt-fast && \
+	  HOLD_FAST_VARIABLES=$(FLOW_VARS:.sh=.tcl) HOLD_FAST_INPUT=$(FLOW_RESULTS)/5_1_grt_slow.odb \
+	  HOLD_FAST_OUTPUT=$(FLOW_RESULTS)/5_1_grt.odb \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(HOLD_FAST_LOG) flow/scripts/hold_fast.tcl > /dev/null && \
+	  grep "^hold_fast:" $(HOLD_FAST_LOG) && \
+	  echo "$$digest" > $(FLOW_STAMPS)/grt-fast; \
+	fi
 
 # detailed routing and fill cells, with fewer threads for memory
 ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
-flow-route: flow-grt
-	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+flow-route: flow-grt-fast
+	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt-fast,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+
+# Post-route ECO on extracted parasitics, at SS and then at FF, each in a
+# session of its own. It reads the detailed router's database, kept as
+# 5_route_drt.odb for each new route, and writes 5_route.odb, unchanged where
+# nothing misses.
+ECO_RESULTS := $(FLOW_BUILD)/eco
+ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
+eco-pass = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+  ECO_SPEF=$(ECO_RESULTS)/$(1).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_$(1)_drc.rpt \
+  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_eco_$(1).log flow/scripts/eco.tcl > /dev/null && \
+  grep "^eco:" $(ECO_LOGS)/5_4_eco_$(1).log
+flow-eco: flow-route
+	@mkdir -p $(ECO_RESULTS)
+	@if [ ! -f $(FLOW_RESULTS)/5_route_drt.odb ] || ! cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; then \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; \
+	fi
+	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
+	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES \
+	  --file flow/scripts/eco.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
+	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
+	  echo "flow eco: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/eco && \
+	  $(call eco-pass,slow,$(FLOW_RESULTS)/5_route_drt.odb,$(ECO_RESULTS)/5_4_eco_slow.odb) && \
+	  $(call eco-pass,fast,$(ECO_RESULTS)/5_4_eco_slow.odb,$(FLOW_RESULTS)/5_route.odb) && \
+	  echo "$$digest" > $(FLOW_STAMPS)/eco; \
+	fi
 
 # metal fill, final report, netlist and GDS
-flow-final: flow-route
-	$(call run-stage,final,--stage final $(CORNER_NAMES) --file $(FLOW_STAMPS)/route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+flow-final: flow-eco
+	$(call run-stage,final,--stage final $(CORNER_NAMES) --file $(FLOW_STAMPS)/eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # constraints, macros and supplies of the newest placed database
 FLOW_PLACED = $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2> /dev/null | head -1)

@@ -16,6 +16,7 @@ parser.add_argument("--stage", action="append", default=[], help="ORFS stage who
 parser.add_argument("--name", action="append", default=[], help="further variable that counts")
 parser.add_argument("--skip", action="append", default=[], help="variable that does not count")
 parser.add_argument("--file", action="append", default=[], help="further file that counts")
+parser.add_argument("--manifest", help="where to list what was hashed, one line per variable or file")
 arguments = parser.parse_args()
 
 flow_home = os.environ["FLOW_HOME"]
@@ -42,13 +43,17 @@ def counts(name):
 
 
 digest = hashlib.sha256()
+manifest = []
 
 
 def add_file(path):
     digest.update(path.encode())
+    content = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
+            content.update(block)
+    manifest.append(f"file {path} {content.hexdigest()}")
 
 
 missing = [name for name in arguments.name if name not in values]
@@ -59,6 +64,7 @@ for name in sorted(values):
     if not counts(name):
         continue
     digest.update(f"{name}={values[name]}\n".encode())
+    manifest.append(f"{name}={values[name]}")
     for word in shlex.split(values[name]):
         if os.path.isfile(word):
             add_file(word)
@@ -66,4 +72,6 @@ for name in sorted(values):
 for path in arguments.file:
     add_file(path)
 
+if arguments.manifest:
+    pathlib.Path(arguments.manifest).write_text("\n".join(manifest) + "\n")
 print(digest.hexdigest())

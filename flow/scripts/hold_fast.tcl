@@ -1,0 +1,34 @@
+# Hold repair at FF on the global-route database, with the FF libraries alone
+source $::env(HOLD_FAST_VARIABLES)
+
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(HOLD_FAST_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {![grt::have_routes]} {
+  utl::error FLW 920 "no global routes in $::env(HOLD_FAST_INPUT)"
+}
+
+# scan_en free, so that shift paths are repaired as well
+set ::clock_tree_built 1
+read_sdc $::env(WATERTON_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+puts [format "hold_fast: before repair, hold %.1f ps at FF, %d endpoints missing" \
+  [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+
+# FF delays are about half of those at SS, so the margin is half the flow's.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_FAST_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fast.rpt
+
+estimate_parasitics -global_routing
+puts [format "hold_fast: after repair, hold %.1f ps and setup %.1f ps at FF" \
+  [sta::worst_slack -min] [sta::worst_slack -max]]
+write_db $::env(HOLD_FAST_OUTPUT)
