@@ -677,18 +677,23 @@ Rect Only markers it could not clear (run 018).
 Timing repair
 -------------
 
-Repair runs three times, each on better parasitics. After the tree it works at
-SS alone, because a second corner made the first timing three times slower and
-setup repair did not finish (run 014). After global routing it works at SS and
-FF, because run 018's global-route database had +20.0 ps of hold at SS and
--36.8 ps at FF, on synchronizer stages and scan links whose clock-to-output
-shrinks more than the skew between their leaves. Hold is repaired with a 20 ps
-margin and ``scan_en`` free, so shift paths get their buffers in the same
-pass. After detailed routing, ``flow/scripts/eco.tcl`` extracts the layout,
-times it at both corners and, if anything misses, repairs it with a 5 ps hold
-margin, legalizes, removes the wires of every net whose pins changed or moved
-and routes them again. With nothing to repair it passes the database on
-unchanged.
+Repair runs at three points, each on better parasitics, and times one corner
+in a session. After the tree it works at SS, because a second corner made the
+first timing three times slower and setup repair did not finish (run 014).
+After global routing the stage repairs setup and hold at SS, and then a
+session with the FF libraries alone (``flow/scripts/hold_fast.tcl``) repairs
+hold at FF with a 10 ps margin, half the SS one, since FF delays are about
+half. Run 018's global-route database had +20.0 ps of hold at SS and -36.8 ps
+at FF, on synchronizer stages and scan links whose clock-to-output shrinks more
+than the skew between their leaves. With both corners in one session the
+divided clocks take their SS latency up to the divider at FF as well, and
+repair then saw 14,811 hold misses down to -197.9 ps (run 019's first start),
+so the corners stay apart. Hold is repaired with ``scan_en`` free, so shift
+paths get their buffers in the same pass. After detailed routing,
+``flow/scripts/eco.tcl`` extracts the layout and times it at SS and then at
+FF. Where anything misses it repairs with a 5 ps hold margin, legalizes,
+removes the wires of every net whose pins changed or moved and routes them
+again. With nothing to repair it passes the database on unchanged.
 
 Power and IR drop
 -----------------
