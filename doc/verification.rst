@@ -119,7 +119,7 @@ What every run checks
      - ``in_tready`` low at every clk_400 edge from 20 ns after the first reset
        pin falls up to and including the flush-end edge; a beat offered there
        does not move. Before those 20 ns the port may still take beats, and a
-       frame that has not started to leave when the ports close is flushed.
+       frame whose first beat is not offered when the ports close is flushed.
    * - ``R5 no frame starts in reset``, ``R5 no response starts in reset``, ``R5 closing beat after the flush``
      - in the same window no first beat, response header or closing beat moves,
        except a beat that was already offered 20 ns after the fall of a reset
@@ -387,8 +387,10 @@ Assumptions
 
 Where the interface is silent the bench assumes the following.
 
-* A frame accepted before the ports close and not started by then never
-  leaves, because the flush discards it.
+* A frame accepted before the ports close never leaves unless its first beat
+  is offered on its egress port by then, because the flush discards it. In a
+  reset without ``rst_200_n`` that offered beat stays until the framer takes
+  it, so the frame may still leave after the ports have closed.
 * A reset of all three domains counts when all three pins are low at one
   time. The bench resets either one domain or all three at once.
 * The sweep turns a passed tuning entry stable within 8 us of an idle block.
@@ -525,6 +527,26 @@ depth 8 it failed ten runs there, while depth 4 passed. The runs have fixed
 seeds. At seeds 1 to 60 the workload run lost one or two ready cycles on 11
 seeds at depth 2, 2 at depth 4 and 1 at depth 8 (run 015).
 
+The resets run failed at seeds 7, 13, 21 and 28 of 1 to 30, at every depth,
+with one scoreboard error each, for example::
+
+  7853.750 ns ERROR [scoreboard] wl 0: frame 141 leaves in state 5 (4 left before, 5 flushed, 6 bad length)
+
+The fault was the bench's. In each case a reset without ``rst_200_n`` fell
+while a stalled framer held a first beat that was already offered (frame 141
+offered from 7830.0 ns, the pin fell at 7830.94 ns, the framer took it at
+7855 ns). The interface keeps such a beat until the framer takes it, and ``R5
+no frame starts in reset`` already accepted it, but the flush model voided the
+frame, so the scoreboard failed it when it left. The flush model now lets a
+frame voided by the current flush leave when its first beat was offered
+before the ports closed. Seeds 1 to 30 then pass at depths 2, 4 and 8 with
+the same figures. We have not seen the narrowed scoreboard check fail on a
+faulty design: three local RTL faults around the close (the skid buffer not
+held, ``close_200`` late, the queue flush removed) did not make a flushed
+frame leave. The ingress, egress and response monitors draw from one random
+generator on the same edge, so which seed shows a case depends on the
+simulator's process order, and these seeds may not show it in another build.
+
 The tuning run failed earlier on CELLS_HELD of a stalled wavelength: with
 framer 6 stalled and 12 frames of 2 cells queued, CELLS_HELD[6] read 20 where
 24 were held, so the engine had read four cells ahead of its port. The
@@ -610,9 +632,11 @@ tests without that case (4 min 49 s), the same again on the RTL before the fix
      - 19 of 20
 
 The last two runs drew the same mutants and differ from each other only in the
-run that caught some of them first. Both have mutant 17 among the survivors,
-which the earlier run of the same RTL and tests did not, and we have not found
-why. A survivor is a miss of the bench until a test catches it or it is shown
+run that caught some of them first. Both have mutant 17 among the survivors.
+In the mutant lists of the earlier runs number 17 was another mutant
+(``dtm_sync.sv``, ``stage[6]`` stuck at 1), which was caught. The draw
+changed with the RTL of ``dtm_clocks.sv``, but we have not checked which
+run of the table drew which list. A survivor is a miss of the bench until a test catches it or it is shown
 to change no port. The first four rows were killed before caf5530.
 
 .. list-table::
@@ -658,22 +682,52 @@ to change no port. The first four rows were killed before caf5530.
        reads no longer wait for the paused writer, and wavelength 1 sends
        cells that are not yet written.
    * - ``dtm_clocks.sv``: ``close_divided`` inverted (mutant 17)
-     - survives. Each of the twelve runs gives the same cycle count and
-       figures with it as without it, and its equivalence proof in the
-       mutant run ends with an empty log, so it is not shown to change no
-       port either.
+     - survives, and no zero-delay simulation in functional mode can show
+       it. The mutant inverts the register's output and also the value it
+       keeps, so the register toggles on each ``clk_800`` edge where
+       clk_400 rises instead of holding. The divided clocks rise only on
+       such edges, and the edge before each of them is one where the
+       register loads. In zero-delay simulation ``close_400`` and
+       ``close_200`` take the register's value after the edge, which is
+       the unmutated one. In silicon they take the value before it, which
+       is inverted, so the ports on clk_400 and clk_200 would stay closed
+       while the block runs.
+
+       We ran ``dtm_clocks`` beside a local copy with the mutant and
+       compared all their outputs every 50 ps, with three seeds of about
+       2,200 resets (random pins, 20 to 45 ns) and 2,200 align pulses
+       each, some within 6 ns after a pin falls and some up to 40 ns after
+       the release. No output differed. With a 20 ps clock-to-output on
+       that register in both copies, ``close_400`` and ``close_200``
+       differed at every sample. They also differ with ``scan_mode`` high,
+       where all leaves run on ``scan_clk``, but the interface gives no
+       port behaviour for capture.
+       The twelve runs on a local copy of the RTL with the mutant pass
+       with the same cycle counts as without it. Only a simulation with
+       delays could catch it. Its equivalence proof in the mutant run ends
+       with an empty log.
    * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0 (mutant 18)
-     - survives. Every read of bank 0 then writes the bank's last written data
-       over the cell it reads, after the macro has returned the old data. A
-       port could show that only if the cell were read again before it is
-       written again. A cell is read once for the frame that wrote it, and
-       its next read is for a frame that has written it since, so a second
-       read without a write between would be a fault of its own, with one
-       frame's data in another frame, which the scoreboard fails with or
-       without the mutant. The held-prefetch cases break the timing of cell
-       reuse in the two ways we found, a next head taken while a frame is
-       read behind its writer, and a read ahead of the writer. Neither shows
-       this mutant, and the second failed on the RTL before the arbiter fix.
+     - survives, and no legal input sequence shows it. Every read of bank 0
+       then writes the bank's last written data over the cell it reads,
+       after the macro has returned the old data. A port could show that
+       only if the cell were read again before it is written again. A cell
+       is read only on a grant, once for the frame that wrote it, and the
+       grant frees it, so its next read is for a frame that has written it
+       since. A flush frees every cell and discards the reads in flight. A
+       second read without a write between would be a fault of its own,
+       with one frame's data in another frame, which the scoreboard fails
+       with or without the mutant. The held-prefetch cases break the timing
+       of cell reuse in the two ways we found, a next head taken while a
+       frame is read behind its writer, and a read ahead of the writer.
+       Neither shows this mutant, and the second failed on the RTL before
+       the arbiter fix.
+
+       A monitor in a local copy of the bank counted reads of a cell whose
+       last access was a read. The twelve runs made 66,216 reads in the
+       four banks and none of them. With the mutant on in that copy the
+       twelve runs pass with the same cycle counts. It changed the cell in
+       15,608 of the 16,583 reads of bank 0, and every such cell was
+       written again before its next read.
    * - ``dtm_ingress.sv``: bit 9 of the ingress abort count held at 0
        (mutant 91)
      - survives, and no bench can catch it. The configuration block adds up

@@ -72,6 +72,12 @@ module dtm_tb_egress
       known = 0;
       return;
     end
+
+    // A first beat offered before the ports closed stays until the framer
+    // takes it, so its frame leaves although this flush has voided it.
+    if (f.state == FS_VOID && f.flush_epoch == reset_epoch && offered_before_close())
+      f.state = FS_SENT;
+
     check(name, f.state == FS_INGRESS || f.state == FS_SENT,
           $sformatf("wl %0d: frame %0d leaves in state %0d (4 left before, 5 flushed, 6 bad length)",
                     WL, serial, f.state));

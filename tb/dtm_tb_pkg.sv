@@ -188,6 +188,7 @@ package dtm_tb_pkg;
     real time_in;
     real time_out;
     int epoch;
+    int flush_epoch;
     bit probe;
     bit counted;
     bit outstanding;
@@ -363,8 +364,10 @@ package dtm_tb_pkg;
   // Void every frame that has not started to leave: the flush discards it.
   function automatic void flush_datapath();
     foreach (frames[serial]) begin
-      if (frames[serial].state == FS_INGRESS || frames[serial].state == FS_SENT)
+      if (frames[serial].state == FS_INGRESS || frames[serial].state == FS_SENT) begin
         frames[serial].state = FS_VOID;
+        frames[serial].flush_epoch = reset_epoch;
+      end
     end
     read_queue.delete();
   endfunction

@@ -367,6 +367,7 @@ module dtm_tb_tests
     f.wl = -1;
     f.beats_in = 0;
     f.epoch = reset_epoch;
+    f.flush_epoch = 0;
     f.probe = 0;
     f.counted = 0;
     f.outstanding = 0;
