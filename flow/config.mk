@@ -99,6 +99,11 @@ export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # routing: clock layers and rule, then repair on global-route parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
+# Run 019's global route ended its 30 extra passes with an overflow of 2 on
+# M6 in two gcells between the payload macros (x 147 to 152 um, y 35 to 54
+# um), where the same netlist had routed with none before. Twenty more passes
+# may clear it, and an overflow of that size is left to detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Detailed routing runs to the end. With 8 threads it peaked at 43 GB of the
 # machine's 47 GB in run 013, so it gets 6. The kit has no antenna rules.
