@@ -42,15 +42,17 @@ CI_CORES = $(shell cores=$$(( $$(nproc) - $(FLOW_CORES) )); echo $$(( cores > 0 
 ci:
 	SIGNOFF_CORES=$(CI_CORES) scripts/ci.sh lint model bench bench-depths mutants coverage four-state four-state-bad -- flow-ci
 
-# From a clean checkout to GDS, then the sign-off command and every own script.
-# It takes hours and runs outside CI.
+# From a clean checkout to GDS, then the sign-off command beside every own
+# script. It takes hours and runs outside CI.
 signoff:
-	STEP_LOGS=$(BUILD)/signoff_steps STEP_LABEL=signoff scripts/ci.sh \
-	  flow-final signoff-full check-final four-state four-state-bad scan-shift scan-shift-bad \
+	STEP_LOGS=$(BUILD)/signoff_steps STEP_LABEL=signoff scripts/ci.sh flow-final
+	STEP_LOGS=$(BUILD)/signoff_steps STEP_LABEL=signoff scripts/ci.sh signoff-full -- \
+	  check-final four-state four-state-bad scan-shift scan-shift-bad \
 	  clock-skew clock-skew-bad views views-check views-check-bad
 
+# The whole run writes its figures to runs/signoff.csv.
 signoff-full:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full
 
 include flow/flow.mk
 include scripts/bench_depths.mk
