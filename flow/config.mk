@@ -101,8 +101,9 @@ export WATERTON_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 # Run 019's global route ended its 30 extra passes with an overflow of 2 on
 # M6 in two gcells between the payload macros (x 147 to 152 um, y 35 to 54
-# um), where the same netlist had routed with none before. Twenty more passes
-# may clear it, and an overflow of that size is left to detailed routing.
+# um), where the same netlist had routed with none before, with both corners
+# loaded. With up to 50 passes it cleared after 31. An overflow of that size
+# would be left to detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Detailed routing runs to the end. With 8 threads it peaked at 43 GB of the

@@ -33,7 +33,7 @@ define run-stage
 	@mkdir -p $(FLOW_STAMPS)
 	@digest=$$($(STAMP) $(2) --manifest $(FLOW_STAMPS)/$(1).inputs.new) || exit 1; \
 	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
-	  echo "flow $(1): inputs unchanged"; \
+	  echo "flow $(1): inputs unchanged"; mv $(FLOW_STAMPS)/$(1).inputs.new $(FLOW_STAMPS)/$(1).inputs; \
 	else \
 	  if [ -f $(FLOW_STAMPS)/$(1).inputs ]; then \
 	    echo "flow $(1): inputs changed"; diff $(FLOW_STAMPS)/$(1).inputs $(FLOW_STAMPS)/$(1).inputs.new | cut -c1-200 | head -20; \
