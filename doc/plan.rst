@@ -683,13 +683,14 @@ first timing three times slower and setup repair did not finish (run 014).
 After global routing the stage repairs setup and hold at SS, and then a
 session with the FF libraries alone (``flow/scripts/hold_fast.tcl``) repairs
 hold at FF with a 10 ps margin, half the SS one, since FF delays are about
-half. Run 018's global-route database had +20.0 ps of hold at SS and -36.8 ps
-at FF, on synchronizer stages and scan links whose clock-to-output shrinks more
-than the skew between their leaves. With both corners in one session the
-divided clocks take their SS latency up to the divider at FF as well, and
-repair then saw 14,811 hold misses down to -197.9 ps (run 019's first start),
-so the corners stay apart. Hold is repaired with ``scan_en`` free, so shift
-paths get their buffers in the same pass. After detailed routing,
+half. Run 018's global-route database, repaired to +20.0 ps of hold at SS,
+had -44.9 ps at FF with 1,419 endpoints missing, on scan links,
+synchronizer stages and SRAM inputs. With both corners in one session the divided clocks take their SS
+latency up to the divider at FF as well, and hold repair after global routing
+then found 14,811 endpoints under its margin, against 656 with SS alone
+(run 019's first and third starts), so the corners stay apart. Hold is
+repaired with ``scan_en`` free, so shift paths get their buffers in the same
+pass. After detailed routing,
 ``flow/scripts/eco.tcl`` extracts the layout and times it at SS and then at
 FF. Where anything misses it repairs with a 5 ps hold margin, legalizes,
 removes the wires of every net whose pins changed or moved and routes them

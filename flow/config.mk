@@ -72,11 +72,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 # Hold at FF is repaired after global routing in a session of its own with
-# the FF libraries alone (flow/scripts/hold_fast.tcl). Run 018's global-route
-# database had hold +20.0 ps at SS and -36.8 ps at FF timed so. With both
-# corners loaded in the global-route stage, the divided clocks took their SS
-# latency up to the divider at FF too, and repair saw 14,811 hold misses down
-# to -197.9 ps (run 019's first start).
+# the FF libraries alone (flow/scripts/hold_fast.tcl). Timed so, run 018's
+# global-route database had hold -44.9 ps at FF with 1,419 endpoints missing,
+# after repair to +20.0 ps at SS. With both corners loaded, the divided clocks
+# take their SS latency up to the divider at FF as well, and repair after
+# global routing found 14,811 endpoints under its margin against 656 with SS
+# alone (run 019's first and third starts).
 export HOLD_FAST_MARGIN = 10
 # After detailed routing the parasitics are extracted, so the ECO keeps only
 # a small hold margin at each corner.
