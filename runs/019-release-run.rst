@@ -43,3 +43,73 @@ and the second start's global route ended::
 
   M6             1003378        213935           21.32%             1 /  0 /  2
   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Flow
+----
+
+Synthesis, floorplan, placement and the tree are those of run 018 (same
+netlist, same stage results), and the third start took them over unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - global routing and repair at SS
+     - 71 min
+     - pin access 353 s; router 1,166 s, overflow cleared after 31 extra
+       passes; slew and capacitance repair 1,355 s (858 nets, 1,940
+       buffers); setup +0.8 ps and hold +20.0 ps (1,508 buffers) in 1,255 s
+   * - hold at FF (``hold_fast.tcl``)
+     - 8 min
+     - -77.7 ps and 1,626 endpoints before; 6,416 buffers, then 187 more in
+       a second round; 6 endpoints left, worst -39.3 ps, on the
+       global-route estimate
+
+Clock trees after global routing
+--------------------------------
+
+Before hold repair at SS, the worst hold after global routing was -190.4 ps
+on ``g_wl[0].u_queue.u_wr_sync.stage[0]``, a crossing from ``clk_800`` that
+the repair after the tree had left at +20 ps. The same path, timed on the
+tree's placement estimate (``4_cts.odb``) and on the global route
+(``5_1_grt_slow.odb``, after repair), shows where the clock went. The capture
+side, ``clk_200``, from the root mux (cap fF, slew ps, delay ps, time ps)::
+
+  placement:
+    8.9   12.4   22.0  300.4 ^ u_clocks_u_mux_slow_u_mux_trunk19372/Y (BUFx16f_ASAP7_75t_SL)
+    7.1   16.0   39.3  339.8 ^ clkbuf_0_clk_slow/Y (BUFx12_ASAP7_75t_SL)
+    7.4   15.3   33.4  373.2 ^ clkbuf_1_1_0_clk_slow/Y (BUFx12_ASAP7_75t_SL)
+   15.8   22.3   40.4  525.3 ^ crossing_leaf19449/Y (BUFx12_ASAP7_75t_L)
+          58.2   17.4  542.8 ^ g_wl[0].u_queue.u_wr_sync.stage[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  global route:
+   27.2   15.8   22.5  265.5 ^ u_clocks_u_mux_slow_u_mux_trunk19372/Y (BUFx16f_ASAP7_75t_SL)
+   28.3   29.2   76.6  342.1 ^ clkbuf_0_clk_slow/Y (BUFx12_ASAP7_75t_SL)
+    8.9   24.2   79.1  421.2 ^ clkbuf_1_1_0_clk_slow/Y (BUFx12_ASAP7_75t_SL)
+   34.4   20.3   52.4  584.2 ^ crossing_leaf19449/Y (BUFx12_ASAP7_75t_L)
+         296.0   98.5  682.7 ^ g_wl[0].u_queue.u_wr_sync.stage[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The first nets of the ``clk_200`` tree and the crossing leaf carry two to four
+times the capacitance of their placement estimate, so the global router took
+long detours on them, and the flop sees a clock slew of 296 ps. The
+``clk_800`` side of the same path came out 77 ps earlier than estimated. Both
+sessions read the platform's layer resistance and capacitance, not the tree's
+own clock estimate, so the figures compare the two parasitics and not the
+flow's insertion figures. Mean register clock arrival at SS, with the 5% late
+derate, on the global route: ``clk_800`` 426.1, ``clk_400`` 592.2, ``clk_200``
+610.5 ps. The divided trees are thus about 90 ps later on the global route
+than the tree stage's estimate (475.3 and 473.3 ps without derate), while
+``clk_800`` is not. Repair after global routing fixed hold on these paths with
+buffers (1,508 at SS), so timing no longer shows it, but the clock slew and the
+domain insertion do. The global router needed 31 extra passes in this run
+against 14 in run 018. We have not checked how much of the detour comes
+from the clock rule, which now gives 387 nets above the leaves double
+spacing, or from the clock layers M4 to M7.
+
+Not yet run
+-----------
+
+At the time of this record the run was in detailed routing. Detailed
+routing, the post-route ECO, fill, GDS, the sign-off run, the own scripts on
+the routed database and the views follow.
