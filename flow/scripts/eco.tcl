@@ -26,10 +26,10 @@ proc eco_extract {} {
   read_spef $::env(ECO_SPEF)
 }
 
-# Setup, slew and capacitance count at SS, as sign-off judges them there; FF
-# is judged on hold. Run 013's database read here as sign-off read it: at SS
-# setup -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at FF
-# hold -202.2 ps.
+# Setup counts at SS; hold, slew and capacitance at both corners, as sign-off
+# judges them. Run 013's database read here as sign-off read it: at SS setup
+# -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at FF hold
+# -202.2 ps.
 proc eco_report {label corner} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -37,10 +37,11 @@ proc eco_report {label corner} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: %s at %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $label $corner $setup $hold $slew $capacitance]
-  if {$corner eq "slow"} {
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+  set misses [expr {$hold < 0 || $slew > 0 || $capacitance > 0}]
+  if {$corner eq "slow" && $setup < 0} {
+    set misses 1
   }
-  return [expr {$hold < 0}]
+  return $misses
 }
 
 eco_extract
@@ -70,8 +71,8 @@ remove_fillers
 global_route -start_incremental
 set before [eco_net_signatures]
 
+repair_design -slew_margin 10 -cap_margin 10
 if {$corner eq "slow"} {
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
