@@ -111,4 +111,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # machine's 47 GB in run 013, so it gets 6. The kit has no antenna rules.
 export ROUTE_CORES = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report: net names apart from instance names in the netlist
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_names.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl

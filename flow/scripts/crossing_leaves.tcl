@@ -356,7 +356,7 @@ proc waterton_crossing_leaves {{scene slow}} {
       }
       set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-        -location [lmap value $centre {expr {$value / double($units)}}] -buffer_name crossing_leaf -net_name crossing_leaf]
+        -location [lmap value $centre {expr {$value / double($units)}}] -buffer_name crossing_leaf -net_name crossing_leaf_net]
       set input [get_pins -of_objects $buffer -filter "direction == input"]
       est::estimate_parasitic_net [$input net]
       est::estimate_parasitic_net [[lindex $pins 0] net]
