@@ -107,9 +107,50 @@ against 14 in run 018. We have not checked how much of the detour comes
 from the clock rule, which now gives 387 nets above the leaves double
 spacing, or from the clock layers M4 to M7.
 
-Not yet run
------------
+Detailed routing and the ECO
+----------------------------
 
-At the time of this record the run was in detailed routing. Detailed
-routing, the post-route ECO, fill, GDS, the sign-off run, the own scripts on
-the routed database and the views follow.
+Detailed routing converged in seven passes on 6 threads, in 80 minutes, with
+21.1 GB at most::
+
+  40348, 5607, 3654, 47, 6, 6, 0
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 1020360 um.
+
+With double spacing alone on the clock nets above the leaves, no Rect Only
+marker came up (run 018 stalled at 469 violations with them). The ECO's first
+session, at SS on the extracted layout, read::
+
+  eco: routed at slow, setup 25.3 ps, hold 24.0 ps, 189 slew and 0 capacitance misses
+
+so timing at SS held from global routing to the routed layout, with setup 24
+ps better. Repair then buffered 207 nets (108 buffers) for slew and removed
+the wires of 536 nets. The router's track assignment took every wire of the
+block again (532,941 vertical wires), and 10 minutes into its first pass the
+session ended with a segmentation fault, so ``make signoff`` stopped at the
+ECO stage::
+
+  [INFO DRT-0195] Start 0th optimizati
+  Segmentation fault
+  make[1]: *** [flow/flow.mk:114: flow-eco] Error 139
+
+The cause is not known. The ECO stage in the flow works where nothing misses
+and fails where it must route. The sign-off run below is therefore on the
+detailed router's own database (``5_route_drt.odb``, identical to
+``5_route.odb`` before the ECO), taken through fill, the final report and the
+GDS by the ORFS targets directly, in a second clone. It is not ``make
+signoff`` in one piece.
+
+The first final netlist held nets named like buffers (``crossing_leaf19637``
+as a net and as an instance), because ``crossing_leaves.tcl`` named the leaf
+nets and buffers from one counter. Verilog keeps both in one name space, so
+Icarus refused it in ``make scan-shift`` and Yosys in the sign-off run's
+netlist step::
+
+  ERROR: Cannot add cell `\crossing_leaf19376' because a signal with the same name was already created
+
+That run was stopped. The crossing-leaf nets now get a name of their own, and
+a hook before the final report (``flow/scripts/final_names.tcl``) renames any
+net named like an instance. The final report, the GDS and the whole sign-off
+run were then done again at commit 169047c, whose flow differs from the
+routed database's only in those two scripts.
