@@ -7,20 +7,24 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 013](runs/013-first-full-pass.png)
+![layout of run 019](runs/019-release-run.png)
 
-The layout above is run 013, routed, with fill: the payload row of eight
-256x128 macros along the south edge in facing pairs, the link and channel-map
-macros in the middle band, the four columns of queue macros east of them, and
-the egress engines in the east strip.
+The layout above is run 019, routed, with fill: standard cells in blue, the
+macros in red, the M7 supply straps in grey and the clock nets in orange. The
+payload row of eight 256x128 macros runs along the south edge in facing
+pairs, the link and channel-map macros stand in the middle band, the four
+columns of queue macros east of them, and the egress engines fill the east
+strip.
 
-The design is **not signed off**. The last sign-off run is still that of run
-013, which had no timing repair (SIGNOFF OPEN, 23 checks passed; routing,
-drc, lvs, slack, clocks and electrical open, each in `signoff/pending` with
-its figure). Run 018, `make signoff` from a clean checkout of commit
-521429e, was meant as the release run; it stopped in detailed routing
-(below), so release 1.0 is not cut yet and the views in `build/views` were
-last written from run 013.
+The design is **not signed off**. Release 1.0 is cut from run 019, the best
+routed database, whose sign-off run ended in SIGNOFF FAIL only because the
+rows for routing, DRC and LVS were still pending, which that run cleared: 22
+classes passed, and slack, clocks and electrical stay open with the figures
+below. `make signoff` did not finish in one piece. It ran from a clean clone
+through detailed routing, where the post-route ECO's own routing ended in a
+segmentation fault, and the final report, GDS, sign-off run, own scripts and
+views then ran on the detailed router's database at commit 169047c
+(`runs/019-release-run.rst`).
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -30,55 +34,60 @@ the falling-edge flops after the divider (386e612, hold -306 ps and port skew
 
 ## Targets and results
 
-Bench figures come from `make bench` on commit dfd4534; timing figures of
-runs 017 and 018 are the flow's own at SS on global-route parasitics, after
-repair; layout figures from the flow logs. Figures that rest on the SRAMs'
-typical-only models are estimates.
+Figures from run 019's sign-off run at commit 169047c, unless named
+otherwise. Figures that rest on the SRAMs' typical-only models are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, func | slack >= 0 | +1.3 ps after repair, global-route estimate | run 018, flow |
-| hold, SS, func with scan_en free | >= 0 | +20.0 ps after repair, global-route estimate | run 018, flow |
-| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | bench, workload run |
-| ingress rate | `ingress_rate_pct` >= 100 | 100 | bench, workload run |
-| first beat after entry | `first_beat_ns` <= 60 | 42.5 | bench, latency run |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 ps | 413 / 475 / 473 ps, placement estimate after the tree | run 018, flow |
-| skew per domain | <= 80 ps | 55 / 53 / 83 ps, placement estimate after the tree | run 018, flow |
-| die area | <= 64,000 um2 | 61,736 um2 (282.64 x 218.43 um) | run 018, floorplan |
-| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | run 018, synthesis |
+| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | sign-off, clocks |
+| port skew | within the kit's bound | passes | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | sign-off, electrical |
+| routing, DRC, LVS | clean | clean | sign-off |
+| static IR drop | 3% per rail | passes | sign-off, ir |
+| power, workload run | | 124.2 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 54.66% | `make check-final` |
+| die area | <= 64,000 um2 | 61,736 um2 | sign-off |
+| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | sign-off, bench |
+| ingress rate | `ingress_rate_pct` >= 100 | 100 | sign-off, bench |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | sign-off, bench |
+| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | synthesis of runs 018 and 019 |
 
 Timing is flat: the block is one level, so sign-off times it whole, and no
 abstract or budget stands between levels.
 
 ## Status
 
-Closed since run 013: repair after the tree and after global routing, at
-the slow corner alone (runs 014 and 017); the divider's early outputs (now
-through falling-edge flops) and the `align` port register; the clock row at
-the registers' centroid and the clock nets on M4 to M7 with the upper tree at
-double width and spacing; the crossing-leaf hook in the flow; queue channels
-sized from their pins; Liberty arcs for every divided-clock port with a check
-against the flat block; the plan's size table; the bench at `SKID_DEPTH` 2,
-4 and 8.
+Closed in run 019: detailed routing to zero violations in seven passes, with
+the clock rule cut to double spacing (the double width of run 018 is no legal
+wire width on M4 to M7); DRC and LVS clean; setup at every corner; domain skew
+and every crossing pair within 80 ps; port skew; the bench, gate-level bench,
+equivalence, coverage and mutants in the same run.
 
-Open, each with its figure in `signoff/pending` until run 018's sign-off
-replaces it:
+Open, each in `signoff/pending` with its figure:
 
-* Insertion stays about 55 ps over the targets in every domain: the divided
-  trees come out of the builder about one level (29 ps) too deep, and
-  clk_800 then lands 70 ps ahead of them (`doc/plan.rst`, runs 014 and 017).
-* Run 018 did not finish detailed routing in this session: 47,154
-  violations after the first pass, 469 after the sixteenth, then 708. 480 of
-  the 482 markers of the fifteenth pass are Rect Only on M4 and M5, all on
-  the 106 clock nets above the leaves, whose double-width rule makes
-  non-rectangular shapes on those rect-only layers (runs/018). Next: double
-  width on M6 and M7 only. So the whole sign-off run, routed skew, the
-  crossing pairs on the routed database and the views of the release are
-  still to come, and `make signoff` has not finished in one piece.
+* Hold misses on up to 13 endpoints (worst -33.7 ps at FF into an SRAM's
+  write data) and slew on 189 pins. The post-route ECO stage
+  (`flow/scripts/eco.tcl`) found them, but its incremental routing took the
+  whole block again and ended in a segmentation fault.
+* Clock slew up to 242 ps on 22 crossing-leaf flops, whose nets detoured in
+  global routing.
+* Insertion is now 92 to 98 ps early: the tree stage's estimate (413, 475 and
+  473 ps) lies about 150 ps above the routed figure, and the roots were
+  trimmed to the estimate. Three tree changes did not bring the estimate to
+  the targets (runs 014, 018 and 020).
+* Utilization 54.66% against 53% +/- 1, from the hold and slew buffers.
+* `make clock-skew-bad` could not build its failing case on this database:
+  legalizing the added late flop failed (DPL-0036), so that check's failing
+  case did not run.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
-  (payload read arbitration, run 015). The resets run fails at seed 7 at
-  every depth (not yet looked into). Mutant survivors: `write_q` stuck at 1
-  in bank 0 and bit 9 of the ingress abort count, which reaches no port
+  (payload read arbitration, run 015). Mutant survivors that no zero-delay
+  simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
+  bank 0, and bit 9 of the ingress abort count, which reaches no port
   (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
@@ -96,7 +105,7 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths, mutants, coverage, the four-state check and its failing case, and beside them the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole `signoff run`, and every own script below with its failing cases, then the hand-off views and their check |
+| `make signoff` | from a clean checkout: the flow to GDS, then the whole `signoff run` (recording `runs/signoff.csv`) beside every own script below with its failing cases, the hand-off views and their check |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
 | `make flow-final` | the flow to GDS, each stage rerun only when the content of what it reads changed |
