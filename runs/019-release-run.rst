@@ -154,3 +154,97 @@ a hook before the final report (``flow/scripts/final_names.tcl``) renames any
 net named like an instance. The final report, the GDS and the whole sign-off
 run were then done again at commit 169047c, whose flow differs from the
 routed database's only in those two scripts.
+
+Sign-off
+--------
+
+``signoff run signoff/waterton_dtm.toml --record`` on that database, 22
+minutes::
+
+  FAIL  lvs          7 of 8 items passed, 406 s
+          fail pending/*: nothing fails under the pending row waterton_dtm:lvs: remove the row
+  OPEN  electrical   0 of 13 items passed, 474 s
+          fail slew/func/SS: 189 pins over; worst place14114/A 0.4055 ns (at most 0.32), place14110/A 0.4027 ns (at most 0.32)
+          fail capacitance/func/SS: 1 pins over; worst _157548_/Y 23.27 fF (at most 23.04)
+  OPEN  slack        31 of 36 items passed, 484 s
+          fail hold/func/TT: -0.009599 ns (at least 0), u_payload.g_bank[3].u_bank.data_q[49]$_DFFE_PP_/QN to u_payload.g_bank[3].u_bank.u_low.u_macro/wd_in[49]; 2 of 38247 endpoints miss
+          fail hold/func/FF: -0.033716 ns (at least 0), u_payload.g_bank[3].u_bank.data_q[49]$_DFFE_PP_/QN to u_payload.g_bank[3].u_bank.u_low.u_macro/wd_in[49]; 7 of 38247 endpoints miss
+          fail hold/shift/SS: -0.008498 ns (at least 0), u_batch_fifo.wr_ptr[2]$_SDFFE_PP0P_/QN to u_batch_fifo.wr_ptr_seen[2]$_DFF_P_/D; 2 of 56503 endpoints miss
+          fail hold/shift/FF: -0.033716 ns (at least 0), ...; 13 of 56503 endpoints miss
+  PASS  gatesim      24 of 24 items passed, 649 s
+  FAIL  drc          3 of 4 items passed, 975 s
+          fail pending/*: nothing fails under the pending row waterton_dtm:drc: remove the row
+  FAIL  routing      6 of 7 items passed, 1068 s
+          fail pending/*: nothing fails under the pending row waterton_dtm:routing: remove the row
+  OPEN  clocks       14 of 16 items passed, 1306 s
+          fail slew/func/TT: 242.13 ps (at most 60), g_wl[0].u_queue.rd_gray[1]$_SDFFE_PP0P_/CLK; 22 of 18266 pins over
+  SIGNOFF FAIL waterton_dtm (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC and LVS fail only on their pending rows, which the run showed to
+be clear, so those rows are gone. Setup is met at every corner (+25.3 ps).
+The worst hold miss is an SRAM write-data pin whose typical-only model asks
+for 50 ps of hold, and the ECO that would have buffered it is the one that
+crashed. The clock slew misses are the crossing-leaf flops whose nets detoured
+in global routing (above).
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make check-final``
+     - fails utilization only: 54.66% against 53% +/- 1; chains, pins,
+       macros, channels and the SLVT share (5.1%) pass
+   * - ``make four-state``, ``four-state-bad``
+     - pass; the failing case fails
+   * - ``make scan-shift``, ``scan-shift-bad``
+     - pass, 16 chains and 18,260 scan flops; both failing cases fail
+   * - ``make clock-skew``
+     - fails insertion alone (below); domain skew and crossing pairs pass
+   * - ``make clock-skew-bad``
+     - could not build its case: legalizing the added late flop failed
+       (DPL-0036) at this utilization, so the failing case did not run
+   * - ``make views``, ``views-check``, ``views-check-bad``
+     - pass: 2,079 port checks of the models against the flat block, within
+       0.3 ps at SS and 0.1 ps at FF; the failing case fails
+
+``make clock-skew`` at SS on the extracted layout::
+
+  domain   kind     count     mean      min      max   skew   max dev
+  clk_800  flop      4429    257.8    245.2    290.7   45.5      32.9
+  clk_400  flop     10039    335.5    312.5    347.0   34.5      23.0
+  clk_200  flop      3794    321.9    294.7    333.9   39.2      27.2
+
+  launch   capture    pairs      min      max     mean
+  clk_800  clk_400      210     31.8     73.5     53.1
+  clk_800  clk_200      912      8.3     60.9     37.2
+  clk_400  clk_800      585    -77.5    -23.8    -55.5
+  clk_400  clk_200    18472    -30.7     -2.5    -13.3
+  clk_200  clk_800       77    -60.9    -15.9    -41.0
+  clk_200  clk_400   110664    -19.8     43.2      9.1
+
+  FAIL clk_800 mean insertion 257.8 ps, target 350.0 +/- 40.0
+  FAIL clk_400 mean insertion 335.5 ps, target 420.0 +/- 40.0
+  FAIL clk_200 mean insertion 321.9 ps, target 420.0 +/- 40.0
+
+Worst crossing pairs (all -77.5 ps, clk_400 into clk_800)::
+
+  u_batch_fifo.storage[0][16]$_DFFE_PP_ -> u_links.batch_q[16]$_DFFE_PP_
+  u_batch_fifo.storage[0][17]$_DFFE_PP_ -> u_links.batch_q[17]$_DFFE_PP_
+
+The routed skew is below the tree stage's estimate (54.6, 53.1 and 83.3 ps),
+and so is the insertion, by about 150 ps: the tree was estimated with the M5
+and M4 figures of the platform and trimmed to it, while the routed tree is
+faster. Skew after the tree and after routing now agree within the 80 ps
+budget, but the estimate does not give the insertion, so the trims that aim
+at 350 and 420 ps overshoot.
+
+Not checked
+-----------
+
+The post-route ECO did not complete, so no database with its repairs exists.
+TT hold is not repaired by the flow. ``make signoff`` did not run in one
+piece (Starts, above).

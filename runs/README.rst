@@ -171,3 +171,19 @@ is an estimate.
      - 0 (global route)
      - 708 (router, seventeenth pass, still running)
      - 14,585
+   * - `019 <019-release-run.rst>`_
+     - routed to GDS; sign-off run and views on the detailed router's database
+     - +25.3 (SS, sign-off)
+     - 0
+     - -33.7 (FF, sign-off, 13 endpoints)
+     - 0 (global route, after 31 extra passes)
+     - 0 (router); sign-off DRC and LVS clean
+     - 16,345 (sign-off's cell area, routed)
+   * - `020 <020-tree-buffer-trials.rst>`_
+     - clock tree trials on run 019's placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
