@@ -1,15 +1,11 @@
 Release 1.0
 ===========
 
-This note is a draft. The run meant as the release run (run 018) stopped in
-detailed routing, so the figures marked TBD(release run) are not there yet,
-and 1.0 is not cut.
-
 Release 1.0 hands Waterton-DTM over to chip integration as one hard block,
-``waterton_dtm``. The views come from run TBD(release run) at commit
-TBD(release run), and ``make views`` on that run's database rebuilds every
-one of them. How to connect and time the block is described in
-``integration.rst``.
+``waterton_dtm``, which is **not signed off**. The views come from run 019,
+the best routed database, at commit 169047c, and ``make views`` on that
+run's database rebuilds every one of them. How to connect and time the block
+is described in ``integration.rst``.
 
 Views
 -----
@@ -41,8 +37,10 @@ Views
 Sign-off
 --------
 
-The release run went through ``make signoff`` from a clean checkout, which
-ends in ``signoff run`` and the project's own scripts.
+Run 019 went through ``make signoff`` from a clean checkout up to detailed
+routing. The post-route ECO then ended in a segmentation fault of the router,
+and the final report, GDS, sign-off run, own scripts and views ran on the
+detailed router's database (``runs/019-release-run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -51,61 +49,61 @@ ends in ``signoff run`` and the project's own scripts.
      - result
      - figure
    * - ``signoff run``, verdict
-     - TBD(release run)
-     - TBD(release run)
-   * - setup, func, SS
-     - TBD(release run)
-     - TBD(release run)
-   * - hold, func, SS and FF
-     - TBD(release run)
-     - TBD(release run)
-   * - hold, shift, FF
-     - TBD(release run)
-     - TBD(release run)
-   * - port budgets and port skew
-     - TBD(release run)
-     - TBD(release run)
-   * - slew, capacitance, fanout
-     - TBD(release run)
-     - TBD(release run)
+     - SIGNOFF FAIL
+     - 22 classes passed; routing, DRC and LVS failed only on their pending
+       rows, since removed; slack, clocks and electrical open
+   * - setup, every mode and corner
+     - pass
+     - +25.3 ps at SS
+   * - hold, func and shift
+     - open
+     - -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints
+       at most
+   * - port skew
+     - pass
+     -
+   * - clock slew at the pins, TT
+     - open
+     - 242.1 ps on 22 of 18,266 pins, against 60
+   * - slew, capacitance
+     - open
+     - 189 pins over slew at SS (405.5 ps against 320), one over capacitance
    * - routing, DRC, LVS
-     - TBD(release run)
-     - TBD(release run)
+     - pass
+     - router at 0 violations; deck and LVS clean
    * - static IR drop per rail
-     - TBD(release run)
-     - TBD(release run)
-   * - insertion and skew per domain (``make clock-skew``)
-     - TBD(release run)
-     - TBD(release run)
-   * - skew of crossing flop pairs (``make clock-skew``)
-     - TBD(release run)
-     - TBD(release run)
+     - pass
+     - within 3% from the M7 pins
+   * - gate-level bench on the final netlist
+     - pass
+     - 24 of 24 items
+   * - insertion per domain (``make clock-skew``)
+     - fail
+     - 257.8 / 335.5 / 321.9 ps against 350 / 420 / 420 +/- 40 ps
+   * - skew per domain and of crossing flop pairs (``make clock-skew``)
+     - pass
+     - 45.5 / 34.5 / 39.2 ps; pairs -77.5 to 73.5 ps
+   * - floorplan and scan targets, routed (``make check-final``)
+     - fail
+     - utilization 54.66% against 53% +/- 1; every other target passes
    * - scan shift through 16 chains (``make scan-shift``)
-     - TBD(release run)
-     - TBD(release run)
+     - pass
+     - 18,260 scan flops
    * - four-state reset (``make four-state``)
-     - TBD(release run)
-     - TBD(release run)
+     - pass
+     -
    * - models against the flat block, SS and FF (``make views-check``)
-     - TBD(release run)
-     - TBD(release run)
+     - pass
+     - 2,079 port checks, within 0.3 ps
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure. On run 013,
-the last full run before this note was drafted, these were open:
-
-* setup (-37.6 ps) and hold (-306.3 ps in func at SS, -150.4 ps in shift at
-  FF), because that run had no timing repair,
-* insertion of 485 to 572 ps against 350 and 420 ps, skew of 115 to 185 ps
-  per domain and 1,179 crossing flop pairs over 80 ps, with the crossing-leaf
-  hook written but not yet in the flow,
-* port skew of ``align``, whose register sits on the divider's early branch,
-* slew and capacitance, and the routing, DRC and LVS of a detailed route
-  stopped after three passes.
-
-The items still open after the release run are TBD(release run).
+Each open item stands in ``signoff/pending`` with its figure and cause: hold
+on up to 13 endpoints, clock slew on 22 crossing-leaf flops, slew on 189
+pins and capacitance on one, the insertion (now early), and the routed
+utilization. The failing case of ``make clock-skew`` could not be built on
+this database.
 
 Known weaknesses
 ----------------
@@ -114,20 +112,27 @@ The block has no clock gates. Synthesis inferred 259 gates over about 16,000
 of the 19,600 flops, and behind them the tree builder left 300 to 400 ps of
 skew in each domain against 80 ps (run 010). Every
 enable is therefore a multiplexer in front of its flop. That took synthesis
-from 76,658 to 110,573 cells (run 011), and the routed block holds 112,641
-against a plan of about 50,000. Every flop is also clocked on every cycle,
+from 76,658 to 110,573 cells (run 011). With the later RTL batch synthesis
+gives 104,034 cells against a plan of about 50,000 (runs 018 and 019). Every flop is also clocked on every cycle,
 so the clock power is that of an ungated design. On the synthesized
 netlists, with ideal clocks and no wires, gating would take 32,239 cells and
 8.3 mW off the workload run at TT (66.1 against 57.8 mW, 8.0 mW of it in the
-clock network, run 016). The sign-off run gave 121.2 mW in all for the
-workload run on run 013.
+clock network, run 016). The sign-off run gave 124.2 mW in all for the
+workload run on run 019.
 
 The divided clocks start behind the divider, so clk_800 to clk_400 paths are
 hold-critical at FF and clk_400 to clk_800 paths setup-critical at SS, and
 the block's insertion carries the divider's delay. The boundary slack that a
-chip sees depends on the block meeting its insertion targets. With the
-insertion of run 013 the models report hold misses at the inputs against
-neighbours at the targets (``integration.rst``, Timing with the models).
+chip sees depends on the block meeting its insertion targets. Run 019's
+registers capture 92 to 98 ps before the targets, and against neighbours at
+the targets the SS models report hold misses down to -53.0 ps at
+``frame_tick`` and -37.4 ps at the egress (``integration.rst``, Timing with
+the models).
+
+The post-route ECO stage works only where nothing misses: its incremental
+routing took the whole block again and ended in a segmentation fault in run
+019, so the last hold and slew misses were not repaired. Hold is not
+repaired at TT by the flow.
 
 The Liberty models cover functional mode only, with scalar input checks at
 zero input slew, and they were read back by OpenSTA alone. Shift mode is
