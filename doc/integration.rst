@@ -1,15 +1,16 @@
 Integration
 ===========
 
-Waterton-DTM is handed over as one hard block, ``waterton_dtm``, of 282.312 by
-218.16 um, routed on M1 to M7, with its supply on M7 straps. The chip carries
+Waterton-DTM is handed over as one hard block, ``waterton_dtm``, of 282.636 by
+218.43 um, routed on M1 to M7, with its supply on M7 straps. The chip carries
 two of them, one per TWDM port. The block takes one functional clock,
 ``clk_800``, and makes clk_400 and clk_200 itself, so a neighbour that talks to
 a divided port must divide the same ``clk_800`` with the same ``align`` pulse.
 What is seen at the ports and registers is specified in ``interface.rst``,
 and the clocking and floorplan are derived in ``plan.rst``. Figures on this
-page come from run 013 (``runs/013-first-full-pass.rst``), which is not signed
-off, and ``make views`` and ``make views-check`` on its database.
+page come from run 019 (``runs/019-release-run.rst``), which is not signed
+off, and ``make views`` and ``make views-check`` on its database, unless
+another run is named.
 
 Clock connection
 ----------------
@@ -31,25 +32,25 @@ those neighbours are built to, measured from its pin to its registers:
      - measured skew, SS
    * - clk_800
      - 350 ps
-     - 484.8 ps
-     - 114.6 ps
+     - 257.8 ps
+     - 45.5 ps
    * - clk_400
      - 420 ps
-     - 571.7 ps
-     - 184.7 ps
+     - 335.5 ps
+     - 34.5 ps
    * - clk_200
      - 420 ps
-     - 546.9 ps
-     - 158.7 ps
+     - 321.9 ps
+     - 39.2 ps
 
-The measured figures are those of ``make clock-skew`` on run 013, so the
-block lands 127 to 152 ps later than its neighbours would. The Liberty models
+The measured figures are those of ``make clock-skew`` on run 019, so the
+block lands 92 to 98 ps earlier than its neighbours would. The Liberty models
 carry the measured insertion in every arc, so a chip timed with them sees the
 difference at the ports (see Timing with the models). Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_800`` are the
 earliest and latest nominal arrivals at clk_800 registers, as
-``write_timing_model`` finds them: 54.8 and 565.1 ps at SS and 36.2 and
-356.3 ps at FF (rising), where the early end is the divider. They are not
+``write_timing_model`` finds them: 60.7 and 388.7 ps at SS and 47.6 and
+269.4 ps at FF (rising), where the early end is the divider. They are not
 the figure to balance against, which is the mean in the table.
 
 The divided clocks need ``align``. The pulse is one ``clk_800`` cycle long
@@ -147,8 +148,8 @@ Power
 -----
 
 The block is fed on two nets, ``VDD`` and ``VSS``, over its M7 straps. There
-are 27 straps of each net, 0.544 um wide and running north to south from y
-2.151 to 216.009 um, in VDD and VSS pairs 0.4 um apart on a 10.8 um pitch. The
+are 27 straps of each net, 0.544 um wide and running north to south over the
+core, in VDD and VSS pairs 0.4 um apart on a 10.8 um pitch. The
 chip grid must reach them from M8. Below them the block has M5 and M6 stripes
 and M1 and M2 rails, and the SRAMs join the grid from M4 to M5.
 
@@ -157,9 +158,9 @@ from its M7 pins. The chip grid above the straps is a level of its own whose
 drop adds to the block's, so the chip's budget must leave the block its 3%
 and hold its own grid to the rest. The block's figure counts the logic's power from the bench's
 workload run and the SRAMs at 3 mW per 256x128, 1.5 mW per 256x32 and 1 mW
-per 64x64 (44 mW for the 24 macros). The sign-off run on run 013 passed its
-static IR check, with 121.2 mW of power in all, and the flow's own analysis
-found a drop of 0.94%.
+per 64x64 (44 mW for the 24 macros). The sign-off run on run 019 passed its
+static IR check, with 124.2 mW of power in all. The flow's own analysis
+found a drop of 0.94% on run 013.
 
 Pins
 ----
@@ -259,7 +260,8 @@ instance. A chip that uses the models must also note four things.
   ``read_liberty -max waterton_dtm_ss.lib``, ``read_liberty -min
   waterton_dtm_ss_min.lib``). An output arc has one delay per transition, and
   an output such as ``eg0_tvalid`` has an early path from its skid register
-  and a late one from the reset capture, 665 and 1,057 ps from the pin at SS.
+  and a late one from the reset capture, 665 and 1,057 ps from the pin at SS
+  on run 013.
 * Propagate ``clk_800``. With an ideal clock OpenSTA subtracts the clock tree
   path from every arc of the model.
 * Derate as usual. The delay arcs are nominal and take the chip's 5%, while
@@ -286,13 +288,13 @@ within 5 ps.
      - 0.3 ps
    * - FF
      - 2,079
-     - 0.2 ps
+     - 0.1 ps
 
 With the neighbours at their insertion targets and the uncertainty of the
-specification, the SS models give these worst boundary slacks on run 013.
-The hold misses at the inputs are the block's late insertion: its registers
-capture 127 to 152 ps later than the targets allow for, and the test inputs
-of the divided chains launch from clk_800 neighbours at 350 ps. The targets
+specification, the SS models give these worst boundary slacks on run 019.
+The hold misses are the block's early insertion: its registers launch 92 to
+98 ps earlier than the targets allow for, so its outputs change early at the
+neighbours, and its inputs are captured early. The targets
 are set at SS only, so the constraints give the neighbours the same
 insertion at FF, and the FF figures of ``make views-check`` at the budgets
 are not a chip-level result.
@@ -304,25 +306,25 @@ are not a chip-level result.
      - worst setup slack
      - worst hold slack
    * - ingress
-     - 869.9 ps (``in_tready``)
-     - -155.3 ps (``in_tdata[86]``)
+     - 923.0 ps (``in_tready``)
+     - -31.6 ps (``in_tdata[92]``)
    * - egress
-     - 1,935.9 ps (``eg5_tready``)
-     - -102.5 ps (``eg3_tready``)
+     - 1,836.2 ps (``eg5_tready``)
+     - -37.4 ps (``eg7_tready``)
    * - responses
-     - 2,209.7 ps (``rsp_tready``)
-     - -79.4 ps (``rsp_tready``)
+     - 2,086.3 ps (``rsp_tready``)
+     - -11.4 ps (``rsp_tready``)
    * - ``frame_tick``
-     - 2,645.4 ps
-     - -132.9 ps
+     - 2,559.8 ps
+     - -53.0 ps
    * - ``align``
-     - 295.3 ps
-     - 280.1 ps
+     - 468.8 ps
+     - 54.9 ps
    * - test ports, held
-     - 123.3 ps (``scan_out[6]``)
-     - -280.7 ps (``scan_in[6]``)
+     - 194.0 ps (``scan_out[13]``)
+     - 71.7 ps (``scan_in[0]``)
    * - resets
-     - 1,210.4 ps (``rst_200_n``)
+     - 1,208.3 ps (``rst_200_n``)
      - no hold relation
 
 Test mode
