@@ -292,9 +292,9 @@ within 5 ps.
 
 With the neighbours at their insertion targets and the uncertainty of the
 specification, the SS models give these worst boundary slacks on run 019.
-The hold misses are the block's early insertion: its registers launch 92 to
-98 ps earlier than the targets allow for, so its outputs change early at the
-neighbours, and its inputs are captured early. The targets
+The block's registers are clocked 92 to 98 ps earlier than the targets, which
+moves every boundary relation, and we have not traced the hold misses below
+to their paths. The targets
 are set at SS only, so the constraints give the neighbours the same
 insertion at FF, and the FF figures of ``make views-check`` at the budgets
 are not a chip-level result.

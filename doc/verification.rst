@@ -739,6 +739,13 @@ to change no port. The first four rows were killed before caf5530.
        ABORT_COUNT itself is tested at its port by ``ABORT_COUNT past 1,024
        and through resets`` (overlap run).
 
+The divided edges after ``align`` are checked by the align run (``+test=align
++seed=4``) with its four ``align:`` checks above. It passes on the RTL in
+``make bench`` and on the synthesized and the final netlist in the sign-off
+run's gate-level step, which runs every run without cell delays (run 019,
+``gatesim`` 24 of 24 items). Being zero-delay, that step shows the edges but
+not the hold of the falling-edge flops, which is timed by sign-off.
+
 Checks on the netlist and layout
 --------------------------------
 
