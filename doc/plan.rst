@@ -694,7 +694,10 @@ pass. After detailed routing,
 ``flow/scripts/eco.tcl`` extracts the layout and times it at SS and then at
 FF. Where anything misses it repairs with a 5 ps hold margin, legalizes,
 removes the wires of every net whose pins changed or moved and routes them
-again. With nothing to repair it passes the database on unchanged.
+again. With nothing to repair it passes the database on unchanged. In run
+019 it found 189 slew misses at SS and buffered them, but its routing took the
+whole block again and ended in a segmentation fault, so the stage does not
+yet complete a repair.
 
 Power and IR drop
 -----------------
