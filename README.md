@@ -108,7 +108,7 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make signoff` | from a clean checkout: the flow to GDS, then the whole `signoff run` (recording `runs/signoff.csv`) beside every own script below with its failing cases, the hand-off views and their check |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
-| `make flow-final` | the flow to GDS, each stage rerun only when the content of what it reads changed |
+| `make flow-final` | the flow to GDS, with FF hold repair after global routing and the post-route ECO as stages of their own; each stage reruns only when the content of what it reads changed, and its stamp lists what it hashed |
 | `make check-final` | the floorplan, channel, pin and scan targets on the routed database, utilization within one point of 53% |
 | `make clock-skew` | insertion and skew per domain and for every crossing flop pair; fails a domain mean more than 40 ps off its target |
 | `make scan-shift` | scan shift simulation through all 16 chains of the final netlist |
