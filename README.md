@@ -135,7 +135,8 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 the other steps on the rest. From an empty build of commit caf5530 with the
 grouped steps it ran in 963 s, about 16 minutes (`ci: 8 passed, 0 failed`),
 with other jobs on the machine. A clean clone of commit cd796d8, with the
-bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`).
+bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`), and a clean
+clone of commit 2b79541 in 682 s (`ci: 9 passed, 0 failed`).
 
 ## Layout of the repository
 
