@@ -366,19 +366,21 @@ run 013's netlist):
      - 277 ps
      - 441 to 471 ps
 
-A level of the tree costs about 29 ps. To land within the 40 ps tolerance of
-420 ps after the trims, the divided trees must come out of the builder at no
-more than 460 ps, and ``clk_800`` then lands 70 ps ahead of the later of them,
-within 40 ps of 350 ps only if that is 460 ps or less. With seven levels the
-divided trees reach 441 to 471 ps, so the slower ``clk_200`` tree is about 10
-ps too deep, and clusters of 40 or 50 sinks did not take off a level (439 to
-469 ps and 429 to 464 ps in the trials). After the tree the flow trims each root by BUFx12 stages
+A level of the tree costs about 29 ps in the estimate. The trims can only add
+delay, so each tree must come out of the builder no later than its aim below;
+with seven levels the divided trees reach 441 to 471 ps in the estimate, and
+clusters of 40 or 50 sinks did not take off a level (439 to 469 ps and 429 to
+464 ps in the trials). After the tree the flow trims each root by BUFx12 stages
 next to its mux, one at a time until the domain mean is within half a stage of
-its aim: the divided means are matched to the later of the two, and
-``clk_800`` lands 70 ps ahead of them. The trims are the only balancing, so a
-tree that comes out deeper than these figures shows at once as a domain that
-misses its target. ``make clock-skew`` fails a domain whose mean is more than
-40 ps off its target. The chip's tree is balanced to the stated insertion, so
+its aim. The aim is the target plus what the placement estimate of the tree
+runs ahead of the routed tree: run 019 read 406.3, 475.4 and 472.7 ps after its
+root delays and 257.8, 335.5 and 321.9 ps on its routed database (``make
+clock-skew`` at SS), so the aims are 350 + 148.5, 420 + 139.9 and 420 + 150.8
+ps. Run 019 still matched the divided means to the later of the two and set
+``clk_800`` 70 ps ahead of them, and every domain came out 85 to 98 ps early.
+The trims are the only balancing, so a tree that comes out deeper than its aim
+shows at once as a domain that misses its target. ``make clock-skew`` fails a
+domain whose mean is more than 40 ps off its target. The chip's tree is balanced to the stated insertion, so
 that error shows as skew at every port register, and it gets half of the 80 ps
 budget.
 
@@ -661,9 +663,10 @@ database.
 The core is sized from the synthesized netlist, with each flop counted as its
 scan twin, the estimated tap cells and the macros, for 53% at 1.3 to 1. The
 tree, placement repair and timing repair add standard cells inside the fixed
-outline (5.8% of their area in run 013, which had no timing repair), so the
-sizing allows 7% for them and the routed block must land within one point of
-53%. The die is the core with a margin of eight rows and must stay within
+outline: 5.8% of their area in run 013, which had no timing repair, and 14%
+in run 019 (16,478 um2 routed against 14,469 um2 in the netlist), whose core
+was sized for 7% and came out at 54.66%. The sizing now allows 14%, and the
+routed block must land within one point of 53%. The die is the core with a margin of eight rows and must stay within
 64,000 um2.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes

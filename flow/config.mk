@@ -106,6 +106,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 # loaded. With up to 50 passes it cleared after 31. An overflow of that size
 # would be left to detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Slew and capacitance are repaired with margins. Repaired on global-route
+# parasitics without one, run 019's routed block read 189 pins over the 320
+# ps slew limit at SS, up to 405.5 ps, and one over its capacitance limit: the
+# extracted wires came out up to 27% slower than the global router's estimate.
+# The post-route ECO repairs what remains.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Detailed routing runs to the end. With 8 threads it peaked at 43 GB of the
 # machine's 47 GB in run 013, so it gets 6. The kit has no antenna rules.

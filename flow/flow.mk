@@ -81,7 +81,7 @@ flow-grt-fast: flow-grt
 	  cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_slow.odb && cp $(FLOW_STAMPS)/grt $(FLOW_STAMPS)/grt.kept; \
 	fi
 	@digest=$$($(STAMP) --name FAST_LIB_FILES --name WATERTON_SDC --name HOLD_FAST_MARGIN --name DONT_USE_CELLS \
-	  --file flow/scripts/hold_fast.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/grt) || exit 1; \
+	  --file flow/scripts/hold_fast.tcl --file flow/scripts/hold_last.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/grt) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/grt-fast 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow grt-fast: inputs unchanged"; \
 	else \
@@ -98,16 +98,18 @@ ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
 flow-route: flow-grt-fast
 	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt-fast,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-# Post-route ECO on extracted parasitics, at SS and then at FF, each in a
-# session of its own. It reads the detailed router's database, kept as
-# 5_route_drt.odb for each new route, and writes 5_route.odb, unchanged where
-# nothing misses.
+# Post-route ECO on extracted parasitics: repair at SS and then at FF, each
+# in a session of its own, and detailed routing once after both. It reads the
+# detailed router's database, kept as 5_route_drt.odb for each new route, and
+# writes 5_route.odb, a copy of it where nothing misses.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
-eco-pass = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
-  ECO_SPEF=$(ECO_RESULTS)/$(1).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_$(1)_drc.rpt \
-  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_eco_$(1).log flow/scripts/eco.tcl > /dev/null && \
-  grep "^eco:" $(ECO_LOGS)/5_4_eco_$(1).log
+# Arguments: corner, database read, database written after a repair, log name, script.
+eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+  ECO_SPEF=$(ECO_RESULTS)/$(4).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
+  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_$(4).log $(5) > /dev/null && \
+  grep "^eco:" $(ECO_LOGS)/5_4_$(4).log
+eco-repair = $(call eco-session,$(1),$(2),$(3),eco_$(1),flow/scripts/eco.tcl)
 flow-eco: flow-route
 	@mkdir -p $(ECO_RESULTS)
 	@if [ ! -f $(FLOW_RESULTS)/5_route_drt.odb ] || ! cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; then \
@@ -115,13 +117,22 @@ flow-eco: flow-route
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
 	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES \
-	  --file flow/scripts/eco.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
+	  --file flow/scripts/eco.tcl --file flow/scripts/eco_common.tcl --file flow/scripts/eco_route.tcl --file flow/scripts/hold_last.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow eco: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/eco && \
-	  $(call eco-pass,slow,$(FLOW_RESULTS)/5_route_drt.odb,$(ECO_RESULTS)/5_4_eco_slow.odb) && \
-	  $(call eco-pass,fast,$(ECO_RESULTS)/5_4_eco_slow.odb,$(FLOW_RESULTS)/5_route.odb) && \
+	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_eco_*.odb && \
+	  database=$(FLOW_RESULTS)/5_route_drt.odb && \
+	  for corner in slow fast; do \
+	    repaired=$(ECO_RESULTS)/5_4_eco_$$corner.odb; \
+	    $(call eco-repair,$$corner,$$database,$$repaired) || exit 1; \
+	    if [ -f $$repaired ]; then database=$$repaired; fi; \
+	  done && \
+	  if [ "$$database" = "$(FLOW_RESULTS)/5_route_drt.odb" ]; then \
+	    cp $$database $(FLOW_RESULTS)/5_route.odb; \
+	  else \
+	    $(call eco-session,slow,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route,flow/scripts/eco_route.tcl) || exit 1; \
+	  fi && \
 	  echo "$$digest" > $(FLOW_STAMPS)/eco; \
 	fi
 

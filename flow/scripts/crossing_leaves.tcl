@@ -37,15 +37,29 @@ namespace eval crossing_leaves {
   }
 
   # Where the buffer stands for each level: the flops' centre on the leaf
-  # net, else beside the tree buffer that it taps around, so that the tapped
-  # net gains a pin but almost no wire
+  # net, else on the way from there to the tree buffer that it taps around,
+  # at most the reach below from the centre. Standing beside the tree buffer,
+  # buffers up to 50 um from their flops drove that wire alone, and 22 flops
+  # read up to 242 ps of clock slew at TT after routing (run 019). Now the
+  # tree buffer drives most of the way, and the own buffer's net stays short.
+  variable output_reach 10.0
   proc locations {nets centre} {
+    variable output_reach
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$output_reach * $units}]
+    lassign $centre centre_x centre_y
     set found [list $centre]
     foreach net [lrange $nets 0 end-1] {
       foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          lappend found [[$iterm getInst] getLocation]
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance > $reach} {
+          set scale [expr {$reach / double($distance)}]
+          set x [expr {round($centre_x + ($x - $centre_x) * $scale)}]
+          set y [expr {round($centre_y + ($y - $centre_y) * $scale)}]
         }
+        lappend found [list $x $y]
       }
     }
     return $found

@@ -142,11 +142,18 @@ proc waterton_report_means {label} {
   puts "cts_post: mean insertion $label: [join $means {, }] ps"
 }
 
-# Root trims: the divided roots are matched to the later of the two, and the
-# clk_800 root lands 70 ps ahead of them, which is the plan's 350 against 420
-# ps. A BUFx12 next to the root mux adds 10 to 22 ps, depending on the trunk
-# it then drives, so each root gets one stage at a time until its mean is
-# within half a stage of its aim.
+# Root trims to the plan's insertion: 350 ps on clk_800, 420 ps on the
+# divided clocks, at SS after routing. The placement estimate of the tree runs
+# ahead of the routed tree: run 019 read 406.3, 475.4 and 472.7 ps after its
+# root delays, and its routed database 257.8, 335.5 and 321.9 ps (make
+# clock-skew at SS), so each aim is the target plus that difference. Aimed at
+# the estimate alone, the divided roots had been matched to the later of the
+# two and clk_800 set 70 ps ahead, and every domain came out 85 to 98 ps
+# early. Aimed so, the divided domains also land within a few ps of each
+# other after routing, and clk_800 70 ps ahead of them. A BUFx12 next to the
+# root mux adds 10 to 22 ps, depending on the trunk it then drives, so each
+# root gets one stage at a time until its mean is within half a stage of its
+# aim. A root that comes out of the tree later than its aim keeps its tree.
 proc waterton_trim {clock mux aim} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -172,12 +179,12 @@ proc waterton_trim {clock mux aim} {
   puts "cts_post: $clock root delayed by $stages stages to [format %.1f $mean] ps (aim [format %.1f $aim])"
 }
 
-set crossing_offset 70.0
+set insertion_target {clk_800 350.0 clk_400 420.0 clk_200 420.0}
+set estimate_ahead {clk_800 148.5 clk_400 139.9 clk_200 150.8}
 waterton_report_means "after the tree"
-set divided [expr {max([waterton_domain_mean clk_400], [waterton_domain_mean clk_200])}]
-waterton_trim clk_400 u_clocks.u_mux_mid.u_mux $divided
-waterton_trim clk_200 u_clocks.u_mux_slow.u_mux $divided
-waterton_trim clk_800 u_clocks.u_mux_fast.u_mux [expr {$divided - $crossing_offset}]
+foreach {clock mux} {clk_400 u_clocks.u_mux_mid.u_mux clk_200 u_clocks.u_mux_slow.u_mux clk_800 u_clocks.u_mux_fast.u_mux} {
+  waterton_trim $clock $mux [expr {[dict get $insertion_target $clock] + [dict get $estimate_ahead $clock]}]
+}
 estimate_parasitics -placement
 waterton_report_means "after the root delays"
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt

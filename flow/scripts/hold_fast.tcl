@@ -36,4 +36,17 @@ foreach round {1 2} {
     $round [sta::worst_slack -min] [sta::worst_slack -max] [sta::endpoint_violation_count min]]
   if {[sta::endpoint_violation_count min] == 0} break
 }
+
+# what the two rounds left, one buffer at a time
+if {[sta::endpoint_violation_count min] > 0} {
+  source [file join [file dirname [info script]] hold_last.tcl]
+  global_route -start_incremental
+  waterton_hold_last $::env(HOLD_FAST_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fast_last.rpt
+  estimate_parasitics -global_routing
+  puts [format "hold_fast: after the last buffers, hold %.1f ps and setup %.1f ps at FF, %d endpoints missing" \
+    [sta::worst_slack -min] [sta::worst_slack -max] [sta::endpoint_violation_count min]]
+}
 write_db $::env(HOLD_FAST_OUTPUT)
