@@ -694,13 +694,19 @@ then found 14,811 endpoints under its margin, against 656 with SS alone
 (run 019's first and third starts), so the corners stay apart. Hold is
 repaired with ``scan_en`` free, so shift paths get their buffers in the same
 pass. After detailed routing,
-``flow/scripts/eco.tcl`` extracts the layout and times it at SS and then at
-FF. Where anything misses it repairs with a 5 ps hold margin, legalizes,
-removes the wires of every net whose pins changed or moved and routes them
-again. With nothing to repair it passes the database on unchanged. In run
-019 it found 189 slew misses at SS and buffered them, but its routing took the
-whole block again and ended in a segmentation fault, so the stage does not
-yet complete a repair.
+``flow/scripts/eco.tcl`` extracts the layout and times it at SS, and then in
+a session of its own at FF. Where anything misses it repairs with a 5 ps hold
+margin, gives the endpoints that ``repair_timing`` leaves one buffer at a time
+(``flow/scripts/hold_last.tcl``, used after global routing too), legalizes,
+and removes the wires of every net whose pins changed or moved. Once both
+corners are repaired, ``flow/scripts/eco_route.tcl`` removes every signal
+wire and routes the block again on its guides, the incremental global
+route's for the changed nets. The detailed router does not take a routed
+database as routed: in run 019 its incremental routing ended in a
+segmentation fault, and on that database it had 2.7 million violations at
+70% of its first pass, in the same session and in one of its own, and with
+the guides of the unchanged nets kept or cleared alike (run 021). With
+nothing to repair the stage passes the database on unchanged.
 
 Power and IR drop
 -----------------

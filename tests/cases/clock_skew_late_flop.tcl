@@ -18,6 +18,9 @@ if {$late eq ""} {
 foreach stage {1 2 3 4 5 6} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $late] -buffer_name late_clock -net_name late_clock
 }
+# The routed database is full of filler cells, and with them in place the
+# six buffers found no room (DPL-0036 on run 019's database).
+remove_fillers
 detailed_placement
 puts "late_flop: six buffers ahead of [get_full_name $late]"
 write_db $::env(OUTPUT)
