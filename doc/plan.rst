@@ -378,6 +378,9 @@ root delays and 257.8, 335.5 and 321.9 ps on its routed database (``make
 clock-skew`` at SS), so the aims are 350 + 148.5, 420 + 139.9 and 420 + 150.8
 ps. Run 019 still matched the divided means to the later of the two and set
 ``clk_800`` 70 ps ahead of them, and every domain came out 85 to 98 ps early.
+Trimmed so, run 021's routed means are 348.9, 421.8 and 430.3 ps; with
+``clk_200`` 8.5 ps behind ``clk_400``, the ``clk_800`` to ``clk_200`` means
+stand 81.4 ps apart, and 40 crossing pairs exceed 80 ps.
 The trims are the only balancing, so a tree that comes out deeper than its aim
 shows at once as a domain that misses its target. ``make clock-skew`` fails a
 domain whose mean is more than 40 ps off its target. The chip's tree is balanced to the stated insertion, so
@@ -705,7 +708,10 @@ route's for the changed nets. The detailed router does not take a routed
 database as routed: in run 019 its incremental routing ended in a
 segmentation fault, and on that database it had 2.7 million violations at
 70% of its first pass, in the same session and in one of its own, and with
-the guides of the unchanged nets kept or cleared alike (run 021). With
+the guides of the unchanged nets kept or cleared alike (run 021). The
+routing session writes its database before it extracts the parasitics for
+its report, because extraction drops the router's patches: written after it
+in run 021, the routing failed sign-off's routing, DRC and LVS checks. With
 nothing to repair the stage passes the database on unchanged.
 
 Power and IR drop

@@ -134,6 +134,22 @@ routing took the whole block again and ended in a segmentation fault in run
 019, so the last hold and slew misses were not repaired. Hold is not
 repaired at TT by the flow.
 
+Run 021 after the release
+-------------------------
+
+Run 021 is ``make signoff`` in one piece from a clean clone of commit
+178ee86, and it does not replace the release (``runs/021-release-run.rst``).
+Its roots were trimmed to the insertion targets (348.9, 421.8 and 430.3 ps
+routed), its core sized for the growth that run 019 measured (52.97%
+routed), and its ECO repaired at both corners and routed the whole block once
+more. That last routing session extracted the parasitics before it wrote the
+database, which drops the router's patches, so sign-off failed routing, DRC
+and LVS on it, where the same run's detailed routing before the ECO passed
+LVS and DRC. Its crossing flop pairs between ``clk_800`` and ``clk_200`` reach 91.7
+ps against 80, and hold in shift mode misses by up to 46.2 ps at the queue
+pointer synchronizers. Release 1.0 therefore stays on run 019, whose routing
+is clean.
+
 The Liberty models cover functional mode only, with scalar input checks at
 zero input slew, and they were read back by OpenSTA alone. Shift mode is
 timed on the netlist. ASAP7 has one set of extraction rules, so one SPEF

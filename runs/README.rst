@@ -187,3 +187,12 @@ is an estimate.
      - not routed
      - not routed
      - not measured
+   * - `021 <021-release-run.rst>`_
+     - ``make signoff`` in one piece from a clean clone; routed, ECO routed
+       again
+     - +29.1 (SS, sign-off)
+     - 0
+     - -46.2 (shift, SS, sign-off, 51 endpoints at most)
+     - 0 (global route, no extra pass left any)
+     - 0 (router); sign-off DRC, LVS and routing fail in the ECO's routing
+     - 16,384 (sign-off's cell area, routed)

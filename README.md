@@ -7,24 +7,26 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 019](runs/019-release-run.png)
+![layout of run 021](runs/021-release-run.png)
 
-The layout above is run 019, routed, with fill: standard cells in blue, the
+The layout above is run 021, routed, with fill: standard cells in blue, the
 macros in red, the M7 supply straps in grey and the clock nets in orange. The
 payload row of eight 256x128 macros runs along the south edge in facing
 pairs, the link and channel-map macros stand in the middle band, the four
 columns of queue macros east of them, and the egress engines fill the east
 strip.
 
-The design is **not signed off**. Release 1.0 is cut from run 019, the best
-routed database, whose sign-off run ended in SIGNOFF FAIL only because the
-rows for routing, DRC and LVS were still pending, which that run cleared: 22
-classes passed, and slack, clocks and electrical stay open with the figures
-below. `make signoff` did not finish in one piece. It ran from a clean clone
-through detailed routing, where the post-route ECO's own routing ended in a
-segmentation fault, and the final report, GDS, sign-off run, own scripts and
-views then ran on the detailed router's database at commit 169047c
-(`runs/019-release-run.rst`).
+The design is **not signed off**. Release 1.0 stays cut from run 019, the
+best routed database for a hand-off: its detailed routing is DRC and LVS
+clean, and slack, clocks and electrical stay open with the figures of
+`doc/release.rst`. Run 021 is `make signoff` in one piece from a clean clone
+of commit 178ee86, flow, sign-off run, own scripts and views together
+(`runs/021-release-run.rst`). It brought the insertion to its targets and
+the routed utilization into its band, and cut the clock slew and slew misses,
+but its post-route ECO routed the whole block again and wrote the database
+after extracting it, which drops the router's patches, so its final database
+fails sign-off's routing, DRC and LVS checks and is not handed off. The
+script now writes first and has not been run again.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -34,28 +36,30 @@ the falling-edge flops after the divider (386e612, hold -306 ps and port skew
 
 ## Targets and results
 
-Figures from run 019's sign-off run at commit 169047c, unless named
-otherwise. Figures that rest on the SRAMs' typical-only models are estimates.
+The release column is run 019's sign-off run at commit 169047c, the database
+of release 1.0; the last column is run 021, `make signoff` in one piece at
+commit 178ee86, whose database is not handed off (above). Figures that rest
+on the SRAMs' typical-only models are estimates.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | sign-off, clocks |
-| port skew | within the kit's bound | passes | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | sign-off, electrical |
-| routing, DRC, LVS | clean | clean | sign-off |
-| static IR drop | 3% per rail | passes | sign-off, ir |
-| power, workload run | | 124.2 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 54.66% | `make check-final` |
-| die area | <= 64,000 um2 | 61,736 um2 | sign-off |
-| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | sign-off, bench |
-| ingress rate | `ingress_rate_pct` >= 100 | 100 | sign-off, bench |
-| first beat after entry | `first_beat_ns` <= 60 | 42.5 | sign-off, bench |
-| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | synthesis of runs 018 and 019 |
+| target | specification | release 1.0 (run 019) | run 021 | from |
+|---|---|---|---|---|
+| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | +29.1 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | -46.2 ps in shift (51 endpoints at most); func -13.8 ps at FF (19), -3.4 ps at TT (2) | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | 120.3 ps on 4 pins | sign-off, clocks |
+| port skew | within the kit's bound | passes | passes | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | 19 pins over slew at SS (470 ps), 14 at TT and FF; `scan_en` unbuffered | sign-off, electrical |
+| routing, DRC, LVS | clean | clean | fail, in the ECO's routing (patches dropped, `runs/021-release-run.rst`) | sign-off |
+| static IR drop | 3% per rail | passes | passes (0.92%) | sign-off, ir |
+| power, workload run | | 124.2 mW | 124.5 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | 348.9 / 421.8 / 430.3 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | 61.1 / 35.7 / 45.9 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | -91.7 to 87.1 ps; 40 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 54.66% | 52.97% | `make check-final` |
+| die area | <= 64,000 um2 | 61,736 um2 | 63,759 um2 | sign-off |
+| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
+| ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | sign-off, bench |
+| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 104,034 | synthesis |
 
 Timing is flat: the block is one level, so sign-off times it whole, and no
 abstract or budget stands between levels.
@@ -64,26 +68,29 @@ abstract or budget stands between levels.
 
 Closed in run 019: detailed routing to zero violations in seven passes, with
 the clock rule cut to double spacing (the double width of run 018 is no legal
-wire width on M4 to M7); DRC and LVS clean; setup at every corner; domain skew
-and every crossing pair within 80 ps; port skew; the bench, gate-level bench,
-equivalence, coverage and mutants in the same run.
+wire width on M4 to M7); DRC and LVS clean; setup at every corner; port skew;
+the bench, gate-level bench, equivalence, coverage and mutants in the same
+run. Closed in run 021: the insertion of every domain within 11 ps of its
+target, the routed utilization (52.97%), and `make clock-skew-bad`, which now
+builds its case and fails it.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-* Hold misses on up to 13 endpoints (worst -33.7 ps at FF into an SRAM's
-  write data) and slew on 189 pins. The post-route ECO stage
-  (`flow/scripts/eco.tcl`) found them, but its incremental routing took the
-  whole block again and ended in a segmentation fault.
-* Clock slew up to 242 ps on 22 crossing-leaf flops, whose nets detoured in
-  global routing.
-* Insertion is now 92 to 98 ps early: the tree stage's estimate (413, 475 and
-  473 ps) lies about 150 ps above the routed figure, and the roots were
-  trimmed to the estimate. Three tree changes did not bring the estimate to
-  the targets (runs 014, 018 and 020).
-* Utilization 54.66% against 53% +/- 1, from the hold and slew buffers.
-* `make clock-skew-bad` could not build its failing case on this database:
-  legalizing the added late flop failed (DPL-0036), so that check's failing
-  case did not run.
+* Routing, DRC and LVS of run 021's database, in the routing of its
+  post-route ECO: that session extracted the parasitics before writing the
+  database, which drops the router's patches (sign-off names it). The
+  script now writes first; it has not been run again. The same run's
+  detailed routing before the ECO passed LVS and DRC.
+* Hold in shift mode, up to -46.2 ps on 51 endpoints in run 021 at the queue
+  pointer synchronizers, which the ECO does not time; in run 019, -33.7 ps at
+  FF on 13 endpoints.
+* Crossing flop pairs between `clk_800` and `clk_200` up to 91.7 ps apart in
+  run 021 (40 pairs over 80 ps): the two domain means stand 81.4 ps apart
+  against 70, and the crossing leaves moved 1,118 of 2,081 crossing flops.
+  Run 019's pairs were within 80 ps, its insertion 92 to 98 ps early.
+* Clock slew at TT on 4 pins, up to 120.3 ps (242.1 ps on 22 in run 019).
+* Slew on 19 pins at SS after the ECO's routing, which no repair follows;
+  `scan_en` reaches logic without a buffer.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). Mutant survivors that no zero-delay
   simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
@@ -136,7 +143,9 @@ the other steps on the rest. From an empty build of commit caf5530 with the
 grouped steps it ran in 963 s, about 16 minutes (`ci: 8 passed, 0 failed`),
 with other jobs on the machine. A clean clone of commit cd796d8, with the
 bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`), and a clean
-clone of commit 2b79541 in 682 s (`ci: 9 passed, 0 failed`).
+clone of commit 2b79541 in 682 s (`ci: 9 passed, 0 failed`), and a clean
+clone of commit 178ee86 in 752 s (`ci: 9 passed, 0 failed`), with run 021's
+detailed routing on six cores beside it.
 
 ## Layout of the repository
 
