@@ -145,7 +145,7 @@ routed), and its ECO repaired at both corners and routed the whole block once
 more. That last routing session extracted the parasitics before it wrote the
 database, which drops the router's patches, so sign-off failed routing, DRC
 and LVS on it, where the same run's detailed routing before the ECO passed
-LVS and DRC. Its crossing flop pairs between ``clk_800`` and ``clk_200`` reach 91.7
+routing, DRC and LVS. Its crossing flop pairs between ``clk_800`` and ``clk_200`` reach 91.7
 ps against 80, and hold in shift mode misses by up to 46.2 ps at the queue
 pointer synchronizers. Release 1.0 therefore stays on run 019, whose routing
 is clean.

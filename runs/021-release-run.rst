@@ -268,5 +268,6 @@ gave::
 
   PASS  lvs          7 of 7 items passed, 240 s
   PASS  drc          3 of 3 items passed, 592 s
+  PASS  routing      6 of 6 items passed, 601 s
 
 so the markers and missing shapes above come from the ECO's routing session.

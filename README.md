@@ -80,7 +80,7 @@ Open, each in `signoff/pending` with its figure and cause:
   post-route ECO: that session extracted the parasitics before writing the
   database, which drops the router's patches (sign-off names it). The
   script now writes first; it has not been run again. The same run's
-  detailed routing before the ECO passed LVS and DRC.
+  detailed routing before the ECO passed routing, DRC and LVS.
 * Hold in shift mode, up to -46.2 ps on 51 endpoints in run 021 at the queue
   pointer synchronizers, which the ECO does not time; in run 019, -33.7 ps at
   FF on 13 endpoints.
@@ -145,7 +145,8 @@ with other jobs on the machine. A clean clone of commit cd796d8, with the
 bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`), and a clean
 clone of commit 2b79541 in 682 s (`ci: 9 passed, 0 failed`), and a clean
 clone of commit 178ee86 in 752 s (`ci: 9 passed, 0 failed`), with run 021's
-detailed routing on six cores beside it.
+detailed routing on six cores beside it, and a clean clone of commit 00e1271
+in 662 s (`ci: 9 passed, 0 failed`).
 
 ## Layout of the repository
 
