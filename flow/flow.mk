@@ -98,18 +98,19 @@ ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
 flow-route: flow-grt-fast
 	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt-fast,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-# Post-route ECO on extracted parasitics: repair at SS and then at FF, each
-# in a session of its own, and detailed routing once after both. It reads the
+# Post-route ECO on extracted parasitics: repair in func at SS and then at
+# FF, then hold in shift at FF and at SS, each in a session of its own, and
+# detailed routing once after them all. It reads the
 # detailed router's database, kept as 5_route_drt.odb for each new route, and
 # writes 5_route.odb, a copy of it where nothing misses.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
-# Arguments: corner, database read, database written after a repair, log name, script.
-eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
-  ECO_SPEF=$(ECO_RESULTS)/$(4).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
-  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_$(4).log $(5) > /dev/null && \
-  grep "^eco:" $(ECO_LOGS)/5_4_$(4).log
-eco-repair = $(call eco-session,$(1),$(2),$(3),eco_$(1),flow/scripts/eco.tcl)
+# Arguments: corner, mode, database read, database written after a repair, log name, script.
+eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+  ECO_SPEF=$(ECO_RESULTS)/$(5).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
+  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_$(5).log $(6) > /dev/null && \
+  grep "^eco:" $(ECO_LOGS)/5_4_$(5).log
+eco-repair = $(call eco-session,$(1),$(2),$(3),$(4),eco_$(2)_$(1),flow/scripts/eco.tcl)
 flow-eco: flow-route
 	@mkdir -p $(ECO_RESULTS)
 	@if [ ! -f $(FLOW_RESULTS)/5_route_drt.odb ] || ! cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; then \
@@ -123,15 +124,16 @@ flow-eco: flow-route
 	else \
 	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_eco_*.odb && \
 	  database=$(FLOW_RESULTS)/5_route_drt.odb && \
-	  for corner in slow fast; do \
-	    repaired=$(ECO_RESULTS)/5_4_eco_$$corner.odb; \
-	    $(call eco-repair,$$corner,$$database,$$repaired) || exit 1; \
+	  for session in func:slow func:fast shift:fast shift:slow; do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    repaired=$(ECO_RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
+	    $(call eco-repair,$$corner,$$mode,$$database,$$repaired) || exit 1; \
 	    if [ -f $$repaired ]; then database=$$repaired; fi; \
 	  done && \
 	  if [ "$$database" = "$(FLOW_RESULTS)/5_route_drt.odb" ]; then \
 	    cp $$database $(FLOW_RESULTS)/5_route.odb; \
 	  else \
-	    $(call eco-session,slow,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route,flow/scripts/eco_route.tcl) || exit 1; \
+	    $(call eco-session,slow,func,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route,flow/scripts/eco_route.tcl) || exit 1; \
 	  fi && \
 	  echo "$$digest" > $(FLOW_STAMPS)/eco; \
 	fi

@@ -1,12 +1,12 @@
-# Post-route ECO at one corner: repair on extracted parasitics, then the
-# incremental global route of the changed nets. The detailed routing follows
-# in eco_route.tcl, once for both corners.
+# Post-route ECO at one corner in one mode: repair on extracted parasitics,
+# then the incremental global route of the changed nets. The detailed routing
+# follows in eco_route.tcl, once after every session.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
 source [file join [file dirname [info script]] eco_common.tcl]
 
 eco_extract
-if {![eco_report "routed" $corner]} {
-  puts "eco: nothing to repair at $corner"
+if {![eco_report "routed" $corner $mode]} {
+  puts "eco: nothing to repair at $corner in $mode"
   exit
 }
 
@@ -30,11 +30,15 @@ remove_fillers
 global_route -start_incremental
 set before [eco_net_signatures]
 
-repair_design -slew_margin 10 -cap_margin 10
-if {$corner eq "slow"} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-} else {
+if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$corner eq "slow"} {
+    repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  } else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
 }
 source [file join [file dirname [info script]] hold_last.tcl]
 waterton_hold_last $::env(ECO_HOLD_MARGIN)

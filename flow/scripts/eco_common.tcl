@@ -12,10 +12,22 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ECO_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# scan_en free, so that shift paths are repaired in the same pass
+# One mode a session. In func, scan_en is free, so that the scan inputs'
+# paths are repaired in the same pass. Shift mode takes scan_clk through the
+# root muxes without the divider, so its crossings between the trees stand
+# apart otherwise than in func: run 021's sign-off found hold misses there
+# (-46.2 ps, 51 endpoints at FF, the queues' Gray pointers into their
+# synchronizers) that no func session sees.
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc $::env(WATERTON_SDC)
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+  read_sdc $::env(WATERTON_SDC)
+  unset_case_analysis [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  read_sdc [file join [file dirname $::env(WATERTON_SDC)] shift.sdc]
+} else {
+  error "eco: unknown mode $mode"
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -31,13 +43,18 @@ proc eco_extract {} {
 # judges them. Run 013's database read here as sign-off read it: at SS setup
 # -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at FF hold
 # -202.2 ps.
-proc eco_report {label corner} {
+# In shift mode only hold counts: shift setup has the 10 ns scan_clk period,
+# and slew and capacitance are the func sessions' work.
+proc eco_report {label corner mode} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  puts [format "eco: %s at %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-    $label $corner $setup $hold $slew $capacitance]
+  puts [format "eco: %s at %s in %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $label $corner $mode $setup $hold $slew $capacitance]
+  if {$mode eq "shift"} {
+    return [expr {$hold < 0}]
+  }
   set misses [expr {$hold < 0 || $slew > 0 || $capacitance > 0}]
   if {$corner eq "slow" && $setup < 0} {
     set misses 1

@@ -33,4 +33,4 @@ check_placement -verbose
 # enclosure markers and 19 shapes missing from the GDS in that routing.
 write_db $::env(ECO_OUTPUT)
 eco_extract
-eco_report "after the ECO" $corner
+eco_report "after the ECO" $corner $mode
