@@ -127,7 +127,7 @@ flow-eco: flow-route
 	  for session in func:slow func:fast shift:fast shift:slow; do \
 	    mode=$${session%:*}; corner=$${session#*:}; \
 	    repaired=$(ECO_RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
-	    $(call eco-repair,$$corner,$$mode,$$database,$$repaired) || exit 1; \
+	    $(call eco-repair,$${corner},$${mode},$$database,$$repaired) || exit 1; \
 	    if [ -f $$repaired ]; then database=$$repaired; fi; \
 	  done && \
 	  if [ "$$database" = "$(FLOW_RESULTS)/5_route_drt.odb" ]; then \

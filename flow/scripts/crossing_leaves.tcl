@@ -43,6 +43,10 @@ namespace eval crossing_leaves {
   # read up to 242 ps of clock slew at TT after routing (run 019). Now the
   # tree buffer drives most of the way, and the own buffer's net stays short.
   variable output_reach 10.0
+  # A group's flops stand within this of its first flop. Grouped by leaf net
+  # alone, one buffer drove two flops 35 um apart in run 021, and the farther
+  # read 120.3 ps of clock slew at TT with 19.9 fF of routed wire.
+  variable spread 10.0
   proc locations {nets centre} {
     variable output_reach
     set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -303,16 +307,31 @@ proc waterton_crossing_leaves {{scene slow}} {
     }
   }
 
-  # groups by leaf net and direction
+  # groups by leaf net, direction and place: a flop joins the first group
+  # of its leaf net and direction whose first flop stands within the spread
   set groups {}
+  set firsts {}
   set reach $crossing_leaves::reach
+  set spread [expr {$crossing_leaves::spread * [[ord::get_db_block] getDbUnitsPerMicron]}]
   dict for {name points} $meetings {
     set centre [lindex [dict get $domain_means [dict get $registers $name clock]] 0]
     set target [expr {min(max([clock_skew::mean $points], $centre - $reach), $centre + $reach)}]
     set shift [expr {$target - [dict get $registers $name arrival]}]
     if {abs($shift) <= $crossing_leaves::tolerance} continue
-    set net [[sta::sta_to_db_pin [dict get $registers $name pin]] getNet]
-    dict lappend groups [list $net [expr {$shift > 0 ? "later" : "earlier"}]] [list $name $target $shift]
+    set iterm [sta::sta_to_db_pin [dict get $registers $name pin]]
+    set net [$iterm getNet]
+    set direction [expr {$shift > 0 ? "later" : "earlier"}]
+    lassign [[$iterm getInst] getLocation] x y
+    set place 0
+    while {[dict exists $firsts [list $net $direction $place]]} {
+      lassign [dict get $firsts [list $net $direction $place]] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $spread} break
+      incr place
+    }
+    if {![dict exists $firsts [list $net $direction $place]]} {
+      dict set firsts [list $net $direction $place] [list $x $y]
+    }
+    dict lappend groups [list $net $direction $place] [list $name $target $shift]
   }
 
   # The groups that need to move earliest go first, since the tree nets
@@ -350,7 +369,7 @@ proc waterton_crossing_leaves {{scene slow}} {
     foreach entry $order {
       lassign $entry key shift
       set members [dict get $groups $key]
-      lassign $key net direction
+      lassign $key net direction place
       set nets [crossing_leaves::ancestors $net]
       set flops [lmap member $members {lindex $member 0}]
       set options [crossing_leaves::options [llength $nets] [llength $flops] $direction]

@@ -168,8 +168,9 @@ proc waterton_trim {clock mux aim} {
   set stages 0
   while {$aim - $mean > $step / 2 && $stages < 30} {
     set root [[$driver findITerm Y] getNet]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] -location $location \
-      -buffer_name root_delay_${clock}_$stages
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] -location $location \
+      -buffer_name root_delay_${clock}_$stages]
+    dict set ::waterton_root_stage $clock $buffer
     estimate_parasitics -placement
     set previous $mean
     set mean [waterton_domain_mean $clock]
@@ -179,10 +180,53 @@ proc waterton_trim {clock mux aim} {
   puts "cts_post: $clock root delayed by $stages stages to [format %.1f $mean] ps (aim [format %.1f $aim])"
 }
 
+# The stages come in steps of 10 to 22 ps, so a root can end up to half a
+# step off its aim, and the crossing leaves then move the domain means again:
+# in run 021 clk_800 ended 5.1 ps under its aim and clk_200 4.8 ps over it,
+# the crossing leaves added 6.8 and 6.7 ps to those two means, and routed,
+# their means stood 81.4 ps apart against the planned 70. So after the
+# crossing leaves, the stage next to each root mux, which drives only the
+# stage after it, takes the size and threshold voltage among these that
+# brings its domain's mean nearest to the aim.
+set ::waterton_trim_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+proc waterton_fine_trim {clock aim} {
+  if {![dict exists $::waterton_root_stage $clock]} {
+    puts "cts_post: $clock has no root stage to trim"
+    return
+  }
+  set buffer [dict get $::waterton_root_stage $clock]
+  set stage [sta::sta_to_db_inst $buffer]
+  set best [[$stage getMaster] getName]
+  set best_mean [waterton_domain_mean $clock]
+  set before $best_mean
+  set nets [lmap pin [get_pins -of_objects $buffer] {$pin net}]
+  foreach master $::waterton_trim_masters {
+    $stage swapMaster [[ord::get_db] findMaster $master]
+    foreach net $nets {
+      est::estimate_parasitic_net $net
+    }
+    set mean [waterton_domain_mean $clock]
+    if {abs($mean - $aim) < abs($best_mean - $aim)} {
+      set best $master
+      set best_mean $mean
+    }
+  }
+  $stage swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts "cts_post: $clock root stage [$stage getName] as $best, mean [format %.1f $before] -> [format %.1f [waterton_domain_mean $clock]] ps (aim [format %.1f $aim])"
+}
+
+# The aims now hold for the estimate after the crossing leaves, which is
+# what the fine trims see: it ran 151.3, 144.3 and 152.0 ps ahead of run
+# 021's routed means (500.2, 566.1 and 582.3 ps after the crossing leaves;
+# 348.9, 421.8 and 430.3 ps routed).
 set insertion_target {clk_800 350.0 clk_400 420.0 clk_200 420.0}
-set estimate_ahead {clk_800 148.5 clk_400 139.9 clk_200 150.8}
+set estimate_ahead {clk_800 151.3 clk_400 144.3 clk_200 152.0}
+set ::waterton_root_stage {}
+set waterton_root_muxes {clk_400 u_clocks.u_mux_mid.u_mux clk_200 u_clocks.u_mux_slow.u_mux clk_800 u_clocks.u_mux_fast.u_mux}
 waterton_report_means "after the tree"
-foreach {clock mux} {clk_400 u_clocks.u_mux_mid.u_mux clk_200 u_clocks.u_mux_slow.u_mux clk_800 u_clocks.u_mux_fast.u_mux} {
+foreach {clock mux} $waterton_root_muxes {
   waterton_trim $clock $mux [expr {[dict get $insertion_target $clock] + [dict get $estimate_ahead $clock]}]
 }
 estimate_parasitics -placement
@@ -194,6 +238,10 @@ source [file join $::env(PROJECT_DIR) flow scripts crossing_leaves.tcl]
 waterton_crossing_leaves slow
 estimate_parasitics -placement
 waterton_report_means "after the crossing leaves"
+foreach {clock mux} $waterton_root_muxes {
+  waterton_fine_trim $clock [expr {[dict get $insertion_target $clock] + [dict get $estimate_ahead $clock]}]
+}
+waterton_report_means "after the fine trims"
 
 # Repair with scan_en free, so that the shift paths into the scan inputs get
 # their hold buffers too.

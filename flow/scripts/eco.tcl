@@ -33,7 +33,13 @@ set before [eco_net_signatures]
 if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
-  repair_design -slew_margin 10 -cap_margin 10
+  # The ECO routes every net again after its repairs, and run 021 then read
+  # 19 pins over the slew limit at SS, on nets of 79 to 90 um with 40 to 43
+  # fF of wire, up to 470 ps, after a repair with a slew margin of 10%. The
+  # margin is now that of the repair after global routing. A bound on wire
+  # length was not taken: 4,108 of run 021's signal nets span more than 60
+  # um, and the ECO would have buffered them all.
+  repair_design -slew_margin 20 -cap_margin 10
   if {$corner eq "slow"} {
     repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   } else {
