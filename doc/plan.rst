@@ -380,7 +380,17 @@ ps. Run 019 still matched the divided means to the later of the two and set
 ``clk_800`` 70 ps ahead of them, and every domain came out 85 to 98 ps early.
 Trimmed so, run 021's routed means are 348.9, 421.8 and 430.3 ps; with
 ``clk_200`` 8.5 ps behind ``clk_400``, the ``clk_800`` to ``clk_200`` means
-stand 81.4 ps apart, and 40 crossing pairs exceed 80 ps.
+stand 81.4 ps apart, and 40 crossing pairs exceed 80 ps. Two things put them
+apart: a stage moves a mean by 10 to 22 ps, so each root stopped up to 5.7 ps
+off its aim, and the crossing leaves then moved the ``clk_800`` and
+``clk_200`` means 6.8 and 6.7 ps later. So after the crossing leaves the stage
+next to each mux, which drives only the stage after it, takes the size and
+threshold voltage (BUFx4 to BUFx12, SLVT to RVT) that brings its mean nearest
+to the aim, and the aims now count from the estimate at that point: 151.3,
+144.3 and 152.0 ps ahead of run 021's routed means. On run 021's placement
+(a trial of the tree stage alone) that put the three means -0.1, -0.1 and
++3.4 ps from their aims, where run 021's routed means stood -1.1, +1.8 and
++10.3 ps from their targets.
 The trims are the only balancing, so a tree that comes out deeper than its aim
 shows at once as a domain that misses its target. ``make clock-skew`` fails a
 domain whose mean is more than 40 ps off its target. The chip's tree is balanced to the stated insertion, so
@@ -688,8 +698,12 @@ in a session. After the tree it works at SS, because a second corner made the
 first timing three times slower and setup repair did not finish (run 014).
 After global routing the stage repairs setup and hold at SS, and then a
 session with the FF libraries alone (``flow/scripts/hold_fast.tcl``) repairs
-hold at FF with a 10 ps margin, half the SS one, since FF delays are about
-half. Run 018's global-route database, repaired to +20.0 ps of hold at SS,
+slew and capacitance on the final global routes, and then hold at FF with a
+10 ps margin, half the SS one, since FF delays are about half. The stage's
+own slew repair comes before its last incremental routes, which detoured long
+nets around the queue macro columns: run 021's final global routes had 25
+pins over the slew limit at FF, and its routed block up to 487 ps at SS on
+the same nets. Their wire dominates, so FF shows them nearly as SS does. Run 018's global-route database, repaired to +20.0 ps of hold at SS,
 had -44.9 ps at FF with 1,419 endpoints missing, on scan links,
 synchronizer stages and SRAM inputs. With both corners in one session the divided clocks take their SS
 latency up to the divider at FF as well, and hold repair after global routing
@@ -697,22 +711,38 @@ then found 14,811 endpoints under its margin, against 656 with SS alone
 (run 019's first and third starts), so the corners stay apart. Hold is
 repaired with ``scan_en`` free, so shift paths get their buffers in the same
 pass. After detailed routing,
-``flow/scripts/eco.tcl`` extracts the layout and times it at SS, and then in
-a session of its own at FF. Where anything misses it repairs with a 5 ps hold
-margin, gives the endpoints that ``repair_timing`` leaves one buffer at a time
-(``flow/scripts/hold_last.tcl``, used after global routing too), legalizes,
-and removes the wires of every net whose pins changed or moved. Once both
-corners are repaired, ``flow/scripts/eco_route.tcl`` removes every signal
-wire and routes the block again on its guides, the incremental global
-route's for the changed nets. The detailed router does not take a routed
-database as routed: in run 019 its incremental routing ended in a
-segmentation fault, and on that database it had 2.7 million violations at
-70% of its first pass, in the same session and in one of its own, and with
-the guides of the unchanged nets kept or cleared alike (run 021). The
-routing session writes its database before it extracts the parasitics for
-its report, because extraction drops the router's patches: written after it
-in run 021, the routing failed sign-off's routing, DRC and LVS checks. With
-nothing to repair the stage passes the database on unchanged.
+``flow/scripts/eco.tcl`` times the layout in func at SS and then at FF, and
+in shift at FF and then at SS, each in a session of its own. Shift mode takes
+``scan_clk`` through the root muxes without the divider, so its crossings
+between the trees stand apart otherwise than in func: run 021's sign-off
+found shift hold misses of -46.2 ps at the queues' Gray pointer
+synchronizers, which no func session sees. Each database is extracted in a
+session of its own that writes no database (``flow/scripts/eco_extract.tcl``),
+because extraction drops the router's patches from the wires in memory.
+Where anything misses a session repairs (slew and capacitance in func only)
+with a 10 ps hold margin, gives the endpoints that ``repair_timing`` leaves one
+buffer at a time (``flow/scripts/hold_last.tcl``, used after global routing
+too), legalizes, and removes the wires of every net whose pins changed or
+moved. Once every session has run, ``flow/scripts/eco_route.tcl`` routes
+those nets on the guides of the incremental global route, and every other
+net keeps its wires.
+
+Runs 019 to 022 went otherwise, and their records show why. Their repair
+sessions extracted and then wrote the database, so every wire had lost its
+patches, and the detailed router took the routed nets for 1.7 to 2.7 million
+violations in its first pass (run 021's trials). So runs 021 and 022 removed
+every signal wire and routed the block again (65 minutes), and then the
+routing itself moved hold by up to 18.8 ps and left slew misses on nets that
+no repair had seen. Repaired on a database that no session had extracted,
+the same block's 1,024 changed nets routed to zero violations with the other
+nets' wires kept (a trial on run 021's database, in ``runs/022-eco-reroute.rst``).
+The router can stop with DRT-1231 on a pin without an access point on a net
+that the repair did not change; it did so once in that trial. Its message
+reaches the log alone, so ``flow/flow.mk`` reads the pin there and routes
+again with that net's wires removed too, up to three times, and then once
+with every signal wire removed, as runs 021 and 022 did. The routing session
+writes its database before it extracts the parasitics for its report.
+With nothing to repair the stage passes the database on unchanged.
 
 Power and IR drop
 -----------------

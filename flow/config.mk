@@ -80,11 +80,14 @@ export SETUP_SLACK_MARGIN = 0
 # global routing found 14,811 endpoints under its margin against 656 with SS
 # alone (run 019's first and third starts).
 export HOLD_FAST_MARGIN = 10
-# After detailed routing the parasitics are extracted, but the ECO routes
-# every net again, clock nets too, after its repairs. In run 021 its FF
-# session left hold at +5.0 ps, and sign-off read -13.8 ps at FF on 19 scan
-# inputs after that routing: 18.8 ps moved. So the ECO repairs hold to 20 ps.
-export ECO_HOLD_MARGIN = 20
+# After detailed routing the parasitics are extracted. Run 021's ECO routed
+# every net again, clock nets too, after its repairs: its FF session left
+# hold at +5.0 ps, and sign-off read -13.8 ps at FF on 19 scan inputs after
+# that routing, 18.8 ps moved. With a margin of 20 ps, run 022's ECO found
+# 14,174 endpoints under it at FF in func and put in 2,227 buffers at FF in
+# shift. The ECO now routes only the changed nets, and the others keep their
+# wires, so it repairs to 10 ps, the margin after global routing at FF.
+export ECO_HOLD_MARGIN = 10
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and hung on the register leaves after it, the roots trimmed to the

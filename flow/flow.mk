@@ -100,17 +100,18 @@ flow-route: flow-grt-fast
 
 # Post-route ECO on extracted parasitics: repair in func at SS and then at
 # FF, then hold in shift at FF and at SS, each in a session of its own, and
-# detailed routing once after them all. It reads the
-# detailed router's database, kept as 5_route_drt.odb for each new route, and
-# writes 5_route.odb, a copy of it where nothing misses.
+# detailed routing of the changed nets once after them all. Each database is
+# extracted in a session of its own that writes no database
+# (eco_extract.tcl), since extraction drops the router's patches. It reads
+# the detailed router's database, kept as 5_route_drt.odb for each new route,
+# and writes 5_route.odb, a copy of it where nothing misses.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
-# Arguments: corner, mode, database read, database written after a repair, log name, script.
+# Arguments: corner, mode, database read, database written, log name, script, SPEF.
 eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
-  ECO_SPEF=$(ECO_RESULTS)/$(5).spef ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
+  ECO_SPEF=$(7) ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
   openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(ECO_LOGS)/5_4_$(5).log $(6) > /dev/null && \
   grep "^eco:" $(ECO_LOGS)/5_4_$(5).log
-eco-repair = $(call eco-session,$(1),$(2),$(3),$(4),eco_$(2)_$(1),flow/scripts/eco.tcl)
 flow-eco: flow-route
 	@mkdir -p $(ECO_RESULTS)
 	@if [ ! -f $(FLOW_RESULTS)/5_route_drt.odb ] || ! cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; then \
@@ -118,22 +119,34 @@ flow-eco: flow-route
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
 	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES \
-	  --file flow/scripts/eco.tcl --file flow/scripts/eco_common.tcl --file flow/scripts/eco_route.tcl --file flow/scripts/hold_last.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
+	  $(addprefix --file flow/scripts/,eco.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
+	  $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow eco: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_eco_*.odb && \
-	  database=$(FLOW_RESULTS)/5_route_drt.odb && \
+	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_eco_*.odb $(ECO_RESULTS)/5_4_eco_*.spef && \
+	  database=$(FLOW_RESULTS)/5_route_drt.odb && spef="" && extractions=0 && \
 	  for session in func:slow func:fast shift:fast shift:slow; do \
 	    mode=$${session%:*}; corner=$${session#*:}; \
-	    repaired=$(ECO_RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
-	    $(call eco-repair,$${corner},$${mode},$$database,$$repaired) || exit 1; \
-	    if [ -f $$repaired ]; then database=$$repaired; fi; \
+	    if [ -z "$$spef" ]; then \
+	      extractions=$$((extractions + 1)); spef=$(ECO_RESULTS)/5_4_eco_$$extractions.spef; \
+	      $(call eco-session,slow,func,$$database,,eco_extract_$$extractions,flow/scripts/eco_extract.tcl,$$spef) || exit 1; \
+	    fi; \
+	    repaired=$(ECO_RESULTS)/5_4_eco_$${mode}_$${corner}.odb; \
+	    $(call eco-session,$${corner},$${mode},$$database,$$repaired,eco_$${mode}_$${corner},flow/scripts/eco.tcl,$$spef) || exit 1; \
+	    if [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
 	  done && \
 	  if [ "$$database" = "$(FLOW_RESULTS)/5_route_drt.odb" ]; then \
 	    cp $$database $(FLOW_RESULTS)/5_route.odb; \
 	  else \
-	    $(call eco-session,slow,func,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route,flow/scripts/eco_route.tcl) || exit 1; \
+	    pins=""; attempt=1; \
+	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 3 ] && echo 1 || echo 0) \
+	      $(call eco-session,slow,func,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route_$$attempt,flow/scripts/eco_route.tcl,$(ECO_RESULTS)/5_4_eco_route.spef); do \
+	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco_route_$$attempt.log | tail -1); \
+	      if [ -z "$$pin" ] || [ $$attempt -gt 3 ]; then exit 1; fi; \
+	      echo "flow eco: no access point on $$pin, routing again"; \
+	      pins="$$pins {$$pin}"; attempt=$$((attempt + 1)); \
+	    done; \
 	  fi && \
 	  echo "$$digest" > $(FLOW_STAMPS)/eco; \
 	fi

@@ -1,10 +1,11 @@
-# Post-route ECO at one corner in one mode: repair on extracted parasitics,
-# then the incremental global route of the changed nets. The detailed routing
-# follows in eco_route.tcl, once after every session.
+# Post-route ECO at one corner in one mode: repair on the parasitics that
+# eco_extract.tcl wrote for this database, then the incremental global route
+# of the changed nets. The detailed routing of the changed nets follows in
+# eco_route.tcl, once after every session.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
 source [file join [file dirname [info script]] eco_common.tcl]
 
-eco_extract
+read_spef $::env(ECO_SPEF)
 if {![eco_report "routed" $corner $mode]} {
   puts "eco: nothing to repair at $corner in $mode"
   exit

@@ -1,26 +1,48 @@
-# Post-route ECO, detailed routing after the repairs of both corners
+# Post-route ECO, detailed routing of the changed nets after every repair
 #
-# Every signal net is routed again on its guides, those of the incremental
-# global route for the nets that the repairs changed. The detailed router
-# does not take a routed database as routed: started after the incremental
-# global route in the same session, run 019's ECO ended in a segmentation
-# fault, and rerun on that database it had 2.7 million violations and 26 GB
-# at 70% of its first pass, in the same session and in one of its own, with
-# the guides of the unchanged nets kept or cleared alike. With every wire
-# removed it starts as the flow's own detailed routing does.
+# The repair sessions removed the wires of the nets whose pins changed or
+# moved, and the incremental global route gave them guides; every other net
+# keeps its wires, patches included, since no session that writes a database
+# extracts (eco_extract.tcl). Run 021's ECO removed every signal wire and
+# routed the block again (64.7 minutes), because its repair sessions had
+# extracted and dropped the patches, and the router then took the routed
+# nets for millions of violations.
+#
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the repair did not change (a trial on run 021's database stopped
+# so 7 minutes into its first pass). The stop's message reaches the log
+# alone, so flow.mk reads the pin there and starts this session again with
+# the wires of that pin's net removed as well (ECO_RIP_PINS), up to three
+# times, and then once with every signal wire removed (ECO_ROUTE_ALL), the
+# way run 021's ECO routed.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
 source [file join [file dirname [info script]] eco_common.tcl]
 
-set removed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+set block [ord::get_db_block]
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal wire removed"
+}
+foreach pin $::env(ECO_RIP_PINS) {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wires of [$net getName] removed, since $pin had no access point"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    incr unrouted
   }
 }
-puts "eco: wires removed from $removed nets, routed again on their guides"
+puts "eco: $unrouted nets to route"
 
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)

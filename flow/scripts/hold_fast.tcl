@@ -1,4 +1,4 @@
-# Hold repair at FF on the global-route database, with the FF libraries alone
+# Slew and hold repair at FF on the global-route database, with the FF libraries alone
 source $::env(HOLD_FAST_VARIABLES)
 
 foreach library $::env(FAST_LIB_FILES) {
@@ -17,6 +17,25 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
+
+# Slew and capacitance on the final global routes. The stage before repairs
+# them at SS before its last incremental routes, which then detoured some
+# long nets around the queue macro columns: run 021's routed block read up to
+# 487 ps at SS and 473 ps at FF on such nets (place16615/A, 90 um apart,
+# routed by way of y = 160 um), where the limit is 320 ps, and its final
+# global routes already showed them, 25 pins over at FF. With the wire
+# dominant, FF shows them nearly as SS does. The repair comes first, since
+# a buffered long net gets faster and can take hold with it.
+puts [format "hold_fast: before repair, %d slew and %d capacitance misses at FF" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fast_slew.rpt
+estimate_parasitics -global_routing
+puts [format "hold_fast: after slew repair, %d slew and %d capacitance misses at FF" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 puts [format "hold_fast: before repair, hold %.1f ps at FF, %d endpoints missing" \
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]
@@ -49,4 +68,6 @@ if {[sta::endpoint_violation_count min] > 0} {
   puts [format "hold_fast: after the last buffers, hold %.1f ps and setup %.1f ps at FF, %d endpoints missing" \
     [sta::worst_slack -min] [sta::worst_slack -max] [sta::endpoint_violation_count min]]
 }
+puts [format "hold_fast: at the end, %d slew and %d capacitance misses at FF" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 write_db $::env(HOLD_FAST_OUTPUT)
