@@ -187,10 +187,12 @@ proc waterton_trim {clock mux aim} {
 # their means stood 81.4 ps apart against the planned 70. So after the
 # crossing leaves, the stage next to each root mux, which drives only the
 # stage after it, takes the size and threshold voltage among these that
-# brings its domain's mean nearest to the aim.
+# brings its domain's mean nearest to the aim, or goes, where that comes
+# nearer: in run 023 the last of clk_200's five stages put its mean 8.6 ps
+# over the aim, and the sizes only reached 6.8 ps over it.
 set ::waterton_trim_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
-proc waterton_fine_trim {clock aim} {
+proc waterton_fine_trim {clock mux aim} {
   if {![dict exists $::waterton_root_stage $clock]} {
     puts "cts_post: $clock has no root stage to trim"
     return
@@ -214,7 +216,27 @@ proc waterton_fine_trim {clock aim} {
   }
   $stage swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  puts "cts_post: $clock root stage [$stage getName] as $best, mean [format %.1f $before] -> [format %.1f [waterton_domain_mean $clock]] ps (aim [format %.1f $aim])"
+
+  # or without the stage, where the coarse trim's last stage overshot
+  set name [$stage getName]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [lmap value [$stage getLocation] {expr {$value / double($dbu)}}]
+  remove_buffers [get_cells $name]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 914 "root stage $name was not removed"
+  }
+  estimate_parasitics -placement
+  set mean [waterton_domain_mean $clock]
+  if {abs($mean - $aim) < abs($best_mean - $aim)} {
+    dict unset ::waterton_root_stage $clock
+    puts "cts_post: $clock root stage $name removed, mean [format %.1f $before] -> [format %.1f $mean] ps (aim [format %.1f $aim])"
+    return
+  }
+  set root [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+  set buffer [insert_buffer -buffer_cell $best -net [$root getName] -location $location -buffer_name ${name}_fine]
+  dict set ::waterton_root_stage $clock $buffer
+  estimate_parasitics -placement
+  puts "cts_post: $clock root stage [get_full_name $buffer] as $best, mean [format %.1f $before] -> [format %.1f [waterton_domain_mean $clock]] ps (aim [format %.1f $aim])"
 }
 
 # The aims now hold for the estimate after the crossing leaves, which is
@@ -239,7 +261,7 @@ waterton_crossing_leaves slow
 estimate_parasitics -placement
 waterton_report_means "after the crossing leaves"
 foreach {clock mux} $waterton_root_muxes {
-  waterton_fine_trim $clock [expr {[dict get $insertion_target $clock] + [dict get $estimate_ahead $clock]}]
+  waterton_fine_trim $clock $mux [expr {[dict get $insertion_target $clock] + [dict get $estimate_ahead $clock]}]
 }
 waterton_report_means "after the fine trims"
 

@@ -20,6 +20,15 @@ parser.add_argument("--manifest", help="where to list what was hashed, one line 
 arguments = parser.parse_args()
 
 flow_home = os.environ["FLOW_HOME"]
+# Paths inside the checkout count relative to it, so that a clone elsewhere
+# with the same content reuses the stages that a copied build folder holds.
+project = os.getcwd()
+
+
+def relative(text):
+    return text.replace(project + "/", "")
+
+
 known = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
 
 values = {}
@@ -47,13 +56,13 @@ manifest = []
 
 
 def add_file(path):
-    digest.update(path.encode())
+    digest.update(relative(path).encode())
     content = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
             content.update(block)
-    manifest.append(f"file {path} {content.hexdigest()}")
+    manifest.append(f"file {relative(path)} {content.hexdigest()}")
 
 
 missing = [name for name in arguments.name if name not in values]
@@ -63,8 +72,8 @@ if missing:
 for name in sorted(values):
     if not counts(name):
         continue
-    digest.update(f"{name}={values[name]}\n".encode())
-    manifest.append(f"{name}={values[name]}")
+    digest.update(f"{name}={relative(values[name])}\n".encode())
+    manifest.append(f"{name}={relative(values[name])}")
     for word in shlex.split(values[name]):
         if os.path.isfile(word):
             add_file(word)
