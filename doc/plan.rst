@@ -735,7 +735,7 @@ every signal wire and routed the block again (65 minutes), and then the
 routing itself moved hold by up to 18.8 ps and left slew misses on nets that
 no repair had seen. Repaired on a database that no session had extracted,
 the same block's 1,024 changed nets routed to zero violations with the other
-nets' wires kept (a trial on run 021's database, in ``runs/022-eco-reroute.rst``).
+nets' wires kept (a trial on run 021's database, in ``runs/022-eco-both-modes.rst``).
 The router can stop with DRT-1231 on a pin without an access point on a net
 that the repair did not change; it did so once in that trial. Its message
 reaches the log alone, so ``flow/flow.mk`` reads the pin there and routes

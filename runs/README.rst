@@ -196,3 +196,12 @@ is an estimate.
      - 0 (global route, no extra pass left any)
      - 0 (router); sign-off DRC, LVS and routing fail in the ECO's routing
      - 16,384 (sign-off's cell area, routed)
+   * - `022 <022-eco-both-modes.rst>`_
+     - run 021's detailed routing through the ECO in both modes, routed
+       again, and the sign-off run
+     - +25.9 (SS, sign-off)
+     - 0
+     - -4.1 (func, FF, sign-off, 3 endpoints); shift -1.6 (2)
+     - 0 (run 021's global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 17,572 (sign-off's cell area, routed)
