@@ -76,21 +76,20 @@ builds its case and fails it.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* Routing, DRC and LVS of run 021's database, in the routing of its
-  post-route ECO: that session extracted the parasitics before writing the
-  database, which drops the router's patches (sign-off names it). The
-  script now writes first; it has not been run again. The same run's
-  detailed routing before the ECO passed routing, DRC and LVS.
-* Hold in shift mode, up to -46.2 ps on 51 endpoints in run 021 at the queue
-  pointer synchronizers, which the ECO does not time; in run 019, -33.7 ps at
-  FF on 13 endpoints.
+* Hold: in run 022 (run 021's routing through the ECO of 292cc62, which
+  repairs shift mode too) -4.1 ps in func at FF on 3 endpoints and -1.6 ps
+  in shift on 2; its 20 ps margin put in 14,212 hold buffers (utilization
+  54.90%). Routing, DRC and LVS pass on run 022's database, now that the
+  ECO writes its database before it extracts.
 * Crossing flop pairs between `clk_800` and `clk_200` up to 91.7 ps apart in
   run 021 (40 pairs over 80 ps): the two domain means stand 81.4 ps apart
   against 70, and the crossing leaves moved 1,118 of 2,081 crossing flops.
   Run 019's pairs were within 80 ps, its insertion 92 to 98 ps early.
 * Clock slew at TT on 4 pins, up to 120.3 ps (242.1 ps on 22 in run 019).
-* Slew on 19 pins at SS after the ECO's routing, which no repair follows;
-  `scan_en` reaches logic without a buffer.
+* Slew on 42 pins at SS in run 022 (19 in run 021): nets that the ECO's
+  repair made without their wire, and long nets that the last incremental
+  global routes detoured around the queue macros; `scan_en` reaches logic
+  without a buffer in runs 021 and 022 (the flow now buffers it).
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). Mutant survivors that no zero-delay
   simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
