@@ -205,3 +205,13 @@ is an estimate.
      - 0 (run 021's global route)
      - 0 (router); sign-off DRC, LVS and routing clean
      - 17,572 (sign-off's cell area, routed)
+   * - `023 <023-release-start.rst>`_
+     - ``make signoff`` from a clean clone of b565ecf, stopped in detailed
+       routing
+     - +1.3 (SS, after the tree, placement parasitics)
+     -
+     - +20.0 after repair (SS, after the tree); +10.0 at FF after global
+       routing
+     - 0 (global route)
+     -
+     -
