@@ -189,7 +189,9 @@ proc waterton_trim {clock mux aim} {
 # stage after it, takes the size and threshold voltage among these that
 # brings its domain's mean nearest to the aim, or goes, where that comes
 # nearer: in run 023 the last of clk_200's five stages put its mean 8.6 ps
-# over the aim, and the sizes only reached 6.8 ps over it.
+# over the aim, and the sizes only reached 6.8 ps over it. On run 023's
+# placement the root without that stage came out farther still, so the
+# stage stayed (a trial of the tree stage alone).
 set ::waterton_trim_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 proc waterton_fine_trim {clock mux aim} {
@@ -223,7 +225,7 @@ proc waterton_fine_trim {clock mux aim} {
   set location [lmap value [$stage getLocation] {expr {$value / double($dbu)}}]
   remove_buffers [get_cells $name]
   if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    utl::error FLW 914 "root stage $name was not removed"
+    utl::error FLW 918 "root stage $name was not removed"
   }
   estimate_parasitics -placement
   set mean [waterton_domain_mean $clock]
