@@ -737,10 +737,14 @@ no repair had seen. Repaired on a database that no session had extracted,
 the same block's 1,024 changed nets routed to zero violations with the other
 nets' wires kept (a trial on run 021's database, in ``runs/022-eco-both-modes.rst``).
 The router can stop with DRT-1231 on a pin without an access point on a net
-that the repair did not change; it did so once in that trial. Its message
-reaches the log alone, so ``flow/flow.mk`` reads the pin there and routes
-again with that net's wires removed too, up to three times, and then once
-with every signal wire removed, as runs 021 and 022 did. The routing session
+that the repair did not change: once in that trial and twice in run 024,
+each time at the SE pin of a scan flop on the ``scan_en`` tree, with no new
+or moved cell beside it. So the routing session also removes the wires of
+the whole ``scan_en`` tree, which is held at 0 in func and has 2 ns of
+budget in shift. The stop's message reaches the log alone, so
+``flow/flow.mk`` reads the pin there and routes again with that net's wires
+removed too, up to three times, and then once with every signal wire
+removed, as runs 021 and 022 did. The routing session
 writes its database before it extracts the parasitics for its report.
 With nothing to repair the stage passes the database on unchanged.
 
