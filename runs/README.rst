@@ -215,3 +215,12 @@ is an estimate.
      - 0 (global route)
      -
      -
+   * - `024 <024-eco-changed-nets.rst>`_
+     - run 023's tree and global routing, then ``make signoff`` at d0a3783:
+       FF slew and hold, routing, ECO of the changed nets, sign-off run
+     - +18.1 (SS, sign-off)
+     - 0
+     - -4.2 (func and shift, FF, sign-off, 3 endpoints)
+     - 0 (run 023's global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 16,272 (sign-off's cell area, routed)

@@ -7,26 +7,25 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 021](runs/021-release-run.png)
+![layout of run 024](runs/024-eco-changed-nets.png)
 
-The layout above is run 021, routed, with fill: standard cells in blue, the
+The layout above is run 024, routed, with fill: standard cells in blue, the
 macros in red, the M7 supply straps in grey and the clock nets in orange. The
 payload row of eight 256x128 macros runs along the south edge in facing
 pairs, the link and channel-map macros stand in the middle band, the four
 columns of queue macros east of them, and the egress engines fill the east
 strip.
 
-The design is **not signed off**. Release 1.0 stays cut from run 019, the
-best routed database for a hand-off: its detailed routing is DRC and LVS
-clean, and slack, clocks and electrical stay open with the figures of
-`doc/release.rst`. Run 021 is `make signoff` in one piece from a clean clone
-of commit 178ee86, flow, sign-off run, own scripts and views together
-(`runs/021-release-run.rst`). It brought the insertion to its targets and
-the routed utilization into its band, and cut the clock slew and slew misses,
-but its post-route ECO routed the whole block again and wrote the database
-after extracting it, which drops the router's patches, so its final database
-fails sign-off's routing, DRC and LVS checks and is not handed off. The
-script now writes first and has not been run again.
+The design is **not signed off**. Release 1.0 stays cut from run 019, whose
+views `doc/release.rst` lists. Run 024 is the best database so far
+(`runs/024-eco-changed-nets.rst`): run 023, `make signoff` from a clean
+clone of b565ecf, was stopped in detailed routing, and `make signoff` was
+started again in that clone at d0a3783, which reused its stages through
+global routing and ran the rest in one piece. Its routing, DRC and LVS are
+clean, the insertion and utilization meet their targets, and slack, clock
+slew, slew and two crossing pairs miss by a few ps or pins (table below).
+Run 024 is not a release run, since its stages came from two commits; the
+release moves to the next `make signoff` in one piece from a clean clone.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -37,24 +36,24 @@ the falling-edge flops after the divider (386e612, hold -306 ps and port skew
 ## Targets and results
 
 The release column is run 019's sign-off run at commit 169047c, the database
-of release 1.0; the last column is run 021, `make signoff` in one piece at
-commit 178ee86, whose database is not handed off (above). Figures that rest
-on the SRAMs' typical-only models are estimates.
+of release 1.0; the last column is run 024, the best database so far (above),
+whose sign-off run read the pending rows of d0a3783. Figures that rest on the
+SRAMs' typical-only models are estimates.
 
-| target | specification | release 1.0 (run 019) | run 021 | from |
+| target | specification | release 1.0 (run 019) | run 024 | from |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | +29.1 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | -46.2 ps in shift (51 endpoints at most); func -13.8 ps at FF (19), -3.4 ps at TT (2) | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | 120.3 ps on 4 pins | sign-off, clocks |
+| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | +18.1 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | -4.2 ps at FF in func and shift, 3 endpoints (payload registers into macro inputs); TT and SS pass | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | 145.5 ps on 2 pins | sign-off, clocks |
 | port skew | within the kit's bound | passes | passes | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | 19 pins over slew at SS (470 ps), 14 at TT and FF; `scan_en` unbuffered | sign-off, electrical |
-| routing, DRC, LVS | clean | clean | fail, in the ECO's routing (patches dropped, `runs/021-release-run.rst`) | sign-off |
-| static IR drop | 3% per rail | passes | passes (0.92%) | sign-off, ir |
-| power, workload run | | 124.2 mW | 124.5 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | 348.9 / 421.8 / 430.3 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | 61.1 / 35.7 / 45.9 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | -91.7 to 87.1 ps; 40 pairs over | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 54.66% | 52.97% | `make check-final` |
+| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | 14 pins over slew at SS (363 ps), none at TT or FF; `scan_en` buffered | sign-off, electrical |
+| routing, DRC, LVS | clean | clean | clean | sign-off |
+| static IR drop | 3% per rail | passes | passes | sign-off, ir |
+| power, workload run | | 124.2 mW | 124.3 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | 346.7 / 423.2 / 422.5 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | 58.0 / 36.7 / 57.0 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | -84.5 to 83.8 ps; 2 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 54.66% | 52.78% | `make check-final` |
 | die area | <= 64,000 um2 | 61,736 um2 | 63,759 um2 | sign-off |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
@@ -72,24 +71,25 @@ wire width on M4 to M7); DRC and LVS clean; setup at every corner; port skew;
 the bench, gate-level bench, equivalence, coverage and mutants in the same
 run. Closed in run 021: the insertion of every domain within 11 ps of its
 target, the routed utilization (52.97%), and `make clock-skew-bad`, which now
-builds its case and fails it.
+builds its case and fails it. Run 024 keeps all of these (insertion within
+3.3 ps, utilization 52.78%), and routing, DRC and LVS are clean after the
+post-route ECO, which now routes only the nets it changed (run 022 showed
+why the whole block had been routed again: extraction drops the router's
+patches). The `scan_en` port has its buffer.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open in run 024, each in `signoff/pending` with its figure and cause:
 
-* Hold: in run 022 (run 021's routing through the ECO of 292cc62, which
-  repairs shift mode too) -4.1 ps in func at FF on 3 endpoints and -1.6 ps
-  in shift on 2; its 20 ps margin put in 14,212 hold buffers (utilization
-  54.90%). Routing, DRC and LVS pass on run 022's database, now that the
-  ECO writes its database before it extracts.
-* Crossing flop pairs between `clk_800` and `clk_200` up to 91.7 ps apart in
-  run 021 (40 pairs over 80 ps): the two domain means stand 81.4 ps apart
-  against 70, and the crossing leaves moved 1,118 of 2,081 crossing flops.
-  Run 019's pairs were within 80 ps, its insertion 92 to 98 ps early.
-* Clock slew at TT on 4 pins, up to 120.3 ps (242.1 ps on 22 in run 019).
-* Slew on 42 pins at SS in run 022 (19 in run 021): nets that the ECO's
-  repair made without their wire, and long nets that the last incremental
-  global routes detoured around the queue macros; `scan_en` reaches logic
-  without a buffer in runs 021 and 022 (the flow now buffers it).
+* Hold: -4.2 ps at FF in func and shift on 3 endpoints, payload data
+  registers into their macro's `wd_in` pins, repaired to +10 ps before the
+  ECO's routing.
+* Crossing flop pairs: 2 of 130,920 over 80 ps (84.5 and 83.8 ps, against 40
+  pairs up to 91.7 ps in run 021). Both clk_200 flops sit on the leaf that
+  also carries the `rclk` pin of a queue macro 25 um away, the latest
+  clk_200 leaf.
+* Clock slew at TT on 2 pins, up to 145.5 ps (120.3 ps on 4 in run 021),
+  not traced.
+* Slew on 14 pins at SS, up to 363 ps against 320, none at TT or FF (42 at
+  SS in run 022), not traced.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). Mutant survivors that no zero-delay
   simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
@@ -145,7 +145,9 @@ bench-depths step, ran it in 672 s (`ci: 9 passed, 0 failed`), and a clean
 clone of commit 2b79541 in 682 s (`ci: 9 passed, 0 failed`), and a clean
 clone of commit 178ee86 in 752 s (`ci: 9 passed, 0 failed`), with run 021's
 detailed routing on six cores beside it, and a clean clone of commit 00e1271
-in 662 s (`ci: 9 passed, 0 failed`).
+in 662 s (`ci: 9 passed, 0 failed`). A clean clone of commit 5d3bcda ran it
+in 771 s (`ci: 9 passed, 0 failed`) at a lower priority beside run 024's
+detailed routing.
 
 ## Layout of the repository
 
