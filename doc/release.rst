@@ -134,21 +134,46 @@ routing took the whole block again and ended in a segmentation fault in run
 019, so the last hold and slew misses were not repaired. Hold is not
 repaired at TT by the flow.
 
-Run 021 after the release
--------------------------
+Runs 021 to 024 after the release
+---------------------------------
 
-Run 021 is ``make signoff`` in one piece from a clean clone of commit
-178ee86, and it does not replace the release (``runs/021-release-run.rst``).
-Its roots were trimmed to the insertion targets (348.9, 421.8 and 430.3 ps
-routed), its core sized for the growth that run 019 measured (52.97%
-routed), and its ECO repaired at both corners and routed the whole block once
-more. That last routing session extracted the parasitics before it wrote the
+None of these replaces the release. Run 021 is ``make signoff`` in one piece
+from a clean clone of commit 178ee86 (``runs/021-release-run.rst``): its roots
+were trimmed to the insertion targets and its core sized for the measured
+growth, but its post-route ECO extracted the parasitics before it wrote the
 database, which drops the router's patches, so sign-off failed routing, DRC
-and LVS on it, where the same run's detailed routing before the ECO passed
-routing, DRC and LVS. Its crossing flop pairs between ``clk_800`` and ``clk_200`` reach 91.7
-ps against 80, and hold in shift mode misses by up to 46.2 ps at the queue
-pointer synchronizers. Release 1.0 therefore stays on run 019, whose routing
-is clean.
+and LVS on it. Run 022 took run 021's routing through an ECO that writes
+first and repairs shift mode too: routing, DRC and LVS clean, but its 20 ps
+hold margin put in 14,212 buffers and utilization rose to 54.90%. Run 023,
+``make signoff`` from a clean clone of b565ecf, was stopped in detailed
+routing for the ECO that followed, and run 024 continued in its clone at
+d0a3783 (``runs/024-eco-changed-nets.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 024
+   * - routing, DRC, LVS
+     - clean
+   * - setup
+     - +18.1 ps at SS
+   * - hold
+     - -4.2 ps at FF on 3 endpoints, payload registers into macro inputs
+   * - clock slew, TT
+     - 145.5 ps on 2 pins
+   * - slew
+     - 14 pins at SS (363 ps), none at TT or FF
+   * - insertion
+     - 346.7 / 423.2 / 422.5 ps
+   * - crossing pairs
+     - 2 over 80 ps (84.5 ps)
+   * - utilization
+     - 52.78%
+
+Run 024 is the best database so far, but its stages came from two commits,
+so it is no release run. The release moves to the next ``make signoff`` in
+one piece from a clean clone.
 
 The Liberty models cover functional mode only, with scalar input checks at
 zero input slew, and they were read back by OpenSTA alone. Shift mode is
