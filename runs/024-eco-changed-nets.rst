@@ -131,6 +131,22 @@ on 3 endpoints at FF, clock slew on 2 pins, slew on 14 pins at SS alone.
 The bench, gate-level bench, equivalence, coverage and mutants pass in the
 same run.
 
+With the pending rows brought to this run's figures (those of commit
+97e427c, copied into the clone), ``signoff run signoff/waterton_dtm.toml``
+on the same database, 1,433 s::
+
+  PASS  lvs          7 of 7 items passed, 447 s
+  OPEN  electrical   11 of 13 items passed, 496 s
+  OPEN  slack        34 of 36 items passed, 508 s
+  PASS  drc          3 of 3 items passed, 1023 s
+  PASS  routing      6 of 6 items passed, 1086 s
+  OPEN  clocks       14 of 16 items passed, 1422 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN waterton_dtm (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds this run's figures, from the ``--record`` step of
+``make signoff``.
+
 Own scripts
 -----------
 
@@ -150,6 +166,17 @@ Own scripts
      - fails 2 crossing pairs over 80 ps; insertion and domain skew pass
    * - ``make clock-skew-bad``
      - pass; the failing case fails
+   * - ``make views``, ``views-check``, ``views-check-bad``
+     - pass: 2,079 port checks of the models against the flat block at SS
+       and at FF, each within 0.3 ps; the failing case fails
+
+``make signoff`` ended after 11,314 s (3 h 9 min) from its start in run 023's
+clone: ``signoff: 9 passed, 2 failed`` (the sign-off run and ``make
+clock-skew``). At the integration budgets, with the neighbours at their
+insertion targets, the SS models give worst hold slacks of -23.8 ps at
+``frame_tick``, -20.9 ps at the egress (``eg7_tready``), -10.9 ps at the
+ingress and -10.2 ps at ``align``, where run 019's models gave -53.0 and
+-37.4 ps at the first two; setup has at least 127.6 ps everywhere.
 
 ``make clock-skew`` at SS with extracted parasitics::
 

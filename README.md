@@ -24,8 +24,10 @@ started again in that clone at d0a3783, which reused its stages through
 global routing and ran the rest in one piece. Its routing, DRC and LVS are
 clean, the insertion and utilization meet their targets, and slack, clock
 slew, slew and two crossing pairs miss by a few ps or pins (table below).
-Run 024 is not a release run, since its stages came from two commits; the
-release moves to the next `make signoff` in one piece from a clean clone.
+Its sign-off run, with the pending rows at its figures, ends in `SIGNOFF OPEN`
+(26 classes passed; slack, clocks and electrical open). Run 024 is not a
+release run, since its stages came from two commits; the release moves to
+the next `make signoff` in one piece from a clean clone.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -147,7 +149,8 @@ clone of commit 178ee86 in 752 s (`ci: 9 passed, 0 failed`), with run 021's
 detailed routing on six cores beside it, and a clean clone of commit 00e1271
 in 662 s (`ci: 9 passed, 0 failed`). A clean clone of commit 5d3bcda ran it
 in 771 s (`ci: 9 passed, 0 failed`) at a lower priority beside run 024's
-detailed routing.
+detailed routing, and one of 97e427c in 1,305 s (`ci: 9 passed, 0 failed`)
+beside a whole sign-off run.
 
 ## Layout of the repository
 
