@@ -88,6 +88,12 @@ export HOLD_FAST_MARGIN = 10
 # shift. The ECO now routes only the changed nets, and the others keep their
 # wires, so it repairs to 10 ps, the margin after global routing at FF.
 export ECO_HOLD_MARGIN = 10
+# The repairs see the new nets without their wires, and in run 024 one round
+# left hold at -4.2 ps at FF on 3 SRAM write-data pins (repaired to +10 ps
+# before its routing) and 14 slew misses at SS on nets that the router led
+# around the queue macros. A second round repairs the routed result of the
+# first where it still misses.
+export ECO_ROUNDS = 2
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and hung on the register leaves after it, the roots trimmed to the

@@ -105,8 +105,12 @@ flow-route: flow-grt-fast
 # (eco_extract.tcl), since extraction drops the router's patches. It reads
 # the detailed router's database, kept as 5_route_drt.odb for each new route,
 # and writes 5_route.odb, a copy of it where nothing misses.
+# ECO_ROUNDS rounds at most (config.mk), each on the routed result of the
+# one before; a session repairs only where it finds a miss (eco_report), and
+# a round without a miss ends the ECO.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
+ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS = //p' $(FLOW_CONFIG))
 # Arguments: corner, mode, database read, database written, log name, script, SPEF.
 eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
   ECO_SPEF=$(7) ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
@@ -118,36 +122,39 @@ flow-eco: flow-route
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; \
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
-	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES \
+	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS \
 	  $(addprefix --file flow/scripts/,eco.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
 	  $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow eco: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_eco_*.odb $(ECO_RESULTS)/5_4_eco_*.spef && \
-	  database=$(FLOW_RESULTS)/5_route_drt.odb && spef="" && extractions=0 && \
-	  for session in func:slow func:fast shift:fast shift:slow; do \
-	    mode=$${session%:*}; corner=$${session#*:}; \
-	    if [ -z "$$spef" ]; then \
-	      extractions=$$((extractions + 1)); spef=$(ECO_RESULTS)/5_4_eco_$$extractions.spef; \
-	      $(call eco-session,slow,func,$$database,,eco_extract_$$extractions,flow/scripts/eco_extract.tcl,$$spef) || exit 1; \
-	    fi; \
-	    repaired=$(ECO_RESULTS)/5_4_eco_$${mode}_$${corner}.odb; \
-	    $(call eco-session,$${corner},$${mode},$$database,$$repaired,eco_$${mode}_$${corner},flow/scripts/eco.tcl,$$spef) || exit 1; \
-	    if [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
-	  done && \
-	  if [ "$$database" = "$(FLOW_RESULTS)/5_route_drt.odb" ]; then \
-	    cp $$database $(FLOW_RESULTS)/5_route.odb; \
-	  else \
-	    pins=""; attempt=1; \
+	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_*.odb $(ECO_RESULTS)/5_4_*.spef && \
+	  database=$(FLOW_RESULTS)/5_route_drt.odb && round=1 && \
+	  while [ $$round -le $(ECO_ROUNDS) ]; do \
+	    echo "flow eco: round $$round"; \
+	    start=$$database; spef=""; extractions=0; \
+	    for session in func:slow func:fast shift:fast shift:slow; do \
+	      mode=$${session%:*}; corner=$${session#*:}; \
+	      if [ -z "$$spef" ]; then \
+	        extractions=$$((extractions + 1)); spef=$(ECO_RESULTS)/5_4_r$${round}_eco_$$extractions.spef; \
+	        $(call eco-session,slow,func,$$database,,r$${round}_eco_extract_$$extractions,flow/scripts/eco_extract.tcl,$$spef) || exit 1; \
+	      fi; \
+	      repaired=$(ECO_RESULTS)/5_4_r$${round}_eco_$${mode}_$${corner}.odb; \
+	      $(call eco-session,$${corner},$${mode},$$database,$$repaired,r$${round}_eco_$${mode}_$${corner},flow/scripts/eco.tcl,$$spef) || exit 1; \
+	      if [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
+	    done; \
+	    if [ "$$database" = "$$start" ]; then echo "flow eco: round $$round found no miss"; break; fi; \
+	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; pins=""; attempt=1; \
 	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 3 ] && echo 1 || echo 0) \
-	      $(call eco-session,slow,func,$$database,$(FLOW_RESULTS)/5_route.odb,eco_route_$$attempt,flow/scripts/eco_route.tcl,$(ECO_RESULTS)/5_4_eco_route.spef); do \
-	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco_route_$$attempt.log | tail -1); \
+	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef); do \
+	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_r$${round}_eco_route_$$attempt.log | tail -1); \
 	      if [ -z "$$pin" ] || [ $$attempt -gt 3 ]; then exit 1; fi; \
 	      echo "flow eco: no access point on $$pin, routing again"; \
 	      pins="$$pins {$$pin}"; attempt=$$((attempt + 1)); \
 	    done; \
-	  fi && \
+	    database=$$routed; round=$$((round + 1)); \
+	  done && \
+	  cp $$database $(FLOW_RESULTS)/5_route.odb && \
 	  echo "$$digest" > $(FLOW_STAMPS)/eco; \
 	fi
 

@@ -1,4 +1,4 @@
-# After the tree: the SRAM clock pins on the register leaves, the SDC again with
+# After the tree: far registers on nearer leaves, a buffer for each SRAM clock pin, the SDC again with
 # propagated clocks, then setup and hold repair and legalization.
 
 global waterton_macro_clocks
@@ -86,6 +86,83 @@ if {[llength $extra] > 0} {
 }
 puts "cts_post: [llength $extra] tree buffers taken off the clk_800 row net"
 
+# The output side of a net: its driving instance, or "" for a port
+proc waterton_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Leaf nets of the three trees by clock, from the names that the tree builder
+# gives them (clknet_leaf_N_clk_fast, _clk_mid, _clk_slow)
+proc waterton_leaves_by_clock {} {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_leaf_\d+_(clk_\w+)$} [$net getName] -> clock]} {
+      set driver [waterton_net_driver $net]
+      if {$driver eq ""} continue
+      dict lappend leaves $clock [list $net {*}[$driver getLocation]]
+    }
+  }
+  return $leaves
+}
+
+# A leaf's registers stand within about 15 um of its buffer, but the tree
+# builder left a few up to 43 um away: in run 024 two such clock pins, 42.6
+# um (u_payload.g_bank[1].u_bank.data_q[137], a clk_400 leaf) and 31.2 um
+# (g_wl[7].u_egress.next_tail[0], clk_200) from their leaf buffers, had 145.5
+# ps of clock slew at TT against 60. Every register farther than this from
+# its leaf buffer moves to the leaf of its clock whose buffer is nearest; the
+# neighbouring leaves stand at the same depth of the tree.
+set waterton_far_sink 20.0
+proc waterton_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set limit [expr {$limit * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  dict for {clock leaves} [waterton_leaves_by_clock] {
+    foreach leaf $leaves {
+      lassign $leaf net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[waterton_is_tree_cell $inst] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $limit} continue
+        set best $net
+        set best_distance $distance
+        foreach other $leaves {
+          lassign $other other_net other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $best_distance} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq $net} continue
+        $iterm connect $best
+        incr moved
+        puts [format "cts_post: %s/%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [[$iterm getMTerm] getName] \
+          [$net getName] [expr {$distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+      }
+    }
+  }
+  puts "cts_post: $moved register clock pins moved to a nearer leaf"
+}
+waterton_far_sinks $waterton_far_sink
+
+# Each SRAM clock pin gets a buffer of its own, beside the buffer of the leaf
+# nearest to it and on the same tree net, so that it arrives with that leaf.
+# An SRAM clock pin is 25 fF (the macros' Liberty), about fifty register clock
+# pins: hung on a leaf, as up to run 024, it made that leaf the latest of its
+# clock, and in run 024 the two crossing pairs over 80 ps were both clk_200
+# flops on the leaf that also carried g_wl[1]'s queue macro rclk pin, 451.9 ps
+# against a mean of 422.5 ps. The new buffer stands at the macro's pin, so the
+# long wire is on the tree net, whose buffer is stronger.
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $waterton_macro_clocks {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
@@ -108,11 +185,33 @@ foreach entry $waterton_macro_clocks {
     }
   }
   if {$best eq ""} {
-    set best $root
+    utl::error FLW 924 "no leaf of $root_name found for $inst_name/$pin"
   }
-  $iterm connect $best
-  puts "cts_post: $inst_name/$pin on [$best getName], nearest sink [expr {$best_distance / 1000.0}] um away"
+  set leaf_buffer [waterton_net_driver $best]
+  if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 925 "leaf [$best getName] of $inst_name/$pin has no buffer as its driver"
+  }
+  set tree_net [[$leaf_buffer findITerm A] getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clknet]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # beside the pin, outside the macro, on the side of the edge that it is on
+  set width [[$leaf_buffer getMaster] getWidth]
+  set outline [$inst getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {[$outline xMin] - $width - 2 * $dbu}]
+  } else {
+    set buffer_x [expr {[$outline xMax] + 2 * $dbu}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - $y % 270}]
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $inst_name/$pin by [$buffer getName] on [$tree_net getName], beside [$leaf_buffer getName] of [$best getName], nearest sink [expr {$best_distance / 1000.0}] um away"
 }
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(WATERTON_SDC)
