@@ -27,9 +27,19 @@ proc eco_net_signatures {} {
   return $signatures
 }
 
+# Master of every placed cell, to tell the new and resized cells afterwards
+proc eco_cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 remove_fillers
 global_route -start_incremental
 set before [eco_net_signatures]
+set cells_before [eco_cell_masters]
 
 if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -49,7 +59,28 @@ if {$mode eq "shift"} {
 }
 source [file join [file dirname [info script]] hold_last.tcl]
 waterton_hold_last $::env(ECO_HOLD_MARGIN)
+
+# Only the new and resized cells move. Legalized all together, run 024's
+# trial of a second round moved enough neighbours of its 14 slew buffers to
+# take the wires of 489 nets, and the next session, extracting those nets
+# without wires, read hold at FF 48 ps worse than the routed block had.
+set locked {}
+set moving 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr moving
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $moving new or resized cells legalized, [llength $locked] held"
 check_placement -verbose
 
 # new nets have no wires; changed or moved ones lose theirs
