@@ -397,8 +397,17 @@ domain whose mean is more than 40 ps off its target. The chip's tree is balanced
 that error shows as skew at every port register, and it gets half of the 80 ps
 budget.
 
-The SRAM clock pins are kept off the tree builder and joined to the register
-leaf of their domain whose nearest sink is closest. Skew is held to 80 ps within
+The SRAM clock pins are kept off the tree builder. After the tree each gets a
+buffer of its own, beside the buffer of the register leaf of its domain whose
+nearest sink is closest and on the same tree net, so that it arrives with that
+leaf. An SRAM clock pin is 25 fF in the macros' Liberty, about fifty register
+clock pins: hung on a leaf itself, as up to run 024, it made that leaf the
+latest of its domain (run 024: 451.9 ps on the leaf of a queue macro's
+``rclk`` against a clk_200 mean of 422.5 ps, and the two crossing pairs over
+80 ps both on it). A register that the tree builder left more than 20 um
+from its leaf buffer moves to the leaf of its clock whose buffer is nearest
+(two such pins, 42.6 and 31.2 um away, had 145.5 ps of clock slew at TT in
+run 024). Skew is held to 80 ps within
 each domain and between launch and capture of every crossing. The domain means
 differ by 70 ps (420 against 350), so the flops on each crossing get their own
 leaf buffers after the tree. The clk_800 side is moved about 35 ps later and the

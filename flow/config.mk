@@ -96,7 +96,8 @@ export ECO_HOLD_MARGIN = 10
 export ECO_ROUNDS = 2
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
-# tree and hung on the register leaves after it, the roots trimmed to the
+# tree and given buffers beside the register leaves after it, registers far
+# from their leaf moved to a nearer one, the roots trimmed to the
 # insertion targets, own leaves for the crossing flops, then the SDC again with
 # propagated clocks, then repair. Without -no_insertion_delay the tree builder
 # delays the divider's branch by 340 ps to match the root mux, where the
