@@ -36,6 +36,66 @@ proc eco_cell_masters {} {
   return $masters
 }
 
+# repair_design judges a net by its own estimate of the wire, not by the
+# extracted one. In run 024 its ECO left 14 pins over the slew limit at SS,
+# up to 363 ps against 320: nets of 30 to 76 um between their pins with 18 to
+# 42 fF of routed wire, which the router had led around the queue macros
+# (_096003_, driven by an AOI21x1 at x 158 um, loads at x 186 to 188 um), and
+# a second round's repair_design put no buffer on them (a trial on run 024's
+# database). So each net with a pin over the limit on the extracted
+# parasitics gets a buffer halfway between its driver and its loads, which
+# drives the loads: each half then has about half the wire.
+proc eco_slew_buffers {} {
+  set report [file rootname $::env(ECO_OUTPUT)]_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set block [ord::get_db_block]
+  set nets {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+    # the report prints names without the escapes that get_pins wants
+    set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 0 || [llength $net] == 0} {
+      utl::error FLW 926 "eco: slew report pin $name not found on a net"
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    dict set nets [get_full_name $net] 1
+  }
+  close $stream
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name [dict keys $nets] {
+    set db_net [$block findNet $name]
+    set driver ""
+    set loads {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm [$db_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts "eco: $name over the slew limit, without a cell driver or loads, left"
+      continue
+    }
+    set count [llength $loads]
+    set x [expr {([lindex $driver 0] + $load_x / $count) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $load_y / $count) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    incr added
+  }
+  puts "eco: [dict size $nets] nets over the slew limit on the extracted parasitics, $added buffers halfway"
+}
+
 remove_fillers
 global_route -start_incremental
 set before [eco_net_signatures]
@@ -52,6 +112,7 @@ if {$mode eq "shift"} {
   # um, and the ECO would have buffered them all.
   repair_design -slew_margin 20 -cap_margin 10
   if {$corner eq "slow"} {
+    eco_slew_buffers
     repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
