@@ -731,10 +731,27 @@ because extraction drops the router's patches from the wires in memory.
 Where anything misses a session repairs (slew and capacitance in func only)
 with a 10 ps hold margin, gives the endpoints that ``repair_timing`` leaves one
 buffer at a time (``flow/scripts/hold_last.tcl``, used after global routing
-too), legalizes, and removes the wires of every net whose pins changed or
-moved. Once every session has run, ``flow/scripts/eco_route.tcl`` routes
-those nets on the guides of the incremental global route, and every other
-net keeps its wires.
+too), legalizes the new and resized cells with every other cell held in
+place, and removes the wires of every net whose pins changed or moved. Once
+every session has run, ``flow/scripts/eco_route.tcl`` routes those nets on
+the guides of the incremental global route, and every other net keeps its
+wires.
+
+``repair_design`` judges a net by its own estimate of the wire, not by the
+extracted one, so the SS session also reads the pins over the slew limit
+from the extracted parasitics and puts a buffer halfway between each such
+net's driver and its loads. Run 024's ECO had left 14 pins over the limit at
+SS on 6 nets of 30 to 76 um that the router had led around the queue macros
+(18 to 42 fF of wire), and a second ``repair_design`` on its routed database
+put no buffer on them. The repairs see the new nets without wires, so the
+ECO runs a second round on the routed result of the first, in the same
+sessions, where any session still finds a miss (``ECO_ROUNDS``): run 024's
+one round had repaired hold to +10 ps at FF, and its routing left -4.2 ps on
+three SRAM write-data pins. With every cell free, the legalization after 14
+buffers in a trial of that second round moved enough neighbours to take the
+wires of 489 nets, and the FF session after it, extracting those nets
+without wires, read hold 48 ps worse than the routed block; with the
+unchanged cells held, the same repair took the wires of 14 nets.
 
 Runs 019 to 022 went otherwise, and their records show why. Their repair
 sessions extracted and then wrote the database, so every wire had lost its
