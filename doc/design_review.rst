@@ -8,8 +8,8 @@ alone. The rows C1 to C10 come from a review of the clocking change of commit
 divider), again from the requirements and the changed plan section alone. Each
 row is a failing case that held for the plan, with its fix and the bench run
 (by its plusargs) or flow run that covers it. Runs are listed in
-``verification.rst`` and flow runs in ``runs/``. At release (run 019, commit
-169047c) every bench run named below passed in the sign-off run's ``bench``
+``verification.rst`` and flow runs in ``runs/``. At release (run 025, commit
+3b2c7b2) every bench run named below passed in the sign-off run's ``bench``
 class and again on the final netlist in its ``gatesim`` class, and the rows
 that name flow results give them as of that run.
 
@@ -101,17 +101,17 @@ that name flow results give them as of that run.
      - The align register on the leaves and the falling-edge flops after the divider form clk_800 paths across a built-in tree offset of about 410 ps, far over the 80 ps skew of a domain.
      - medium
      - The offset is by design: the divider must run early. The divider's registers are a kind of their own in ``make clock-skew`` and stay out of the domain skew, and sign-off's port-skew check sees only ``align_fast``, a leaf register.
-     - ``make clock-skew`` and the sign-off ``clocks`` class. At release (run 019): domain skew 45.5 / 34.5 / 39.2 ps and port skew pass; ``clocks`` stays open on clock slew at 22 crossing-leaf flops, and ``make clock-skew`` fails the insertion.
+     - ``make clock-skew`` and the sign-off ``clocks`` class. At release (run 025): domain skew 58.0 / 36.7 / 57.0 ps, the insertion and port skew pass; ``clocks`` stays open on clock slew at one register far from its leaf, and ``make clock-skew`` fails two crossing pairs (84.5 ps), neither through the divider's registers.
    * - C2
      - The half-cycle margins assume a 50% duty cycle and leave out OCV and the hold uncertainty.
      - medium
      - STA times both halves with the 5% derate and the SDC's uncertainty; the margins stated in the plan are figures to be checked, not limits.
-     - Setup and hold through ``mid_rise_fast``, ``slow_rise_fast`` and ``align_fast`` in the sign-off ``slack`` class at SS, TT and FF. At release (run 019) setup is met and none of the hold misses in the sign-off reports runs through these flops. A duty cycle other than 50% is not analysed.
+     - Setup and hold through ``mid_rise_fast``, ``slow_rise_fast`` and ``align_fast`` in the sign-off ``slack`` class at SS, TT and FF. At release (run 025) setup and hold are met at every corner in both modes. A duty cycle other than 50% is not analysed.
    * - C3
      - The margins are quoted from run 013's tree, which missed its insertion targets, and do not bound the falling-edge flops' own position.
      - low
      - The flops stand with the divider's cluster, and the tree of run 018 is built to new insertion targets.
-     - Sign-off ``slack``. At release (run 019) the same as C2; the insertion came out 92 to 98 ps early.
+     - Sign-off ``slack``. At release (run 025) the same as C2; the domain means stand within 4 ps of their targets.
    * - C4
      - An align pulse during reset could be lost if ``align_fast`` were reset or gated.
      - medium
@@ -141,9 +141,9 @@ that name flow results give them as of that run.
      - In shift mode the leaves run on scan_clk while the divider stays on clk_800, so align_fast to the divider and the divider to the falling-edge flops cross between the two.
      - medium
      - The shift SDC has no clk_800; those paths are untimed in shift mode and an align is needed after test.
-     - Sign-off ``slack``, ``constrained`` and ``design`` in shift mode. At release (run 019) ``constrained`` and ``design`` pass; shift hold misses on 13 endpoints at most, none of them through these paths.
+     - Sign-off ``slack``, ``constrained`` and ``design`` in shift mode. At release (run 025) ``constrained`` and ``design`` pass, and shift setup and hold are met at every corner.
    * - C10
      - Same edges as before and hold met without buffers cannot be shown by zero-delay RTL simulation.
      - medium
      - The align run is repeated on the final netlist by the sign-off bench's gate-level step.
-     - Gate-level bench of the sign-off run. At release (run 019) ``gatesim`` passes all 24 items, the align run among them, on the synthesized and the final netlist.
+     - Gate-level bench of the sign-off run. At release (run 025) ``gatesim`` passes all 24 items, the align run among them, on the synthesized and the final netlist.

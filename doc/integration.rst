@@ -1,16 +1,16 @@
 Integration
 ===========
 
-Waterton-DTM is handed over as one hard block, ``waterton_dtm``, of 282.636 by
-218.43 um, routed on M1 to M7, with its supply on M7 straps. The chip carries
+Waterton-DTM is handed over as one hard block, ``waterton_dtm``, of 287.28 by
+221.94 um, routed on M1 to M7, with its supply on M7 straps. The chip carries
 two of them, one per TWDM port. The block takes one functional clock,
 ``clk_800``, and makes clk_400 and clk_200 itself, so a neighbour that talks to
 a divided port must divide the same ``clk_800`` with the same ``align`` pulse.
 What is seen at the ports and registers is specified in ``interface.rst``,
 and the clocking and floorplan are derived in ``plan.rst``. Figures on this
-page come from run 019 (``runs/019-release-run.rst``), which is not signed
-off, and ``make views`` and ``make views-check`` on its database, unless
-another run is named.
+page come from run 025 (``runs/025-release-run.rst``), the release run,
+which is not signed off, and ``make views`` and ``make views-check`` on its
+database, unless another run is named.
 
 Clock connection
 ----------------
@@ -32,25 +32,25 @@ those neighbours are built to, measured from its pin to its registers:
      - measured skew, SS
    * - clk_800
      - 350 ps
-     - 257.8 ps
-     - 45.5 ps
+     - 346.7 ps
+     - 58.0 ps
    * - clk_400
      - 420 ps
-     - 335.5 ps
-     - 34.5 ps
+     - 423.2 ps
+     - 36.7 ps
    * - clk_200
      - 420 ps
-     - 321.9 ps
-     - 39.2 ps
+     - 422.5 ps
+     - 57.0 ps
 
-The measured figures are those of ``make clock-skew`` on run 019, so the
-block lands 92 to 98 ps earlier than its neighbours would. The Liberty models
+The measured figures are those of ``make clock-skew`` on run 025, so the
+block lands within 4 ps of its neighbours' targets. The Liberty models
 carry the measured insertion in every arc, so a chip timed with them sees the
 difference at the ports (see Timing with the models). Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_800`` are the
 earliest and latest nominal arrivals at clk_800 registers, as
-``write_timing_model`` finds them: 60.7 and 388.7 ps at SS and 47.6 and
-269.4 ps at FF (rising), where the early end is the divider. They are not
+``write_timing_model`` finds them: 58.1 and 468.2 ps at SS and 45.1 and
+307.5 ps at FF (rising), where the early end is the divider. They are not
 the figure to balance against, which is the mean in the table.
 
 The divided clocks need ``align``. The pulse is one ``clk_800`` cycle long
@@ -148,7 +148,7 @@ Power
 -----
 
 The block is fed on two nets, ``VDD`` and ``VSS``, over its M7 straps. There
-are 27 straps of each net, 0.544 um wide and running north to south over the
+are 26 straps of ``VDD`` and 27 of ``VSS`` (run 025's LEF), 0.544 um wide and running north to south over the
 core, in VDD and VSS pairs 0.4 um apart on a 10.8 um pitch. The
 chip grid must reach them from M8. Below them the block has M5 and M6 stripes
 and M1 and M2 rails, and the SRAMs join the grid from M4 to M5.
@@ -158,8 +158,8 @@ from its M7 pins. The chip grid above the straps is a level of its own whose
 drop adds to the block's, so the chip's budget must leave the block its 3%
 and hold its own grid to the rest. The block's figure counts the logic's power from the bench's
 workload run and the SRAMs at 3 mW per 256x128, 1.5 mW per 256x32 and 1 mW
-per 64x64 (44 mW for the 24 macros). The sign-off run on run 019 passed its
-static IR check, with 124.2 mW of power in all. The flow's own analysis
+per 64x64 (44 mW for the 24 macros). The sign-off run on run 025 passed its
+static IR check with a drop of 0.92%, with 124.3 mW of power in all. The flow's own analysis
 found a drop of 0.94% on run 013.
 
 Pins
@@ -291,10 +291,9 @@ within 5 ps.
      - 0.1 ps
 
 With the neighbours at their insertion targets and the uncertainty of the
-specification, the SS models give these worst boundary slacks on run 019.
-The block's registers are clocked 92 to 98 ps earlier than the targets, which
-moves every boundary relation, and we have not traced the hold misses below
-to their paths. The targets
+specification, the SS models give these worst boundary slacks on run 025.
+The block's domain means stand within 4 ps of the targets, and we have not
+traced the hold misses below to their paths. The targets
 are set at SS only, so the constraints give the neighbours the same
 insertion at FF, and the FF figures of ``make views-check`` at the budgets
 are not a chip-level result.
@@ -306,25 +305,25 @@ are not a chip-level result.
      - worst setup slack
      - worst hold slack
    * - ingress
-     - 923.0 ps (``in_tready``)
-     - -31.6 ps (``in_tdata[92]``)
+     - 855.0 ps (``in_tready``)
+     - -11.4 ps (``in_tdata[132]``)
    * - egress
-     - 1,836.2 ps (``eg5_tready``)
-     - -37.4 ps (``eg7_tready``)
+     - 1,798.0 ps (``eg2_tready``)
+     - -19.2 ps (``eg7_tready``)
    * - responses
-     - 2,086.3 ps (``rsp_tready``)
-     - -11.4 ps (``rsp_tready``)
+     - 1,919.7 ps (``rsp_tready``)
+     - 45.2 ps (``rsp_tready``)
    * - ``frame_tick``
-     - 2,559.8 ps
-     - -53.0 ps
+     - 2,514.0 ps
+     - -22.6 ps
    * - ``align``
-     - 468.8 ps
-     - 54.9 ps
+     - 521.4 ps
+     - -10.0 ps
    * - test ports, held
-     - 194.0 ps (``scan_out[13]``)
-     - 71.7 ps (``scan_in[0]``)
+     - 128.7 ps (``scan_out[7]``)
+     - 6.8 ps (``scan_in[3]``)
    * - resets
-     - 1,208.3 ps (``rst_200_n``)
+     - 1,199.3 ps (``rst_400_n``)
      - no hold relation
 
 Test mode

@@ -656,7 +656,9 @@ stands for this release. Its cost, measured on the synthesized netlists
 with ideal clocks and no wires (run 016, at ``SKID_DEPTH`` 4): 110,579 cells
 against 78,340 with the 260 gates, and 66.1 mW against 57.8 mW for the
 workload run at TT, of which 8.0 mW is in the clock network. The core is
-sized from these figures (see below), which puts the die at 282.6 by 218.4 um (61,736 um2).
+sized from these figures (see below), which put the die at 282.6 by 218.4 um
+(61,736 um2) in run 019; with the growth allowance below it is 287.3 by 221.9
+um (63,759 um2) in run 025.
 
 The payload row runs along the south edge, flush with the core. It holds four
 facing pairs of 256x128 macros, one pair per bank, with the pins of both turned

@@ -2,10 +2,12 @@ Release 1.0
 ===========
 
 Release 1.0 hands Waterton-DTM over to chip integration as one hard block,
-``waterton_dtm``, which is **not signed off**. The views come from run 019,
-the best routed database, at commit 169047c, and ``make views`` on that
-run's database rebuilds every one of them. How to connect and time the block
-is described in ``integration.rst``.
+``waterton_dtm``, which is **not signed off**. The views come from run 025,
+``make signoff`` in one piece from a clean clone of commit 3b2c7b2
+(``runs/025-release-run.rst``), and ``make views`` on that run's database
+rebuilds every one of them. Release 1.0 was first cut from run 019 at
+169047c, whose post-route ECO had not run; run 025 replaces it. How to
+connect and time the block is described in ``integration.rst``.
 
 Views
 -----
@@ -37,10 +39,12 @@ Views
 Sign-off
 --------
 
-Run 019 went through ``make signoff`` from a clean checkout up to detailed
-routing. The post-route ECO then ended in a segmentation fault of the router,
-and the final report, GDS, sign-off run, own scripts and views ran on the
-detailed router's database (``runs/019-release-run.rst``).
+Run 025 went from synthesis to GDS, through the whole sign-off run, every
+own script and the views in one ``make signoff`` (18,204 s). Its sign-off
+run read the pending rows of 3b2c7b2, which carried run 024's figures, and
+failed slack only on the row that run 024's hold miss had left; with the
+pending rows at run 025's figures the same database gives the verdict
+below (``runs/025-release-run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -49,43 +53,45 @@ detailed router's database (``runs/019-release-run.rst``).
      - result
      - figure
    * - ``signoff run``, verdict
-     - SIGNOFF FAIL
-     - 22 classes passed; routing, DRC and LVS failed only on their pending
-       rows, since removed; slack, clocks and electrical open
+     - SIGNOFF OPEN
+     - 27 classes passed; clocks and electrical open
    * - setup, every mode and corner
      - pass
-     - +25.3 ps at SS
+     - +17.5 ps at SS
    * - hold, func and shift
-     - open
-     - -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints
-       at most
+     - pass
+     - +3.3 ps at FF in both modes
    * - port skew
      - pass
      -
    * - clock slew at the pins, TT
      - open
-     - 242.1 ps on 22 of 18,266 pins, against 60
+     - 140.0 ps on 1 of 18,266 pins, against 60
    * - slew, capacitance
      - open
-     - 189 pins over slew at SS (405.5 ps against 320), one over capacitance
+     - 15 pins over slew at SS (361 ps against 320), none at TT or FF; no
+       capacitance miss
    * - routing, DRC, LVS
      - pass
      - router at 0 violations; deck and LVS clean
    * - static IR drop per rail
      - pass
-     - within 3% from the M7 pins
+     - 0.92% from the M7 pins, against 3%
    * - gate-level bench on the final netlist
      - pass
      - 24 of 24 items
    * - insertion per domain (``make clock-skew``)
-     - fail
-     - 257.8 / 335.5 / 321.9 ps against 350 / 420 / 420 +/- 40 ps
-   * - skew per domain and of crossing flop pairs (``make clock-skew``)
      - pass
-     - 45.5 / 34.5 / 39.2 ps; pairs -77.5 to 73.5 ps
-   * - floorplan and scan targets, routed (``make check-final``)
+     - 346.7 / 423.2 / 422.5 ps against 350 / 420 / 420 +/- 40 ps
+   * - skew per domain (``make clock-skew``)
+     - pass
+     - 58.0 / 36.7 / 57.0 ps
+   * - skew of crossing flop pairs (``make clock-skew``)
      - fail
-     - utilization 54.66% against 53% +/- 1; every other target passes
+     - 2 of 130,920 pairs over 80 ps (-84.5 and 83.8 ps)
+   * - floorplan and scan targets, routed (``make check-final``)
+     - pass
+     - utilization 52.78% against 53% +/- 1
    * - scan shift through 16 chains (``make scan-shift``)
      - pass
      - 18,260 scan flops
@@ -99,11 +105,13 @@ detailed router's database (``runs/019-release-run.rst``).
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure and cause: hold
-on up to 13 endpoints, clock slew on 22 crossing-leaf flops, slew on 189
-pins and capacitance on one, the insertion (now early), and the routed
-utilization. The failing case of ``make clock-skew`` could not be built on
-this database.
+Each open item stands in ``signoff/pending`` with its figure and cause:
+clock slew on one register that the tree builder left 42.6 um from its leaf
+buffer, slew at SS on nets that the router led around the queue macros and
+that the ECO's ``repair_design`` did not buffer, and two crossing pairs on
+the clk_200 leaf that also carries a queue macro's 25 fF ``rclk`` pin. Each
+has its change in the flow from commit 4f5d487 on, which run 026 runs
+(``runs/026-release-candidate.rst``).
 
 Known weaknesses
 ----------------
@@ -117,63 +125,44 @@ gives 104,034 cells against a plan of about 50,000 (runs 018 and 019). Every flo
 so the clock power is that of an ungated design. On the synthesized
 netlists, with ideal clocks and no wires, gating would take 32,239 cells and
 8.3 mW off the workload run at TT (66.1 against 57.8 mW, 8.0 mW of it in the
-clock network, run 016). The sign-off run gave 124.2 mW in all for the
-workload run on run 019.
+clock network, run 016). The sign-off run gave 124.3 mW in all for the
+workload run on run 025.
 
 The divided clocks start behind the divider, so clk_800 to clk_400 paths are
 hold-critical at FF and clk_400 to clk_800 paths setup-critical at SS, and
 the block's insertion carries the divider's delay. The boundary slack that a
-chip sees depends on the block meeting its insertion targets. Run 019's
-registers capture 92 to 98 ps before the targets, and against neighbours at
-the targets the SS models report hold misses down to -53.0 ps at
-``frame_tick`` and -37.4 ps at the egress (``integration.rst``, Timing with
-the models).
+chip sees depends on the block meeting its insertion targets. Run 025's
+domain means stand within 4 ps of them, and against neighbours at the
+targets the SS models still report hold misses down to -22.6 ps at
+``frame_tick`` and -19.2 ps at the egress (``integration.rst``, Timing with
+the models), which we have not traced to their paths.
 
-The post-route ECO stage works only where nothing misses: its incremental
-routing took the whole block again and ended in a segmentation fault in run
-019, so the last hold and slew misses were not repaired. Hold is not
-repaired at TT by the flow.
+The post-route ECO routes the nets that it changed, and the detailed router
+can stop on those with DRT-1231 (a pin without an access point) on a net
+that no repair touched; the flow then starts the routing again with that
+net's wires removed too, which costs a whole routing session each time (run
+025 routed at its first start). Hold is not repaired at TT by the flow.
 
-Runs 021 to 024 after the release
----------------------------------
+Runs 021 to 024
+---------------
 
-None of these replaces the release. Run 021 is ``make signoff`` in one piece
-from a clean clone of commit 178ee86 (``runs/021-release-run.rst``): its roots
-were trimmed to the insertion targets and its core sized for the measured
-growth, but its post-route ECO extracted the parasitics before it wrote the
-database, which drops the router's patches, so sign-off failed routing, DRC
-and LVS on it. Run 022 took run 021's routing through an ECO that writes
-first and repairs shift mode too: routing, DRC and LVS clean, but its 20 ps
-hold margin put in 14,212 buffers and utilization rose to 54.90%. Run 023,
-``make signoff`` from a clean clone of b565ecf, was stopped in detailed
-routing for the ECO that followed, and run 024 continued in its clone at
-d0a3783 (``runs/024-eco-changed-nets.rst``):
+Between the first cut of release 1.0 (run 019) and run 025: run 021, ``make
+signoff`` in one piece from a clean clone of 178ee86, trimmed the roots to
+the insertion targets, but its post-route ECO extracted the parasitics
+before it wrote the database, which drops the router's patches, so sign-off
+failed routing, DRC and LVS on it. Run 022 took run 021's routing through an
+ECO that writes first and repairs shift mode too; its 20 ps hold margin put
+in 14,212 buffers. Run 023 was stopped in detailed routing, and run 024
+continued in its clone at d0a3783 with an ECO that routes only the changed
+nets: routing, DRC and LVS clean, hold -4.2 ps at FF on three endpoints.
+Run 025 is run 024's flow with two later commits, in one piece.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - run 024
-   * - routing, DRC, LVS
-     - clean
-   * - setup
-     - +18.1 ps at SS
-   * - hold
-     - -4.2 ps at FF on 3 endpoints, payload registers into macro inputs
-   * - clock slew, TT
-     - 145.5 ps on 2 pins
-   * - slew
-     - 14 pins at SS (363 ps), none at TT or FF
-   * - insertion
-     - 346.7 / 423.2 / 422.5 ps
-   * - crossing pairs
-     - 2 over 80 ps (84.5 ps)
-   * - utilization
-     - 52.78%
-
-Run 024 is the best database so far, but its stages came from two commits,
-so it is no release run. The release moves to the next ``make signoff`` in
-one piece from a clean clone.
+At ``SKID_DEPTH`` 2, the depth built, one or two ready cycles were lost on
+11 of 60 workload seeds (payload read arbitration, run 015); every bench
+figure is met at 2, 4 and 8. Three mutants survive that no zero-delay
+simulation can show: ``close_divided`` inverted, ``write_q`` stuck at 1 in
+bank 0, and bit 9 of the ingress abort count, which reaches no port
+(``verification.rst``).
 
 The Liberty models cover functional mode only, with scalar input checks at
 zero input slew, and they were read back by OpenSTA alone. Shift mode is

@@ -742,7 +742,7 @@ to change no port. The first four rows were killed before caf5530.
 The divided edges after ``align`` are checked by the align run (``+test=align
 +seed=4``) with its four ``align:`` checks above. It passes on the RTL in
 ``make bench`` and on the synthesized and the final netlist in the sign-off
-run's gate-level step, which runs every run without cell delays (run 019,
+run's gate-level step, which runs every run without cell delays (run 025,
 ``gatesim`` 24 of 24 items). Being zero-delay, that step shows the edges but
 not the hold of the falling-edge flops, which is timed by sign-off.
 

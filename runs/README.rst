@@ -224,3 +224,13 @@ is an estimate.
      - 0 (run 023's global route)
      - 0 (router); sign-off DRC, LVS and routing clean
      - 16,272 (sign-off's cell area, routed)
+   * - `025 <025-release-run.rst>`_
+     - ``make signoff`` in one piece from a clean clone of 3b2c7b2: the
+       flow to GDS, the sign-off run, the own scripts and the views;
+       release 1.0
+     - +17.5 (SS, sign-off)
+     - 0
+     - +3.3 (func and shift, FF, sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 16,270 (sign-off's cell area, routed)

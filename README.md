@@ -7,27 +7,25 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 024](runs/024-eco-changed-nets.png)
+![layout of run 025](runs/025-release-run.png)
 
-The layout above is run 024, routed, with fill: standard cells in blue, the
-macros in red, the M7 supply straps in grey and the clock nets in orange. The
-payload row of eight 256x128 macros runs along the south edge in facing
-pairs, the link and channel-map macros stand in the middle band, the four
-columns of queue macros east of them, and the egress engines fill the east
-strip.
+The layout above is run 025, the release run, routed, with fill: standard
+cells in blue, the macros in red, the M7 supply straps in grey and the clock
+nets in orange. The payload row of eight 256x128 macros runs along the south
+edge in facing pairs, the link and channel-map macros stand in the middle
+band, the four columns of queue macros east of them, and the egress engines
+fill the east strip.
 
-The design is **not signed off**. Release 1.0 stays cut from run 019, whose
-views `doc/release.rst` lists. Run 024 is the best database so far
-(`runs/024-eco-changed-nets.rst`): run 023, `make signoff` from a clean
-clone of b565ecf, was stopped in detailed routing, and `make signoff` was
-started again in that clone at d0a3783, which reused its stages through
-global routing and ran the rest in one piece. Its routing, DRC and LVS are
-clean, the insertion and utilization meet their targets, and slack, clock
-slew, slew and two crossing pairs miss by a few ps or pins (table below).
-Its sign-off run, with the pending rows at its figures, ends in `SIGNOFF OPEN`
-(26 classes passed; slack, clocks and electrical open). Run 024 is not a
-release run, since its stages came from two commits; the release moves to
-the next `make signoff` in one piece from a clean clone.
+The design is **not signed off**. Release 1.0 is cut from run 025
+(`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
+of commit 3b2c7b2: synthesis to GDS, the whole sign-off run, every own script
+and the views. Its routing, DRC and LVS are clean, setup and hold are met at
+every corner in both modes, the insertion and utilization meet their
+targets. The sign-off run with the pending rows at its figures ends in
+`SIGNOFF OPEN` (27 classes passed; clock slew on one clock pin and slew on
+15 pins at SS open), and `make clock-skew` fails two crossing flop pairs
+(table and list below). `doc/release.rst` lists the
+views and the open items.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -37,26 +35,27 @@ the falling-edge flops after the divider (386e612, hold -306 ps and port skew
 
 ## Targets and results
 
-The release column is run 019's sign-off run at commit 169047c, the database
-of release 1.0; the last column is run 024, the best database so far (above),
-whose sign-off run read the pending rows of d0a3783. Figures that rest on the
-SRAMs' typical-only models are estimates.
+Each figure is run 025's, at commit 3b2c7b2: the sign-off run of its `make
+signoff`, the own scripts of the same step, and the sign-off run again on
+the same database with the pending rows at its figures. The earlier cut of
+release 1.0, run 019 at 169047c, is given for comparison. Figures that rest on
+the SRAMs' typical-only models are estimates.
 
-| target | specification | release 1.0 (run 019) | run 024 | from |
+| target | specification | release 1.0 (run 025) | run 019 | from |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +25.3 ps (SS) | +18.1 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | -33.7 ps at FF, -9.6 ps at TT, -8.5 ps in shift at SS; 13 endpoints at most | -4.2 ps at FF in func and shift, 3 endpoints (payload registers into macro inputs); TT and SS pass | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 242.1 ps on 22 of 18,266 pins | 145.5 ps on 2 pins | sign-off, clocks |
+| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +25.3 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | -33.7 ps at FF, 13 endpoints at most | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 242.1 ps on 22 pins | sign-off, clocks |
 | port skew | within the kit's bound | passes | passes | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 189 pins over slew at SS (405.5 ps against 320), one over capacitance | 14 pins over slew at SS (363 ps), none at TT or FF; `scan_en` buffered | sign-off, electrical |
+| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | 189 pins over slew at SS, one over capacitance | sign-off, electrical |
 | routing, DRC, LVS | clean | clean | clean | sign-off |
-| static IR drop | 3% per rail | passes | passes | sign-off, ir |
-| power, workload run | | 124.2 mW | 124.3 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 257.8 / 335.5 / 321.9 ps | 346.7 / 423.2 / 422.5 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 45.5 / 34.5 / 39.2 ps | 58.0 / 36.7 / 57.0 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -77.5 to 73.5 ps over 130,920 pairs | -84.5 to 83.8 ps; 2 pairs over | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 54.66% | 52.78% | `make check-final` |
-| die area | <= 64,000 um2 | 61,736 um2 | 63,759 um2 | sign-off |
+| static IR drop | 3% per rail | 0.92% | passes | sign-off, ir |
+| power, workload run | | 124.3 mW | 124.2 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 346.7 / 423.2 / 422.5 ps | 257.8 / 335.5 / 321.9 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 58.0 / 36.7 / 57.0 ps | 45.5 / 34.5 / 39.2 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -84.5 to 83.8 ps; 2 of 130,920 pairs over | -77.5 to 73.5 ps | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 52.78% | 54.66% | `make check-final` |
+| die area | <= 64,000 um2 | 63,759 um2 | 61,736 um2 | sign-off |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
 | first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | sign-off, bench |
@@ -67,31 +66,24 @@ abstract or budget stands between levels.
 
 ## Status
 
-Closed in run 019: detailed routing to zero violations in seven passes, with
-the clock rule cut to double spacing (the double width of run 018 is no legal
-wire width on M4 to M7); DRC and LVS clean; setup at every corner; port skew;
-the bench, gate-level bench, equivalence, coverage and mutants in the same
-run. Closed in run 021: the insertion of every domain within 11 ps of its
-target, the routed utilization (52.97%), and `make clock-skew-bad`, which now
-builds its case and fails it. Run 024 keeps all of these (insertion within
-3.3 ps, utilization 52.78%), and routing, DRC and LVS are clean after the
-post-route ECO, which now routes only the nets it changed (run 022 showed
-why the whole block had been routed again: extraction drops the router's
-patches). The `scan_en` port has its buffer.
+Closed in run 025, from a clean clone in one piece: detailed routing and the
+post-route ECO to zero violations, DRC and LVS clean; setup and hold at every
+corner in func and shift (the ECO's hold repair held through its routing,
+where run 024 lost 14 ps of it on three SRAM write-data pins); port skew;
+`scan_en` and `scan_mode` buffered at their ports; the insertion of every
+domain within 4 ps of its target; domain skew; the routed utilization; the
+bench, gate-level bench, equivalence, coverage and mutants in the same run.
 
-Open in run 024, each in `signoff/pending` with its figure and cause:
+Open in run 025, each in `signoff/pending` with its figure and cause:
 
-* Hold: -4.2 ps at FF in func and shift on 3 endpoints, payload data
-  registers into their macro's `wd_in` pins, repaired to +10 ps before the
-  ECO's routing.
-* Crossing flop pairs: 2 of 130,920 over 80 ps (84.5 and 83.8 ps, against 40
-  pairs up to 91.7 ps in run 021). Both clk_200 flops sit on the leaf that
-  also carries the `rclk` pin of a queue macro 25 um away, the latest
-  clk_200 leaf.
-* Clock slew at TT on 2 pins, up to 145.5 ps (120.3 ps on 4 in run 021),
-  not traced.
-* Slew on 14 pins at SS, up to 363 ps against 320, none at TT or FF (42 at
-  SS in run 022), not traced.
+* Clock slew at TT on 1 pin, 140.0 ps against 60: a register that the tree
+  builder left 42.6 um from its leaf buffer.
+* Slew on 15 pins at SS, up to 361 ps against 320, none at TT or FF: nets
+  that the router led around the queue macros, on which the ECO's
+  `repair_design`, judging by its own wire estimate, put no buffer.
+* Crossing flop pairs: 2 of 130,920 over 80 ps (84.5 and 83.8 ps). Both
+  clk_200 flops sit on the leaf that also carries the 25 fF `rclk` pin of a
+  queue macro, the latest clk_200 leaf.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). Mutant survivors that no zero-delay
   simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
@@ -99,6 +91,13 @@ Open in run 024, each in `signoff/pending` with its figure and cause:
   (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
+
+Each of the first three has a change in the flow from commit 4f5d487 on: a
+register more than 20 um from its leaf buffer moves to the nearest leaf, each
+SRAM clock pin gets a buffer of its own, and the ECO buffers each net over
+the slew limit on the extracted parasitics and runs a second round on its
+routed result. Run 026 is `make signoff` from a clean clone of that commit
+(`runs/026-release-candidate.rst`).
 
 ## Tools
 
