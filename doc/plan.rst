@@ -770,9 +770,13 @@ each time at the SE pin of a scan flop on the ``scan_en`` tree, with no new
 or moved cell beside it. So the routing session also removes the wires of
 the whole ``scan_en`` tree, which is held at 0 in func and has 2 ns of
 budget in shift. The stop's message reaches the log alone, so
-``flow/flow.mk`` reads the pin there and routes again with that net's wires
-removed too, up to three times, and then once with every signal wire
-removed, as runs 021 and 022 did. The routing session
+``flow/flow.mk`` reads the pin there and routes again. Up to run 026 the
+new start removed that net's wires too, up to three times, but the stops
+then came on other nets that no session had touched, D and SI pins among
+them, in 5 of 7 starts (runs 024 and 026 and a trial on run 024's
+database), each 10 to 60 minutes in. So the second start removes every
+signal wire, as runs 021 and 022 did, which routed clean in about 65
+minutes. The routing session
 writes its database before it extracts the parasitics for its report.
 With nothing to repair the stage passes the database on unchanged.
 

@@ -145,10 +145,10 @@ flow-eco: flow-route
 	    done; \
 	    if [ "$$database" = "$$start" ]; then echo "flow eco: round $$round found no miss"; break; fi; \
 	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; pins=""; attempt=1; \
-	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 3 ] && echo 1 || echo 0) \
+	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 1 ] && echo 1 || echo 0) \
 	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef); do \
 	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_r$${round}_eco_route_$$attempt.log | tail -1); \
-	      if [ -z "$$pin" ] || [ $$attempt -gt 3 ]; then exit 1; fi; \
+	      if [ -z "$$pin" ] || [ $$attempt -gt 1 ]; then exit 1; fi; \
 	      echo "flow eco: no access point on $$pin, routing again"; \
 	      pins="$$pins {$$pin}"; attempt=$$((attempt + 1)); \
 	    done; \

@@ -12,10 +12,12 @@
 # net that the repair did not change (a trial on run 021's database stopped
 # so 7 minutes into its first pass, and run 024 twice, 10 and 13 minutes
 # into its sessions; no cell next to those flops was new or had moved). The stop's message reaches the log
-# alone, so flow.mk reads the pin there and starts this session again with
-# the wires of that pin's net removed as well (ECO_RIP_PINS), up to three
-# times, and then once with every signal wire removed (ECO_ROUTE_ALL), the
-# way run 021's ECO routed.
+# alone, so flow.mk reads the pin there and starts this session again. Up
+# to run 026 the new start removed that pin's net's wires as well
+# (ECO_RIP_PINS), up to three times, but the stops came on other untouched
+# nets in 5 of 7 starts (runs 024 and 026 and a trial), 10 to 60 minutes in,
+# so the second start now removes every signal wire (ECO_ROUTE_ALL), the way
+# runs 021 and 022 routed clean in about 65 minutes.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
 source [file join [file dirname [info script]] eco_common.tcl]
 
