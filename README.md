@@ -149,7 +149,8 @@ detailed routing on six cores beside it, and a clean clone of commit 00e1271
 in 662 s (`ci: 9 passed, 0 failed`). A clean clone of commit 5d3bcda ran it
 in 771 s (`ci: 9 passed, 0 failed`) at a lower priority beside run 024's
 detailed routing, and one of 97e427c in 1,305 s (`ci: 9 passed, 0 failed`)
-beside a whole sign-off run.
+beside a whole sign-off run. A clean clone of 742f0aa ran `.ci/run` in 763 s
+(`ci: 9 passed, 0 failed`) beside run 026's post-route ECO.
 
 ## Layout of the repository
 
