@@ -70,8 +70,16 @@ Flow
      - 13 min
      - below
    * - ECO round 1, routing
-     - first start 40 min, stopped by DRT-1231
+     - 40, 40 and 44 min in three starts
+     - the first two stopped with DRT-1231 in their second pass; the third
+       routed 3,653 nets (415 of them the ``scan_en`` tree) to zero
+       violations (12803, 1119, 507, 22, 1, 1, 0)
+   * - ECO round 2, two extractions and one repair
+     - 9 min
      - below
+   * - ECO round 2, routing
+     - not ended in this session
+     -
 
 The ECO's first round read::
 
@@ -97,5 +105,98 @@ with DRT-1231 on ``g_wl[5].u_egress.next_beats[3]/SI``, a scan input on a
 net that no session had changed, and the flow started it again with that
 net's wires removed.
 
-At this commit run 026 is still in the routing of its first ECO round. Its
-record is completed from its logs once it ends.
+The second start stopped the same way, 40 minutes in, on
+``u_ingress.skid[109]/D``, again on a net that no session had changed; the
+third, with both nets' wires removed, routed clean. The first round then
+read::
+
+  eco: after the ECO at slow in func, setup 17.5 ps, hold 27.8 ps, 1 slew and 0 capacitance misses
+
+The second round read the routed result of the first::
+
+  eco: routed at slow in func, setup 17.5 ps, hold 27.8 ps, 1 slew and 0 capacitance misses
+  eco: 0 nets over the slew limit on the extracted parasitics, 0 buffers halfway
+  eco: 4 new or resized cells legalized, 118080 held
+  eco: wires removed from 4 changed nets
+  eco: routed at fast in func, setup 386.8 ps, hold 8.0 ps, 0 slew and 0 capacitance misses
+  eco: nothing to repair at fast in func
+  eco: routed at fast in shift, setup 1209.5 ps, hold 8.0 ps, 0 slew and 0 capacitance misses
+  eco: nothing to repair at fast in shift
+  eco: routed at slow in shift, setup 1173.8 ps, hold 14.2 ps, 1 slew and 0 capacitance misses
+  eco: nothing to repair at slow in shift
+
+So the first round's routing kept the hold repair (+8.0 ps at FF, where run
+024's routing had lost 14 ps), and one slew miss at SS was left, which
+``repair_design`` mended in the second round with 4 cells. The second
+round's routing had not ended when this session closed, so run 026 has no
+sign-off run of its own, and release 1.0 stays on run 025.
+
+Trial on the first round's database
+-----------------------------------
+
+To see the tree changes routed, the first round's routed database was taken
+through the final stage (fill, report, GDS; 7 min) in a copy of the build at
+4f5d487, and ``make clock-skew`` and ``signoff run --only
+slack,clocks,electrical`` were run on it. This is not run 026's result: its
+second round was still to route 4 changed nets and the ``scan_en`` tree.
+
+``make clock-skew`` at SS with extracted parasitics (excerpt)::
+
+  domain   kind     count     mean      min      max   skew   max dev
+  clk_800  flop      4429    346.8    333.8    392.3   58.6      45.6
+  clk_800  macro        8    346.7    344.3    349.0    4.8       2.4
+  clk_800  divider      4     37.9     37.9     37.9    0.0       0.0
+  clk_400  flop     10039    423.2    399.8    427.4   27.6      23.4
+  clk_400  macro        8    432.0    430.5    434.7    4.2       2.7
+  clk_200  flop      3794    422.2    394.9    429.5   34.6      27.2
+  clk_200  macro        8    431.5    403.9    438.0   34.1      27.5
+
+  launch   capture    pairs      min      max     mean
+  clk_800  clk_400      210     29.7     68.0     55.1
+  clk_800  clk_200      912     24.9     74.0     51.4
+  clk_400  clk_800      585    -67.5    -31.3    -56.1
+  clk_400  clk_200    18472    -10.1      8.9     -2.4
+  clk_200  clk_800       77    -69.3    -28.7    -55.3
+  clk_200  clk_400   110664    -29.4     27.6     -5.3
+
+  PASS domain skew and 130920 crossing pairs within 80.0 ps
+
+Against run 025 the latest clk_200 register now arrives at 429.5 ps
+(451.9), clk_200 skew is 34.6 ps (57.0) and clk_400 27.6 ps (36.7), and the
+widest crossing pair is 74.0 ps (84.5): with the SRAM clock pins on buffers
+of their own, no leaf carries a macro's 25 fF. Clock_skew passes on this
+database.
+
+``signoff run --only slack,clocks,electrical`` on the same database, with
+the pending rows of run 025, 1,113 s (excerpt)::
+
+  OPEN  electrical   11 of 13 items passed, 417 s
+          fail slew/func/SS: 1 pins over; worst place15885/A 0.3262 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst place15885/A 0.3262 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 418 s
+  OPEN  clocks       13 of 16 items passed, 1112 s
+          fail port_skew/func/SS/clk_800: 0.071989 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.5144, mean 0.4424; 2 of 9 port registers over
+          fail port_skew/func/TT/clk_800: 0.070512 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.4162, mean 0.3457; 2 of 9 port registers over
+          fail port_skew/func/FF/clk_800: 0.070966 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.3635, mean 0.2925; 2 of 9 port registers over
+  figures: period_ns=1.25 setup_slack_ns=0.017502 hold_slack_ns=0.007987
+
+On this database slack passes (setup +17.5 ps at SS, hold +8.0 ps at FF),
+the clock slew at the register pins passes (run 025: 140.0 ps on one pin),
+and one slew pin is left at SS, 326 ps, the miss that the second round's
+``repair_design`` mended. Port skew, which passed in run 025, fails now:
+``g_wl[2].u_queue.u_rd_sync.q[5]``, the last flop of scan chain 3 and so a
+port register of ``scan_out[3]``, has its clock 72 ps after the mean of the
+nine clk_800 port registers at SS.
+
+We traced that pin at SS on both databases with the sign-off parasitics.
+Its leaf, ``clknet_leaf_364_clk_fast``, hangs on ``clknet_5_17__leaf_clk_fast``,
+which now also drives the buffer of ``g_wl[2]``'s queue macro ``wclk`` pin.
+That net's load grew from 31.3 to 49.4 fF, the slew at its leaf buffers'
+inputs from 50 to 238 ps, and the leaf buffer's delay from 43.3 to 125.2 ps,
+so the pin's clock arrives at 550.3 ps against 467.0 ps in run 025. The new
+buffer stands 5 um from the leaf buffer beside which it was put, so the
+18 fF are the tree net's routing to it, which we have not looked at
+further. Hanging the SRAM buffers on the tree nets above the leaves thus
+cured the crossing pairs and broke port skew on at least this net; the next
+change must keep the tree nets' load, for example with the buffer on the
+leaf net itself or a stronger leaf buffer where a macro pin hangs.

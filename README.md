@@ -96,8 +96,15 @@ Each of the first three has a change in the flow from commit 4f5d487 on: a
 register more than 20 um from its leaf buffer moves to the nearest leaf, each
 SRAM clock pin gets a buffer of its own, and the ECO buffers each net over
 the slew limit on the extracted parasitics and runs a second round on its
-routed result. Run 026 is `make signoff` from a clean clone of that commit
-(`runs/026-release-candidate.rst`).
+routed result. Run 026, `make signoff` from a clean clone of that commit
+(`runs/026-release-candidate.rst`), did not end in this session: its ECO
+routing stopped twice with DRT-1231. A trial on its first ECO round's
+routed database passed slack, the clock slew at the pins and `make
+clock-skew` (widest crossing pair 74.0 ps), left one slew pin at SS that the
+second round mends, and failed port skew by 9.5 ps on one scan-out
+register: the SRAM clock buffers load the tree nets above the leaves, and
+one such net's leaf buffers took 238 ps of slew. That placement of the
+buffers is to be changed next.
 
 ## Tools
 
