@@ -110,8 +110,12 @@ clock slew on one register that the tree builder left 42.6 um from its leaf
 buffer, slew at SS on nets that the router led around the queue macros and
 that the ECO's ``repair_design`` did not buffer, and two crossing pairs on
 the clk_200 leaf that also carries a queue macro's 25 fF ``rclk`` pin. Each
-has its change in the flow from commit 4f5d487 on, which run 026 runs
-(``runs/026-release-candidate.rst``).
+has its change in the flow from commit 4f5d487 on. Run 026, ``make
+signoff`` in one piece from a clean clone of that commit
+(``runs/026-release-candidate.rst``), closed the clock slew and the crossing
+pairs and left one slew pin, but failed port skew by 9.5 ps, because the new
+SRAM clock buffers load the tree nets above the leaves; so the release stays
+on run 025.
 
 Known weaknesses
 ----------------

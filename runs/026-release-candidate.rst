@@ -78,8 +78,9 @@ Flow
      - 9 min
      - below
    * - ECO round 2, routing
-     - not ended in this session
-     -
+     - 38 min, one start
+     - 430 nets (422 of them the ``scan_en`` tree), violations per pass
+       9613, 879, 278, 4, 0
 
 The ECO's first round read::
 
@@ -128,8 +129,51 @@ The second round read the routed result of the first::
 So the first round's routing kept the hold repair (+8.0 ps at FF, where run
 024's routing had lost 14 ps), and one slew miss at SS was left, which
 ``repair_design`` mended in the second round with 4 cells. The second
-round's routing had not ended when this session closed, so run 026 has no
-sign-off run of its own, and release 1.0 stays on run 025.
+round's routing then routed clean at its first start and read::
+
+  eco: after the ECO at slow in func, setup 17.5 ps, hold 27.7 ps, 1 slew and 0 capacitance misses
+
+so one pin at SS is over the slew limit again after the second routing.
+The final stage (7 min) and ``make signoff``'s sign-off run and own scripts
+followed.
+
+Sign-off
+--------
+
+``signoff run signoff/waterton_dtm.toml --record`` in the ``make signoff``
+step, with the pending rows of 4f5d487, which carried run 024's figures
+(excerpt)::
+
+  OPEN  electrical   11 of 13 items passed, 423 s
+          fail slew/func/SS: 1 pins over; worst place15885/A 0.3265 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst place15885/A 0.3265 ns (at most 0.32)
+  FAIL  slack        36 of 37 items passed, 433 s
+          fail pending/*: nothing fails under the pending row waterton_dtm:slack: remove the row
+  PASS  drc          3 of 3 items passed, 903 s
+  PASS  routing      6 of 6 items passed, 1065 s
+  OPEN  clocks       13 of 16 items passed, 1192 s
+          fail port_skew/func/SS/clk_800: 0.071978 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.5144, mean 0.4425; 2 of 9 port registers over
+          fail port_skew/func/TT/clk_800: 0.070505 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.4162, mean 0.3457; 2 of 9 port registers over
+          fail port_skew/func/FF/clk_800: 0.07096 ns (at most 0.0625), g_wl[2].u_queue.u_rd_sync.q[5]$_DFF_P_/CLK at 0.3635, mean 0.2926; 2 of 9 port registers over
+  SIGNOFF FAIL waterton_dtm (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack passes in both modes at every corner (setup +17.5 ps at SS, hold
++8.0 ps at FF) and fails only on run 024's stale row, as in run 025. The
+clock slew at the register pins passes (35.0 ps at most at TT; run 025
+140.0 ps). Routing, DRC, LVS, IR (0.92%), the bench, gate-level bench,
+equivalence, coverage and mutants pass. Open: one slew pin at SS,
+``place15885/A`` at 326.5 ps, the same pin as on the first round's
+database below, which the second round's repair did not mend in the
+routing; and port skew on clk_800, traced below. Power 124.5 mW, cell area
+16,165 um2. The run's ``runs/signoff.csv`` was not taken into the
+repository, which keeps run 025's.
+
+Own scripts of the same step: ``make check-final`` passes (utilization
+52.61%), ``four-state`` and ``scan-shift`` pass with their failing cases,
+and ``make clock-skew`` passes, with the same figures as the trial below
+(insertion 346.8 / 423.2 / 422.2 ps, domain skew 58.6 / 27.6 / 34.6 ps,
+crossing pairs -69.3 to 74.0 ps); ``clock-skew-bad`` fails its case. The
+views and their check were still running when this record was written.
 
 Trial on the first round's database
 -----------------------------------
@@ -182,8 +226,8 @@ the pending rows of run 025, 1,113 s (excerpt)::
 
 On this database slack passes (setup +17.5 ps at SS, hold +8.0 ps at FF),
 the clock slew at the register pins passes (run 025: 140.0 ps on one pin),
-and one slew pin is left at SS, 326 ps, the miss that the second round's
-``repair_design`` mended. Port skew, which passed in run 025, fails now:
+and one slew pin is left at SS, 326 ps, the miss that the second round
+repaired before its routing and that was back after it (Sign-off above). Port skew, which passed in run 025, fails now:
 ``g_wl[2].u_queue.u_rd_sync.q[5]``, the last flop of scan chain 3 and so a
 port register of ``scan_out[3]``, has its clock 72 ps after the mean of the
 nine clk_800 port registers at SS.

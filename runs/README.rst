@@ -234,3 +234,12 @@ is an estimate.
      - 0 (global route)
      - 0 (router); sign-off DRC, LVS and routing clean
      - 16,270 (sign-off's cell area, routed)
+   * - `026 <026-release-candidate.rst>`_
+     - ``make signoff`` in one piece from a clean clone of 4f5d487: SRAM
+       clock buffers, far registers moved, two ECO rounds
+     - +17.5 (SS, sign-off)
+     - 0
+     - +8.0 (func and shift, FF, sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 16,165 (sign-off's cell area, routed)

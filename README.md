@@ -96,14 +96,13 @@ Each of the first three has a change in the flow from commit 4f5d487 on: a
 register more than 20 um from its leaf buffer moves to the nearest leaf, each
 SRAM clock pin gets a buffer of its own, and the ECO buffers each net over
 the slew limit on the extracted parasitics and runs a second round on its
-routed result. Run 026, `make signoff` from a clean clone of that commit
-(`runs/026-release-candidate.rst`), did not end in this session: its ECO
-routing stopped twice with DRT-1231. A trial on its first ECO round's
-routed database passed slack, the clock slew at the pins and `make
-clock-skew` (widest crossing pair 74.0 ps), left one slew pin at SS that the
-second round mends, and failed port skew by 9.5 ps on one scan-out
-register: the SRAM clock buffers load the tree nets above the leaves, and
-one such net's leaf buffers took 238 ps of slew. That placement of the
+routed result. Run 026, `make signoff` in one piece from a clean clone of
+that commit (`runs/026-release-candidate.rst`), passed slack (hold +8.0 ps
+at FF), the clock slew at the pins (35.0 ps) and `make clock-skew` (widest
+crossing pair 74.0 ps), but left one slew pin at SS (326.5 ps) and failed
+port skew by 9.5 ps on one scan-out register: the SRAM clock buffers load
+the tree nets above the leaves, and one such net's leaf buffers took 238 ps
+of slew. Release 1.0 therefore stays on run 025. That placement of the
 buffers is to be changed next.
 
 ## Tools
@@ -157,7 +156,8 @@ in 662 s (`ci: 9 passed, 0 failed`). A clean clone of commit 5d3bcda ran it
 in 771 s (`ci: 9 passed, 0 failed`) at a lower priority beside run 024's
 detailed routing, and one of 97e427c in 1,305 s (`ci: 9 passed, 0 failed`)
 beside a whole sign-off run. A clean clone of 742f0aa ran `.ci/run` in 763 s
-(`ci: 9 passed, 0 failed`) beside run 026's post-route ECO.
+(`ci: 9 passed, 0 failed`) beside run 026's post-route ECO, and one of
+a1ae451 in 724 s (`ci: 9 passed, 0 failed`).
 
 ## Layout of the repository
 
