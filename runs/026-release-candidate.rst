@@ -172,8 +172,10 @@ Own scripts of the same step: ``make check-final`` passes (utilization
 52.61%), ``four-state`` and ``scan-shift`` pass with their failing cases,
 and ``make clock-skew`` passes, with the same figures as the trial below
 (insertion 346.8 / 423.2 / 422.2 ps, domain skew 58.6 / 27.6 / 34.6 ps,
-crossing pairs -69.3 to 74.0 ps); ``clock-skew-bad`` fails its case. The
-views and their check were still running when this record was written.
+crossing pairs -69.3 to 74.0 ps); ``clock-skew-bad`` fails its case. ``make
+views``, ``views-check`` (2,079 port checks at SS and at FF within 5 ps)
+and ``views-check-bad`` pass. ``make signoff`` ended with ``signoff: 10
+passed, 1 failed, 1699 s``, the sign-off run the one that failed.
 
 Trial on the first round's database
 -----------------------------------
