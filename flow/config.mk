@@ -94,6 +94,12 @@ export ECO_HOLD_MARGIN = 10
 # around the queue macros. A second round repairs the routed result of the
 # first where it still misses.
 export ECO_ROUNDS = 2
+# Nets with a pin over the SS slew limit (the Liberty's 320 ps) less this
+# margin on the extracted parasitics get a buffer halfway (eco.tcl). Without
+# a margin, run 026's last routing took one pin from under the limit to
+# 326.5 ps; its routed block had 18 pins over 288 ps.
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 10
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and given buffers beside the register leaves after it, registers far

@@ -122,7 +122,7 @@ flow-eco: flow-route
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; \
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
-	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS \
+	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS --name ECO_SLEW_LIMIT --name ECO_SLEW_MARGIN \
 	  $(addprefix --file flow/scripts/,eco.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
 	  $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \

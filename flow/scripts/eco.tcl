@@ -45,9 +45,21 @@ proc eco_cell_masters {} {
 # database). So each net with a pin over the limit on the extracted
 # parasitics gets a buffer halfway between its driver and its loads, which
 # drives the loads: each half then has about half the wire.
-proc eco_slew_buffers {} {
+#
+# This runs ahead of repair_design and with a margin. In run 026 the second
+# round's repair_design mended place15885/A (326.5 ps at SS) by resizing its
+# driver on its own wire estimate, this step then saw no miss, and the pin
+# was at 326.5 ps again after routing. Run 026's routed block had 18 pins
+# over 90% of the 320 ps limit at SS (1 over the limit, 7 over 300 ps): the
+# margin takes the nets that the ECO's routing may lead longer. The limit is
+# the SS Liberty's default_max_transition; the SDC sets none, and OpenSTA
+# takes the lower of the Liberty's and the one set here, so the macros keep
+# their 227 ps.
+proc eco_slew_buffers {limit margin} {
   set report [file rootname $::env(ECO_OUTPUT)]_slew.rpt
+  set_max_transition [expr {$limit * (100.0 - $margin) / 100.0}] [current_design]
   report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
   set block [ord::get_db_block]
   set nets {}
   set stream [open $report]
@@ -93,7 +105,7 @@ proc eco_slew_buffers {} {
       -buffer_name eco_slew -net_name eco_slew_net
     incr added
   }
-  puts "eco: [dict size $nets] nets over the slew limit on the extracted parasitics, $added buffers halfway"
+  puts "eco: [dict size $nets] nets over the slew limit less ${margin}% on the extracted parasitics, $added buffers halfway"
 }
 
 remove_fillers
@@ -110,9 +122,11 @@ if {$mode eq "shift"} {
   # margin is now that of the repair after global routing. A bound on wire
   # length was not taken: 4,108 of run 021's signal nets span more than 60
   # um, and the ECO would have buffered them all.
+  if {$corner eq "slow"} {
+    eco_slew_buffers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
+  }
   repair_design -slew_margin 20 -cap_margin 10
   if {$corner eq "slow"} {
-    eco_slew_buffers
     repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
