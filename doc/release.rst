@@ -113,8 +113,9 @@ the clk_200 leaf that also carries a queue macro's 25 fF ``rclk`` pin. Each
 has its change in the flow from commit 4f5d487 on. Run 026, ``make
 signoff`` in one piece from a clean clone of that commit
 (``runs/026-release-candidate.rst``), closed the clock slew and the crossing
-pairs and left one slew pin, but failed port skew by 9.5 ps, because the new
-SRAM clock buffers load the tree nets above the leaves; so the release stays
+pairs and left one slew pin, but failed port skew by 9.5 ps, because the
+global router led the tree net above that register's leaf around the end of
+a queue macro column (``runs/027-tree-detours.rst``); so the release stays
 on run 025.
 
 Known weaknesses

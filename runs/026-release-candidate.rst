@@ -234,15 +234,15 @@ repaired before its routing and that was back after it (Sign-off above). Port sk
 port register of ``scan_out[3]``, has its clock 72 ps after the mean of the
 nine clk_800 port registers at SS.
 
-We traced that pin at SS on both databases with the sign-off parasitics.
+That pin was traced at SS on both databases with the sign-off parasitics.
 Its leaf, ``clknet_leaf_364_clk_fast``, hangs on ``clknet_5_17__leaf_clk_fast``,
 which now also drives the buffer of ``g_wl[2]``'s queue macro ``wclk`` pin.
 That net's load grew from 31.3 to 49.4 fF, the slew at its leaf buffers'
 inputs from 50 to 238 ps, and the leaf buffer's delay from 43.3 to 125.2 ps,
-so the pin's clock arrives at 550.3 ps against 467.0 ps in run 025. The new
-buffer stands 5 um from the leaf buffer beside which it was put, so the
-18 fF are the tree net's routing to it, which we have not looked at
-further. Hanging the SRAM buffers on the tree nets above the leaves thus
-cured the crossing pairs and broke port skew on at least this net; the next
-change must keep the tree nets' load, for example with the buffer on the
-leaf net itself or a stronger leaf buffer where a macro pin hangs.
+so the pin's clock arrives at 550.3 ps against 467.0 ps in run 025. This
+record first put that on the new buffer's load. Run 027
+(``runs/027-tree-detours.rst``) read the net's routing: the buffer adds
+1.2 fF of pin, and the 18 fF came from a detour, 162.5 um of wire against
+85.0 um in run 025, which the global router led around the north end of the
+queue macro column that the net crosses. The cause and its change in the
+flow are in that record.

@@ -243,3 +243,13 @@ is an estimate.
      - 0 (global route)
      - 0 (router); sign-off DRC, LVS and routing clean
      - 16,165 (sign-off's cell area, routed)
+   * - `027 <027-tree-detours.rst>`_
+     - trials on run 026's databases: global routing alone of its tree
+       database with five settings, timed at SS on the global route; the
+       ECO's SS session with the slew margin
+     - not measured
+     -
+     -
+     - not recorded
+     - not routed
+     - 16,165 (run 026's)

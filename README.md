@@ -100,10 +100,14 @@ routed result. Run 026, `make signoff` in one piece from a clean clone of
 that commit (`runs/026-release-candidate.rst`), passed slack (hold +8.0 ps
 at FF), the clock slew at the pins (35.0 ps) and `make clock-skew` (widest
 crossing pair 74.0 ps), but left one slew pin at SS (326.5 ps) and failed
-port skew by 9.5 ps on one scan-out register: the SRAM clock buffers load
-the tree nets above the leaves, and one such net's leaf buffers took 238 ps
-of slew. Release 1.0 therefore stays on run 025. That placement of the
-buffers is to be changed next.
+port skew by 9.5 ps on one scan-out register: the tree net above its leaf
+ran 162.5 um around the end of a queue macro column, where run 025 had 85
+um across it, and its leaf buffers took 238 ps of slew
+(`runs/027-tree-detours.rst`). Release 1.0 therefore stays on run 025. From
+commit 167db96 on, global routing derates M6 and M7 by 10% in place of 25%,
+which left no tree net over 150 ps in a global route of run 026's tree
+database (6 before), and the ECO buffers nets within 10% of the slew limit
+before its other repairs.
 
 ## Tools
 
