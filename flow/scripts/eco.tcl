@@ -54,17 +54,21 @@ proc eco_cell_masters {} {
 # margin takes the nets that the ECO's routing may lead longer. The limit is
 # the SS Liberty's default_max_transition; the SDC sets none, and OpenSTA
 # takes the lower of the Liberty's and the one set here, so the macros keep
-# their 227 ps.
+# their 227 ps. A limit on the design reaches the output ports too, which
+# the Liberty's does not (run 028's first start stopped on scan_out[1] at 402
+# ps), so ports are left out here, and the limit is then set far above the
+# Liberty's, which keeps the Liberty's on every pin and none on the ports.
 proc eco_slew_buffers {limit margin} {
   set report [file rootname $::env(ECO_OUTPUT)]_slew.rpt
   set_max_transition [expr {$limit * (100.0 - $margin) / 100.0}] [current_design]
   report_check_types -max_slew -violators > $report
-  set_max_transition $limit [current_design]
+  set_max_transition [expr {$limit * 100.0}] [current_design]
   set block [ord::get_db_block]
   set nets {}
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
     # the report prints names without the escapes that get_pins wants
     set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
     set net [get_nets -quiet -of_objects $pin]
