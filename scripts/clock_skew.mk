@@ -14,7 +14,9 @@ clock-skew:
 	  $(CLOCK_SKEW_OPENROAD) scripts/clock_skew.tcl
 
 # The copy has six buffers ahead of one clk_200 register that captures a
-# clk_800 pointer, so both its domain and its crossing must be reported.
+# clk_800 pointer, so both its domain and its crossing must be reported. A
+# SPEF with no nets in it must stop the check, since the routed clock nets
+# then have no wires in the timer.
 clock-skew-bad:
 	mkdir -p $(CLOCK_SKEW_BAD)
 	DATABASE=$(DATABASE) OUTPUT=$(CLOCK_SKEW_BAD)/late_flop.odb \
@@ -26,3 +28,8 @@ clock-skew-bad:
 	grep -q '^FAIL [0-9]* crossing pairs over' $(CLOCK_SKEW_BAD)/check.log
 	grep -q 'u_blink_fifo.wr_ptr_seen\[0\]' $(CLOCK_SKEW_BAD)/clock_skew.rpt
 	@echo "clock-skew-bad: the delayed capture register fails its domain and crossing, as expected"
+	DATABASE=$(DATABASE) SPEF=tests/cases/clock_skew_bare.spef REPORT_DIR=$(CLOCK_SKEW_BAD)/bare \
+	  $(CLOCK_SKEW_OPENROAD) scripts/clock_skew.tcl >$(CLOCK_SKEW_BAD)/bare.log 2>&1; \
+	  status=$$?; tail -3 $(CLOCK_SKEW_BAD)/bare.log; test $$status -eq 1
+	grep -q 'routed clock nets without wire parasitics' $(CLOCK_SKEW_BAD)/bare.log
+	@echo "clock-skew-bad: a SPEF without the clock nets fails, as expected"

@@ -270,14 +270,32 @@ namespace eval clock_skew {
       read_spef $spef
       set parasitics "SPEF $spef"
     } elseif {$routed} {
+      # extract_parasitics alone leaves the timer without wires; it reads
+      # them from the SPEF that it writes
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $report_dir/extracted.spef
+      read_spef $report_dir/extracted.spef
       set parasitics "extracted from the routing"
     } else {
       source $platform/setRC.tcl
       set_wire_rc -clock -layer M5
       estimate_parasitics -placement
       set parasitics "placement estimate, clock wires on M5"
+    }
+
+    # every routed clock net must have its wires in the timer
+    if {$routed} {
+      set bare {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        if {[[get_nets [$net getName]] wire_capacitance [sta::cmd_scene] max] <= 0.0} {
+          lappend bare [$net getName]
+        }
+      }
+      if {[llength $bare] > 0} {
+        error "[llength $bare] routed clock nets without wire parasitics, first [lindex $bare 0]"
+      }
     }
 
     set registers [registers ""]
