@@ -101,7 +101,7 @@ that name flow results give them as of that run.
      - The align register on the leaves and the falling-edge flops after the divider form clk_800 paths across a built-in tree offset of about 410 ps, far over the 80 ps skew of a domain.
      - medium
      - The offset is by design: the divider must run early. The divider's registers are a kind of their own in ``make clock-skew`` and stay out of the domain skew, and sign-off's port-skew check sees only ``align_fast``, a leaf register.
-     - ``make clock-skew`` and the sign-off ``clocks`` class. At release (run 025): domain skew 58.0 / 36.7 / 57.0 ps, the insertion and port skew pass; ``clocks`` stays open on clock slew at one register far from its leaf, and ``make clock-skew`` fails two crossing pairs (84.5 ps), neither through the divider's registers.
+     - ``make clock-skew`` and the sign-off ``clocks`` class. At release (run 025), with the routed wires read (dbb66e0's script): domain skew 58.9 / 125.8 / 126.2 ps and insertion 435.6 / 594.6 / 590.0 ps miss their targets, 6,333 crossing pairs are over 80 ps; port skew passes, and ``clocks`` stays open on clock slew at one register far from its leaf. Run 028: skew 61.3 / 82.2 / 86.4 ps, insertion 433.8 / 519.1 / 530.3 ps, 618 pairs over 80 ps, ``clocks`` passes. The divider's registers stay out of the domain skew in both.
    * - C2
      - The half-cycle margins assume a 50% duty cycle and leave out OCV and the hold uncertainty.
      - medium
@@ -111,7 +111,7 @@ that name flow results give them as of that run.
      - The margins are quoted from run 013's tree, which missed its insertion targets, and do not bound the falling-edge flops' own position.
      - low
      - The flops stand with the divider's cluster, and the tree of run 018 is built to new insertion targets.
-     - Sign-off ``slack``. At release (run 025) the same as C2; the domain means stand within 4 ps of their targets.
+     - Sign-off ``slack``. At release (run 025) the same as C2; the domain means stand 86 to 175 ps after their targets (``make clock-skew`` with the routed wires read).
    * - C4
      - An align pulse during reset could be lost if ``align_fast`` were reset or gated.
      - medium

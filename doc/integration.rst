@@ -32,19 +32,23 @@ those neighbours are built to, measured from its pin to its registers:
      - measured skew, SS
    * - clk_800
      - 350 ps
-     - 346.7 ps
-     - 58.0 ps
+     - 435.6 ps
+     - 58.9 ps
    * - clk_400
      - 420 ps
-     - 423.2 ps
-     - 36.7 ps
+     - 594.6 ps
+     - 125.8 ps
    * - clk_200
      - 420 ps
-     - 422.5 ps
-     - 57.0 ps
+     - 590.0 ps
+     - 126.2 ps
 
-The measured figures are those of ``make clock-skew`` on run 025, so the
-block lands within 4 ps of its neighbours' targets. The Liberty models
+The measured figures are those of ``make clock-skew`` on run 025 with the
+routed wires read (dbb66e0's script), so the block lands 86 to 175 ps after
+its neighbours' targets, and its divided domains miss their skew. Up to
+c81d964 the script timed the routed block without its wires and gave
+346.7 / 423.2 / 422.5 ps, which this note first quoted; run 028 reads 433.8 /
+519.1 / 530.3 ps (``runs/028-release-candidate.rst``). The Liberty models
 carry the measured insertion in every arc, so a chip timed with them sees the
 difference at the ports (see Timing with the models). Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_800`` are the
@@ -292,7 +296,8 @@ within 5 ps.
 
 With the neighbours at their insertion targets and the uncertainty of the
 specification, the SS models give these worst boundary slacks on run 025.
-The block's domain means stand within 4 ps of the targets, and we have not
+The block's domain means stand 86 to 175 ps after the targets (above), and
+the figures below were taken with the neighbours at the targets. We have not
 traced the hold misses below to their paths. The targets
 are set at SS only, so the constraints give the neighbours the same
 insertion at FF, and the FF figures of ``make views-check`` at the budgets

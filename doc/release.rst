@@ -80,15 +80,15 @@ below (``runs/025-release-run.rst``).
    * - gate-level bench on the final netlist
      - pass
      - 24 of 24 items
-   * - insertion per domain (``make clock-skew``)
-     - pass
-     - 346.7 / 423.2 / 422.5 ps against 350 / 420 / 420 +/- 40 ps
-   * - skew per domain (``make clock-skew``)
-     - pass
-     - 58.0 / 36.7 / 57.0 ps
-   * - skew of crossing flop pairs (``make clock-skew``)
+   * - insertion per domain (``make clock-skew``, wires read)
      - fail
-     - 2 of 130,920 pairs over 80 ps (-84.5 and 83.8 ps)
+     - 435.6 / 594.6 / 590.0 ps against 350 / 420 / 420 +/- 40 ps
+   * - skew per domain (``make clock-skew``, wires read)
+     - fail
+     - 58.9 / 125.8 / 126.2 ps against 80
+   * - skew of crossing flop pairs (``make clock-skew``, wires read)
+     - fail
+     - 6,333 of 130,920 pairs over 80 ps (-208.9 to 213.0 ps)
    * - floorplan and scan targets, routed (``make check-final``)
      - pass
      - utilization 52.78% against 53% +/- 1
@@ -137,7 +137,9 @@ The divided clocks start behind the divider, so clk_800 to clk_400 paths are
 hold-critical at FF and clk_400 to clk_800 paths setup-critical at SS, and
 the block's insertion carries the divider's delay. The boundary slack that a
 chip sees depends on the block meeting its insertion targets. Run 025's
-domain means stand within 4 ps of them, and against neighbours at the
+domain means stand 86 to 175 ps after them (``make clock-skew`` with the
+routed wires read; up to c81d964 the script timed the routed block without
+them and read 346.7 / 423.2 / 422.5 ps), and against neighbours at the
 targets the SS models still report hold misses down to -22.6 ps at
 ``frame_tick`` and -19.2 ps at the egress (``integration.rst``, Timing with
 the models), which we have not traced to their paths.

@@ -253,3 +253,13 @@ is an estimate.
      - not recorded
      - not routed
      - 16,165 (run 026's)
+   * - `028 <028-release-candidate.rst>`_
+     - ``make signoff`` from a clean clone of 167db96, its ECO onward again
+       at c81d964 after a script fault: the flow to GDS, the sign-off run,
+       the own scripts and the views; tree nets across the macro columns
+     - +17.5 (SS, sign-off)
+     - 0
+     - +6.0 (func and shift, FF, sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 15,751 (sign-off's cell area, routed)

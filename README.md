@@ -19,13 +19,21 @@ fill the east strip.
 The design is **not signed off**. Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
 of commit 3b2c7b2: synthesis to GDS, the whole sign-off run, every own script
-and the views. Its routing, DRC and LVS are clean, setup and hold are met at
-every corner in both modes, the insertion and utilization meet their
-targets. The sign-off run with the pending rows at its figures ends in
-`SIGNOFF OPEN` (27 classes passed; clock slew on one clock pin and slew on
-15 pins at SS open), and `make clock-skew` fails two crossing flop pairs
-(table and list below). `doc/release.rst` lists the
-views and the open items.
+and the views. Its routing, DRC and LVS are clean, and setup and hold are met
+at every corner in both modes. The sign-off run with the pending rows at its
+figures ends in `SIGNOFF OPEN` (27 classes passed; clock slew on one clock
+pin and slew on 15 pins at SS open). `doc/release.rst` lists the views and
+the open items.
+
+Run 028 (`runs/028-release-candidate.rst`), `make signoff` from a clean
+clone of commit 167db96 with its ECO started again at c81d964 after a script
+fault, passes every item of the sign-off run: its only failures were the
+stale pending rows of clocks and electrical. It also showed that `make
+clock-skew` had timed every routed database since run 019 without its
+wires. Read with them, the clock trees miss the insertion targets by 84 to
+110 ps, and the crossing pairs and two domain skews are over 80 ps, in run
+025 as in run 028 (table below). The routed utilization of run 028 is
+51.94%, 0.06 points under its band.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
 each with its reason from a report or a failing test: the align register and
@@ -35,27 +43,29 @@ the falling-edge flops after the divider (386e612, hold -306 ps and port skew
 
 ## Targets and results
 
-Each figure is run 025's, at commit 3b2c7b2: the sign-off run of its `make
-signoff`, the own scripts of the same step, and the sign-off run again on
-the same database with the pending rows at its figures. The earlier cut of
-release 1.0, run 019 at 169047c, is given for comparison. Figures that rest on
-the SRAMs' typical-only models are estimates.
+Each figure names its run. Release 1.0 is run 025, at commit 3b2c7b2: the
+sign-off run of its `make signoff`, the own scripts of the same step, and the
+sign-off run again on the same database with the pending rows at its
+figures. Run 028 is at 167db96 (flow to routing) and c81d964 (ECO onward),
+with its sign-off run at dbb66e0's pending rows. The `make clock-skew` rows
+are from dbb66e0's script, which reads the routed wires, on both databases.
+Figures that rest on the SRAMs' typical-only models are estimates.
 
-| target | specification | release 1.0 (run 025) | run 019 | from |
+| target | specification | release 1.0 (run 025) | run 028 | from |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +25.3 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | -33.7 ps at FF, 13 endpoints at most | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 242.1 ps on 22 pins | sign-off, clocks |
-| port skew | within the kit's bound | passes | passes | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | 189 pins over slew at SS, one over capacitance | sign-off, electrical |
+| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +17.5 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | +6.0 ps (FF, func and shift) | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 35.7 ps | sign-off, clocks |
+| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 47.9 ps) | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | none over | sign-off, electrical |
 | routing, DRC, LVS | clean | clean | clean | sign-off |
-| static IR drop | 3% per rail | 0.92% | passes | sign-off, ir |
-| power, workload run | | 124.3 mW | 124.2 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 346.7 / 423.2 / 422.5 ps | 257.8 / 335.5 / 321.9 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 58.0 / 36.7 / 57.0 ps | 45.5 / 34.5 / 39.2 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -84.5 to 83.8 ps; 2 of 130,920 pairs over | -77.5 to 73.5 ps | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 52.78% | 54.66% | `make check-final` |
-| die area | <= 64,000 um2 | 63,759 um2 | 61,736 um2 | sign-off |
+| static IR drop | 3% per rail | 0.92% | 0.92% | sign-off, ir |
+| power, workload run | | 124.3 mW | 123.6 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 433.8 / 519.1 / 530.3 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 61.3 / 82.2 / 86.4 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -121.5 to 123.9 ps; 618 of 130,920 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 52.78% | 51.94% | `make check-final` |
+| die area | <= 64,000 um2 | 63,759 um2 | 63,759 um2 | sign-off |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
 | first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | sign-off, bench |
@@ -66,24 +76,29 @@ abstract or budget stands between levels.
 
 ## Status
 
-Closed in run 025, from a clean clone in one piece: detailed routing and the
-post-route ECO to zero violations, DRC and LVS clean; setup and hold at every
-corner in func and shift (the ECO's hold repair held through its routing,
-where run 024 lost 14 ps of it on three SRAM write-data pins); port skew;
-`scan_en` and `scan_mode` buffered at their ports; the insertion of every
-domain within 4 ps of its target; domain skew; the routed utilization; the
-bench, gate-level bench, equivalence, coverage and mutants in the same run.
+Closed in run 028: detailed routing and the post-route ECO to zero
+violations, DRC and LVS clean; setup and hold at every corner in func and
+shift; clock slew at the pins and port skew; slew and capacitance at every
+corner; `scan_en` and `scan_mode` buffered at their ports; the bench,
+gate-level bench, equivalence, coverage and mutants in the same run. Every
+sign-off item passes there. Run 028 carries two changes that run 027 led to
+(`runs/027-tree-detours.rst`): global routing derates M6 and M7 by 10% in
+place of 25%, so that tree nets cross the macro columns in place of going
+round them (run 026 failed port skew on such a detour), and the ECO buffers
+nets within 10% of the slew limit before its other repairs.
 
-Open in run 025, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause:
 
-* Clock slew at TT on 1 pin, 140.0 ps against 60: a register that the tree
-  builder left 42.6 um from its leaf buffer.
-* Slew on 15 pins at SS, up to 361 ps against 320, none at TT or FF: nets
-  that the router led around the queue macros, on which the ECO's
-  `repair_design`, judging by its own wire estimate, put no buffer.
-* Crossing flop pairs: 2 of 130,920 over 80 ps (84.5 and 83.8 ps). Both
-  clk_200 flops sit on the leaf that also carries the 25 fF `rclk` pin of a
-  queue macro, the latest clk_200 leaf.
+* Clock insertion, domain skew and crossing pairs (`make clock-skew`, run
+  028): mean insertion 433.8 / 519.1 / 530.3 ps against 350 / 420 / 420 +/-
+  40, skew 82.2 and 86.4 ps on clk_400 and clk_200, and 618 of 130,920
+  crossing pairs over 80 ps (worst 123.9 ps). The script timed routed
+  databases without their wires up to c81d964, and the tree's insertion aims
+  in `flow/scripts/cts_post.tcl` were set from those figures, so every tree
+  stands about 85 to 110 ps late. The aims are to be set again from the
+  corrected figures.
+* Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
+  028): the repairs put in fewer buffers than before on the same core.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
   (payload read arbitration, run 015). Mutant survivors that no zero-delay
   simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
@@ -92,22 +107,11 @@ Open in run 025, each in `signoff/pending` with its figure and cause:
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
-Each of the first three has a change in the flow from commit 4f5d487 on: a
-register more than 20 um from its leaf buffer moves to the nearest leaf, each
-SRAM clock pin gets a buffer of its own, and the ECO buffers each net over
-the slew limit on the extracted parasitics and runs a second round on its
-routed result. Run 026, `make signoff` in one piece from a clean clone of
-that commit (`runs/026-release-candidate.rst`), passed slack (hold +8.0 ps
-at FF), the clock slew at the pins (35.0 ps) and `make clock-skew` (widest
-crossing pair 74.0 ps), but left one slew pin at SS (326.5 ps) and failed
-port skew by 9.5 ps on one scan-out register: the tree net above its leaf
-ran 162.5 um around the end of a queue macro column, where run 025 had 85
-um across it, and its leaf buffers took 238 ps of slew
-(`runs/027-tree-detours.rst`). Release 1.0 therefore stays on run 025. From
-commit 167db96 on, global routing derates M6 and M7 by 10% in place of 25%,
-which left no tree net over 150 ps in a global route of run 026's tree
-database (6 before), and the ECO buffers nets within 10% of the slew limit
-before its other repairs.
+Release 1.0 stays on run 025 until its views, integration notes and
+records are moved to run 028's database. Run 025 leaves clock slew on one
+pin (140.0 ps against 60) and slew on 15 pins at SS (361 ps against 320)
+open in its sign-off run, both closed in run 028, and reads worse than run
+028 on every `make clock-skew` figure (table above).
 
 ## Tools
 
