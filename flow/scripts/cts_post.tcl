@@ -340,12 +340,14 @@ proc waterton_fine_trim {clock mux aim} {
   puts "cts_post: $clock root stage [get_full_name $buffer] as $best, mean [format %.1f $before] -> [format %.1f [waterton_domain_mean $clock]] ps (aim [format %.1f $aim])"
 }
 
-# The aims now hold for the estimate after the crossing leaves, which is
-# what the fine trims see: it ran 151.3, 144.3 and 152.0 ps ahead of run
-# 021's routed means (500.2, 566.1 and 582.3 ps after the crossing leaves;
-# 348.9, 421.8 and 430.3 ps routed).
+# The aims hold for the estimate after the fine trims. It ran 65.6, 44.9 and
+# 47.9 ps ahead of run 028's routed means with the wires read (499.4, 564.0
+# and 578.2 ps estimated; 433.8, 519.1 and 530.3 ps routed). The offsets
+# used up to run 028 (151.3, 144.3 and 152.0 ps) came from routed means that
+# make clock-skew had timed without wires, and left every tree 85 to 110 ps
+# late.
 set insertion_target {clk_800 350.0 clk_400 420.0 clk_200 420.0}
-set estimate_ahead {clk_800 151.3 clk_400 144.3 clk_200 152.0}
+set estimate_ahead {clk_800 65.6 clk_400 44.9 clk_200 47.9}
 set ::waterton_root_stage {}
 set waterton_root_muxes {clk_400 u_clocks.u_mux_mid.u_mux clk_200 u_clocks.u_mux_slow.u_mux clk_800 u_clocks.u_mux_fast.u_mux}
 waterton_report_means "after the tree"
