@@ -184,3 +184,21 @@ step was writing the views; the view scripts are the same in both commits.
 ``make signoff``'s second start ended at 22:45 with ``signoff: 9 passed, 2
 failed, 1396 s``, the two being the sign-off run (stale rows) and
 ``check-final``.
+
+Sign-off with the rows at its figures
+-------------------------------------
+
+``signoff run signoff/waterton_dtm.toml --record`` again on the same
+database, from the checkout at dbb66e0, whose pending rows hold only the
+project's own scripts (``clock_skew`` and ``check_final``)::
+
+  PASS  electrical   13 of 13 items passed, 354 s
+  PASS  slack        36 of 36 items passed, 361 s
+  PASS  drc          3 of 3 items passed, 732 s
+  PASS  routing      6 of 6 items passed, 839 s
+  PASS  clocks       16 of 16 items passed, 985 s
+  SIGNOFF PASS waterton_dtm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The block is still not signed
+off, because ``make clock-skew`` and ``make check-final`` fail on this
+database (above).

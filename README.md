@@ -28,7 +28,9 @@ the open items.
 Run 028 (`runs/028-release-candidate.rst`), `make signoff` from a clean
 clone of commit 167db96 with its ECO started again at c81d964 after a script
 fault, passes every item of the sign-off run: its only failures were the
-stale pending rows of clocks and electrical. It also showed that `make
+stale pending rows of clocks and electrical, and with the rows at its
+figures the sign-off run on the same database ends in `SIGNOFF PASS` (28
+classes passed). It also showed that `make
 clock-skew` had timed every routed database since run 019 without its
 wires. Read with them, the clock trees miss the insertion targets by 84 to
 110 ps, and the crossing pairs and two domain skews are over 80 ps, in run
