@@ -30,11 +30,11 @@ clone of commit 167db96 with its ECO started again at c81d964 after a script
 fault, passes every item of the sign-off run: its only failures were the
 stale pending rows of clocks and electrical, and with the rows at its
 figures the sign-off run on the same database ends in `SIGNOFF PASS` (28
-classes passed). It also showed that `make
-clock-skew` had timed every routed database since run 019 without its
-wires. Read with them, the clock trees miss the insertion targets by 84 to
-110 ps, and the crossing pairs and two domain skews are over 80 ps, in run
-025 as in run 028 (table below). The routed utilization of run 028 is
+classes passed). It also showed that `make clock-skew` had timed every
+routed database since run 019 without its wires. Read with them, the clock
+trees miss the insertion targets by 84 to 110 ps in run 028 and by up to 175
+ps in run 025, and crossing pairs and domain skews are over 80 ps in both
+(table below). The routed utilization of run 028 is
 51.94%, 0.06 points under its band.
 
 RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
