@@ -263,3 +263,12 @@ is an estimate.
      - 0 (global route)
      - 0 (router); sign-off DRC, LVS and routing clean
      - 15,751 (sign-off's cell area, routed)
+   * - `029 <029-tree-aims.rst>`_
+     - bbd941a's tree aims in a copy of run 028's build: clock trees,
+       global routing, FF repair and detailed routing; no ECO, no sign-off
+     - +0.05 (SS, global route after repair)
+     - 0
+     - +10.0 (FF, after ``hold_fast``)
+     - 0 (global route)
+     - 0 (router)
+     - not measured

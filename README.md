@@ -97,8 +97,10 @@ Open, each in `signoff/pending` with its figure and cause:
   crossing pairs over 80 ps (worst 123.9 ps). The script timed routed
   databases without their wires up to c81d964, and the tree's insertion aims
   in `flow/scripts/cts_post.tcl` were set from those figures, so every tree
-  stands about 85 to 110 ps late. The aims are to be set again from the
-  corrected figures.
+  stands about 85 to 110 ps late. Commit bbd941a sets the aims from the
+  corrected figures; its trial to detailed routing (run 029, no ECO) puts
+  every domain within 8.5 ps of its target, but clk_200's skew (89.6 ps)
+  and 467 crossing pairs (worst 112.2 ps) stay over 80 ps.
 * Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
   028): the repairs put in fewer buffers than before on the same core.
 * One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
