@@ -391,6 +391,12 @@ to the aim, and the aims now count from the estimate at that point: 151.3,
 (a trial of the tree stage alone) that put the three means -0.1, -0.1 and
 +3.4 ps from their aims, where run 021's routed means stood -1.1, +1.8 and
 +10.3 ps from their targets.
+Those routed means were timed without wires: up to c81d964 ``make
+clock-skew`` extracted the routing and never read the result into the
+timer. With the wires read, run 028's routed means are 433.8, 519.1 and
+530.3 ps, and its estimate after the fine trims ran 65.6, 44.9 and 47.9 ps
+ahead of them, which are the offsets from bbd941a on. In a trial to
+detailed routing (run 029) they put the means at 343.5, 431.8 and 428.9 ps.
 The trims are the only balancing, so a tree that comes out deeper than its aim
 shows at once as a domain that misses its target. ``make clock-skew`` fails a
 domain whose mean is more than 40 ps off its target. The chip's tree is balanced to the stated insertion, so

@@ -780,7 +780,7 @@ case in ``tests/cases/``.
      - clock arrival at SS from the ``clk_800`` pin for every register: mean
        insertion and skew per domain, and the difference for every crossing
        flop pair, against 80 ps
-     - ``clock_skew_late_flop.tcl``
+     - ``clock_skew_late_flop.tcl``, ``clock_skew_bare.spef``
 
 The scan shift simulation is zero-delay apart from a 20 ps clock-to-output on
 flops, so shift-mode hold is left to timing. On the final netlist of run 013
