@@ -101,6 +101,16 @@ The insertion of every domain now lands within 8.5 ps of its target, and
 clk_400's skew passes. clk_200's skew and the crossing pairs do not. The
 twenty widest pairs are all the response FIFO's storage (clk_800) into
 ``u_rsp_port.tdata`` (clk_200), whose registers are the latest clk_200
-flops (476.0 ps against a mean of 428.9). Why the crossing leaves leave
-these pairs so far apart has not been traced yet. The routed utilization is still under its band; the ECO adds a
+flops (476.0 ps against a mean of 428.9).
+
+One such register was traced up its tree on the same database and SPEF.
+``u_rsp_port.tdata[22]`` hangs on ``clknet_leaf_18_clk_slow``, whose buffer
+stands at (27.9, 146.6) um, near the responses' pins on the west edge. That
+leaf buffer hangs on ``clknet_5_8_0_clk_slow``, driven from (149.5, 146.6)
+um, 121.6 um east, with 26.0 fF of wire: 107.1 ps of slew at its loads, and
+the leaf buffer's input arrives at 470.0 ps late (SS). The storage flop on
+the other side, ``u_rsp_fifo.storage[3][22]``, sits on a crossing leaf at
+(22.5, 146.1) um and arrives at 389.5 ps. So the few clk_200 registers at
+the west edge take a level of the tree that spans most of the block.
+The routed utilization is still under its band; the ECO adds a
 few cells to it (run 028: 51.94% after it).
