@@ -246,15 +246,24 @@ on modulo 8, debits its budget by the frame length and moves the pointer to it.
      - placed in the hold ring
    * - the hold ring would be needed but holds 32 frames, or HOLD_CELLS plus the frame's cells exceeds HOLD_QUOTA
      - dropped, its cells freed, DROP_COUNT incremented
-   * - single-wavelength ONU, stable, dispatched while CELLS_HELD[w] exceeds BACKLOG_THRESHOLD
+   * - single-wavelength ONU, stable, dispatched while CELLS_HELD[w], before the frame's own cells, exceeds BACKLOG_THRESHOLD
      - dispatched, and the entry written back as retune requested; RETUNE_COUNT incremented
 
-Software reads the retune mark and writes the new wavelength, state tuning and
-timer. The hold ring is retried in idle decision slots, one entry at a time in
-turn. An entry is skipped while an older entry of the same ONU is in the ring,
-and an entry whose retry finds no eligible wavelength keeps its place. So the
-frames of one ONU leave in arrival order on one wavelength. Frames of a bonded
-ONU may leave out of order across its wavelengths.
+When one decision ends a tuning whose timer has passed and also marks a
+retune, the entry is written back as retune requested. Software reads the
+retune mark and writes the new wavelength, state tuning and timer.
+
+The hold ring is retried in idle decision slots, one entry at a time. The
+order of retries among different ONUs is free, and each ONU's frames keep
+their order. An entry is skipped while an older entry of the same ONU is in
+the ring, and an entry whose retry finds no eligible wavelength keeps its
+place. So the frames of one ONU leave in arrival order on one wavelength.
+Frames of a bonded ONU may leave out of order across its wavelengths.
+
+A frame with more cells than the WL_QUOTA of every wavelength of its set, or
+longer than BUDGET_RELOAD, never becomes eligible. Once in the hold ring it
+stays there, with its ONU's later frames behind it, until software raises the
+limit.
 
 The quotas protect the other wavelengths from a stalled framer or a tuning ONU.
 The eight wavelength quotas and the hold quota together may not exceed 960
@@ -403,8 +412,8 @@ Requests that meet
      - outcome
    * - configuration write to an ONU's entry while a frame of that ONU is between its lookup and its write-back
      - the frame is decided with the entry it read; its write-back (retune mark or return to stable) is cancelled, so the written entry stays
-   * - configuration write to an ONU's entry, and a later frame of that ONU
-     - the later frame sees the new entry
+   * - a frame and a configuration write, in either order in the stream
+     - the frame is decided with the values that commands ahead of it wrote, never with those of commands behind it (registers and channel-map entries alike)
    * - ``frame_tick`` in the same cycle as a debit
      - the frame is checked against the old budget and charged to the new frame: that wavelength's budget becomes BUDGET_RELOAD minus the length, the others BUDGET_RELOAD
    * - write to FRAME_COUNT and a ``frame_tick`` at once
