@@ -310,8 +310,12 @@ of two beats on the response stream: the first beat is ``{16'h0001, address}``
 for a known address or ``{16'h00EE, address}`` for an unknown one, and the second
 beat, with ``rsp_tlast``, is the data (zero for an unknown address). Responses
 leave in the order of the reads, so two reads in flight return in command order.
-The block accepts commands faster than responses leave, so a stream of reads
-makes ``in_tready`` fall while the response stream is full.
+The block carries out at most one command every two clk_400 cycles. Command
+beats are taken at full rate until the four-deep command queue and the ingress
+registers ahead of it are full, and from then on ``in_tready`` falls between
+command beats to hold that rate. The block accepts commands faster than
+responses leave, so a stream of reads makes ``in_tready`` fall while the
+response stream is full.
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +344,17 @@ makes ``in_tready`` fall while the response stream is full.
      - BACKLOG_THRESHOLD
      - RW
      - 64
-     - cells, for the retune mark
+     - cells, 11 bits, for the retune mark
    * - 0x1003
      - HOLD_QUOTA
      - RW
      - 192
-     - cells in the hold ring
+     - cells in the hold ring, 11 bits
    * - 0x1010 + w
      - WL_QUOTA[w]
      - RW
      - 96
-     - cells held per wavelength
+     - cells held per wavelength, 11 bits
    * - 0x1020 + w
      - BUDGET[w]
      - RO
@@ -399,8 +403,8 @@ makes ``in_tready`` fall while the response stream is full.
 
 Counters are 16 bits and wrap. A write to a read-only or unknown address is
 ignored and counted in CONFIG_ERROR_COUNT. So is a write to WL_QUOTA or
-HOLD_QUOTA that would make the eight wavelength quotas and the hold quota add up
-to more than 960 cells.
+HOLD_QUOTA with any bit above bit 10 set, or one that would make the eight
+wavelength quotas and the hold quota add up to more than 960 cells.
 
 Requests that meet
 ------------------
