@@ -446,8 +446,9 @@ received are discarded, descriptors in queues and in the hold ring are
 discarded, their cells are freed, and the budgets and registers keep their
 values. Only the domain's own reset returns its registers to their reset
 values: ``rst_800_n`` resets the configuration registers, counters, budgets and
-FRAME_COUNT. The channel map is never reset, so software writes it after power
-up.
+FRAME_COUNT. A ``frame_tick`` counts during a reset of clk_400 or clk_200
+alone, and is lost while ``rst_800_n`` holds the clk_800 registers in reset.
+The channel map is never reset, so software writes it after power up.
 
 Each reset pin must stay low for at least 20 ns, which every domain's
 synchronizer then sees. Reset assertion is synchronized into each port's clock,
@@ -456,7 +457,9 @@ within 20 ns of the first falling pin (``in_tready`` low, no new frame or
 response started, ``egN_tvalid`` and ``rsp_tvalid`` low under ``rst_200_n``), the datapath enters flush in all three domains
 on the same clk_200 edge, stays in flush for at least 16 ``clk_800`` cycles, and
 leaves it in all three domains on one clk_200 edge, between 31 and 36 ns after
-the last reset pin rises.
+the last reset pin rises. A pin that falls before the flush of an earlier reset
+ends lengthens that flush when its synchronizer sees it in time, and otherwise
+starts a reset of its own, so the ports may open for a few cycles in between.
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +481,10 @@ the last reset pin rises.
      - an open response packet is closed by one beat with ``rsp_tlast`` and zero data; pending responses are discarded
 
 A stream port's open-packet state is cleared only when all three reset pins are
-asserted together. In every case the first beat offered after the reset ends is
-accepted normally once ``in_tready`` is high, and an egress framer sees either a
-closing beat or a normal first beat.
+asserted together, for at least 20 ns with all three low at once. A shorter
+overlap may or may not clear it. In every case the first beat offered after the
+reset ends is accepted normally once ``in_tready`` is high, and an egress framer
+sees either a closing beat or a normal first beat.
 
 Scan
 ----

@@ -461,11 +461,11 @@ branch, so the tree offset of about 410 ps is its hold margin and leaves about
 Each reset pin has its own two-flop synchronizer into clk_800. From there one
 capture register per domain gives the domain's own reset, the request to close
 its ports and the flush. Any reset starts a flush of the whole datapath, which
-lasts at least 35 ns and ends in all three domains on the same clk_200 edge,
-32 to 36 ns after the last pin rises. Every port closes on the first edge of its
-clock that sees the request, at least two cycles before the flush begins and
-within 9 ns of the falling pin in the resets run: ``in_tready`` falls, and valid
-outputs take no new beat. A beat already valid on an output stays until it is
+lasts at least 16 ``clk_800`` cycles and ends in all three domains on the same
+clk_200 edge, 31 to 36 ns after the last pin rises. Every port closes on the
+first edge of its clock that sees the request, at least two cycles before the
+flush begins and within 9 ns of the falling pin in the resets run:
+``in_tready`` falls, and valid outputs take no new beat. A beat already valid on an output stays until it is
 taken, except during the port's own domain reset, when AXI4-Stream allows
 ``tvalid`` to fall.
 
