@@ -347,9 +347,11 @@ the netlist and SPEF with ``waterton_dtm_shift.sdc``.
 What was not checked
 --------------------
 
-* Run 013 is not signed off: setup, hold, slew, routing, DRC and LVS are
-  open, and the insertion and skew miss their targets (``signoff/pending``).
-  The views are written from it to exercise the hand-off.
+* Run 025 is not signed off. Its sign-off run ends open on clock slew at one
+  register clock pin (140.05 ps at TT against 60 ps) and on signal slew at SS
+  on 15 pins (up to 0.3608 ns against 0.32 ns), in both modes, and every other
+  class passes. ``make clock-skew`` fails on it (see Clock connection). The
+  views are written from it.
 * The models were read back by OpenSTA only, against its own flat timing.
   No other reader was tried.
 * The LEF obstructs M1 to M7 over the whole block, as ORFS writes abstracts.
