@@ -16,6 +16,8 @@ module dtm_clocks (
   output logic clk_fast,
   output logic clk_mid,
   output logic clk_slow,
+  output logic rise_400,
+  output logic rise_200,
   output logic close_800,
   output logic flush_800,
   output logic own_800,
@@ -92,6 +94,9 @@ module dtm_clocks (
     mid_rise_fast <= mid_rise_next;
     slow_rise_fast <= slow_rise_next;
   end
+
+  assign rise_400 = mid_rise_fast;
+  assign rise_200 = slow_rise_fast;
 
   // reset synchronizer
   logic [2:0] pins_n_fast;

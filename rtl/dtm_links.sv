@@ -7,6 +7,7 @@ module dtm_links
   import dtm_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           publish,
   input  logic                           flush,
 
   input  logic                           batch_valid,
@@ -341,12 +342,21 @@ module dtm_links
   end
 
   // cells pushed onto the free lists
+  // The ingress reads the count at clk_400, so it changes only on edges where
+  // clk_400 does not rise, in simulation as in the chip.
+  logic [CELL_W-1:0] freed_total;
+  logic [CELL_W-1:0] freed_next;
+
+  assign freed_next = flush ? '0
+                    : freed_total + CELL_W'(push[0]) + CELL_W'(push[1]) + CELL_W'(push[2]) + CELL_W'(push[3]);
+
   always_ff @(posedge clk) begin
-    if (flush) begin
-      freed_count <= '0;
-    end else begin
-      freed_count <= freed_count + CELL_W'(push[0]) + CELL_W'(push[1]) + CELL_W'(push[2]) + CELL_W'(push[3]);
-    end
+    freed_total <= freed_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (publish)
+      freed_count <= freed_next;
   end
 
   // checks

@@ -8,6 +8,7 @@ module dtm_queue
   import dtm_pkg::*;
 (
   input  logic               wclk,
+  input  logic               wpublish,
   input  logic               wflush,
   input  logic               push,
   input  logic [QWORD_W-1:0] wdata,
@@ -37,6 +38,7 @@ module dtm_queue
   // write side
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] wr_gray;
+  logic [PTR_W-1:0] wr_gray_shown;
   logic [PTR_W-1:0] rd_gray_wside;
   logic [PTR_W-1:0] rd_ptr_wside;
   logic [PTR_W-1:0] wr_used;
@@ -49,6 +51,20 @@ module dtm_queue
     end else if (push) begin
       wr_ptr <= wr_ptr + 1'b1;
       wr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+  end
+
+  // The synchronizer sees the Gray pointer only as it stood before a clk_200
+  // edge, in simulation as in the chip, so the pointer it reads changes only
+  // on clk_800 edges where clk_200 does not rise.
+  always_ff @(posedge wclk) begin
+    if (wpublish) begin
+      if (wflush)
+        wr_gray_shown <= '0;
+      else if (push)
+        wr_gray_shown <= to_gray(wr_ptr + 1'b1);
+      else
+        wr_gray_shown <= wr_gray;
     end
   end
 
@@ -69,7 +85,7 @@ module dtm_queue
 
   dtm_sync #(.WIDTH(PTR_W)) u_wr_sync (
     .clk (rclk),
-    .d   (wr_gray),
+    .d   (wr_gray_shown),
     .q   (wr_gray_rside)
   );
 

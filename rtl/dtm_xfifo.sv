@@ -2,16 +2,22 @@
 // pointer live in the write domain and the read pointer in the read domain;
 // each pointer is captured by exactly one register on the other side. Binary
 // pointers are safe here because every crossing path is timed by STA.
+// A clk_800 side shows its pointer to a divided clock only on edges where that
+// clock does not rise (publish low on the others), so that zero-delay
+// simulation captures the same value as the chip. A side whose publish is
+// tied high shows the pointer itself.
 module dtm_xfifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
   input  logic             wr_clk,
+  input  logic             wr_publish,
   input  logic             wr_flush,
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   input  logic             rd_clk,
+  input  logic             rd_publish,
   input  logic             rd_flush,
   input  logic             rd_pop,
   output logic             rd_valid,
@@ -24,34 +30,46 @@ module dtm_xfifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
   logic [PTR_W-1:0] wr_ptr;
+  logic [PTR_W-1:0] wr_ptr_next;
+  logic [PTR_W-1:0] wr_ptr_shown;
   logic [PTR_W-1:0] rd_ptr;
+  logic [PTR_W-1:0] rd_ptr_next;
+  logic [PTR_W-1:0] rd_ptr_shown;
   logic [PTR_W-1:0] wr_ptr_seen;
   logic [PTR_W-1:0] rd_ptr_seen;
 
   // write side
+  assign wr_ptr_next = wr_flush ? '0 : wr_ptr + PTR_W'(wr_push);
+
   always_ff @(posedge wr_clk) begin
-    if (wr_flush)
-      wr_ptr <= '0;
-    else if (wr_push)
-      wr_ptr <= wr_ptr + 1'b1;
+    wr_ptr <= wr_ptr_next;
   end
 
   always_ff @(posedge wr_clk) begin
-    rd_ptr_seen <= rd_ptr;
+    if (wr_publish)
+      wr_ptr_shown <= wr_ptr_next;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    rd_ptr_seen <= rd_ptr_shown;
   end
 
   assign wr_full = (wr_ptr - rd_ptr_seen) == FULL_DIFF;
 
   // read side
+  assign rd_ptr_next = rd_flush ? '0 : rd_ptr + PTR_W'(rd_pop);
+
   always_ff @(posedge rd_clk) begin
-    if (rd_flush)
-      rd_ptr <= '0;
-    else if (rd_pop)
-      rd_ptr <= rd_ptr + 1'b1;
+    rd_ptr <= rd_ptr_next;
   end
 
   always_ff @(posedge rd_clk) begin
-    wr_ptr_seen <= wr_ptr;
+    if (rd_publish)
+      rd_ptr_shown <= rd_ptr_next;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    wr_ptr_seen <= wr_ptr_shown;
   end
 
   assign rd_valid = rd_ptr != wr_ptr_seen;

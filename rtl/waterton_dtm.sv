@@ -94,6 +94,8 @@ module waterton_dtm
   logic clk_fast;
   logic clk_mid;
   logic clk_slow;
+  logic rise_400;
+  logic rise_200;
   logic close_800;
   logic flush_800;
   logic own_800;
@@ -116,6 +118,8 @@ module waterton_dtm
     .clk_fast   (clk_fast),
     .clk_mid    (clk_mid),
     .clk_slow   (clk_slow),
+    .rise_400   (rise_400),
+    .rise_200   (rise_200),
     .close_800  (close_800),
     .flush_800  (flush_800),
     .own_800    (own_800),
@@ -137,16 +141,18 @@ module waterton_dtm
   logic                 desc_pop;
 
   dtm_xfifo #(.WIDTH(DESC_W), .DEPTH(4)) u_desc_fifo (
-    .wr_clk   (clk_mid),
-    .wr_flush (flush_400),
-    .wr_push  (desc_push),
-    .wr_data  (desc_wdata),
-    .wr_full  (desc_full),
-    .rd_clk   (clk_fast),
-    .rd_flush (flush_800),
-    .rd_pop   (desc_pop),
-    .rd_valid (desc_valid),
-    .rd_data  (desc_rdata)
+    .wr_clk     (clk_mid),
+    .wr_publish (1'b1),
+    .wr_flush   (flush_400),
+    .wr_push    (desc_push),
+    .wr_data    (desc_wdata),
+    .wr_full    (desc_full),
+    .rd_clk     (clk_fast),
+    .rd_publish (!rise_400),
+    .rd_flush   (flush_800),
+    .rd_pop     (desc_pop),
+    .rd_valid   (desc_valid),
+    .rd_data    (desc_rdata)
   );
 
   logic                 cmd_push;
@@ -157,16 +163,18 @@ module waterton_dtm
   logic                 cmd_pop;
 
   dtm_xfifo #(.WIDTH(CMD_W), .DEPTH(4)) u_cmd_fifo (
-    .wr_clk   (clk_mid),
-    .wr_flush (flush_400),
-    .wr_push  (cmd_push),
-    .wr_data  (cmd_wdata),
-    .wr_full  (cmd_full),
-    .rd_clk   (clk_fast),
-    .rd_flush (flush_800),
-    .rd_pop   (cmd_pop),
-    .rd_valid (cmd_valid),
-    .rd_data  (cmd_rdata)
+    .wr_clk     (clk_mid),
+    .wr_publish (1'b1),
+    .wr_flush   (flush_400),
+    .wr_push    (cmd_push),
+    .wr_data    (cmd_wdata),
+    .wr_full    (cmd_full),
+    .rd_clk     (clk_fast),
+    .rd_publish (!rise_400),
+    .rd_flush   (flush_800),
+    .rd_pop     (cmd_pop),
+    .rd_valid   (cmd_valid),
+    .rd_data    (cmd_rdata)
   );
 
   logic                 alloc_push;
@@ -177,16 +185,18 @@ module waterton_dtm
   logic                 alloc_pop;
 
   dtm_xfifo #(.WIDTH(CELL_W), .DEPTH(4)) u_alloc_fifo (
-    .wr_clk   (clk_fast),
-    .wr_flush (flush_800),
-    .wr_push  (alloc_push),
-    .wr_data  (alloc_wdata),
-    .wr_full  (alloc_full),
-    .rd_clk   (clk_mid),
-    .rd_flush (flush_400),
-    .rd_pop   (alloc_pop),
-    .rd_valid (alloc_valid),
-    .rd_data  (alloc_rdata)
+    .wr_clk     (clk_fast),
+    .wr_publish (!rise_400),
+    .wr_flush   (flush_800),
+    .wr_push    (alloc_push),
+    .wr_data    (alloc_wdata),
+    .wr_full    (alloc_full),
+    .rd_clk     (clk_mid),
+    .rd_publish (1'b1),
+    .rd_flush   (flush_400),
+    .rd_pop     (alloc_pop),
+    .rd_valid   (alloc_valid),
+    .rd_data    (alloc_rdata)
   );
 
   logic                 batch_push;
@@ -197,16 +207,18 @@ module waterton_dtm
   logic                 batch_pop;
 
   dtm_xfifo #(.WIDTH(BATCH_W), .DEPTH(4)) u_batch_fifo (
-    .wr_clk   (clk_mid),
-    .wr_flush (flush_400),
-    .wr_push  (batch_push),
-    .wr_data  (batch_wdata),
-    .wr_full  (batch_full),
-    .rd_clk   (clk_fast),
-    .rd_flush (flush_800),
-    .rd_pop   (batch_pop),
-    .rd_valid (batch_valid),
-    .rd_data  (batch_rdata)
+    .wr_clk     (clk_mid),
+    .wr_publish (1'b1),
+    .wr_flush   (flush_400),
+    .wr_push    (batch_push),
+    .wr_data    (batch_wdata),
+    .wr_full    (batch_full),
+    .rd_clk     (clk_fast),
+    .rd_publish (!rise_400),
+    .rd_flush   (flush_800),
+    .rd_pop     (batch_pop),
+    .rd_valid   (batch_valid),
+    .rd_data    (batch_rdata)
   );
 
   logic                  prefetch_push;
@@ -217,16 +229,18 @@ module waterton_dtm
   logic                  prefetch_pop;
 
   dtm_xfifo #(.WIDTH(PREFETCH_W), .DEPTH(8)) u_prefetch_fifo (
-    .wr_clk   (clk_fast),
-    .wr_flush (flush_800),
-    .wr_push  (prefetch_push),
-    .wr_data  (prefetch_wdata),
-    .wr_full  (prefetch_full),
-    .rd_clk   (clk_mid),
-    .rd_flush (flush_400),
-    .rd_pop   (prefetch_pop),
-    .rd_valid (prefetch_valid),
-    .rd_data  (prefetch_rdata)
+    .wr_clk     (clk_fast),
+    .wr_publish (!rise_400),
+    .wr_flush   (flush_800),
+    .wr_push    (prefetch_push),
+    .wr_data    (prefetch_wdata),
+    .wr_full    (prefetch_full),
+    .rd_clk     (clk_mid),
+    .rd_publish (1'b1),
+    .rd_flush   (flush_400),
+    .rd_pop     (prefetch_pop),
+    .rd_valid   (prefetch_valid),
+    .rd_data    (prefetch_rdata)
   );
 
   logic                 rsp_push;
@@ -237,16 +251,18 @@ module waterton_dtm
   logic                 rsp_pop;
 
   dtm_xfifo #(.WIDTH(RSP_W), .DEPTH(8)) u_rsp_fifo (
-    .wr_clk   (clk_fast),
-    .wr_flush (flush_800),
-    .wr_push  (rsp_push),
-    .wr_data  (rsp_wdata),
-    .wr_full  (rsp_full),
-    .rd_clk   (clk_slow),
-    .rd_flush (flush_200),
-    .rd_pop   (rsp_pop),
-    .rd_valid (rsp_valid),
-    .rd_data  (rsp_rdata)
+    .wr_clk     (clk_fast),
+    .wr_publish (!rise_200),
+    .wr_flush   (flush_800),
+    .wr_push    (rsp_push),
+    .wr_data    (rsp_wdata),
+    .wr_full    (rsp_full),
+    .rd_clk     (clk_slow),
+    .rd_publish (1'b1),
+    .rd_flush   (flush_200),
+    .rd_pop     (rsp_pop),
+    .rd_valid   (rsp_valid),
+    .rd_data    (rsp_rdata)
   );
 
   // ingress
@@ -282,7 +298,7 @@ module waterton_dtm
     .wr_next            (wr_next),
     .wr_last            (wr_last),
     .wr_abort           (wr_abort),
-    .wr_data            (wr_data),
+    .wr_data    (wr_data),
     .desc_push          (desc_push),
     .desc_data          (desc_wdata),
     .desc_full          (desc_full),
@@ -349,72 +365,83 @@ module waterton_dtm
 
   for (genvar w = 0; w < NUM_WL; w++) begin : g_wl
     dtm_xfifo #(.WIDTH(REQ_W), .DEPTH(2)) u_req_fifo (
-      .wr_clk   (clk_slow),
-      .wr_flush (flush_200),
-      .wr_push  (req_push[w]),
-      .wr_data  (req_wdata[w]),
-      .wr_full  (req_full[w]),
-      .rd_clk   (clk_mid),
-      .rd_flush (flush_400),
-      .rd_pop   (req_pop[w]),
-      .rd_valid (req_valid[w]),
-      .rd_data  (req_rdata[w])
+      .wr_clk     (clk_slow),
+      .wr_publish (1'b1),
+      .wr_flush   (flush_200),
+      .wr_push    (req_push[w]),
+      .wr_data    (req_wdata[w]),
+      .wr_full    (req_full[w]),
+      .rd_clk     (clk_mid),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_400),
+      .rd_pop     (req_pop[w]),
+      .rd_valid   (req_valid[w]),
+      .rd_data    (req_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(1)) u_hcell_fifo (
-      .wr_clk   (clk_mid),
-      .wr_flush (flush_400),
-      .wr_push  (hcell_push[w]),
-      .wr_data  (cell_wdata[w]),
-      .wr_full  (hcell_full[w]),
-      .rd_clk   (clk_slow),
-      .rd_flush (flush_200),
-      .rd_pop   (hcell_pop[w]),
-      .rd_valid (hcell_valid[w]),
-      .rd_data  (hcell_rdata[w])
+      .wr_clk     (clk_mid),
+      .wr_publish (1'b1),
+      .wr_flush   (flush_400),
+      .wr_push    (hcell_push[w]),
+      .wr_data    (cell_wdata[w]),
+      .wr_full    (hcell_full[w]),
+      .rd_clk     (clk_slow),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_200),
+      .rd_pop     (hcell_pop[w]),
+      .rd_valid   (hcell_valid[w]),
+      .rd_data    (hcell_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(2)) u_bcell_fifo (
-      .wr_clk   (clk_mid),
-      .wr_flush (flush_400),
-      .wr_push  (bcell_push[w]),
-      .wr_data  (cell_wdata[w]),
-      .wr_full  (bcell_full[w]),
-      .rd_clk   (clk_slow),
-      .rd_flush (flush_200),
-      .rd_pop   (bcell_pop[w]),
-      .rd_valid (bcell_valid[w]),
-      .rd_data  (bcell_rdata[w])
+      .wr_clk     (clk_mid),
+      .wr_publish (1'b1),
+      .wr_flush   (flush_400),
+      .wr_push    (bcell_push[w]),
+      .wr_data    (cell_wdata[w]),
+      .wr_full    (bcell_full[w]),
+      .rd_clk     (clk_slow),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_200),
+      .rd_pop     (bcell_pop[w]),
+      .rd_valid   (bcell_valid[w]),
+      .rd_data    (bcell_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(1)) u_hlink_fifo (
-      .wr_clk   (clk_fast),
-      .wr_flush (flush_800),
-      .wr_push  (hlink_push[w]),
-      .wr_data  (link_wdata[w]),
-      .wr_full  (hlink_full[w]),
-      .rd_clk   (clk_slow),
-      .rd_flush (flush_200),
-      .rd_pop   (hlink_pop[w]),
-      .rd_valid (hlink_valid[w]),
-      .rd_data  (hlink_rdata[w])
+      .wr_clk     (clk_fast),
+      .wr_publish (!rise_200),
+      .wr_flush   (flush_800),
+      .wr_push    (hlink_push[w]),
+      .wr_data    (link_wdata[w]),
+      .wr_full    (hlink_full[w]),
+      .rd_clk     (clk_slow),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_200),
+      .rd_pop     (hlink_pop[w]),
+      .rd_valid   (hlink_valid[w]),
+      .rd_data    (hlink_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(2)) u_blink_fifo (
-      .wr_clk   (clk_fast),
-      .wr_flush (flush_800),
-      .wr_push  (blink_push[w]),
-      .wr_data  (link_wdata[w]),
-      .wr_full  (blink_full[w]),
-      .rd_clk   (clk_slow),
-      .rd_flush (flush_200),
-      .rd_pop   (blink_pop[w]),
-      .rd_valid (blink_valid[w]),
-      .rd_data  (blink_rdata[w])
+      .wr_clk     (clk_fast),
+      .wr_publish (!rise_200),
+      .wr_flush   (flush_800),
+      .wr_push    (blink_push[w]),
+      .wr_data    (link_wdata[w]),
+      .wr_full    (blink_full[w]),
+      .rd_clk     (clk_slow),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_200),
+      .rd_pop     (blink_pop[w]),
+      .rd_valid   (blink_valid[w]),
+      .rd_data    (blink_rdata[w])
     );
 
     dtm_queue u_queue (
       .wclk         (clk_fast),
+      .wpublish     (!rise_200),
       .wflush       (flush_800),
       .push         (q_push[w]),
       .wdata        (q_wdata),
@@ -423,7 +450,7 @@ module waterton_dtm
       .rclk         (clk_slow),
       .rflush       (flush_200),
       .pop          (q_pop[w]),
-      .rd_valid     (q_valid[w]),
+      .rd_valid   (q_valid[w]),
       .rdata        (q_rdata[w])
     );
 
@@ -471,7 +498,7 @@ module waterton_dtm
     .wr_next        (wr_next),
     .wr_last        (wr_last),
     .wr_abort       (wr_abort),
-    .wr_data        (wr_data),
+    .wr_data    (wr_data),
     .open_valid     (open_valid),
     .open_head      (open_head),
     .open_written   (open_written),
@@ -501,6 +528,7 @@ module waterton_dtm
 
   dtm_links u_links (
     .clk             (clk_fast),
+    .publish         (!rise_400),
     .flush           (flush_800),
     .batch_valid     (batch_valid),
     .batch_data      (batch_rdata),
