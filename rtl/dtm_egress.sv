@@ -1,11 +1,11 @@
 // Egress engine of one wavelength. A fetch side pops queue words, requests
-// head cells that were not prefetched, and follows each frame's cell links,
-// issuing the next body request as soon as a link is known and a place is
-// free in bcell_fifo. A send side serializes the head cell and then the body
-// cells straight from their FIFOs, four 64-bit beats a cell, into a skid
-// buffer and the port register. A frame's first beat waits until its first
-// body request is out, and the next frame's head is fetched while the current
-// frame still sends, so frames leave without a gap.
+// head cells that were not prefetched and each frame's second cell, named in
+// the queue word, then follows the body cells' links, issuing the next body
+// request as soon as a link is known and a place is free in bcell_fifo. A
+// send side serializes the head cell and then the body cells straight from
+// their FIFOs, four 64-bit beats a cell, into a skid buffer and the port
+// register. The next frame's word is popped as soon as the current frame's
+// chain has started, and its head comes through a request FIFO of its own.
 module dtm_egress
   import dtm_pkg::*;
 #(
@@ -22,15 +22,15 @@ module dtm_egress
   output logic                 req_push,
   output logic [REQ_W-1:0]     req_data,
   input  logic                 req_full,
+  output logic                 head_req_push,
+  output logic [CELL_W-1:0]    head_req_cell,
+  input  logic                 head_req_full,
   input  logic                 hcell_valid,
   input  logic [CELL_BITS-1:0] hcell_data,
   output logic                 hcell_pop,
   input  logic                 bcell_valid,
   input  logic [CELL_BITS-1:0] bcell_data,
   output logic                 bcell_pop,
-  input  logic                 hlink_valid,
-  input  logic [LINK_W-1:0]    hlink_data,
-  output logic                 hlink_pop,
   input  logic                 blink_valid,
   input  logic [LINK_W-1:0]    blink_data,
   output logic                 blink_pop,
@@ -52,6 +52,7 @@ module dtm_egress
   logic [ONU_W-1:0]   q_onu;
   logic [LEN_W-1:0]   q_len;
   logic [CELL_W-1:0]  q_head;
+  logic [CELL_W-1:0]  q_second;
   logic               q_prefetched;
   logic [CELLS_W-1:0] q_cells;
   logic [BEATS_W-1:0] q_beats;
@@ -59,17 +60,16 @@ module dtm_egress
   assign q_onu = q_data[DESC_ONU +: ONU_W];
   assign q_len = q_data[DESC_LEN +: LEN_W];
   assign q_head = q_data[DESC_HEAD +: CELL_W];
+  assign q_second = q_data[QWORD_SECOND +: CELL_W];
   assign q_prefetched = q_data[QWORD_PREFETCHED];
   assign q_cells = q_len[LEN_W-1:5] + CELLS_W'(q_len[4:0] != 5'd0);
   assign q_beats = q_len[LEN_W-1:3] + BEATS_W'(q_len[2:0] != 3'd0);
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [QWORD_W-1:QWORD_PREFETCHED+1] q_spare;
-  logic                                hlink_abort;
+  logic [QWORD_W-1:QWORD_SECOND+CELL_W] q_spare;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign q_spare = q_data[QWORD_W-1:QWORD_PREFETCHED+1];
-  assign hlink_abort = hlink_data[LINK_ABORT];
+  assign q_spare = q_data[QWORD_W-1:QWORD_SECOND+CELL_W];
 
   // frames between queue pop and last beat: the current one is being sent,
   // the next one has its head fetched
@@ -87,19 +87,23 @@ module dtm_egress
   logic               next_abort_known;
 
   // head fetch
-  logic head_cell_pending;
-  logic head_prefetched;
-  logic heads_taken;
-  logic head_done;
-  logic head_req;
-  logic start_idle;
-  logic start_busy;
+  // head_words holds the prefetch flag of each popped word whose head cell has
+  // not yet left hcell_fifo, oldest first: the current frame's and the next's.
+  logic [1:0] head_count;
+  logic [1:0] head_count_next;
+  logic [1:0] head_words;
+  logic       head_req;
+  logic       start_idle;
+  logic       start_busy;
 
   // link chain
   logic               pending_valid;
+  logic               pending_next;
   logic [CELL_W-1:0]  pending_head;
+  logic [CELL_W-1:0]  pending_second;
   logic [CELLS_W-1:0] pending_cells;
   logic               chain_busy;
+  logic               chain_for_next;
   logic [CELL_W-1:0]  chain_head;
   logic [CELLS_W-1:0] chain_cells;
   logic [CELLS_W-1:0] chain_index;
@@ -111,13 +115,13 @@ module dtm_egress
   logic               start_direct;
   logic               chain_start;
   logic [CELL_W-1:0]  start_head;
+  logic [CELL_W-1:0]  start_second;
   logic [CELLS_W-1:0] start_cells;
   logic               chain_next;
   logic               body_req;
   logic               body_last;
   logic               link_last;
   logic               last_link_pop;
-  logic [REQ_W-1:0]   head_word;
   logic [REQ_W-1:0]   start_word;
   logic [REQ_W-1:0]   next_word;
 
@@ -150,74 +154,102 @@ module dtm_egress
   logic              resync_done;
   logic              close_push;
 
-  // body requests: a new chain from the head link, or the next cell from a
+  // body requests: a new chain from the queue word, or the next cell from a
   // body link; the link of a frame's last cell only carries the abort flag
   assign link_last = tag_last[0];
   assign last_link_pop = blink_valid && tag_count != 2'd0 && link_last;
   assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit != 2'd0 && !req_full;
   assign chain_free = !chain_busy && credit != 2'd0 && !req_full;
 
-  // A prefetched word whose head link is already here starts its chain in
-  // the cycle of its pop; otherwise the chain starts from the pending word.
-  // The head link waiting while pending_valid is low belongs to the word
-  // being popped, because the scheduler prefetches only into an idle engine.
-  assign start_pending = chain_free && pending_valid && hlink_valid;
-  assign start_direct = chain_free && !pending_valid && q_pop && q_prefetched && hlink_valid;
+  // The queue word names the frame's second cell, so a chain starts with its
+  // first body request without the head cell's link. A prefetched word starts
+  // it in the cycle of its pop, and a word whose head is requested at its pop
+  // starts it from the pending registers in a later cycle.
+  assign start_pending = chain_free && pending_valid;
+  assign start_direct = chain_free && !pending_valid && q_pop && q_prefetched;
   assign chain_start = start_pending || start_direct;
   assign start_head = start_direct ? q_head : pending_head;
+  assign start_second = start_direct ? q_second : pending_second;
   assign start_cells = start_direct ? q_cells : pending_cells;
   assign body_req = chain_start || chain_next;
   assign body_last = chain_start ? start_cells == 6'd2 : chain_index == chain_cells - 6'd1;
 
-  assign hlink_pop = chain_start;
   assign blink_pop = last_link_pop || chain_next;
 
-  // A queue word is taken once the previous head cell and link have both
-  // left their FIFOs; a head request yields to a body request. The head link
-  // of a popped word is owed exactly while its chain is pending.
-  assign heads_taken = !(head_cell_pending && !hcell_pop) && !(pending_valid && !start_pending);
-  assign start_idle = !current_valid && q_valid && (q_prefetched || (!req_full && !start_pending && !chain_next));
-  assign start_busy = current_valid && heads_taken && q_valid && (q_prefetched || (!req_full && !start_pending && !chain_next));
+  // The next queue word is taken once the current frame's chain has started,
+  // and its head request waits in a FIFO of its own until the current head
+  // has left.
+  assign head_count_next = head_count + 2'(q_pop) - 2'(hcell_pop);
+  assign start_idle = !current_valid && q_valid && (q_prefetched || !head_req_full);
+  assign start_busy = current_valid && !next_valid && !pending_valid && q_valid && (q_prefetched || !head_req_full);
   assign q_pop = start_idle || start_busy;
   assign head_req = q_pop && !q_prefetched;
-  assign head_done = (head_cell_pending || pending_valid) && heads_taken;
 
-  assign req_push = head_req || body_req;
+  assign head_req_push = head_req;
+  assign head_req_cell = q_head;
+  assign req_push = body_req;
 
-  // request words
-  assign head_word = {6'd0, q_head, 1'b1, q_head};
-  assign start_word = {6'd1, start_head, 1'b0, hlink_data[LINK_NEXT +: CELL_W]};
-  assign next_word = {chain_index, chain_head, 1'b0, blink_data[LINK_NEXT +: CELL_W]};
-  assign req_data = head_req ? head_word : chain_start ? start_word : next_word;
+  // body request words
+  // A cell of a frame is due at the frame's beat 4n, and the next frame's
+  // beats follow the beats left in the current one. A request is critical
+  // when its cell is due within six beats of the beat being sent and urgent
+  // within eight, and the payload serves it before others accordingly.
+  localparam logic [9:0] CRITICAL_BEATS = 10'd6;
+  localparam logic [9:0] URGENT_BEATS = 10'd8;
+
+  logic [9:0] beats_left;
+  logic [9:0] beats_sent;
+  logic [9:0] next_beat;
+  logic [9:0] start_due;
+  logic [9:0] next_due;
+  logic       start_for_next;
+
+  assign beats_left = current_valid ? 10'(current_beats - beat_count) : 10'd0;
+  assign beats_sent = 10'(beat_count);
+  assign next_beat = {2'd0, chain_index, 2'd0};
+  assign start_for_next = start_direct ? current_valid && !frame_done : pending_next;
+  assign start_due = start_for_next ? beats_left + 10'd4 : (beats_sent < 10'd4) ? 10'd4 - beats_sent : 10'd0;
+  assign next_due = chain_for_next ? beats_left + next_beat : (beats_sent < next_beat) ? next_beat - beats_sent : 10'd0;
+
+  assign start_word = {start_due <= CRITICAL_BEATS, start_due <= URGENT_BEATS, 6'd1, start_head, start_second};
+  assign next_word = {next_due <= CRITICAL_BEATS, next_due <= URGENT_BEATS, chain_index, chain_head,
+                      blink_data[LINK_NEXT +: CELL_W]};
+  assign req_data = chain_start ? start_word : next_word;
 
   // head progress toward the scheduler
-  always_ff @(posedge clk) begin
-    if (flush)
-      head_cell_pending <= 1'b0;
+  logic [1:0] head_words_next;
+
+  always_comb begin
+    head_words_next = head_words;
+    if (hcell_pop)
+      head_words_next = {1'b0, head_words[1]};
+    if (q_pop && head_count - 2'(hcell_pop) == 2'd0)
+      head_words_next[0] = q_prefetched;
     else if (q_pop)
-      head_cell_pending <= 1'b1;
-    else if (hcell_pop)
-      head_cell_pending <= 1'b0;
+      head_words_next[1] = q_prefetched;
   end
 
   always_ff @(posedge clk) begin
-    if (q_pop)
-      head_prefetched <= q_prefetched;
+    if (flush) begin
+      head_count <= 2'd0;
+      head_words <= 2'b00;
+    end else begin
+      head_count <= head_count_next;
+      head_words <= head_words_next;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (flush)
       head_busy <= 1'b0;
-    else if (head_req)
-      head_busy <= 1'b1;
-    else if (head_done && !head_prefetched)
-      head_busy <= 1'b0;
+    else
+      head_busy <= head_count_next != 2'd0 && !head_words_next[0] || head_count_next == 2'd2 && !head_words_next[1];
   end
 
   always_ff @(posedge clk) begin
     if (flush)
       prefetch_done <= 1'b0;
-    else if (head_done && head_prefetched)
+    else if (hcell_pop && head_words[0])
       prefetch_done <= !prefetch_done;
   end
 
@@ -231,9 +263,20 @@ module dtm_egress
       pending_valid <= 1'b0;
   end
 
+  // the pending chain belongs to the next frame, not the one being sent
+  always_ff @(posedge clk) begin
+    if (flush)
+      pending_next <= 1'b0;
+    else if (q_pop)
+      pending_next <= current_valid && !frame_done;
+    else if (frame_done)
+      pending_next <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (q_pop) begin
       pending_head <= q_head;
+      pending_second <= q_second;
       pending_cells <= q_cells;
     end
   end
@@ -243,6 +286,16 @@ module dtm_egress
       chain_busy <= 1'b0;
     else if (body_req)
       chain_busy <= !body_last;
+  end
+
+  // the chain being followed belongs to the next frame
+  always_ff @(posedge clk) begin
+    if (flush)
+      chain_for_next <= 1'b0;
+    else if (chain_start)
+      chain_for_next <= start_for_next && !frame_done;
+    else if (frame_done)
+      chain_for_next <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -343,7 +396,7 @@ module dtm_egress
   // body cell then arrives a cycle before the fifth beat, which leaves room
   // for two lost arbitration rounds in the payload buffer.
   assign in_head = beat_count[BEATS_W-1:2] == '0;
-  assign first_ready = beat_count != '0 || !pending_valid;
+  assign first_ready = beat_count != '0 || !pending_valid || pending_next;
   assign beat_index = beat_count[1:0];
   assign last_beat = beat_count + 8'd1 == current_beats;
   assign cell_end = beat_index == 2'd3 || last_beat;
@@ -422,9 +475,9 @@ module dtm_egress
   // bookkeeping checks
   always @(posedge clk) begin
     if (!flush) begin
-      push_while_ahead: assert (!(q_pop && next_valid && !frame_done));
+      push_while_ahead: assert (!(q_pop && next_valid));
+      third_head: assert (!(q_pop && head_count == 2'd2));
       tag_overflow: assert (!(body_req && !blink_pop && tag_count == 2'd2));
-      single_request: assert (!(head_req && body_req));
     end
   end
 

@@ -19,6 +19,7 @@ module dtm_hold_ring
   output logic [ONU_W-1:0]  cand_onu,
   output logic [LEN_W-1:0]  cand_len,
   output logic [CELL_W-1:0] cand_head,
+  output logic [CELL_W-1:0] cand_second,
   input  logic              launch,
 
   // updates from the queue-write stage
@@ -26,6 +27,7 @@ module dtm_hold_ring
   input  logic [ONU_W-1:0]  insert_onu,
   input  logic [LEN_W-1:0]  insert_len,
   input  logic [CELL_W-1:0] insert_head,
+  input  logic [CELL_W-1:0] insert_second,
   input  logic              retry_done,
   input  logic              retry_success,
   input  logic [4:0]        retry_slot
@@ -43,6 +45,7 @@ module dtm_hold_ring
   logic [SLOTS-1:0][ONU_W-1:0]  onu;
   logic [SLOTS-1:0][LEN_W-1:0]  len;
   logic [SLOTS-1:0][CELL_W-1:0] head;
+  logic [SLOTS-1:0][CELL_W-1:0] second;
   logic [SLOT_W-1:0]            retry_pointer;
   logic [SLOTS-1:0]             cand_select;
 
@@ -151,6 +154,7 @@ module dtm_hold_ring
         onu[i] <= insert_onu;
         len[i] <= insert_len;
         head[i] <= insert_head;
+        second[i] <= insert_second;
       end
 
       if (insert && tail_match[i]) begin
@@ -172,6 +176,7 @@ module dtm_hold_ring
   logic [ONU_W-1:0]   next_onu;
   logic [LEN_W-1:0]   next_len;
   logic [CELL_W-1:0]  next_head;
+  logic [CELL_W-1:0]  next_second;
 
   assign runnable = valid & ~blocked & ~in_flight;
 
@@ -234,6 +239,16 @@ module dtm_hold_ring
     assign next_head[b] = |column;
   end
 
+  for (genvar b = 0; b < CELL_W; b++) begin : g_next_second
+    logic [SLOTS-1:0] column;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign column[i] = next_select[i] & second[i][b];
+    end
+
+    assign next_second[b] = |column;
+  end
+
   always_ff @(posedge clk) begin
     if (flush) begin
       cand_valid <= 1'b0;
@@ -252,6 +267,7 @@ module dtm_hold_ring
     cand_onu <= next_onu;
     cand_len <= next_len;
     cand_head <= next_head;
+    cand_second <= next_second;
   end
 
   // checks

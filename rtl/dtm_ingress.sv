@@ -331,7 +331,9 @@ module dtm_ingress
   logic [1:0]             owed;
   logic [1:0]             owed_next;
 
-  assign desc_word = {held_cell, class_length, class_onu};
+  // The frame's second cell goes with it, so that the engine can ask for the
+  // first body cell without waiting for the head cell's link.
+  assign desc_word = {alloc_cell, held_cell, class_length, class_onu};
   assign desc_push = ~desc_full & ((desc_count != 2'd0) | admit);
   assign desc_data = (desc_count != 2'd0) ? desc_wait[0] : desc_word;
   assign desc_store = admit & ((desc_count != 2'd0) | desc_full);

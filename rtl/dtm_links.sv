@@ -19,8 +19,6 @@ module dtm_links
   input  logic                           alloc_full,
   output logic [CELL_W-1:0]              freed_count,
 
-  output logic [NUM_WL-1:0]              hlink_push,
-  input  logic [NUM_WL-1:0]              hlink_full,
   output logic [NUM_WL-1:0]              blink_push,
   input  logic [NUM_WL-1:0]              blink_full,
   output logic [NUM_WL-1:0][LINK_W-1:0]  link_data,
@@ -302,13 +300,11 @@ module dtm_links
 
     assign here[0] = result_valid[0] & (result_wl[0] == 3'(w));
     assign here[1] = result_valid[1] & (result_wl[1] == 3'(w));
-    assign hlink_push[w] = here[0] & result_head[0] | here[1] & result_head[1];
     assign blink_push[w] = here[0] & ~result_head[0] | here[1] & ~result_head[1];
     assign link_data[w] = here[0] ? result_link[0] : result_link[1];
 
     always @(posedge clk) begin
       if (checks_armed && !flush) begin
-        hlink_overflow: assert (!(hlink_push[w] && hlink_full[w]));
         blink_overflow: assert (!(blink_push[w] && blink_full[w]));
         one_result: assert (!(here[0] && here[1]));
       end

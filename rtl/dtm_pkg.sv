@@ -22,14 +22,16 @@ package dtm_pkg;
   localparam int QUEUE_ALMOST_FULL = 60;
 
   // descriptor, ingress to scheduler
-  localparam int DESC_W = 31;
+  localparam int DESC_W = 41;
   localparam int DESC_ONU = 0;
   localparam int DESC_LEN = 10;
   localparam int DESC_HEAD = 21;
+  localparam int DESC_SECOND = 31;
 
   // queue word, scheduler to egress engine
   localparam int QWORD_W = 64;
   localparam int QWORD_PREFETCHED = 31;
+  localparam int QWORD_SECOND = 32;
 
   // configuration command and response
   localparam int CMD_W = 50;
@@ -57,12 +59,13 @@ package dtm_pkg;
   // head-cell prefetch, scheduler to payload
   localparam int PREFETCH_W = 13;
 
-  // cell read request, egress engine to payload
-  localparam int REQ_W = 27;
+  // body cell read request, egress engine to payload
+  localparam int REQ_W = 28;
   localparam int REQ_CELL = 0;
-  localparam int REQ_HEAD = 10;
-  localparam int REQ_FRAME = 11;
-  localparam int REQ_INDEX = 21;
+  localparam int REQ_FRAME = 10;
+  localparam int REQ_INDEX = 20;
+  localparam int REQ_URGENT = 26;
+  localparam int REQ_CRITICAL = 27;
 
   // link word and link result
   localparam int LINK_W = 11;

@@ -1,9 +1,11 @@
 // Descriptor queue of one wavelength, written at 800 MHz and read at 200 MHz.
-// The words sit in a two-clock 64x64 register file; 7-bit Gray pointers
-// cross through two synchronizer stages each, as in "Regarding asynchronous
-// FIFO design, you must understand these 7 points" (sections 2 to 5) and the
-// FPGA FIFO overview ("The asynchronous FIFO"). The clocks are related, but we
-// keep both stages so that the flags behave as those documents describe.
+// The words sit in a two-clock 64x64 register file, and 7-bit Gray pointers
+// cross between the clocks as in "Regarding asynchronous FIFO design, you must
+// understand these 7 points" (sections 2 to 5) and the FPGA FIFO overview
+// ("The asynchronous FIFO"). The read pointer passes two synchronizer stages
+// as those documents describe. The write pointer, whose delay every frame's
+// first beat waits for, passes one register, which is enough because the
+// clocks are related and the path is timed.
 module dtm_queue
   import dtm_pkg::*;
 (
@@ -83,11 +85,9 @@ module dtm_queue
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] wr_gray_rside;
 
-  dtm_sync #(.WIDTH(PTR_W)) u_wr_sync (
-    .clk (rclk),
-    .d   (wr_gray_shown),
-    .q   (wr_gray_rside)
-  );
+  always_ff @(posedge rclk) begin
+    wr_gray_rside <= wr_gray_shown;
+  end
 
   dtm_sync #(.WIDTH(PTR_W)) u_rd_sync (
     .clk (wclk),

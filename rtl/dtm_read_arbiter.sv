@@ -1,8 +1,10 @@
 // Read arbiter of the payload buffer. Each clk_400 cycle it grants up to two cell
 // reads in two banks other than the bank written in that cycle, only for cells
-// the ingress has written and only while the destination FIFO has room. Head
-// cells go before body cells, and within each class the engines take turns
-// from a rotating pointer.
+// the ingress has written and only while the destination FIFO has room. Each
+// engine asks for heads and body cells through FIFOs of their own. The order is
+// the scheduler's prefetched heads, then body cells that an engine marks
+// critical, the engines' heads, body cells marked urgent, and the rest, and
+// within each class the engines take turns from a rotating pointer.
 module dtm_read_arbiter
   import dtm_pkg::*;
 (
@@ -12,6 +14,9 @@ module dtm_read_arbiter
   input  logic [NUM_WL-1:0]              req_valid,
   input  logic [NUM_WL-1:0][REQ_W-1:0]   req_data,
   output logic [NUM_WL-1:0]              req_pop,
+  input  logic [NUM_WL-1:0]              head_req_valid,
+  input  logic [NUM_WL-1:0][CELL_W-1:0]  head_req_cell,
+  output logic [NUM_WL-1:0]              head_req_pop,
   input  logic                           prefetch_valid,
   input  logic [PREFETCH_W-1:0]          prefetch_data,
   output logic                           prefetch_pop,
@@ -55,9 +60,10 @@ module dtm_read_arbiter
   logic [CELL_W-1:0]              prefetch_cell;
   logic                           prefetch_free;
   logic [NUM_WL-1:0]              request_free;
-  logic [NUM_WL-1:0]              request_head;
   logic [NUM_WL-1:0]              head_from_prefetch;
   logic [NUM_WL-1:0]              head_ok;
+  logic [NUM_WL-1:0]              body_urgent;
+  logic [NUM_WL-1:0]              body_critical;
   logic [NUM_WL-1:0]              body_ok;
   logic [NUM_WL-1:0][CELL_W-1:0]  head_cell;
   logic [NUM_WL-1:0][CELL_W-1:0]  body_cell;
@@ -72,11 +78,11 @@ module dtm_read_arbiter
     logic [CELLS_W-1:0] request_index;
     logic               written;
     logic               bank_free;
+    logic               head_bank_free;
 
     assign request_cell = req_data[w][REQ_CELL +: CELL_W];
     assign request_frame = req_data[w][REQ_FRAME +: CELL_W];
     assign request_index = req_data[w][REQ_INDEX +: CELLS_W];
-    assign request_head[w] = req_data[w][REQ_HEAD];
 
     // readers stay behind the writer of an open frame
     assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index)
@@ -84,11 +90,15 @@ module dtm_read_arbiter
     assign bank_free = ~(write_valid & (write_bank == request_cell[CELL_W-1 -: 2]));
     assign request_free[w] = req_valid[w] & written & bank_free;
 
-    assign head_from_prefetch[w] = ~(req_valid[w] & request_head[w]);
-    assign head_ok[w] = head_room[w] & (request_free[w] & request_head[w]
+    // A head is always written, so only its bank is checked.
+    assign head_bank_free = ~(write_valid & (write_bank == head_req_cell[w][CELL_W-1 -: 2]));
+    assign head_from_prefetch[w] = ~head_req_valid[w];
+    assign head_ok[w] = head_room[w] & (head_req_valid[w] & head_bank_free
                                         | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
-    assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : request_cell;
-    assign body_ok[w] = body_room[w] & request_free[w] & ~request_head[w];
+    assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : head_req_cell[w];
+    assign body_ok[w] = body_room[w] & request_free[w];
+    assign body_urgent[w] = req_data[w][REQ_URGENT];
+    assign body_critical[w] = req_data[w][REQ_CRITICAL];
     assign body_cell[w] = request_cell;
   end
 
@@ -107,10 +117,32 @@ module dtm_read_arbiter
       if (body_ok[rotate + 3'(offset)]) begin
         grant_valid[0] = 1'b1;
         first_wl = rotate + 3'(offset);
+        first_head = 1'b0;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_ok[rotate + 3'(offset)] && body_urgent[rotate + 3'(offset)]) begin
+        grant_valid[0] = 1'b1;
+        first_wl = rotate + 3'(offset);
+        first_head = 1'b0;
       end
     end
     for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
       if (head_ok[rotate + 3'(offset)]) begin
+        grant_valid[0] = 1'b1;
+        first_wl = rotate + 3'(offset);
+        first_head = 1'b1;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_ok[rotate + 3'(offset)] && body_critical[rotate + 3'(offset)]) begin
+        grant_valid[0] = 1'b1;
+        first_wl = rotate + 3'(offset);
+        first_head = 1'b0;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (head_ok[rotate + 3'(offset)] && head_from_prefetch[rotate + 3'(offset)]) begin
         grant_valid[0] = 1'b1;
         first_wl = rotate + 3'(offset);
         first_head = 1'b1;
@@ -146,10 +178,32 @@ module dtm_read_arbiter
       if (body_second[rotate + 3'(offset)]) begin
         grant_valid[1] = 1'b1;
         second_wl = rotate + 3'(offset);
+        second_head = 1'b0;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_second[rotate + 3'(offset)] && body_urgent[rotate + 3'(offset)]) begin
+        grant_valid[1] = 1'b1;
+        second_wl = rotate + 3'(offset);
+        second_head = 1'b0;
       end
     end
     for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
       if (head_second[rotate + 3'(offset)]) begin
+        grant_valid[1] = 1'b1;
+        second_wl = rotate + 3'(offset);
+        second_head = 1'b1;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (body_second[rotate + 3'(offset)] && body_critical[rotate + 3'(offset)]) begin
+        grant_valid[1] = 1'b1;
+        second_wl = rotate + 3'(offset);
+        second_head = 1'b0;
+      end
+    end
+    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
+      if (head_second[rotate + 3'(offset)] && head_from_prefetch[rotate + 3'(offset)]) begin
         grant_valid[1] = 1'b1;
         second_wl = rotate + 3'(offset);
         second_head = 1'b1;
@@ -167,9 +221,10 @@ module dtm_read_arbiter
     logic first_here;
     logic second_here;
 
-    assign first_here = grant_valid[0] & (first_wl == 3'(w)) & ~(first_head & head_from_prefetch[w]);
-    assign second_here = grant_valid[1] & (second_wl == 3'(w)) & ~(second_head & head_from_prefetch[w]);
-    assign req_pop[w] = first_here | second_here;
+    assign first_here = grant_valid[0] & (first_wl == 3'(w));
+    assign second_here = grant_valid[1] & (second_wl == 3'(w));
+    assign req_pop[w] = first_here & ~first_head | second_here & ~second_head;
+    assign head_req_pop[w] = (first_here & first_head | second_here & second_head) & ~head_from_prefetch[w];
   end
 
   assign prefetch_pop = grant_valid[0] & first_head & head_from_prefetch[first_wl]

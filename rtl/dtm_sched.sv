@@ -137,6 +137,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 s1_onu;
   logic [LEN_W-1:0]                 s1_len;
   logic [CELL_W-1:0]                s1_head;
+  logic [CELL_W-1:0]                s1_second;
   logic [SLOT_W-1:0]                s1_slot;
   logic [31:0]                      s1_wdata;
 
@@ -145,6 +146,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 s2_onu;
   logic [LEN_W-1:0]                 s2_len;
   logic [CELL_W-1:0]                s2_head;
+  logic [CELL_W-1:0]                s2_second;
   logic [SLOT_W-1:0]                s2_slot;
   logic [CELLS_W-1:0]               s2_cells;
   logic [LIMIT_W-1:0]               s2_len_limit;
@@ -154,6 +156,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 s3_onu;
   logic [LEN_W-1:0]                 s3_len;
   logic [CELL_W-1:0]                s3_head;
+  logic [CELL_W-1:0]                s3_second;
   logic [SLOT_W-1:0]                s3_slot;
   logic [CELLS_W-1:0]               s3_cells;
   logic [LIMIT_W-1:0]               s3_len_limit;
@@ -167,6 +170,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 s4_onu;
   logic [LEN_W-1:0]                 s4_len;
   logic [CELL_W-1:0]                s4_head;
+  logic [CELL_W-1:0]                s4_second;
   logic [SLOT_W-1:0]                s4_slot;
   logic [CELLS_W-1:0]               s4_cells;
   logic [LIMIT_W-1:0]               s4_len_limit;
@@ -187,6 +191,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 s5_onu;
   logic [LEN_W-1:0]                 s5_len;
   logic [CELL_W-1:0]                s5_head;
+  logic [CELL_W-1:0]                s5_second;
   logic [SLOT_W-1:0]                s5_slot;
   logic [NUM_WL-1:0]                s5_pick;
   logic                             s5_insert;
@@ -217,6 +222,7 @@ module dtm_sched
   logic [ONU_W-1:0]                 cand_onu;
   logic [LEN_W-1:0]                 cand_len;
   logic [CELL_W-1:0]                cand_head;
+  logic [CELL_W-1:0]                cand_second;
   logic                             launch;
 
   dtm_hold_ring u_hold_ring (
@@ -229,11 +235,13 @@ module dtm_sched
     .cand_onu      (cand_onu),
     .cand_len      (cand_len),
     .cand_head     (cand_head),
+    .cand_second   (cand_second),
     .launch        (launch),
     .insert        (s5_insert & ~flush),
     .insert_onu    (s5_onu),
     .insert_len    (s5_len),
     .insert_head   (s5_head),
+    .insert_second (s5_second),
     .retry_done    (s5_retry_done & ~flush),
     .retry_success (s5_retry_success),
     .retry_slot    (s5_slot)
@@ -330,11 +338,13 @@ module dtm_sched
       s1_onu <= desc_data[DESC_ONU +: ONU_W];
       s1_len <= desc_data[DESC_LEN +: LEN_W];
       s1_head <= desc_data[DESC_HEAD +: CELL_W];
+      s1_second <= desc_data[DESC_SECOND +: CELL_W];
     end else if (retry_take) begin
       s1_kind <= KIND_RETRY;
       s1_onu <= cand_onu;
       s1_len <= cand_len;
       s1_head <= cand_head;
+      s1_second <= cand_second;
       s1_slot <= cand_slot;
     end else begin
       s1_kind <= KIND_SWEEP;
@@ -374,6 +384,7 @@ module dtm_sched
     s2_onu <= s1_onu;
     s2_len <= s1_len;
     s2_head <= s1_head;
+    s2_second <= s1_second;
     s2_slot <= s1_slot;
     s2_cells <= s1_cells;
     s2_len_limit <= {1'b0, s1_len} + LIMIT_W'(MAX_FRAME_BYTES);
@@ -401,6 +412,7 @@ module dtm_sched
     s3_onu <= s2_onu;
     s3_len <= s2_len;
     s3_head <= s2_head;
+    s3_second <= s2_second;
     s3_slot <= s2_slot;
     s3_cells <= s2_cells;
     s3_len_limit <= s2_len_limit;
@@ -460,6 +472,7 @@ module dtm_sched
     s4_onu <= s3_onu;
     s4_len <= s3_len;
     s4_head <= s3_head;
+    s4_second <= s3_second;
     s4_slot <= s3_slot;
     s4_cells <= s3_cells;
     s4_len_limit <= s3_len_limit;
@@ -593,6 +606,7 @@ module dtm_sched
     s5_onu <= s4_onu;
     s5_len <= s4_len;
     s5_head <= s4_head;
+    s5_second <= s4_second;
     s5_slot <= s4_slot;
     s5_retry_success <= dispatch;
     s5_entry <= {current[31:ENTRY_STATE+2], next_state, current[ENTRY_STATE-1:0]};
@@ -731,7 +745,7 @@ module dtm_sched
   assign prefetch_free = empty_seen & ~recent & ~outstanding & ~busy_capture;
   assign prefetch_push = (|(pushed & prefetch_free)) & ~prefetch_full;
   assign prefetch_data = {s5_wl, s5_head};
-  assign q_data = {{(QWORD_W - QWORD_PREFETCHED - 1){1'b0}}, prefetch_push, s5_head, s5_len, s5_onu};
+  assign q_data = {{(QWORD_W - QWORD_SECOND - CELL_W){1'b0}}, s5_second, prefetch_push, s5_head, s5_len, s5_onu};
 
   always_ff @(posedge clk) begin
     if (flush) begin

@@ -320,6 +320,13 @@ module waterton_dtm
   logic [NUM_WL-1:0][REQ_W-1:0]     req_rdata;
   logic [NUM_WL-1:0]                req_pop;
 
+  logic [NUM_WL-1:0]                head_req_push;
+  logic [NUM_WL-1:0][CELL_W-1:0]    head_req_wcell;
+  logic [NUM_WL-1:0]                head_req_full;
+  logic [NUM_WL-1:0]                head_req_valid;
+  logic [NUM_WL-1:0][CELL_W-1:0]    head_req_rcell;
+  logic [NUM_WL-1:0]                head_req_pop;
+
   logic [NUM_WL-1:0]                hcell_push;
   logic [NUM_WL-1:0]                bcell_push;
   logic [NUM_WL-1:0][CELL_BITS-1:0] cell_wdata;
@@ -332,14 +339,9 @@ module waterton_dtm
   logic [NUM_WL-1:0][CELL_BITS-1:0] bcell_rdata;
   logic [NUM_WL-1:0]                bcell_pop;
 
-  logic [NUM_WL-1:0]                hlink_push;
   logic [NUM_WL-1:0]                blink_push;
   logic [NUM_WL-1:0][LINK_W-1:0]    link_wdata;
-  logic [NUM_WL-1:0]                hlink_full;
   logic [NUM_WL-1:0]                blink_full;
-  logic [NUM_WL-1:0]                hlink_valid;
-  logic [NUM_WL-1:0][LINK_W-1:0]    hlink_rdata;
-  logic [NUM_WL-1:0]                hlink_pop;
   logic [NUM_WL-1:0]                blink_valid;
   logic [NUM_WL-1:0][LINK_W-1:0]    blink_rdata;
   logic [NUM_WL-1:0]                blink_pop;
@@ -379,6 +381,21 @@ module waterton_dtm
       .rd_data    (req_rdata[w])
     );
 
+    dtm_xfifo #(.WIDTH(CELL_W), .DEPTH(1)) u_head_req_fifo (
+      .wr_clk     (clk_slow),
+      .wr_publish (1'b1),
+      .wr_flush   (flush_200),
+      .wr_push    (head_req_push[w]),
+      .wr_data    (head_req_wcell[w]),
+      .wr_full    (head_req_full[w]),
+      .rd_clk     (clk_mid),
+      .rd_publish (1'b1),
+      .rd_flush   (flush_400),
+      .rd_pop     (head_req_pop[w]),
+      .rd_valid   (head_req_valid[w]),
+      .rd_data    (head_req_rcell[w])
+    );
+
     dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(1)) u_hcell_fifo (
       .wr_clk     (clk_mid),
       .wr_publish (1'b1),
@@ -407,21 +424,6 @@ module waterton_dtm
       .rd_pop     (bcell_pop[w]),
       .rd_valid   (bcell_valid[w]),
       .rd_data    (bcell_rdata[w])
-    );
-
-    dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(1)) u_hlink_fifo (
-      .wr_clk     (clk_fast),
-      .wr_publish (!rise_200),
-      .wr_flush   (flush_800),
-      .wr_push    (hlink_push[w]),
-      .wr_data    (link_wdata[w]),
-      .wr_full    (hlink_full[w]),
-      .rd_clk     (clk_slow),
-      .rd_publish (1'b1),
-      .rd_flush   (flush_200),
-      .rd_pop     (hlink_pop[w]),
-      .rd_valid   (hlink_valid[w]),
-      .rd_data    (hlink_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(2)) u_blink_fifo (
@@ -466,15 +468,15 @@ module waterton_dtm
       .req_push      (req_push[w]),
       .req_data      (req_wdata[w]),
       .req_full      (req_full[w]),
+      .head_req_push (head_req_push[w]),
+      .head_req_cell (head_req_wcell[w]),
+      .head_req_full (head_req_full[w]),
       .hcell_valid   (hcell_valid[w]),
       .hcell_data    (hcell_rdata[w]),
       .hcell_pop     (hcell_pop[w]),
       .bcell_valid   (bcell_valid[w]),
       .bcell_data    (bcell_rdata[w]),
       .bcell_pop     (bcell_pop[w]),
-      .hlink_valid   (hlink_valid[w]),
-      .hlink_data    (hlink_rdata[w]),
-      .hlink_pop     (hlink_pop[w]),
       .blink_valid   (blink_valid[w]),
       .blink_data    (blink_rdata[w]),
       .blink_pop     (blink_pop[w]),
@@ -505,6 +507,9 @@ module waterton_dtm
     .req_valid      (req_valid),
     .req_data       (req_rdata),
     .req_pop        (req_pop),
+    .head_req_valid (head_req_valid),
+    .head_req_cell  (head_req_rcell),
+    .head_req_pop   (head_req_pop),
     .prefetch_valid (prefetch_valid),
     .prefetch_data  (prefetch_rdata),
     .prefetch_pop   (prefetch_pop),
@@ -537,8 +542,6 @@ module waterton_dtm
     .alloc_data      (alloc_wdata),
     .alloc_full      (alloc_full),
     .freed_count     (freed_count),
-    .hlink_push      (hlink_push),
-    .hlink_full      (hlink_full),
     .blink_push      (blink_push),
     .blink_full      (blink_full),
     .link_data       (link_wdata),
