@@ -227,10 +227,12 @@ wavelength w of the set for which all of the following hold:
 * CELLS_HELD[w] plus the frame's cells is at most WL_QUOTA[w].
 
 CELLS_HELD[w] counts the cells of frames dispatched to w that have not yet been
-read from the buffer. An engine holds up to four cells that it has read but not
-yet sent (a head cell, two body cells and the beats of one more in its skid
-buffer and serializer), so a stalled wavelength can show up to four cells fewer
-than it has not yet sent. A wavelength pointer of three bits, zero after a flush, remembers the
+read from the buffer. A cell counts as sent when the framer takes its last
+beat. An engine holds cells that it has read but not yet sent: a head cell and
+two body cells in its cell FIFOs, and the cells whose last beats wait in its
+skid buffer and port register, at most two at ``SKID_DEPTH`` 2 to 4 and three
+at 5 to 8. So a stalled wavelength can show up to five cells fewer than it has
+not yet sent at ``SKID_DEPTH`` 2 to 4, and six at 5 to 8. A wavelength pointer of three bits, zero after a flush, remembers the
 wavelength of the last dispatch. Among the eligible wavelengths the scheduler
 takes the first one after the pointer in the order pointer+1, pointer+2, and so
 on modulo 8, debits its budget by the frame length and moves the pointer to it.

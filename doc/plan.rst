@@ -139,10 +139,22 @@ only these forms:
   consumed).
 * A level that changes slowly or only upward, captured by one register (the
   open frame's write progress, the head-cell busy flag, configuration values).
-* The queue macros, whose Gray pointers keep the two synchronizer stages of the
-  reference documents ("Regarding asynchronous FIFO design, you must understand
-  these 7 points", sections 2 to 5, and the FPGA FIFO overview, "The
-  asynchronous FIFO"), even though the paths are timed.
+* The queue macros, with Gray pointers as in the reference documents
+  ("Regarding asynchronous FIFO design, you must understand these 7 points",
+  sections 2 to 5, and the FPGA FIFO overview, "The asynchronous FIFO"). The
+  read pointer keeps their two synchronizer stages. The write pointer, whose
+  delay every frame's first beat waits for, passes one register.
+
+On a common edge the chip captures the value that a clk_800 register held
+before that edge. In zero-delay simulation the divided clocks rise a delta
+after the clk_800 edge, and a capture would take the new value. So every
+clk_800 value that a divided clock captures (the FIFO and queue pointers and
+the freed-cell count) is shown through a copy that changes only on clk_800
+edges where that clock does not rise, enabled by the divider's falling-edge
+predictions. The RTL bench and the gate-level runs then see each crossing one
+divided cycle as the chip does, and ``make bench-order`` checks that the bench
+gives the same trace with the divided clocks gated in the same evaluation as
+clk_800.
 
 Scheduler
 ---------
@@ -187,14 +199,25 @@ Egress engine
 -------------
 
 Each engine holds one head cell in ``hcell_fifo`` and up to two body cells in
-``bcell_fifo``. A head cell is fetched as soon as its descriptor is popped, or
-earlier by the scheduler's prefetch, so the next frame's first beat follows the
-current frame's last beat without a gap. The descriptor carries a prefetched
-bit. With the bit set the engine waits for the prefetched cell. With it clear
-the engine fetches the head itself. The scheduler sends a prefetch only when the
-queue is empty as its write side sees it, no prefetch is outstanding and the
-engine's head place is free. The engine raises its busy flag in the cycle it pops
-a descriptor, so the scheduler sees the flag before it sees the queue empty.
+``bcell_fifo``. The descriptor names the frame's head and second cell, so the
+engine asks for the first body cell when it pops the descriptor, and each
+later body cell once the link of the one before has come back. The descriptor
+also carries a prefetched bit. With the bit set the engine waits for the head
+cell that the scheduler prefetched. With it clear the engine asks for the head
+itself, through a head request FIFO of its own, so a head never waits behind a
+body request. The scheduler sends a prefetch only when the queue is empty as its
+write side sees it, no prefetch is outstanding and the engine's head place is
+free. The engine raises its busy flag in the cycle it pops a descriptor, so the
+scheduler sees the flag before it sees the queue empty.
+
+An engine pops the next descriptor as soon as the current frame's chain has
+started. The next head then waits for the head place, which frees when the
+current head's fourth beat leaves, and the next chain starts once the current
+one has asked for its last cell and a body place is free. Each body request
+carries the beat at which its cell is due, reduced to two bits: critical within
+six beats of the beat being sent, urgent within eight. The payload grants the
+scheduler's prefetched heads first, then critical body cells, the engines'
+heads, urgent body cells and the rest.
 
 Beats leave through a skid buffer of ``SKID_DEPTH`` entries and the port
 register. The buffer's ready is a register computed from its occupancy, so
@@ -239,10 +262,10 @@ overlaps the queue pointer's synchronization.
      - 800
      - 2
      - 2.5
-   * - pointer through two stages, with the wait for a clk_200 edge
+   * - pointer through one register, with the wait for a clk_200 edge
      - 200
-     - 3
-     - 15.0
+     - 2
+     - 10.0
    * - queue read (show-ahead)
      - 200
      - 1
@@ -258,7 +281,7 @@ overlaps the queue pointer's synchronization.
    * - total
      -
      -
-     - 50.0
+     - 45.0
 
 The prefetch needs about 17.5 ns from the decision (prefetch FIFO into clk_400,
 word register, grant, macro read, read register, head FIFO into clk_200), while
@@ -278,17 +301,20 @@ cycle (it runs at clk_800). A read bank uses both (next-cell read, then free-lis
 push), and the written bank uses one or two (link write of the written cell,
 free-list refill). The drain uses a bank that is left free.
 
-An engine's cell round trip (request, grant, macro read, cell and link word
-back) is about 15 ns, against 20 ns to send a full cell, so one engine keeps its
-port busy with two body cells in flight. The skid buffer absorbs gaps in
-arbitration. It fills only while the framer holds ``tready`` low, and its
-registered ready stops the engine for a cycle each time it is full. At the
-line-rate pattern of the workload run (two of nine cycles low) it held
-``SKID_DEPTH`` - 1 beats in about four of five busy cycles and ``SKID_DEPTH``
-beats in the rest (run 015). At depth 2 that is mostly one beat, so a body
-cell that comes back late costs a ready cycle sooner. On other seeds of the
-workload run, run 015 saw one or two lost ready cycles on 11 of 60 seeds at
-depth 2, 2 of 60 at depth 4 and 1 of 60 at depth 8.
+An engine's link round trip (body request, grant, macro read, link word back
+to clk_200, next request) is four clk_200 cycles at the least, in the chip's
+capture order, against 5.1 cycles to send a full cell at the line-rate pattern
+(seven of nine cycles ready). Every cell after the second waits for it, so the
+margin is about one cycle a cell, and arbitration must not take it. The due
+beat of each request does that: a body cell that the port will need within six
+beats goes ahead of every other read but a prefetched head. The skid buffer
+absorbs what is left. It fills only while the framer holds ``tready`` low, and
+its registered ready stops the engine for a cycle each time it is full.
+
+With ``tready`` held high on all eight ports the margin is gone. A 9-beat frame
+needs two link round trips and its next head one more read after the current
+head has left its place, so frames of 8 and 9 beats can leave with a gap or a
+stall when the payload is busy. The bench measures this (``verification.rst``).
 
 Clocks, resets and modes
 ------------------------

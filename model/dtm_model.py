@@ -31,9 +31,11 @@ QUEUE_ALMOST_FULL = 60
 WAVELENGTHS = 8
 ONUS = 1024
 
-# A stalled egress engine holds up to four cells it has read but not sent (head,
-# two body cells, one in its skid buffer), so CELLS_HELD may read that much lower.
-STALL_READ_AHEAD = 4
+# A stalled egress engine holds cells it has read but not sent: a head and two
+# body cells in its FIFOs, and up to three whose last beats wait in its skid
+# buffer and port register at SKID_DEPTH 8. The bench cannot see the depth, so
+# CELLS_HELD may read up to the deepest bound lower.
+STALL_READ_AHEAD = 6
 
 STABLE, RETUNE, TUNING = 0, 1, 2
 
