@@ -45,12 +45,12 @@ foreach inst [$block getInsts] {
   }
 }
 # Placement repair, the clock trees and timing repair add cells inside the
-# fixed outline. Sized for 7% more, run 019's routed block came out at 54.66%
-# of its 59,590 um2 core against the 53% aimed at: 32,572 um2 of cells, taps
-# and macros, of which 16,478 um2 standard cells against 14,469 um2 in the
-# netlist with its scan flops, 14% more. Most of the rest is hold repair at
-# SS and FF (8,111 buffers) and slew repair after global routing (1,940).
-set growth 1.14
+# fixed outline. Sized for 14% more, run 028's routed block came out at 51.94%
+# of its core against the 53% aimed at, about 9.5% over the netlist with its
+# scan flops, because the repairs at global route and in the ECO put in fewer
+# buffers than in run 019. We size for 10%, which also keeps the die under
+# the specification's 64,000 um2.
+set growth 1.10
 set cell_area [expr {$cell_area * $growth}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {sqrt($core_area * $ratio)}]
