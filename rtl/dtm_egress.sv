@@ -400,13 +400,13 @@ module dtm_egress
   assign beat_index = beat_count[1:0];
   assign last_beat = beat_count + 8'd1 == current_beats;
   assign cell_end = beat_index == 2'd3 || last_beat;
-  assign data_ready = in_head ? hcell_valid : bcell_valid;
+  assign data_ready = in_head ? hcell_valid || beat_index == 2'd3 : bcell_valid;
   assign abort_known = current_abort_known || last_link_pop;
   assign abort_value = current_abort_known ? current_abort : blink_data[LINK_ABORT];
 
   assign emit = current_valid && first_ready && data_ready && (!last_beat || abort_known) && skid_ready && !resync;
   assign frame_done = emit && last_beat;
-  assign hcell_pop = emit && in_head && beat_index == 2'd3;
+  assign hcell_pop = emit && in_head && beat_index == 2'd2;
   assign bcell_pop = emit && !in_head && cell_end;
 
   always_ff @(posedge clk) begin
@@ -416,8 +416,18 @@ module dtm_egress
       beat_count <= beat_count + 8'd1;
   end
 
+  // The head cell leaves its FIFO with its third beat, and its fourth waits
+  // here. The next frame's head can then be read a cycle sooner, which frames
+  // of 8 and 9 beats need to follow each other without a gap.
+  logic [63:0] head_last;
+
+  always_ff @(posedge clk) begin
+    if (hcell_pop)
+      head_last <= hcell_data[255:192];
+  end
+
   assign cell_word = in_head ? hcell_data : bcell_data;
-  assign beat_data = cell_word[64*beat_index +: 64];
+  assign beat_data = in_head && beat_index == 2'd3 ? head_last : cell_word[64*beat_index +: 64];
 
   always_comb begin
     if (!last_beat || current_tail == 3'd0)

@@ -93,8 +93,11 @@ module dtm_read_arbiter
     // A head is always written, so only its bank is checked.
     assign head_bank_free = ~(write_valid & (write_bank == head_req_cell[w][CELL_W-1 -: 2]));
     assign head_from_prefetch[w] = ~head_req_valid[w];
-    assign head_ok[w] = head_room[w] & (head_req_valid[w] & head_bank_free
-                                        | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
+    // A head waits while two heads of this engine still wait for their first
+    // body reads, which the open flags below can follow.
+    assign head_ok[w] = head_room[w] & ~next_due[w]
+                      & (head_req_valid[w] & head_bank_free
+                         | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
     assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : head_req_cell[w];
     assign body_ok[w] = body_room[w] & request_free[w];
     assign body_urgent[w] = req_data[w][REQ_URGENT];
