@@ -181,11 +181,16 @@ A frame is admitted at its first beat only when the buffer holds free cells for
 all of it (one cell is 32 bytes). Until then ``in_tready`` stays low, so
 ``in_tready`` falls only between packets, for a configuration command that
 must wait (below), or during a reset. Inside a frame it stays high. Between
-packets it also falls for a few cycles in these cases: a first beat waits two
-clk_400 cycles when fewer than 48 cells are free, because the block reads the
-length before it takes the beat; and after a configuration packet, a frame
-with an early ``in_tlast`` or a one-beat packet, the next packet waits until
-the cells of the previous one are written. While there is room the block accepts one
+packets it also falls in these cases: a first beat waits two clk_400 cycles
+when fewer than 48 cells are free, because the block reads the length before it
+takes the beat; after a frame with an early ``in_tlast`` or a one-beat packet,
+the next packet waits until the cells of the previous one are written; after a
+configuration packet, the next packet waits until the packet's last command is
+in the four-deep command queue, which lasts as long as reads ahead of it wait
+for the response stream; and a frame's first beat waits until every
+configuration write ahead of it in the stream is done, so that the frame is
+decided with the written values. Reads ahead of a frame do not hold it, and the
+60 ns bound of a frame that waited counts from the beat that the port takes. While there is room the block accepts one
 beat on every clk_400 cycle. Frames leave cut through: the scheduler decides on
 a frame at its first beat, and a frame may start to leave before its last beat
 has arrived. A frame never leaves faster than it arrived, because each cell is
@@ -448,7 +453,11 @@ received are discarded, descriptors in queues and in the hold ring are
 discarded, their cells are freed, and the budgets and registers keep their
 values. Only the domain's own reset returns its registers to their reset
 values: ``rst_800_n`` resets the configuration registers, counters, budgets and
-FRAME_COUNT. A ``frame_tick`` counts during a reset of clk_400 or clk_200
+FRAME_COUNT. Configuration commands that the port took before it closed are
+carried out in their order during and after the flush, and a write to a
+register of the domain being reset may then end at its reset value. A read
+taken before the close gets no response. A reset of all three domains
+together discards the commands that still wait. A ``frame_tick`` counts during a reset of clk_400 or clk_200
 alone, and is lost while ``rst_800_n`` holds the clk_800 registers in reset.
 The channel map is never reset, so software writes it after power up.
 
@@ -480,7 +489,7 @@ starts a reset of its own, so the ports may open for a few cycles in between.
      - the same closing beat, if a frame was open
    * - responses
      - as egress (a valid beat stays, or ``rsp_tvalid`` is low during ``rst_200_n``)
-     - an open response packet is closed by one beat with ``rsp_tlast`` and zero data; pending responses are discarded
+     - an open response packet is closed by one beat with ``rsp_tlast`` and zero data; pending responses and reads not yet answered are discarded
 
 A stream port's open-packet state is cleared only when all three reset pins are
 asserted together, for at least 20 ns with all three low at once. A shorter

@@ -2,17 +2,25 @@
 // it, check a quota write against the cell pool, and then write a register, send a
 // channel-map access through the scheduler's lookup slot, or answer a read with a
 // two-beat response. A channel-map read is answered before the next command is
-// taken, so responses leave in command order.
+// taken, so responses leave in command order. A write waits until every frame
+// ahead of it in the stream has read the channel map, and commands that the
+// port took before a reset are carried out after it, their reads unanswered.
 module dtm_config
   import dtm_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             mid_rise,
+  input  logic                             close,
   input  logic                             flush,
   input  logic                             own_reset,
+  input  logic                             all_reset,
 
   input  logic                             cmd_valid,
   input  logic [CMD_W-1:0]                 cmd_data,
   output logic                             cmd_pop,
+  input  logic [ORDER_W-1:0]               commands_in,
+  input  logic                             frames_ahead,
+  output logic [ORDER_W-1:0]               writes_done,
 
   output logic                             rsp_push,
   output logic [RSP_W-1:0]                 rsp_data,
@@ -32,7 +40,6 @@ module dtm_config
   input  logic                             cm_req_ready,
   input  logic                             cm_rsp_valid,
   input  logic [31:0]                      cm_rsp_rdata,
-  output logic                             cfg_busy,
 
   input  logic [15:0]                      frame_count,
   input  logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -75,12 +82,39 @@ module dtm_config
   logic [15:0] command_addr;
   logic [31:0] command_data;
 
-  assign cmd_pop = (state == IDLE) & cmd_valid & ~flush;
+  // commands taken before a reset
+  // From the request to close the ports until the flush ends, every command
+  // still on its way here was taken before the close, and we count them from
+  // the ingress's count of command beats. A read among them is dropped when it
+  // is popped, and one in progress is abandoned, because its response could
+  // only leave after the reset. Writes go on throughout.
+  logic [ORDER_W-1:0] commands_seen;
+  logic [ORDER_W-1:0] commands_taken;
+  logic [ORDER_W-1:0] commands_taken_next;
+  logic [ORDER_W-1:0] stale_left;
+  logic               pop_drop;
 
-  // Commands and frames share the ingress stream. The scheduler takes no new
-  // descriptor while a command is waiting or in progress, so a frame that
-  // follows a channel-map write is looked up after that write.
-  assign cfg_busy = (state != IDLE) | cmd_valid;
+  assign cmd_pop = (state == IDLE) & cmd_valid & ~all_reset;
+  assign pop_drop = (close | (stale_left != '0)) & (cmd_data[CMD_OP +: 2] == OP_READ);
+  assign commands_taken_next = commands_taken + ORDER_W'(cmd_pop);
+
+  always_ff @(posedge clk) begin
+    commands_seen <= commands_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      commands_taken <= '0;
+      stale_left <= '0;
+    end else begin
+      commands_taken <= commands_taken_next;
+      if (close) begin
+        stale_left <= commands_seen - commands_taken_next;
+      end else if (cmd_pop && stale_left != '0) begin
+        stale_left <= stale_left - 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (cmd_pop) begin
@@ -220,23 +254,33 @@ module dtm_config
   assign rejected_write = (state == EXECUTE) & write_op & ~decoded_map & ~(decoded_writable
                         & (~decoded_quota | quota_fits));
 
-  assign cm_req_valid = map_access;
+  assign cm_req_valid = map_access & ~(close & read_op);
   assign cm_req_write = write_op;
   assign cm_req_addr = command_addr[ONU_W-1:0];
   assign cm_req_wdata = command_data;
 
+  // A write waits in DECODE for the frames ahead of it. The third cycle after
+  // their lookups it reaches EXECUTE, after their decisions.
+  logic order_ok;
+
+  assign order_ok = ~write_op | ~frames_ahead;
+
   always_ff @(posedge clk) begin
-    if (flush || own_reset) begin
+    if (all_reset) begin
+      state <= IDLE;
+    end else if (close && read_op && state != IDLE) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (cmd_valid) begin
+          if (cmd_pop && !pop_drop) begin
             state <= DECODE;
           end
         end
         DECODE: begin
-          state <= CHECK;
+          if (order_ok) begin
+            state <= CHECK;
+          end
         end
         CHECK: begin
           state <= EXECUTE;
@@ -287,9 +331,32 @@ module dtm_config
     end
   end
 
-  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~flush;
+  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~close;
   assign rsp_data = (state == RESPOND_DATA) ? {1'b1, response_value}
                   : {1'b0, decoded_readable ? HEADER_GOOD : HEADER_UNKNOWN, command_addr};
+
+  // writes done, for the ingress
+  // The ingress takes no frame while a write ahead of it is not done. We move
+  // the count only on edges without a clk_400 edge, so that the ingress
+  // captures it on the same edge in zero-delay simulation as in silicon.
+  logic               write_done;
+  logic [ORDER_W-1:0] writes_count;
+
+  assign write_done = (state == EXECUTE) & write_op & (~decoded_map | cm_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      writes_count <= '0;
+    end else begin
+      writes_count <= writes_count + ORDER_W'(write_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mid_rise) begin
+      writes_done <= writes_count;
+    end
+  end
 
   // read-write registers
   always_ff @(posedge clk) begin
@@ -334,7 +401,8 @@ module dtm_config
   end
 
   // The ingress counts at most one event per clk_400 cycle, so two low bits
-  // carry every step. The counts restart only inside a flush, which we skip.
+  // carry every step. The counts restart only when all three domains are reset,
+  // which we skip, as we skip every flush.
   logic [1:0] abort_step;
   logic [1:0] length_error_step;
 
@@ -347,7 +415,7 @@ module dtm_config
       length_error_total <= '0;
       error_count <= '0;
     end else begin
-      if (!flush) begin
+      if (!flush && !all_reset) begin
         abort_total <= abort_total + 16'(abort_step);
         length_error_total <= length_error_total + 16'(length_error_step);
       end
@@ -369,8 +437,8 @@ module dtm_config
     if (!own_reset) begin
       quota_sum_kept: assert (quota_sum == quota_total);
       quota_pool: assert (quota_total <= SUM_W'(QUOTA_SUM_MAX));
-      abort_rate: assert (abort_capture - abort_seen <= 16'd1 || flush);
-      length_error_rate: assert (length_error_capture - length_error_seen <= 16'd1 || flush);
+      abort_rate: assert (abort_capture - abort_seen <= 16'd1 || flush || all_reset);
+      length_error_rate: assert (length_error_capture - length_error_seen <= 16'd1 || flush || all_reset);
     end
   end
 

@@ -14,6 +14,8 @@ module dtm_sched
   input  logic                             desc_valid,
   input  logic [DESC_W-1:0]                desc_data,
   output logic                             desc_pop,
+  input  logic [ORDER_W-1:0]               frames_in,
+  output logic                             frames_ahead,
 
   input  logic                             tick_toggle,
 
@@ -48,7 +50,6 @@ module dtm_sched
   output logic                             cm_req_ready,
   output logic                             cm_rsp_valid,
   output logic [31:0]                      cm_rsp_rdata,
-  input  logic                             cfg_busy,
 
   output logic [15:0]                      frame_count,
   output logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -283,12 +284,14 @@ module dtm_sched
                       + 3'(s4_valid & (s4_kind == KIND_NEW));
   assign drop_room = drop_claimed < 3'(DROP_DEPTH);
 
+  // Configuration accesses go on during a flush, so that the channel-map
+  // writes taken before a reset are carried out while the datapath is empty.
   assign writeback_take = ~flush & s5_writeback;
-  assign cm_req_ready = ~flush & ~s5_writeback;
+  assign cm_req_ready = ~writeback_take;
   assign config_take = cm_req_ready & cm_req_valid;
-  assign desc_ready = desc_valid & drop_room & ~cfg_busy;
-  assign new_take = cm_req_ready & ~cm_req_valid & desc_ready;
-  assign idle = cm_req_ready & ~cm_req_valid & ~desc_ready;
+  assign desc_ready = desc_valid & drop_room;
+  assign new_take = ~flush & cm_req_ready & ~cm_req_valid & desc_ready;
+  assign idle = ~flush & cm_req_ready & ~cm_req_valid & ~desc_ready;
   assign retry_take = idle & cand_valid & ~sweep_turn;
   assign sweep_take = idle & ~retry_take;
 
@@ -311,8 +314,8 @@ module dtm_sched
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      s1_valid <= 1'b0;
-      s1_access <= 1'b0;
+      s1_valid <= config_take;
+      s1_access <= config_take;
     end else begin
       s1_valid <= writeback_take | config_take | new_take | idle;
       s1_access <= ~(writeback_take & cancel_s5) & (writeback_take | config_take | new_take | idle);
@@ -363,6 +366,29 @@ module dtm_sched
     .access_wdata (s1_wdata),
     .rd_data      (map_data)
   );
+
+  // Frames that have read the channel map, against the frames that the
+  // ingress admitted. A configuration write waits while any admitted frame has
+  // not read it yet, because the ingress takes no frame behind a write that is
+  // not done, so every such frame is ahead of the write in the stream. A
+  // register write then lands after the decision of that frame, two stages
+  // later. The flush discards the descriptors, so we count them as taken.
+  logic [ORDER_W-1:0] frames_in_seen;
+  logic [ORDER_W-1:0] frames_looked;
+
+  always_ff @(posedge clk) begin
+    frames_in_seen <= frames_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      frames_looked <= frames_in_seen;
+    end else if (s1_valid && s1_kind == KIND_NEW) begin
+      frames_looked <= frames_looked + 1'b1;
+    end
+  end
+
+  assign frames_ahead = frames_looked != frames_in_seen;
 
   logic               s1_read;
   logic [CELLS_W-1:0] s1_cells;

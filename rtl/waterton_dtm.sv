@@ -99,6 +99,7 @@ module waterton_dtm
   logic close_800;
   logic flush_800;
   logic own_800;
+  logic all_800;
   logic close_400;
   logic flush_400;
   logic all_400;
@@ -123,6 +124,7 @@ module waterton_dtm
     .close_800  (close_800),
     .flush_800  (flush_800),
     .own_800    (own_800),
+    .all_800    (all_800),
     .close_400  (close_400),
     .flush_400  (flush_400),
     .all_400    (all_400),
@@ -162,16 +164,18 @@ module waterton_dtm
   logic [CMD_W-1:0]     cmd_rdata;
   logic                 cmd_pop;
 
+  // Commands taken before a reset are carried out after it, so only the reset
+  // of all three domains empties the command queue.
   dtm_xfifo #(.WIDTH(CMD_W), .DEPTH(4)) u_cmd_fifo (
     .wr_clk     (clk_mid),
     .wr_publish (1'b1),
-    .wr_flush   (flush_400),
+    .wr_flush   (all_400),
     .wr_push    (cmd_push),
     .wr_data    (cmd_wdata),
     .wr_full    (cmd_full),
     .rd_clk     (clk_fast),
     .rd_publish (!rise_400),
-    .rd_flush   (flush_800),
+    .rd_flush   (all_800),
     .rd_pop     (cmd_pop),
     .rd_valid   (cmd_valid),
     .rd_data    (cmd_rdata)
@@ -278,6 +282,9 @@ module waterton_dtm
   logic [CELLS_W-1:0]   open_written;
   logic [15:0]          abort_count;
   logic [15:0]          length_error_count;
+  logic [ORDER_W-1:0]   commands_in;
+  logic [ORDER_W-1:0]   frames_in;
+  logic [ORDER_W-1:0]   writes_done;
 
   dtm_ingress u_ingress (
     .clk                (clk_mid),
@@ -305,6 +312,9 @@ module waterton_dtm
     .cmd_push           (cmd_push),
     .cmd_data           (cmd_wdata),
     .cmd_full           (cmd_full),
+    .commands_in        (commands_in),
+    .frames_in          (frames_in),
+    .writes_done        (writes_done),
     .open_valid         (open_valid),
     .open_head          (open_head),
     .open_written       (open_written),
@@ -598,7 +608,7 @@ module waterton_dtm
   logic                             cm_req_ready;
   logic                             cm_rsp_valid;
   logic [31:0]                      cm_rsp_rdata;
-  logic                             cfg_busy;
+  logic                             frames_ahead;
   logic [15:0]                      frame_count;
   logic [NUM_WL-1:0][BUDGET_W-1:0]  budget;
   logic [NUM_WL-1:0][QUOTA_W-1:0]   cells_held;
@@ -614,6 +624,8 @@ module waterton_dtm
     .desc_valid            (desc_valid),
     .desc_data             (desc_rdata),
     .desc_pop              (desc_pop),
+    .frames_in             (frames_in),
+    .frames_ahead          (frames_ahead),
     .tick_toggle           (tick_toggle),
     .q_push                (q_push),
     .q_data                (q_wdata),
@@ -642,7 +654,6 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
-    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
@@ -654,11 +665,17 @@ module waterton_dtm
 
   dtm_config u_config (
     .clk                   (clk_fast),
+    .mid_rise              (rise_400),
+    .close                 (close_800),
     .flush                 (flush_800),
     .own_reset             (own_800),
+    .all_reset             (all_800),
     .cmd_valid             (cmd_valid),
     .cmd_data              (cmd_rdata),
     .cmd_pop               (cmd_pop),
+    .commands_in           (commands_in),
+    .frames_ahead          (frames_ahead),
+    .writes_done           (writes_done),
     .rsp_push              (rsp_push),
     .rsp_data              (rsp_wdata),
     .rsp_full              (rsp_full),
@@ -675,7 +692,6 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
-    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
