@@ -56,6 +56,7 @@ signoff-full:
 
 include flow/flow.mk
 include scripts/bench_depths.mk
+include scripts/bench_order.mk
 include scripts/four_state.mk
 include scripts/scan_shift.mk
 include scripts/views.mk

@@ -28,9 +28,14 @@ OP_COMMAND = 0x0E
 OP_POLL = 0x0F
 OP_PAUSE = 0x10
 OP_TICK_AFTER = 0x11
+OP_RESET = 0x12
 OP_END = 0xFF
 
 ENDINGS = {"normal": 0, "early": 1, "late": 2}
+
+# reset pins in the bits of an OP_RESET word, and what the fall is timed from
+RESET_PINS = {800: 4, 400: 2, 200: 1}
+RESET_AFTER = {"frame": 0, "packet": 1}
 
 
 class Case:
@@ -113,6 +118,17 @@ class Case:
         """A frame tick delay_ns after the first beat of the last frame, without waiting for quiet."""
         self.dtm.tick()
         self.emit(OP_TICK_AFTER, delay_ns)
+
+    def reset(self, domains, after, delay=0, length_ns=20):
+        """Pins of the domains low for length_ns, without waiting for quiet.
+
+        They fall delay clk_800 cycles after the clk_400 edge that took the
+        first beat of the last frame (after="frame") or the last beat of the
+        last configuration packet (after="packet").
+        """
+        self.dtm.reset(domains)
+        pins = sum(RESET_PINS[domain] for domain in domains)
+        self.emit(OP_RESET, (length_ns << 16) | (delay << 8) | (RESET_AFTER[after] << 3) | pins)
 
     def stall(self, wavelengths):
         self.settle()
@@ -560,8 +576,60 @@ def held_prefetch_first_body():
     return case
 
 
+def reset_commands():
+    case = Case("reset_commands", "channel-map writes taken just before a reset are carried out")
+
+    # A packet of four writes moves four ONUs off wavelength 1, and one pin
+    # falls 0 to 9 clk_800 cycles after its last beat, while the writes are
+    # still in the ingress or the command queue. No read waits. Each ONU's
+    # next frame must leave on its new wavelength.
+    onu = 50
+    for domain in (800, 400, 200):
+        for delay in (0, 3, 6, 9):
+            onus = range(onu, onu + 4)
+            map_onus(case, {n: entry([1]) for n in onus})
+            case.begin()
+            for k, n in enumerate(onus):
+                case.write(n, entry([4 + k]))
+            case.end()
+            case.reset([domain], after="packet", delay=delay)
+            for n in onus:
+                case.frame(n, 64)
+            case.check()
+            for n in onus:
+                case.read(n)
+            onu += 4
+    case.finish()
+    return case
+
+
+def reset_retune():
+    case = Case("reset_retune", "a frame taken as rst_800_n falls sets no retune mark")
+
+    # About 80 cells wait on the stalled wavelength 2, under the threshold of
+    # 90 that software set and over the reset value of 64. The frame of ONU 40
+    # meets rst_800_n 0 to 3 clk_800 cycles after its first beat was taken,
+    # and the flush discards it with the others.
+    for delay in range(4):
+        map_onus(case, {40: entry([2]), 41: entry([2])})
+        case.write(BACKLOG_THRESHOLD, 90)
+        case.stall([2])
+        case.frame(41, 1518)
+        case.frame(41, 1024)
+        case.read(CELLS_HELD + 2)
+        case.frame(40, 64)
+        case.reset([800], after="frame", delay=delay)
+        case.read(40)
+        case.read(RETUNE_COUNT)
+        case.read(CELLS_HELD + 2)
+        case.stall([])
+        case.check()
+    case.finish()
+    return case
+
+
 CASES = [frames, hold_order, budget_tick, tuning, bonded, retune, drops, config, held_prefetch,
-         held_prefetch_first_body]
+         held_prefetch_first_body, reset_commands, reset_retune]
 
 
 def main():

@@ -205,6 +205,34 @@ class Dtm:
     def stall(self, wavelengths):
         self.stalled = set(wavelengths)
 
+    def reset(self, domains):
+        """A reset of the given domains (800, 400, 200), after every command taken before it.
+
+        The flush discards the frames in the queues and the ring and zeroes the
+        wavelength pointer. Only rst_800_n returns the registers, counters and
+        budgets to their reset values, and the channel map is never reset. A
+        frame queued for a ready framer might leave before the flush, so we
+        refuse that case.
+        """
+        for wl in range(WAVELENGTHS):
+            if self.queues[wl] and wl not in self.stalled:
+                raise TimingDependent(f"frames queued for ready wavelength {wl} at a reset")
+        self.queues = [[] for _ in range(WAVELENGTHS)]
+        self.ring = []
+        self.pointer = 0
+        if 800 in domains:
+            self.frame_count = 0
+            self.reload = RELOAD_DEFAULT
+            self.backlog = BACKLOG_DEFAULT
+            self.hold_quota = HOLD_QUOTA_DEFAULT
+            self.wl_quota = [WL_QUOTA_DEFAULT] * WAVELENGTHS
+            self.budget = [RELOAD_DEFAULT] * WAVELENGTHS
+            self.drop_count = 0
+            self.abort_count = 0
+            self.length_error_count = 0
+            self.retune_count = 0
+            self.config_error_count = 0
+
     def settle(self):
         """Lets every framer that is ready take its queue, and retries the ring."""
         while True:

@@ -23,6 +23,11 @@ module dtm_tb_egress
   real valid_since;
   int pattern;
 
+  // last beat taken at the previous clk_200 edge
+  bit ended;
+  int unsigned ended_serial;
+  int ended_beats;
+
   // frame in progress
   bit open;
   bit known;
@@ -74,9 +79,13 @@ module dtm_tb_egress
     end
 
     // A first beat offered before the ports closed stays until the framer
-    // takes it, so its frame leaves although this flush has voided it.
-    if (f.state == FS_VOID && f.flush_epoch == reset_epoch && offered_before_close())
+    // takes it, so its frame leaves although this flush has voided it. The
+    // frame has met the reset even when the framer takes that beat only
+    // after the flush, so the closing beat may follow.
+    if (f.state == FS_VOID && f.flush_epoch == reset_epoch && offered_before_close()) begin
       f.state = FS_SENT;
+      open_in_reset = 1;
+    end
 
     check(name, f.state == FS_INGRESS || f.state == FS_SENT,
           $sformatf("wl %0d: frame %0d leaves in state %0d (4 left before, 5 flushed, 6 bad length)",
@@ -102,7 +111,8 @@ module dtm_tb_egress
       probes_seen++;
       if (latency > worst_first_beat_ns)
         worst_first_beat_ns = latency;
-      check("R7 first beat within 60 ns", latency <= LATENCY_NS,
+      check(f.behind_reads ? "R7 first beat within 60 ns behind configuration reads" : "R7 first beat within 60 ns",
+            latency <= LATENCY_NS,
             $sformatf("frame %0d on idle wl %0d: first beat valid %0.2f ns after entry",
                       serial, WL, latency));
     end
@@ -197,9 +207,21 @@ module dtm_tb_egress
       check("AXI4-Stream valid held until ready", tvalid && now_beat == held_beat,
             $sformatf("eg%0d: beat withdrawn or changed before tready", WL));
 
+    // back to back: with tready held high, a frame that waits starts in the
+    // cycle after the last beat of the frame ahead of it
+    if (gap_check && ended && tready && ready_mode[WL] == READY_ALWAYS && wavelength_waiting(WL, now))
+      check("no idle cycle between back-to-back frames", tvalid,
+            $sformatf("wl %0d: tvalid low in the cycle after the last beat of frame %0d (%0d beats), frame %0d waiting for %0.1f ns",
+                      WL, ended_serial, ended_beats, wl_queue[WL][0], now - frames[wl_queue[WL][0]].time_in));
+
     if (tvalid && (!last_valid || last_transfer))
       valid_since = now - 4.0 * period_ns;
     transfer = tvalid && tready;
+    if (transfer)
+      digest_beat(WL, e, now_beat);
+    ended = transfer && tlast;
+    ended_serial = serial;
+    ended_beats = beats;
     held = tvalid && !tready;
     held_beat = now_beat;
     last_valid = tvalid;
@@ -213,6 +235,10 @@ module dtm_tb_egress
         rate_ready_cycles[WL]++;
         if (transfer)
           rate_beats[WL]++;
+        else if (open)
+          lost_ready_cycle(WL, now, serial, beat);
+        else
+          lost_ready_cycle(WL, now, wl_queue[WL][0], 0);
       end
     end
 

@@ -190,6 +190,7 @@ package dtm_tb_pkg;
     int epoch;
     int flush_epoch;
     bit probe;
+    bit behind_reads;
     bit counted;
     bit outstanding;
   } frame_t;
@@ -350,6 +351,11 @@ package dtm_tb_pkg;
 
   command_t command_queue[$];
   int responses;
+
+  // Responses to reads taken before a reset, which may come after its flush
+  // where a run allows it. The response monitor counts and skips them.
+  bit stale_responses_allowed;
+  int stale_responses;
   bit [31:0] last_read_data;
 
   function automatic bit known_address(int addr);
@@ -453,6 +459,9 @@ package dtm_tb_pkg;
   int response_beats_mark;
   bit egress_valid[WAVELENGTHS];
 
+  // the rule of back-to-back frames, checked only where a run sets it
+  bit gap_check;
+
   // line rate and ingress rate accounting
   bit measure;
   bit [7:0] measure_mask = 8'hFF;
@@ -462,6 +471,36 @@ package dtm_tb_pkg;
   longint ingress_room_beats;
   real worst_first_beat_ns;
   int probes_seen;
+
+  // Lost ready cycles: tready high and a beat owed, but tvalid low. We keep the
+  // first one of each wavelength since the last clear, for the messages.
+  longint lost_cycles[WAVELENGTHS];
+  longint lost_since_clear[WAVELENGTHS];
+  real first_lost_ns[WAVELENGTHS];
+  int unsigned first_lost_serial[WAVELENGTHS];
+  int first_lost_beat[WAVELENGTHS];
+
+  function automatic void lost_ready_cycle(int wl, real now, int unsigned serial, int beat);
+    lost_cycles[wl]++;
+    lost_since_clear[wl]++;
+    if (lost_since_clear[wl] == 1) begin
+      first_lost_ns[wl] = now;
+      first_lost_serial[wl] = serial;
+      first_lost_beat[wl] = beat;
+    end
+  endfunction
+
+  function automatic void clear_lost();
+    for (int w = 0; w < WAVELENGTHS; w++)
+      lost_since_clear[w] = 0;
+  endfunction
+
+  function automatic longint total_lost();
+    longint total = 0;
+    for (int w = 0; w < WAVELENGTHS; w++)
+      total += lost_cycles[w];
+    return total;
+  endfunction
 
   function automatic void clear_rates();
     for (int w = 0; w < WAVELENGTHS; w++) begin
@@ -492,6 +531,36 @@ package dtm_tb_pkg;
     if (ingress_room_cycles == 0)
       return 0.0;
     return 100.0 * real'(ingress_room_beats) / real'(ingress_room_cycles);
+  endfunction
+
+  // Digest of every beat taken at the egress and response ports, each with
+  // the clk_800 edge that took it. We add the beats' hashes, so beats taken
+  // on one edge count the same in any process order.
+  localparam int RESPONSE_PORT = WAVELENGTHS;
+
+  longint unsigned beat_digest;
+  longint beats_digested;
+
+  function automatic longint unsigned mix64(longint unsigned x);
+    x ^= x >> 30;
+    x *= 64'hBF58_476D_1CE4_E5B9;
+    x ^= x >> 27;
+    x *= 64'h94D0_49BB_1331_11EB;
+    x ^= x >> 31;
+    return x;
+  endfunction
+
+  function automatic void digest_beat(int port, longint e, bit [83:0] beat);
+    longint unsigned x;
+    x = mix64(64'(e) ^ (64'(port) << 56));
+    x = mix64(x ^ beat[63:0]);
+    x = mix64(x ^ {44'd0, beat[83:64]});
+    beat_digest += x;
+    beats_digested++;
+  endfunction
+
+  function automatic void print_digest();
+    $display("DIGEST %016h over %0d beats", beat_digest, beats_digested);
   endfunction
 
   // summary

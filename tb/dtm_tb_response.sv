@@ -29,15 +29,23 @@ module dtm_tb_response
     return !reset_has_200 && valid_since <= reset_fall_time + CLOSE_NS;
   endfunction
 
+  function automatic bit [31:0] header_of(read_t read);
+    return {read.unknown ? 16'h00EE : 16'h0001, 16'(read.addr)};
+  endfunction
+
   function automatic void response_done(bit [31:0] data);
     read_t read;
+    if (stale_responses_allowed && (read_queue.size() == 0 || header != header_of(read_queue[0]))) begin
+      stale_responses++;
+      return;
+    end
     if (read_queue.size() == 0) begin
       check("configuration responses", open_epoch != reset_epoch,
             $sformatf("response %08h %08h without a read", header, data));
       return;
     end
     read = read_queue.pop_front();
-    check(read.name, header == {read.unknown ? 16'h00EE : 16'h0001, 16'(read.addr)},
+    check(read.name, header == header_of(read),
           $sformatf("read of %04h: header %08h", read.addr, header));
     if (read.check && read.either)
       check(read.name, data == read.data || data == read.other,
@@ -65,6 +73,8 @@ module dtm_tb_response
     if (rsp_tvalid && (!last_valid || last_transfer))
       valid_since = now - 4.0 * period_ns;
     transfer = rsp_tvalid && rsp_tready;
+    if (transfer)
+      digest_beat(RESPONSE_PORT, e, {51'd0, rsp_tlast, rsp_tdata});
     held = rsp_tvalid && !rsp_tready;
     held_beat = {rsp_tlast, rsp_tdata};
     last_valid = rsp_tvalid;

@@ -31,6 +31,7 @@ module dtm_tb_tests
   localparam int OP_POLL = 'h0F;
   localparam int OP_PAUSE = 'h10;
   localparam int OP_TICK_AFTER = 'h11;
+  localparam int OP_RESET = 'h12;
   localparam int OP_END = 'hFF;
 
   // length mixes of the generator
@@ -38,6 +39,7 @@ module dtm_tb_tests
   localparam int FIXED = 1;
   localparam int SMALL = 2;
   localparam int LARGE = 3;
+  localparam int SHORT = 4;
 
   string test;
   int seed;
@@ -369,6 +371,7 @@ module dtm_tb_tests
     f.epoch = reset_epoch;
     f.flush_epoch = 0;
     f.probe = 0;
+    f.behind_reads = 0;
     f.counted = 0;
     f.outstanding = 0;
     frames[serial] = f;
@@ -402,6 +405,7 @@ module dtm_tb_tests
       FIXED: return fixed_length;
       SMALL: return random_range(64, 160);
       LARGE: return random_range(1000, 1518);
+      SHORT: return random_range(64, 65);
       default: begin
         roll = random_range(0, 99);
         if (roll < 25) return 64;
@@ -689,6 +693,25 @@ module dtm_tb_tests
           wait_ns(real'(word[31:0]));
           tick();
         end
+        OP_RESET: begin
+          real start;
+          bit taken;
+          start = $realtime;
+          do begin
+            @(posedge clk_800);
+            taken = word[3] ? packets_done.exists(last_packet) : frames[case_last_serial].beats_in > 0;
+          end while (!taken && $realtime - start < 20000.0);
+          check(name, taken, word[3] ? "configuration packet not taken before its reset"
+                                     : $sformatf("frame %0d not taken before its reset", case_last_serial - case_base));
+          repeat (word[15:8])
+            @(posedge clk_800);
+          #(period_ns / 4.0);
+          {rst_800_n, rst_400_n, rst_200_n} = ~word[2:0];
+          reset_pins_driven(~word[2:0]);
+          wait_ns(real'(word[31:16]));
+          drive_resets(3'b111);
+          wait_ready(name);
+        end
         OP_WRITE: begin
           if (!in_packet)
             wait_quiet();
@@ -775,6 +798,7 @@ module dtm_tb_tests
     bit [31:0] words[$];
     int lowest;
     real rate;
+    real ingress;
     real r8;
     for (int i = 0; i < 6; i++)
       for (int w = 0; w < WAVELENGTHS; w++) begin
@@ -831,18 +855,54 @@ module dtm_tb_tests
       end
       note($sformatf("65-byte frames: lowest line rate %0.2f%%", r8));
     end
-    ticker_stop = 1;
     check("R8 65-byte frames at line rate", r8 >= 100.0,
           $sformatf("lowest line rate with 65-byte frames %0.2f%%", r8));
     rate = line_rate(8'hFF, lowest);
+    ingress = ingress_rate();
     $display("FIGURE line_rate_pct %0.2f", rate);
-    $display("FIGURE ingress_rate_pct %0.2f", ingress_rate());
+    $display("FIGURE ingress_rate_pct %0.2f", ingress);
     check("line rate at least 100%", rate >= 100.0,
           $sformatf("lowest line rate %0.2f%% on wl %0d", rate, lowest));
-    check("ingress rate at least 100%", ingress_rate() >= 100.0,
-          $sformatf("ingress rate %0.2f%%", ingress_rate()));
+    check("ingress rate at least 100%", ingress >= 100.0,
+          $sformatf("ingress rate %0.2f%%", ingress));
+    sustained_short_frames();
+    ticker_stop = 1;
+    $display("FIGURE lost_ready_cycles %0d", total_lost());
     conservation("workload conservation", 0);
     check_empty("workload conservation");
+  endtask
+
+  // 65-byte frames offered at the full ingress rate, with budgets and the
+  // retune mark out of the way and each backlog under 84 cells. Every frame
+  // takes three cells and nine beats, so the engine must fetch a frame's cells
+  // within the nine beats of the frame ahead of it. The ticker of the run
+  // reloads the budgets.
+  task automatic sustained_short_frames();
+    string name;
+    name = "R8 no ready cycle lost at 65-byte frames";
+    drain();
+    write_reg(BUDGET_RELOAD, 'h3FFFF);
+    write_reg(BACKLOG_THRESHOLD, 1000);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 83;
+    clear_lost();
+    measure = 1;
+    fork
+      generator(FIXED, 65);
+    join_none
+    wait_ns(5000.0);
+    measure = 0;
+    stop_generator();
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      if (lost_since_clear[w] > 0)
+        check(name, 0, $sformatf("wl %0d lost %0d ready cycles, the first at %0.1f ns on beat %0d of frame %0d",
+                                 w, lost_since_clear[w], first_lost_ns[w], first_lost_beat[w],
+                                 first_lost_serial[w]));
+      else
+        check(name, 1, "");
+      cell_limit[w] = 96;
+    end
+    note($sformatf("[%s] %0d ready cycles lost in all", name, total_lost()));
   endtask
 
   // latency: seven wavelengths saturated, single frames for the eighth
@@ -929,9 +989,29 @@ module dtm_tb_tests
       end
       stop_generator();
     end
+
+    // A 100-byte frame right behind a packet of 12 channel-map reads, on each
+    // wavelength in turn with every budget full and the response stream
+    // always ready. The frame must not wait for the reads. The saturated
+    // wavelengths have marked their ONUs for retune, so we make them stable.
+    map_onus(onus, words);
+    tick();
+    response_ready_mode = READY_ALWAYS;
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      int unsigned serial;
+      wait_quiet();
+      for (int k = 0; k < 12; k++)
+        add_read(200 + (w + k) % 8, entry((w + k) % 8), 0, 0, 1, "configuration responses");
+      void'(send_packet());
+      serial = new_frame(200 + w, 100);
+      frames[serial].probe = 1;
+      frames[serial].behind_reads = 1;
+      send_frame(serial);
+      wait_state(serial, FS_LEFT, "R7 first beat within 60 ns behind configuration reads");
+    end
     $display("FIGURE first_beat_ns %0.2f", worst_first_beat_ns);
-    check("R7 first beat within 60 ns", probes_seen == 116,
-          $sformatf("%0d of 116 probe frames seen", probes_seen));
+    check("R7 first beat within 60 ns", probes_seen == 124,
+          $sformatf("%0d of 124 probe frames seen", probes_seen));
     conservation("latency conservation", 0);
   endtask
 
@@ -944,6 +1024,7 @@ module dtm_tb_tests
     run_case("retune");
     run_case("drops");
     run_case("held_prefetch", "held head prefetched beside a cut-through read");
+    run_case("reset_retune", "no retune mark from reset register values");
   endtask
 
   // budgets and the frame tick, with a tick swept across the debit of a frame
@@ -1365,6 +1446,43 @@ module dtm_tb_tests
     check_registers_after("R5 registers after reset", low[2]);
   endtask
 
+  // A packet of 16 reads and a channel-map write waits for a response stream
+  // ready in 3% of its cycles. Each pin falls alone for 20 ns 200, 300 and 400
+  // clk_800 cycles after the packet's last beat was taken. The write must
+  // stand after the flush. The reads may be answered after the flush or not,
+  // since the port took them before it closed.
+  task automatic commands_across_reset();
+    string name;
+    name = "R5 commands taken before a reset carried out";
+    for (int domain = 0; domain < 3; domain++)
+      for (int step = 0; step < 3; step++) begin
+        bit [2:0] low;
+        int onu;
+        low = 3'b100 >> domain;
+        onu = 630 + 3 * domain + step;
+        write_reg(onu, entry(1));
+        wait_quiet();
+        response_ready_mode = READY_RANDOM;
+        response_ready_percent = 3;
+        for (int k = 0; k < 16; k++)
+          add_read(FRAME_COUNT, 0, 0, 0, 0, "configuration responses");
+        add_write(onu, entry(6));
+        void'(send_packet());
+        wait_packet(last_packet);
+        wait_cycles(200 + 100 * step);
+        note($sformatf("reset %03b %0d clk_800 cycles after a write behind %0d unanswered reads", low,
+                       200 + 100 * step, read_queue.size()));
+        drive_resets(~low);
+        wait_ns(20.0);
+        drive_resets(3'b111);
+        wait_ready(name);
+        stale_responses_allowed = 1;
+        response_ready_mode = READY_ALWAYS;
+        expect_reg(onu, entry(6), name);
+        stale_responses_allowed = 0;
+      end
+  endtask
+
   task automatic run_resets();
     int onus[$];
     bit [31:0] words[$];
@@ -1414,8 +1532,14 @@ module dtm_tb_tests
       reset_in_traffic(low, real'(random_range(20, 50)), random_range(0, 3), 0);
     end
 
-    // a clean epoch for the conservation check
     stop_generator();
+    commands_across_reset();
+    run_case("reset_commands", "R5 writes in flight at a reset carried out");
+    set_ready(8'hFF, READY_RANDOM, 70);
+    response_ready_mode = READY_RANDOM;
+    response_ready_percent = 80;
+
+    // a clean epoch for the conservation check
     reset_pulse(3'b111, 20.0, 1);
     wait_ready("R5 reset port rules");
     check_registers_after("R5 registers after reset", 1);
@@ -1710,6 +1834,39 @@ module dtm_tb_tests
     check_buffer_free("R1 no cell leaks");
   endtask
 
+  // Frames of 8 and 9 beats queued behind stalled framers, then the framers
+  // hold tready high while more such frames come at the full ingress rate,
+  // each backlog under 60 cells. Every frame that waits must start in the
+  // cycle after the last beat of the frame ahead of it.
+  task automatic short_frames_back_to_back(int onus[$]);
+    write_reg(BUDGET_RELOAD, 'h3FFFF);
+    tick();
+    set_ready(8'hFF, READY_NEVER);
+    wait_quiet();
+    for (int k = 0; k < 20; k++)
+      for (int w = 0; w < WAVELENGTHS; w++)
+        void'(frame(onus[w], 64 + k % 2));
+    wait_ingress_idle();
+    wait_ns(200.0);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 57;
+    population = onus;
+    gap_check = 1;
+    set_ready(8'hFF, READY_ALWAYS);
+    fork
+      generator(SHORT);
+    join_none
+    wait_ns(2000.0);
+    stop_generator();
+    wait_quiet();
+    gap_check = 0;
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 96;
+    write_reg(BUDGET_RELOAD, 155468);
+    tick();
+    conservation("no idle cycle between back-to-back frames", 0);
+  endtask
+
   // R3 and R4: the last free cells with every engine reading, and a writer behind the reader
 
   task automatic run_buffer();
@@ -1768,6 +1925,7 @@ module dtm_tb_tests
       wait_quiet();
     end
     conservation("R4 short frames back to back", 0);
+    short_frames_back_to_back(onus[0:7]);
 
     population = onus[0:7];
     fork
@@ -2102,6 +2260,7 @@ module dtm_tb_tests
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", edge_count);
+    print_digest();
     report();
     if (errors == 0 && check_runs.size() > 0)
       $display("BENCH PASS");

@@ -58,6 +58,7 @@ module waterton_dtm_tb;
       limit_us = 150.0;
     #(limit_us * 1000.0);
     check("watchdog", 0, $sformatf("run still going after %0.1f us of simulated time", limit_us));
+    print_digest();
     report();
     $display("BENCH FAIL");
     $finish;
