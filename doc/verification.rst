@@ -155,10 +155,13 @@ clk_200 cycles) before every step that is not marked as a burst.
      - 48 single-wavelength ONUs, all eight framers ready 7 of every 9
        cycles (9.95 of 12.8 Gb/s), 64- to 1,518-byte frames for 5 us, a
        frame tick every 2 us; then eight queues filled with 65-byte frames
-       while the framers are stalled, released together and fed for 2.5 us
+       while the framers are stalled, released together and fed for 2.5 us;
+       then 65-byte frames at the full ingress rate for 5 us with
+       BUDGET_RELOAD 0x3FFFF, BACKLOG_THRESHOLD 1000 and each backlog under
+       84 cells, where every ready cycle with a beat owed must carry one
      - R8
      - ``line rate at least 100%``, ``ingress rate at least 100%``, ``R8 65-byte
-       frames at line rate``
+       frames at line rate``, ``R8 no ready cycle lost at 65-byte frames``
    * - ``+test=latency +seed=2``
      - wavelengths 0 to 6 saturated with 1,000- to 1,518-byte frames, framers
        always ready; 24 single frames for the idle wavelength 7; then each of
@@ -167,18 +170,25 @@ clk_200 cycles) before every step that is not marked as a burst.
        frames also arrive on an idle wavelength after a prefetched one; then
        each of the eight idle in turn while the other seven take 64-byte
        frames, whose head reads compete with the idle one's, eight 64-byte
-       frames each
+       frames each; then on each wavelength in turn a 100-byte frame right
+       behind a packet of 12 channel-map reads, the response stream always
+       ready
      - R7
-     - ``R7 first beat within 60 ns``
+     - ``R7 first beat within 60 ns``, ``R7 first beat within 60 ns behind
+       configuration reads``
    * - ``+test=tuning``
      - model cases ``hold_order`` (the ONU 7 case below), ``tuning`` (tuning
        ONUs, state 3, software ending a retune, the timer across the wrap of
        FRAME_COUNT, a timer long passed, the sweep before the compare wraps),
        ``bonded``, ``retune``, ``drops`` (ring full, hold quota, wavelength
-       quota at its boundary) and ``held_prefetch`` (below)
-     - R6, R2
+       quota at its boundary), ``held_prefetch`` (below) and ``reset_retune``
+       (BACKLOG_THRESHOLD 90, about 80 cells held on wavelength 2, and
+       ``rst_800_n`` falling in the ``clk_800`` cycle after the edge that
+       takes a 64-byte frame's first beat)
+     - R6, R2, R5
      - one check per case, ``R6 tuning timer across the wrap``, ``held head
-       prefetched beside a cut-through read``
+       prefetched beside a cut-through read``, ``no retune mark from reset
+       register values``
    * - ``+test=budget``
      - model case ``budget_tick``; a frame tick swept over 24 positions from 32
        ``clk_800`` cycles before a frame's first beat to 14 after it, with the
@@ -219,10 +229,15 @@ clk_200 cycles) before every step that is not marked as a burst.
        a clk_200 period (20 ns, 45 ns at the last slot), all three together at
        20 ns, four resets of random kind and length at random times, some with
        a response half taken; a read offered in the first cycle after each
-       reset; then a clean epoch and the whole-buffer check
+       reset; a packet of 16 reads and a channel-map write with the response
+       stream ready 3% of the time, and each pin alone low for 20 ns 200, 300
+       and 400 ``clk_800`` cycles after its last beat; model case
+       ``reset_commands`` (writes still in the ingress or the command queue
+       when the flush begins); then a clean epoch and the whole-buffer check
      - R5
      - ``R5 ...`` checks, ``R5 access right after reset``, ``R5 registers after
-       reset``
+       reset``, ``R5 commands taken before a reset carried out``, ``R5 writes
+       in flight at a reset carried out``
    * - ``+test=align +seed=4``
      - traffic; an align in the present phase under traffic; three aligns that
        move the divided clocks by 1, 2 and 3 ``clk_800`` cycles while
@@ -255,12 +270,14 @@ clk_200 cycles) before every step that is not marked as a burst.
        stalled, all eight released at once while small frames keep the last
        free cells in use; then twice the ring filled to HOLD_QUOTA and two
        or three frames with ``in_tvalid`` pauses dropped while they are still
-       being written, before the whole-buffer check
+       being written, before the whole-buffer check; last, 20 frames of 64
+       and 65 bytes queued per wavelength behind stalled framers, then every
+       framer ready while more such frames come at the full ingress rate
      - R3, R4
      - ``R4 cut-through behind a paused writer``, ``R4 early and late tlast``,
        ``R4 short frames back to back``, ``R3 last free cells with eight
        readers``, ``R4 frames dropped while written``, ``R3 R4 whole buffer free
-       afterwards``
+       afterwards``, ``no idle cycle between back-to-back frames``
    * - ``+test=random +seed=8``
      - every pair of wavelengths as a bonded set, one frame each after a frame
        that leaves the pointer at each of the eight wavelengths; then 16 single
@@ -378,6 +395,10 @@ Figures
        first beat to the ``clk_200`` edge after which its first egress beat is
        valid, over the 52 single frames for an idle wavelength
      - at most 60, else the run fails
+   * - ``lost_ready_cycles``
+     - workload run: ready cycles on any wavelength with a frame in progress or
+       waiting, as for ``line_rate_pct``, and no beat valid
+     - 0 in the sustained 65-byte phase, else the run fails
    * - ``cycles``
      - ``clk_800`` cycles of the run
      -
@@ -452,11 +473,24 @@ of the configuration block with bit 9 of ABORT_COUNT held at 0 (601 read as
 Status
 ------
 
-All twelve runs pass on the RTL of this commit (``signoff run
-signoff/waterton_dtm.toml --only lock,design,bench``, 79 s with the build on
-three cores). The figures are met: ``line_rate_pct`` 100, ``ingress_rate_pct``
-100 and ``first_beat_ns`` 42.5, against 40 before the round with 64-byte
-frames on the other wavelengths was added to the latency run.
+All twelve runs pass on the RTL of commit 35fe14b at ``SKID_DEPTH`` 2, 4 and
+8 (``signoff run signoff/waterton_dtm.toml --only design,bench``, 85 s with the
+build on eight cores, and ``make bench-depths``). The figures are met:
+``line_rate_pct`` 100, ``ingress_rate_pct`` 100, ``lost_ready_cycles`` 0 and
+``first_beat_ns`` 40.
+
+The five checks added with that commit (workload, latency, resets, tuning and
+buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
+
+In the chip a clk_400 or clk_200 register that captures a clk_800 register on
+a common edge takes the value from before the edge, while zero-delay
+simulation, with the divided clocks made by the divider's flops, gives it the
+new one. ``make bench-order`` runs the bench at ``SKID_DEPTH`` 2, 4 and 8 both
+on the RTL and on a copy whose divided clocks are ``clk_800`` gated by the
+divider's predictions, so that every clock rises in one evaluation, and
+compares a digest of every egress and response beat with its ``clk_800``
+cycle. On 35fe14b all 36 runs give the same digests. On 5eb2e1b at depth 2 all
+12 differed, which is the target's failing case.
 
 The budget run failed in its last case, ``held_prefetch_first_body``, on the
 RTL before this fix. Wavelength 1 sent bytes 32

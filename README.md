@@ -129,10 +129,11 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths, mutants, coverage, the four-state check and its failing case, and beside them the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
+| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths and in the chip's capture order, mutants, coverage, the four-state check and its failing case, and beside them the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
 | `make signoff` | from a clean checkout: the flow to GDS, then the whole `signoff run` (recording `runs/signoff.csv`) beside every own script below with its failing cases, the hand-off views and their check |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
+| `make bench-order` | the bench at `SKID_DEPTH` 2, 4 and 8 on the RTL and on a copy whose divided clocks rise in the same evaluation as `clk_800`, as in the chip; fails when a run's beats differ between the two |
 | `make flow-final` | the flow to GDS, with FF hold repair after global routing and the post-route ECO as stages of their own; each stage reruns only when the content of what it reads changed, and its stamp lists what it hashed |
 | `make check-final` | the floorplan, channel, pin and scan targets on the routed database, utilization within one point of 53% |
 | `make clock-skew` | insertion and skew per domain and for every crossing flop pair; fails a domain mean more than 40 ps off its target |
