@@ -45,12 +45,13 @@ foreach inst [$block getInsts] {
   }
 }
 # Placement repair, the clock trees and timing repair add cells inside the
-# fixed outline. Sized for 14% more, run 028's routed block came out at 51.94%
-# of its core against the 53% aimed at, about 9.5% over the netlist with its
-# scan flops, because the repairs at global route and in the ECO put in fewer
-# buffers than in run 019. We size for 10%, which also keeps the die under
-# the specification's 64,000 um2.
-set growth 1.10
+# fixed outline. Run 028's repairs added 9.5% to the netlist with its scan
+# flops (15,887 um2 routed against 14,507), and its core, sized for 14%, came
+# out at 51.94%. The netlist of the RTL repairs is 15,344 um2, and at 9.5%
+# the core would make the die 64,370 um2, over the specification's 64,000.
+# Sized for 8%, the die is 63,747 um2, and with 9.5% of growth the routed
+# block would read about 53.4%.
+set growth 1.08
 set cell_area [expr {$cell_area * $growth}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {sqrt($core_area * $ratio)}]

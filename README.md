@@ -16,7 +16,13 @@ edge in facing pairs, the link and channel-map macros stand in the middle
 band, the four columns of queue macros east of them, and the egress engines
 fill the east strip.
 
-The design is **not signed off**. Release 1.0 is cut from run 025
+The design is **not signed off**. The RTL changed after run 028: commits
+d1aa2b1 to 8b75f8b mend five faults that were seen at the ports (Status,
+below), with a test for each in 35fe14b. That RTL has not been laid out, so
+every layout and sign-off figure on this page is of the RTL before them, and
+the next `make signoff` from a clean clone is the layout of the repairs.
+
+Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
 of commit 3b2c7b2: synthesis to GDS, the whole sign-off run, every own script
 and the views. Its routing, DRC and LVS are clean, and setup and hold are met
@@ -37,11 +43,12 @@ ps in run 025, and crossing pairs and domain skews are over 80 ps in both
 (table below). The routed utilization of run 028 is
 51.94%, 0.06 points under its band.
 
-RTL freeze was declared at commit 1880ed6. One batch of RTL changes followed,
-each with its reason from a report or a failing test: the align register and
-the falling-edge flops after the divider (386e612, hold -306 ps and port skew
-409 ps in run 013), `SKID_DEPTH` 2 (f40f083), and the read arbiter fix
-(dfd4534, found by a new directed case).
+RTL freeze was declared at commit 1880ed6. Two batches of RTL changes
+followed, each change with its reason from a report or a failing test: the
+align register and the falling-edge flops after the divider (386e612, hold
+-306 ps and port skew 409 ps in run 013), `SKID_DEPTH` 2 (f40f083) and the read
+arbiter fix (dfd4534, found by a new directed case); then the five repairs
+of d1aa2b1 to 8b75f8b.
 
 ## Targets and results
 
@@ -78,6 +85,28 @@ abstract or budget stands between levels.
 
 ## Status
 
+The RTL repairs after run 028, each with its test in 35fe14b, which failed on
+the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
+
+* Crossings from clk_800 into clk_400 and clk_200 read a copy that changes
+  only on edges where the divided clock does not rise, so that the RTL bench
+  and the gate-level runs capture as the chip does (d1aa2b1). `make
+  bench-order` compares the bench with a copy whose divided clocks rise with
+  clk_800: equal on all 36 runs, where 5eb2e1b differed on all 12 at depth 2.
+* Line rate at 65-byte frames in that order (8041ce3): the descriptor
+  carries the frame's second cell, heads have a request FIFO of their own,
+  the next frame is popped once the current chain has started, and body
+  requests carry their due beat to the payload arbiter. The bench's
+  `lost_ready_cycles` is 0 over the workload run (65-byte frames at the full
+  ingress rate, framers ready 7 of 9).
+* No gap after frames of 8 or 9 beats while the framer holds `tready` high
+  (7621a16): the head cell leaves its FIFO a beat sooner.
+* Frames do not wait for configuration reads ahead of them, only for writes
+  (8b75f8b); the first beat behind 12 reads is within 60 ns.
+* Configuration commands taken before a reset are carried out (writes) or
+  dropped unanswered (reads), and `own_800` waits for the flush, so no frame
+  is decided with reset register values (8b75f8b).
+
 Closed in run 028: detailed routing and the post-route ECO to zero
 violations, DRC and LVS clean; setup and hold at every corner in func and
 shift; clock slew at the pins and port skew; slew and capacitance at every
@@ -103,11 +132,14 @@ Open, each in `signoff/pending` with its figure and cause:
   and 467 crossing pairs (worst 112.2 ps) stay over 80 ps.
 * Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
   028): the repairs put in fewer buffers than before on the same core.
-* One or two lost ready cycles on 11 of 60 workload seeds at `SKID_DEPTH` 2
-  (payload read arbitration, run 015). Mutant survivors that no zero-delay
-  simulation can show: `close_divided` inverted, `write_q` stuck at 1 in
-  bank 0, and bit 9 of the ingress abort count, which reaches no port
-  (`doc/verification.rst`).
+* With every framer always ready (12.8 Gb/s, beyond the line rate) and only
+  65-byte frames, a frame's last beat can wait for the link of its third
+  cell, which two link round trips bring back: a probe outside the bench
+  saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
+  back-to-back check passes, since it looks at the cycles between frames.
+* Mutant survivors that no zero-delay simulation can show: `close_divided`
+  inverted, `write_q` stuck at 1 in bank 0, and bit 9 of the ingress abort
+  count, which reaches no port (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
