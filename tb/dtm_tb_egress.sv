@@ -116,6 +116,16 @@ module dtm_tb_egress
             $sformatf("frame %0d on idle wl %0d: first beat valid %0.2f ns after entry",
                       serial, WL, latency));
     end
+    if (f.idle_block) begin
+      real latency;
+      latency = valid_since - f.time_in;
+      idle_block_seen++;
+      if (latency > worst_idle_block_ns)
+        worst_idle_block_ns = latency;
+      check("first beat within 45 ns on an idle block", latency <= IDLE_BLOCK_NS,
+            $sformatf("frame %0d on wl %0d of an idle block: first beat valid %0.2f ns after entry",
+                      serial, WL, latency));
+    end
   endfunction
 
   // a frame that meets a reset may be cut and closed by one marked beat

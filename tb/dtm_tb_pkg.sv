@@ -6,6 +6,8 @@ package dtm_tb_pkg;
   localparam int WAVELENGTHS = 8;
   localparam int CELLS = 1024;
   localparam real LATENCY_NS = 60.0;
+  // the latency table of the plan, head prefetched at dispatch
+  localparam real IDLE_BLOCK_NS = 45.0;
 
   // register map
   localparam int FRAME_COUNT = 'h1000;
@@ -191,6 +193,7 @@ package dtm_tb_pkg;
     int flush_epoch;
     bit probe;
     bit behind_reads;
+    bit idle_block;
     bit counted;
     bit outstanding;
   } frame_t;
@@ -471,6 +474,8 @@ package dtm_tb_pkg;
   longint ingress_room_beats;
   real worst_first_beat_ns;
   int probes_seen;
+  real worst_idle_block_ns;
+  int idle_block_seen;
 
   // Lost ready cycles: tready high and a beat owed, but tvalid low. We keep the
   // first one of each wavelength since the last clear, for the messages.

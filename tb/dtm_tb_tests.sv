@@ -372,6 +372,7 @@ module dtm_tb_tests
     f.flush_epoch = 0;
     f.probe = 0;
     f.behind_reads = 0;
+    f.idle_block = 0;
     f.counted = 0;
     f.outstanding = 0;
     frames[serial] = f;
@@ -1012,6 +1013,23 @@ module dtm_tb_tests
     $display("FIGURE first_beat_ns %0.2f", worst_first_beat_ns);
     check("R7 first beat within 60 ns", probes_seen == 124,
           $sformatf("%0d of 124 probe frames seen", probes_seen));
+
+    // The plan gives 45 ns for a frame whose head was prefetched at dispatch.
+    // We send four frames to each wavelength of an otherwise idle block, so
+    // that every engine must prefetch more than once.
+    for (int w = 0; w < WAVELENGTHS; w++)
+      for (int k = 0; k < 4; k++) begin
+        int unsigned serial;
+        wait_quiet();
+        wait_ns(real'(random_range(20, 200)));
+        serial = new_frame(200 + w, random_range(64, 320));
+        frames[serial].idle_block = 1;
+        send_frame(serial);
+        wait_state(serial, FS_LEFT, "first beat within 45 ns on an idle block");
+      end
+    note($sformatf("worst first beat on an idle block %0.2f ns", worst_idle_block_ns));
+    check("first beat within 45 ns on an idle block", idle_block_seen == 32,
+          $sformatf("%0d of 32 frames seen", idle_block_seen));
     conservation("latency conservation", 0);
   endtask
 
@@ -1623,11 +1641,51 @@ module dtm_tb_tests
     set_ready(8'h02, READY_RANDOM, 60);
   endtask
 
+  // Packets of bad length, one beat each, counted in LENGTH_ERROR_COUNT
+  task automatic send_length_errors(int count, inout int unsigned expected, input string name);
+    bit [31:0] value;
+    for (int k = 0; k < count; k++) begin
+      void'(frame(700 + k % 8, random_range(1, 32)));
+      if (k % 128 == 127)
+        wait_ingress_idle();
+    end
+    expected = (expected + count) & 'hFFFF;
+    wait_quiet();
+    read_reg(LENGTH_ERROR_COUNT, value, name);
+    check(name, value == expected,
+          $sformatf("LENGTH_ERROR_COUNT %0d, expected %0d", value, expected));
+  endtask
+
+  // An align during the flush stretches it by one to three clk_800 cycles.
+  // Only rst_800_n clears the counters.
+  task automatic counters_after_align(bit [2:0] low, int slot, int shift,
+                                      inout int unsigned length_errors, inout int unsigned aborts,
+                                      input string name);
+    bit [31:0] value;
+    align_and_reset(low, slot, shift);
+    if (low[2]) begin
+      length_errors = 0;
+      aborts = 0;
+    end
+    read_reg(LENGTH_ERROR_COUNT, value, name);
+    check(name, value == length_errors,
+          $sformatf("LENGTH_ERROR_COUNT %0d after a reset of %03b with an align shift of %0d, expected %0d",
+                    value, low, shift, length_errors));
+    read_reg(ABORT_COUNT, value, name);
+    check(name, value == aborts,
+          $sformatf("ABORT_COUNT %0d after a reset of %03b with an align shift of %0d, expected %0d",
+                    value, low, shift, aborts));
+  endtask
+
   // align: the divided clocks at the ports, a realign under traffic and after resets
 
   task automatic run_align();
     int onus[$];
     bit [31:0] words[$];
+    string name;
+    bit [31:0] value;
+    int unsigned length_errors;
+    int unsigned aborts;
     for (int w = 0; w < WAVELENGTHS; w++) begin
       onus.push_back(700 + w);
       words.push_back(entry(w));
@@ -1671,11 +1729,20 @@ module dtm_tb_tests
       drain();
     end
 
-    // exact edges of the reset levels and of the first edges after align
-    align_and_reset(3'b001, 0, 1);
-    align_and_reset(3'b111, 1, 2);
-    align_and_reset(3'b011, 2, 3);
-    align_and_reset(3'b101, 3, 0);
+    // exact edges of the reset levels and of the first edges after align,
+    // with the event counters read after each
+    name = "LENGTH_ERROR_COUNT past 512 and through aligned resets";
+    wait_quiet();
+    read_reg(LENGTH_ERROR_COUNT, value, name);
+    length_errors = value;
+    read_reg(ABORT_COUNT, value, name);
+    aborts = value;
+    send_length_errors(520, length_errors, name);
+    counters_after_align(3'b001, 0, 1, length_errors, aborts, name);
+    counters_after_align(3'b111, 1, 2, length_errors, aborts, name);
+    send_length_errors(600, length_errors, name);
+    counters_after_align(3'b011, 2, 3, length_errors, aborts, name);
+    counters_after_align(3'b101, 3, 0, length_errors, aborts, name);
     fork
       generator(MIX);
     join_none
