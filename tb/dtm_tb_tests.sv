@@ -1015,21 +1015,23 @@ module dtm_tb_tests
           $sformatf("%0d of 124 probe frames seen", probes_seen));
 
     // The plan gives 45 ns for a frame whose head was prefetched at dispatch.
-    // We send four frames to each wavelength of an otherwise idle block, so
-    // that every engine must prefetch more than once.
+    // We send six frames to each wavelength of an otherwise idle block, so
+    // that every engine must prefetch more than once. The wait after quiet is
+    // an odd or even number of clk_400 cycles in turn, so that first beats
+    // come in both phases of clk_400 against clk_200.
     for (int w = 0; w < WAVELENGTHS; w++)
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 6; k++) begin
         int unsigned serial;
         wait_quiet();
-        wait_ns(real'(random_range(20, 200)));
+        wait_cycles(2 * (2 * random_range(4, 40) + k % 2));
         serial = new_frame(200 + w, random_range(64, 320));
         frames[serial].idle_block = 1;
         send_frame(serial);
         wait_state(serial, FS_LEFT, "first beat within 45 ns on an idle block");
       end
     note($sformatf("worst first beat on an idle block %0.2f ns", worst_idle_block_ns));
-    check("first beat within 45 ns on an idle block", idle_block_seen == 32,
-          $sformatf("%0d of 32 frames seen", idle_block_seen));
+    check("first beat within 45 ns on an idle block", idle_block_seen == 48,
+          $sformatf("%0d of 48 frames seen", idle_block_seen));
     conservation("latency conservation", 0);
   endtask
 
