@@ -172,10 +172,12 @@ clk_200 cycles) before every step that is not marked as a burst.
        frames, whose head reads compete with the idle one's, eight 64-byte
        frames each; then on each wavelength in turn a 100-byte frame right
        behind a packet of 12 channel-map reads, the response stream always
-       ready
+       ready; last, six frames of 64 to 320 bytes for each wavelength of an
+       otherwise idle block, each sent when the block is quiet, in both phases
+       of clk_400 against clk_200
      - R7
      - ``R7 first beat within 60 ns``, ``R7 first beat within 60 ns behind
-       configuration reads``
+       configuration reads``, ``first beat within 45 ns on an idle block``
    * - ``+test=tuning``
      - model cases ``hold_order`` (the ONU 7 case below), ``tuning`` (tuning
        ONUs, state 3, software ending a retune, the timer across the wrap of
@@ -243,9 +245,12 @@ clk_200 cycles) before every step that is not marked as a burst.
        move the divided clocks by 1, 2 and 3 ``clk_800`` cycles while
        wavelength 0 streams a frame; resets of all domains and of
        ``rst_800_n`` without align; four align-and-reset
-       rounds with every reset slot and align shifts of 0 to 3
+       rounds with every reset slot and align shifts of 0 to 3, with 520
+       one-beat packets of bad length before the first and 600 before the
+       third
      -
-     - ``align: ...`` checks
+     - ``align: ...`` checks, ``LENGTH_ERROR_COUNT past 512 and through
+       aligned resets``
    * - ``+test=backpressure +seed=5``
      - ONU 300 tuning and framer 1 stalled under line-rate traffic on
        wavelengths 2 to 7; then framers 2, 5 and 7 stalled with reads during
@@ -356,6 +361,20 @@ past 512 and 1,024. Between the batches ``rst_400_n``, ``rst_200_n`` and
 ``rst_800_n`` are pulsed alone for 20 ns with the block quiet. ABORT_COUNT
 must read the number of aborted frames after every batch, keep its value
 through the first two resets and read 0 after the third.
+
+The idle-block check holds the first beats of the latency run's last 48
+frames to the 45 ns of the plan's latency table, which counts on the head
+cell being prefetched at dispatch. An engine that fetches a head itself
+starts the frame one cell read later, and every engine prefetches several
+times in this phase, so a prefetch lost after the first frame shows here.
+
+The align run reads LENGTH_ERROR_COUNT and ABORT_COUNT after every
+align-and-reset round. Each round sets the align inside the flush, which
+stretches the flush by the shift, so the rounds with shifts of 1 and 3 give
+flushes of an odd number of ``clk_800`` cycles. A counter must keep its value
+through the resets without ``rst_800_n`` and read 0 after those with it, and
+LENGTH_ERROR_COUNT must read the number of bad packets sent, past 512 in both
+batches.
 
 The whole-buffer check stalls every framer, fills the eight quotas (two
 1,518-byte frames each, 768 cells) and the hold ring (four frames of a tuning
@@ -468,18 +487,22 @@ failed with an expected frame changed. The scoreboard fails in
 before the arbiter fix. ``ABORT_COUNT past 1,024 and through resets`` failed on local copies
 of the configuration block with bit 9 of ABORT_COUNT held at 0 (601 read as
 89) and with the count cleared in every flush (0 after the reset of
-``rst_400_n``).
+``rst_400_n``). ``first beat within 45 ns on an idle block`` and ``LENGTH_ERROR_COUNT
+past 512 and through aligned resets`` failed in the mutant run on mutants 25
+and 7 (see Mutants).
 
 Status
 ------
 
-All twelve runs pass on the RTL of commit 35fe14b at ``SKID_DEPTH`` 2, 4 and
-8 (``signoff run signoff/waterton_dtm.toml --only design,bench``, 85 s with the
-build on eight cores, and ``make bench-depths``). The figures are met:
+All twelve runs pass on the RTL of commit 35fe14b with the bench of
+this commit at ``SKID_DEPTH`` 2, 4 and 8 (``signoff run
+signoff/waterton_dtm.toml --only design,bench``, 100 s with the build on
+three cores, and ``make bench-depths``). The figures are met:
 ``line_rate_pct`` 100, ``ingress_rate_pct`` 100, ``lost_ready_cycles`` 0 and
-``first_beat_ns`` 40.
+``first_beat_ns`` 40. The worst first beat on an idle block is 37.5 ns,
+against the 45 ns of the plan.
 
-The five checks added with that commit (workload, latency, resets, tuning and
+The five checks added with 35fe14b (workload, latency, resets, tuning and
 buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
 
 In the chip a clk_400 or clk_200 register that captures a clk_800 register on
@@ -556,7 +579,8 @@ is due.
 The bench runs at the default ``SKID_DEPTH`` of 2. ``make bench-depths``
 builds copies of the top with 4 and 8 and runs the same twelve runs on each,
 and it fails when any run at any depth fails. All pass at the three depths
-with the same figures (run 015). With the skid buffer's index one bit short at
+with the same figures (run 015, and again on this commit, where the worst
+first beat on an idle block is 37.5 ns at every depth). With the skid buffer's index one bit short at
 depth 8 it failed ten runs there, while depth 4 passed. The runs have fixed
 seeds. At seeds 1 to 60 the workload run lost one or two ready cycles on 11
 seeds at depth 2, 2 at depth 4 and 1 at depth 8 (run 015).
@@ -638,10 +662,11 @@ Mutants
 ``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars on
 this commit. It needs every run to pass with no mutant on, so before the
 arbiter fix it could only run with ``held_prefetch_first_body`` left out of
-the budget run. The figures below come from four runs on three cores: the
-mutant run of caf5530 (5 min 12 s), the mutant run of caf5530 plus the new
-tests without that case (4 min 49 s), the same again on the RTL before the fix
-(6 min 11 s), and this commit (5 min 33 s).
+the budget run. The figures below come from six runs: the mutant run of
+caf5530 (5 min 12 s), the mutant run of caf5530 plus the new tests without
+that case (4 min 49 s), the same again on the RTL before the fix (6 min 11 s),
+the arbiter fix (5 min 33 s), d3ad477, and this commit (8 min 26 s on three
+cores).
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +676,8 @@ tests without that case (4 min 49 s), the same again on the RTL before the fix
      - caf5530
      - plus the new tests
      - the same, again
+     - arbiter fix
+     - d3ad477
      - this commit
    * - all modules
      - 26 of 30
@@ -658,20 +685,24 @@ tests without that case (4 min 49 s), the same again on the RTL before the fix
      - 29 of 30
      - 28 of 30
      - 28 of 30
+     - 24 of 30
+     - 26 of 30
    * - control logic
      - 14 of 20
      - 18 of 20
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 18 of 20
+     - 18 of 20
 
-The last two runs drew the same mutants and differ from each other only in the
-run that caught some of them first. Both have mutant 17 among the survivors.
-In the mutant lists of the earlier runs number 17 was another mutant
-(``dtm_sync.sv``, ``stage[6]`` stuck at 1), which was caught. The draw
-changed with the RTL of ``dtm_clocks.sv``, but we have not checked which
-run of the table drew which list. A survivor is a miss of the bench until a test catches it or it is shown
-to change no port. The first four rows were killed before caf5530.
+The runs of d3ad477 and of this commit drew the same 52 mutants (numbers 0 to
+31 and 90 to 109, with two of the first list proved equivalent), which
+differ from the lists of the earlier runs. The two new checks of this commit
+catch mutants 7 and 25, and every other verdict is the same in both runs. The
+mutant numbers below are those of this draw. A survivor is a miss of the
+bench until a test catches it or it is shown to change no port. The first
+four rows were killed before caf5530.
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +725,41 @@ to change no port. The first four rows were killed before caf5530.
        while two body requests were in flight just before, which needs
        frames of four cells back to back under load.
    * - ``dtm_egress.sv``: ``prefetch_done`` stuck at 1 on engine 2
-     - killed by ``R7 first beat within 60 ns`` (latency run). Without the
-       prefetch, engine 2 fetches the head itself and its first beats come
-       after 55 ns to 62.5 ns. Only the round with 64-byte frames on the other
-       wavelengths reaches 62.5 ns, in one or two of its eight frames for
-       wavelength 2, so the kill depends on the seed.
+       (mutant 25)
+     - killed by ``first beat within 45 ns on an idle block`` (latency run).
+       The scheduler then prefetches only the first head for engine 2, and
+       the engine fetches every later head itself. On an idle block three
+       of its six first beats, those in one phase of clk_400 against
+       clk_200, came 47.5 ns after entry, against 37.5 ns at worst on the
+       RTL. ``R7 first beat within 60 ns`` did not catch it at d3ad477.
+   * - ``dtm_config.sv``: bit 9 of LENGTH_ERROR_COUNT inverted where the
+       count holds through a flush (mutant 7)
+     - killed by ``LENGTH_ERROR_COUNT past 512 and through aligned resets``
+       (align run), which read 8 where 520 were sent after a reset of
+       ``rst_200_n`` with an align shift of 1, and 88 where 600 were sent
+       after a shift of 3. The bit toggles on every ``clk_800`` edge of a
+       flush. A flush lasts a multiple of four edges unless an align
+       stretches it, so the reads after plain resets do not show it.
+   * - ``dtm_read_arbiter.sv``: bit 2 of the engine of the second grant
+       inverted where a prefetched head wins it (mutant 10)
+     - survives. By our reading of the RTL that assignment is never reached.
+       Only the engine named by the prefetch can take a head from it, and
+       the first grant takes that head whenever the engine may take it,
+       because prefetched heads are its highest class. So the second grant
+       never grants a prefetched head. The mutant run left it a survivor
+       rather than proved equivalent, and we have not proved this.
+   * - ``dtm_read_arbiter.sv``: ``head_from_prefetch[second_wl]`` stuck at
+       1 in the prefetch pop (mutant 104, control draw)
+     - survives. We have not looked for a sequence that shows it.
+   * - ``dtm_xfifo.sv``: bit 0 of the allocation FIFO's shown write pointer
+       stuck at 0 (mutant 24)
+     - survives. The clk_400 side then sees the write pointer rounded down
+       to an even value, so one allocated cell can stay out of sight until
+       the next push. It could show at a port only if the ingress had to
+       wait for that cell, with no free cell left to push behind it. We have
+       not found such a sequence, so it stays a miss of the bench.
    * - ``dtm_read_arbiter.sv``: ``first_wl == w`` stuck at 1 for engine 1
-       (mutant 94)
+       (mutant 98)
      - killed by ``held head prefetched beside a cut-through read`` (tuning
        run, model case ``held_prefetch``), and by no other run. The engine
        then takes any body grant on the first grant port for its own first
@@ -715,7 +774,7 @@ to change no port. The first four rows were killed before caf5530.
        the stale word clears ``body_open`` 5 ns later. The rest of its body
        reads no longer wait for the paused writer, and wavelength 1 sends
        cells that are not yet written.
-   * - ``dtm_clocks.sv``: ``close_divided`` inverted (mutant 17)
+   * - ``dtm_clocks.sv``: ``close_divided`` inverted (mutant 16)
      - survives, and no zero-delay simulation in functional mode can show
        it. The mutant inverts the register's output and also the value it
        keeps, so the register toggles on each ``clk_800`` edge where
@@ -740,7 +799,7 @@ to change no port. The first four rows were killed before caf5530.
        with the same cycle counts as without it. Only a simulation with
        delays could catch it. Its equivalence proof in the mutant run ends
        with an empty log.
-   * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0 (mutant 18)
+   * - ``dtm_payload_bank.sv``: ``write_q`` stuck at 1 in bank 0 (mutant 17)
      - survives, and no legal input sequence shows it. Every read of bank 0
        then writes the bank's last written data over the cell it reads,
        after the macro has returned the old data. A port could show that
@@ -763,7 +822,7 @@ to change no port. The first four rows were killed before caf5530.
        15,608 of the 16,583 reads of bank 0, and every such cell was
        written again before its next read.
    * - ``dtm_ingress.sv``: bit 9 of the ingress abort count held at 0
-       (mutant 91)
+       (mutant 93, control draw)
      - survives, and no bench can catch it. The configuration block adds up
        ABORT_COUNT from the two low bits of the ingress count
        (``abort_step``), so bits 15 to 2 of that count reach no port. Their
