@@ -137,9 +137,13 @@ Open, each in `signoff/pending` with its figure and cause:
   cell, which two link round trips bring back: a probe outside the bench
   saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
   back-to-back check passes, since it looks at the cycles between frames.
-* Mutant survivors that no zero-delay simulation can show: `close_divided`
-  inverted, `write_q` stuck at 1 in bank 0, and bit 9 of the ingress abort
-  count, which reaches no port (`doc/verification.rst`).
+* Mutant survivors (26 of 30 and 18 of 20 caught, the bars): `close_divided`
+  inverted and `write_q` stuck at 1 in bank 0, which no zero-delay
+  simulation can show; bit 9 of the ingress abort count, which reaches no
+  port; a bit of the second grant's rotation, which we read as never
+  reached but have not proved; bit 0 of the allocation FIFO's shown write
+  pointer stuck at 0, and one term of the prefetch pop, for which no test
+  has been found (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
