@@ -19,6 +19,7 @@ module dtm_clocks (
   output logic close_800,
   output logic flush_800,
   output logic own_800,
+  output logic all_800,
   output logic close_400,
   output logic flush_400,
   output logic all_400,
@@ -102,8 +103,6 @@ module dtm_clocks (
     .q   (pins_n_fast)
   );
 
-  assign own_800 = !pins_n_fast[0];
-
   // own reset of clk_200
   // We pass rst_200_n through the fast synchronizer and one capture, so the
   // egress and response ports drop valid within 9 ns of the pin. A second
@@ -136,6 +135,8 @@ module dtm_clocks (
   always_ff @(posedge clk_slow) begin
     all_200 <= all_fast;
   end
+
+  assign all_800 = all_fast;
 
   // flush request, sampled on common edges
   // We count the quiet tail in clk_800 edges rather than in common edges, so
@@ -176,6 +177,23 @@ module dtm_clocks (
   end
 
   assign flush_800 = flush_delay[3];
+
+  // own reset of clk_800, held back to the flush
+  // The scheduler decides frames taken before the close until the flush
+  // begins, so we apply the reset on the edge that starts the flush and keep it
+  // until the flush ends. A pin that is low at any time before then counts.
+  logic own_request;
+
+  always_ff @(posedge clk_fast) begin
+    if (!pins_n_fast[0])
+      own_request <= 1'b1;
+    else if (flush_delay[3] && !flush_delay[2])
+      own_request <= 1'b0;
+  end
+
+  always_ff @(posedge clk_fast) begin
+    own_800 <= (own_request || !pins_n_fast[0]) && flush_delay[2];
+  end
 
   always_ff @(posedge clk_mid) begin
     flush_400 <= flush_delay[2];

@@ -9,6 +9,7 @@ module dtm_config
   input  logic                             clk,
   input  logic                             flush,
   input  logic                             own_reset,
+  input  logic                             all_reset,
 
   input  logic                             cmd_valid,
   input  logic [CMD_W-1:0]                 cmd_data,
@@ -334,7 +335,8 @@ module dtm_config
   end
 
   // The ingress counts at most one event per clk_400 cycle, so two low bits
-  // carry every step. The counts restart only inside a flush, which we skip.
+  // carry every step. The counts restart only when all three domains are reset,
+  // which we skip, as we skip every flush.
   logic [1:0] abort_step;
   logic [1:0] length_error_step;
 
@@ -347,7 +349,7 @@ module dtm_config
       length_error_total <= '0;
       error_count <= '0;
     end else begin
-      if (!flush) begin
+      if (!flush && !all_reset) begin
         abort_total <= abort_total + 16'(abort_step);
         length_error_total <= length_error_total + 16'(length_error_step);
       end
@@ -369,8 +371,8 @@ module dtm_config
     if (!own_reset) begin
       quota_sum_kept: assert (quota_sum == quota_total);
       quota_pool: assert (quota_total <= SUM_W'(QUOTA_SUM_MAX));
-      abort_rate: assert (abort_capture - abort_seen <= 16'd1 || flush);
-      length_error_rate: assert (length_error_capture - length_error_seen <= 16'd1 || flush);
+      abort_rate: assert (abort_capture - abort_seen <= 16'd1 || flush || all_reset);
+      length_error_rate: assert (length_error_capture - length_error_seen <= 16'd1 || flush || all_reset);
     end
   end
 

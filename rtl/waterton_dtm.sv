@@ -97,6 +97,7 @@ module waterton_dtm
   logic close_800;
   logic flush_800;
   logic own_800;
+  logic all_800;
   logic close_400;
   logic flush_400;
   logic all_400;
@@ -119,6 +120,7 @@ module waterton_dtm
     .close_800  (close_800),
     .flush_800  (flush_800),
     .own_800    (own_800),
+    .all_800    (all_800),
     .close_400  (close_400),
     .flush_400  (flush_400),
     .all_400    (all_400),
@@ -625,6 +627,7 @@ module waterton_dtm
     .clk                   (clk_fast),
     .flush                 (flush_800),
     .own_reset             (own_800),
+    .all_reset             (all_800),
     .cmd_valid             (cmd_valid),
     .cmd_data              (cmd_rdata),
     .cmd_pop               (cmd_pop),
