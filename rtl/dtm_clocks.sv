@@ -173,7 +173,11 @@ module dtm_clocks (
 
   always_ff @(posedge clk_fast) begin
     flush_delay <= {flush_delay[2:0], stage[2]};
-    close_800 <= flush_delay[0] || flush_delay[2];
+  end
+
+  // close level of clk_800, from the request to the edge that ends the flush
+  always_ff @(posedge clk_fast) begin
+    close_800 <= request || flush_delay[2];
   end
 
   assign flush_800 = flush_delay[3];

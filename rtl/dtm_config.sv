@@ -2,11 +2,13 @@
 // it, check a quota write against the cell pool, and then write a register, send a
 // channel-map access through the scheduler's lookup slot, or answer a read with a
 // two-beat response. A channel-map read is answered before the next command is
-// taken, so responses leave in command order.
+// taken, so responses leave in command order. Commands that the port took
+// before a reset are carried out after it, their reads unanswered.
 module dtm_config
   import dtm_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             close,
   input  logic                             flush,
   input  logic                             own_reset,
   input  logic                             all_reset,
@@ -14,6 +16,7 @@ module dtm_config
   input  logic                             cmd_valid,
   input  logic [CMD_W-1:0]                 cmd_data,
   output logic                             cmd_pop,
+  input  logic [ORDER_W-1:0]               commands_in,
 
   output logic                             rsp_push,
   output logic [RSP_W-1:0]                 rsp_data,
@@ -76,7 +79,20 @@ module dtm_config
   logic [15:0] command_addr;
   logic [31:0] command_data;
 
-  assign cmd_pop = (state == IDLE) & cmd_valid & ~flush;
+  // commands taken before a reset
+  // From the request to close the ports until the flush ends, every command
+  // still on its way here was taken before the close, and we count them from
+  // the ingress's count of command beats. A read among them is dropped without
+  // a response, also one already under way, because the response could only
+  // leave after the reset. Writes go on throughout.
+  logic [ORDER_W-1:0] commands_seen;
+  logic [ORDER_W-1:0] commands_taken;
+  logic [ORDER_W-1:0] commands_taken_next;
+  logic [ORDER_W-1:0] stale_left;
+  logic               command_stale;
+
+  assign cmd_pop = (state == IDLE) & cmd_valid & ~all_reset;
+  assign commands_taken_next = commands_taken + ORDER_W'(cmd_pop);
 
   // Commands and frames share the ingress stream. The scheduler takes no new
   // descriptor while a command is waiting or in progress, so a frame that
@@ -84,7 +100,26 @@ module dtm_config
   assign cfg_busy = (state != IDLE) | cmd_valid;
 
   always_ff @(posedge clk) begin
+    commands_seen <= commands_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      commands_taken <= '0;
+      stale_left <= '0;
+    end else begin
+      commands_taken <= commands_taken_next;
+      if (close) begin
+        stale_left <= commands_seen - commands_taken_next;
+      end else if (cmd_pop && stale_left != '0) begin
+        stale_left <= stale_left - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (cmd_pop) begin
+      command_stale <= stale_left != '0;
       command_op <= cmd_data[CMD_OP +: 2];
       command_addr <= cmd_data[CMD_ADDR +: 16];
       command_data <= cmd_data[31:0];
@@ -221,18 +256,23 @@ module dtm_config
   assign rejected_write = (state == EXECUTE) & write_op & ~decoded_map & ~(decoded_writable
                         & (~decoded_quota | quota_fits));
 
-  assign cm_req_valid = map_access;
+  // a read taken before a reset, dropped without a response
+  logic read_dropped;
+
+  assign read_dropped = read_op & (close | command_stale) & (state != IDLE);
+
+  assign cm_req_valid = map_access & ~read_dropped;
   assign cm_req_write = write_op;
   assign cm_req_addr = command_addr[ONU_W-1:0];
   assign cm_req_wdata = command_data;
 
   always_ff @(posedge clk) begin
-    if (flush || own_reset) begin
+    if (all_reset || read_dropped) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (cmd_valid) begin
+          if (cmd_pop) begin
             state <= DECODE;
           end
         end
@@ -288,7 +328,7 @@ module dtm_config
     end
   end
 
-  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~flush;
+  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~read_dropped;
   assign rsp_data = (state == RESPOND_DATA) ? {1'b1, response_value}
                   : {1'b0, decoded_readable ? HEADER_GOOD : HEADER_UNKNOWN, command_addr};
 

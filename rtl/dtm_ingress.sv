@@ -4,6 +4,7 @@
 // a packet only when the frame can be written whole without a stall, and it
 // reserves the frame's cells in the next cycle, so in_tready stays high from a
 // frame's first beat to its last.
+// A flush discards the frames but keeps the command beats already taken.
 module dtm_ingress
   import dtm_pkg::*;
 (
@@ -36,6 +37,7 @@ module dtm_ingress
   output logic                 cmd_push,
   output logic [CMD_W-1:0]     cmd_data,
   input  logic                 cmd_full,
+  output logic [ORDER_W-1:0]   commands_in,
 
   output logic                 open_valid,
   output logic [CELL_W-1:0]    open_head,
@@ -65,17 +67,20 @@ module dtm_ingress
   logic              port_offered;
   logic [BEAT_W-1:0] port_beat;
   logic              port_open;
+  logic              port_drop;
 
   assign in_tready = ready_q & ~close;
   assign accept = in_tvalid & in_tready;
   assign first_accept = accept & ~port_open;
 
+  // The port closes at least two cycles before a flush, so no beat is in the
+  // port register while it lasts.
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (all_reset) begin
       port_valid <= 1'b0;
       port_first <= 1'b0;
     end else begin
-      port_valid <= accept;
+      port_valid <= accept & ~port_drop;
       port_first <= first_accept;
     end
   end
@@ -95,6 +100,17 @@ module dtm_ingress
       port_open <= 1'b0;
     end else if (accept) begin
       port_open <= ~in_tlast;
+    end
+  end
+
+  // rest of a packet cut by a flush, dropped at the port
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      port_drop <= 1'b0;
+    end else if (flush) begin
+      port_drop <= port_open;
+    end else if (accept && in_tlast) begin
+      port_drop <= 1'b0;
     end
   end
 
@@ -122,6 +138,12 @@ module dtm_ingress
   logic                   head_pop;
   logic                   class_take;
   logic                   class_valid;
+  logic                   class_valid_next;
+  logic                   cut;
+
+  // A flush keeps the beats that were taken before the ports closed. When a
+  // packet was still open at the port, its youngest kept beat becomes its last.
+  assign cut = flush & port_open;
 
   assign head_valid = (skid_count != 2'd0) | port_valid;
   assign head_beat = (skid_count != 2'd0) ? skid[0] : port_beat;
@@ -138,6 +160,12 @@ module dtm_ingress
       skid_next[skid_count_next[0]] = port_beat;
       skid_count_next = skid_count_next + 2'd1;
     end
+    if (cut && skid_count_next == 2'd1) begin
+      skid_next[0][BEAT_W-1] = 1'b1;
+    end
+    if (cut && skid_count_next == 2'd2) begin
+      skid_next[1][BEAT_W-1] = 1'b1;
+    end
   end
 
   // room for a beat accepted next cycle even if nothing moves on
@@ -145,7 +173,7 @@ module dtm_ingress
 
   always_ff @(posedge clk) begin
     skid <= skid_next;
-    if (flush) begin
+    if (all_reset) begin
       skid_count <= 2'd0;
     end else begin
       skid_count <= skid_count_next;
@@ -166,19 +194,42 @@ module dtm_ingress
   assign head_length = head_beat[CELL_BITS+10 +: LEN_W];
   assign head_cells = CELLS_W'((12'(head_length) + 12'd31) >> 5);
 
+  assign class_valid_next = head_pop | class_valid & ~class_take;
+
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (all_reset) begin
       class_valid <= 1'b0;
+    end else begin
+      class_valid <= class_valid_next;
+    end
+  end
+
+  // beats kept through a flush, the oldest in the pipeline
+  logic [1:0] stale_beats;
+  logic       class_stale;
+
+  assign class_stale = stale_beats != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      stale_beats <= 2'd0;
+    end else if (flush) begin
+      stale_beats <= skid_count_next + 2'(class_valid_next);
+    end else if (class_take && class_stale) begin
+      stale_beats <= stale_beats - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut && skid_count_next == 2'd0) begin
+      class_last <= 1'b1;
     end else if (head_pop) begin
-      class_valid <= 1'b1;
-    end else if (class_take) begin
-      class_valid <= 1'b0;
+      class_last <= head_beat[BEAT_W-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_pop) begin
-      class_last <= head_beat[BEAT_W-1];
       class_config <= head_beat[CELL_BITS+21];
       class_length_ok <= head_length >= LEN_W'(MIN_FRAME_BYTES) && head_length <= LEN_W'(MAX_FRAME_BYTES);
       class_cells <= head_cells;
@@ -207,14 +258,16 @@ module dtm_ingress
   logic               early_end;
   logic               late_end;
 
-  assign can_write = held_valid & alloc_valid;
+  // A frame kept through a flush is skipped like a packet of bad length.
+  assign can_write = held_valid & alloc_valid & ~flush;
   assign first_beat = state == IDLE;
-  assign admit = first_beat & class_valid & ~class_config & class_length_ok & can_write;
+  assign admit = first_beat & class_valid & ~class_config & class_length_ok & ~class_stale & can_write;
   assign body_write = (state == DATA) & class_valid & can_write;
   assign pad_write = (state == PAD) & can_write;
   assign cell_write = admit | body_write | pad_write;
   assign command = class_valid & ~cmd_full & ((state == CONFIG) | first_beat & class_config);
-  assign skip = class_valid & ((state == DISCARD) | first_beat & ~class_config & ~class_length_ok);
+  assign skip = class_valid & ((state == DISCARD)
+              | first_beat & ~class_config & (~class_length_ok | class_stale));
   assign class_take = admit | body_write | command | skip;
   assign take_held = ~held_valid & alloc_valid;
   assign alloc_pop = cell_write | take_held;
@@ -260,9 +313,27 @@ module dtm_ingress
     endcase
   end
 
+  // In a flush the frame being written is discarded to its last kept beat,
+  // and a packet cut with no beat left is over.
+  logic [2:0] state_flush;
+
+  always_comb begin
+    state_flush = state_next;
+    if (state_next == DATA) begin
+      state_flush = DISCARD;
+    end else if (state_next == PAD) begin
+      state_flush = IDLE;
+    end
+    if (cut && skid_count_next == 2'd0 && !class_valid_next) begin
+      state_flush = IDLE;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (flush) begin
-      state <= port_open ? DISCARD : IDLE;
+    if (all_reset) begin
+      state <= IDLE;
+    end else if (flush) begin
+      state <= state_flush;
     end else begin
       state <= state_next;
     end
@@ -401,9 +472,10 @@ module dtm_ingress
   assign back_idle = ~port_valid & (skid_count == 2'd0) & ~class_valid & (state == IDLE);
   assign hold_next = slow_end | hold & ~back_idle;
 
+  // Commands kept through a flush hold the first packet after it in the same way.
   always_ff @(posedge clk) begin
     if (flush) begin
-      hold <= 1'b0;
+      hold <= 1'b1;
     end else begin
       hold <= hold_next;
     end
@@ -422,11 +494,14 @@ module dtm_ingress
                   | peek_valid & (port_config | ~port_length_ok)
                   | peek_valid & frame_room & (avail_next >= AVAIL_W'(port_cells));
 
-  // in_tready: free at a packet boundary, high inside a frame, and inside a
-  // configuration packet as long as the skid buffer has room
+  // in_tready: free at a packet boundary, high inside a frame and in the
+  // dropped rest of a packet, and inside a configuration packet as long as the
+  // skid buffer has room
   always_comb begin
     if (accept ? in_tlast : ~port_open) begin
       ready_next = skid_room & ~hold_next & start_ok;
+    end else if (port_drop) begin
+      ready_next = 1'b1;
     end else if (first_accept ? in_tuser[21] : front_config) begin
       ready_next = skid_room;
     end else begin
@@ -435,12 +510,13 @@ module dtm_ingress
   end
 
   // We open the port on the edge that ends a flush, before the held cell has
-  // arrived. The links hand out fresh cells from their first cycle after the
+  // arrived. At a packet boundary we wait instead while kept commands are in
+  // the pipeline. The links hand out fresh cells from their first cycle after the
   // flush, so the held cell is taken two clk_400 cycles later and a frame taken
   // at once reaches the write stage exactly then.
   always_ff @(posedge clk) begin
     if (flush) begin
-      ready_q <= 1'b1;
+      ready_q <= port_open | back_idle;
     end else begin
       ready_q <= ready_next;
     end
@@ -488,14 +564,27 @@ module dtm_ingress
   assign cmd_push = command;
   assign cmd_data = class_data[CMD_W-1:0];
 
+  // command beats taken, for the commands kept through a flush
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      commands_in <= '0;
+    end else begin
+      commands_in <= commands_in + ORDER_W'(port_valid & front_config);
+    end
+  end
+
   // event counts
+  logic length_error;
+
+  assign length_error = skip & first_beat & ~class_length_ok & ~class_stale;
+
   always_ff @(posedge clk) begin
     if (all_reset) begin
       abort_count <= '0;
       length_error_count <= '0;
     end else begin
       abort_count <= abort_count + 16'(early_end | late_end);
-      length_error_count <= length_error_count + 16'(skip & first_beat);
+      length_error_count <= length_error_count + 16'(length_error);
     end
   end
 
@@ -515,7 +604,8 @@ module dtm_ingress
       desc_overflow: assert (!(desc_store && desc_count == 2'd2 && !desc_push));
       cmd_overflow: assert (!(cmd_push && cmd_full));
       avail_range: assert (avail <= AVAIL_W'(TOTAL_CELLS));
-      admit_waits: assert (!(class_valid && first_beat && !class_config && class_length_ok && !can_write));
+      admit_waits: assert (!(class_valid && first_beat && !class_config && class_length_ok && !class_stale
+                             && !can_write));
       write_waits: assert (!(class_valid && state == DATA && !can_write));
     end
   end

@@ -39,6 +39,9 @@ package dtm_pkg;
   localparam logic [1:0] OP_READ = 2'b10;
   localparam int RSP_W = 33;
 
+  // running counts that keep frames and configuration commands in stream order
+  localparam int ORDER_W = 4;
+
   // payload grants and ingress writes, as seen by the link manager
   localparam int BATCH_W = 53;
   localparam int BATCH_WR_VALID = 0;

@@ -275,12 +275,14 @@ module dtm_sched
                       + 3'(s4_valid & (s4_kind == KIND_NEW));
   assign drop_room = drop_claimed < 3'(DROP_DEPTH);
 
+  // Configuration accesses go on during a flush, so that the channel-map
+  // writes taken before a reset are carried out while the datapath is empty.
   assign writeback_take = ~flush & s5_writeback;
-  assign cm_req_ready = ~flush & ~s5_writeback;
+  assign cm_req_ready = ~writeback_take;
   assign config_take = cm_req_ready & cm_req_valid;
   assign desc_ready = desc_valid & drop_room & ~cfg_busy;
-  assign new_take = cm_req_ready & ~cm_req_valid & desc_ready;
-  assign idle = cm_req_ready & ~cm_req_valid & ~desc_ready;
+  assign new_take = ~flush & cm_req_ready & ~cm_req_valid & desc_ready;
+  assign idle = ~flush & cm_req_ready & ~cm_req_valid & ~desc_ready;
   assign retry_take = idle & cand_valid & ~sweep_turn;
   assign sweep_take = idle & ~retry_take;
 
@@ -303,8 +305,8 @@ module dtm_sched
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      s1_valid <= 1'b0;
-      s1_access <= 1'b0;
+      s1_valid <= config_take;
+      s1_access <= config_take;
     end else begin
       s1_valid <= writeback_take | config_take | new_take | idle;
       s1_access <= ~(writeback_take & cancel_s5) & (writeback_take | config_take | new_take | idle);

@@ -158,14 +158,16 @@ module waterton_dtm
   logic [CMD_W-1:0]     cmd_rdata;
   logic                 cmd_pop;
 
+  // Commands taken before a reset are carried out after it, so only the reset
+  // of all three domains empties the command queue.
   dtm_xfifo #(.WIDTH(CMD_W), .DEPTH(4)) u_cmd_fifo (
     .wr_clk   (clk_mid),
-    .wr_flush (flush_400),
+    .wr_flush (all_400),
     .wr_push  (cmd_push),
     .wr_data  (cmd_wdata),
     .wr_full  (cmd_full),
     .rd_clk   (clk_fast),
-    .rd_flush (flush_800),
+    .rd_flush (all_800),
     .rd_pop   (cmd_pop),
     .rd_valid (cmd_valid),
     .rd_data  (cmd_rdata)
@@ -264,6 +266,7 @@ module waterton_dtm
   logic [CELLS_W-1:0]   open_written;
   logic [15:0]          abort_count;
   logic [15:0]          length_error_count;
+  logic [ORDER_W-1:0]   commands_in;
 
   dtm_ingress u_ingress (
     .clk                (clk_mid),
@@ -291,6 +294,7 @@ module waterton_dtm
     .cmd_push           (cmd_push),
     .cmd_data           (cmd_wdata),
     .cmd_full           (cmd_full),
+    .commands_in        (commands_in),
     .open_valid         (open_valid),
     .open_head          (open_head),
     .open_written       (open_written),
@@ -625,12 +629,14 @@ module waterton_dtm
 
   dtm_config u_config (
     .clk                   (clk_fast),
+    .close                 (close_800),
     .flush                 (flush_800),
     .own_reset             (own_800),
     .all_reset             (all_800),
     .cmd_valid             (cmd_valid),
     .cmd_data              (cmd_rdata),
     .cmd_pop               (cmd_pop),
+    .commands_in           (commands_in),
     .rsp_push              (rsp_push),
     .rsp_data              (rsp_wdata),
     .rsp_full              (rsp_full),
