@@ -16,6 +16,7 @@ module dtm_clocks (
   output logic clk_fast,
   output logic clk_mid,
   output logic clk_slow,
+  output logic mid_rise_fast,
   output logic close_800,
   output logic flush_800,
   output logic own_800,
@@ -86,7 +87,6 @@ module dtm_clocks (
   // on the falling edge instead, which leaves half a cycle less that offset
   // as hold margin and half a cycle of setup into the enables below. The scan
   // swap makes only rising-edge scan flops, so these two stay out of the chains.
-  logic mid_rise_fast;
   logic slow_rise_fast;
 
   always_ff @(negedge clk_fast) begin

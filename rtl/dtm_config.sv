@@ -2,12 +2,14 @@
 // it, check a quota write against the cell pool, and then write a register, send a
 // channel-map access through the scheduler's lookup slot, or answer a read with a
 // two-beat response. A channel-map read is answered before the next command is
-// taken, so responses leave in command order. Commands that the port took
-// before a reset are carried out after it, their reads unanswered.
+// taken, so responses leave in command order. A write waits until every frame
+// ahead of it in the stream has read the channel map, and commands that the
+// port took before a reset are carried out after it, their reads unanswered.
 module dtm_config
   import dtm_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             mid_rise,
   input  logic                             close,
   input  logic                             flush,
   input  logic                             own_reset,
@@ -17,6 +19,8 @@ module dtm_config
   input  logic [CMD_W-1:0]                 cmd_data,
   output logic                             cmd_pop,
   input  logic [ORDER_W-1:0]               commands_in,
+  input  logic                             frames_ahead,
+  output logic [ORDER_W-1:0]               writes_done,
 
   output logic                             rsp_push,
   output logic [RSP_W-1:0]                 rsp_data,
@@ -36,7 +40,6 @@ module dtm_config
   input  logic                             cm_req_ready,
   input  logic                             cm_rsp_valid,
   input  logic [31:0]                      cm_rsp_rdata,
-  output logic                             cfg_busy,
 
   input  logic [15:0]                      frame_count,
   input  logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -93,11 +96,6 @@ module dtm_config
 
   assign cmd_pop = (state == IDLE) & cmd_valid & ~all_reset;
   assign commands_taken_next = commands_taken + ORDER_W'(cmd_pop);
-
-  // Commands and frames share the ingress stream. The scheduler takes no new
-  // descriptor while a command is waiting or in progress, so a frame that
-  // follows a channel-map write is looked up after that write.
-  assign cfg_busy = (state != IDLE) | cmd_valid;
 
   always_ff @(posedge clk) begin
     commands_seen <= commands_in;
@@ -266,6 +264,12 @@ module dtm_config
   assign cm_req_addr = command_addr[ONU_W-1:0];
   assign cm_req_wdata = command_data;
 
+  // A write waits in DECODE for the frames ahead of it. It reaches EXECUTE in
+  // the cycle of the last one's decision, so a register write lands after it.
+  logic order_ok;
+
+  assign order_ok = ~write_op | ~frames_ahead;
+
   always_ff @(posedge clk) begin
     if (all_reset || read_dropped) begin
       state <= IDLE;
@@ -277,7 +281,9 @@ module dtm_config
           end
         end
         DECODE: begin
-          state <= CHECK;
+          if (order_ok) begin
+            state <= CHECK;
+          end
         end
         CHECK: begin
           state <= EXECUTE;
@@ -331,6 +337,29 @@ module dtm_config
   assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~read_dropped;
   assign rsp_data = (state == RESPOND_DATA) ? {1'b1, response_value}
                   : {1'b0, decoded_readable ? HEADER_GOOD : HEADER_UNKNOWN, command_addr};
+
+  // writes done, for the ingress
+  // The ingress takes no frame while a write ahead of it is not done. We move
+  // the count only on edges without a clk_400 edge, so that the ingress
+  // captures it on the same edge in zero-delay simulation as in silicon.
+  logic               write_done;
+  logic [ORDER_W-1:0] writes_count;
+
+  assign write_done = (state == EXECUTE) & write_op & (~decoded_map | cm_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (all_reset) begin
+      writes_count <= '0;
+    end else begin
+      writes_count <= writes_count + ORDER_W'(write_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mid_rise) begin
+      writes_done <= writes_count;
+    end
+  end
 
   // read-write registers
   always_ff @(posedge clk) begin

@@ -1,9 +1,9 @@
 // Ingress of the 256-bit stream. Accepted beats pass an input register and a
 // two-entry skid buffer, are classified in one stage and written in the next,
 // where every data beat becomes one cell write. The port takes the first beat of
-// a packet only when the frame can be written whole without a stall, and it
-// reserves the frame's cells in the next cycle, so in_tready stays high from a
-// frame's first beat to its last.
+// a packet only when the frame can be written whole without a stall and every
+// configuration write ahead of it is done, and it reserves the frame's cells in
+// the next cycle, so in_tready stays high from a frame's first beat to its last.
 // A flush discards the frames but keeps the command beats already taken.
 module dtm_ingress
   import dtm_pkg::*;
@@ -38,6 +38,8 @@ module dtm_ingress
   output logic [CMD_W-1:0]     cmd_data,
   input  logic                 cmd_full,
   output logic [ORDER_W-1:0]   commands_in,
+  output logic [ORDER_W-1:0]   frames_in,
+  input  logic [ORDER_W-1:0]   writes_done,
 
   output logic                 open_valid,
   output logic [CELL_W-1:0]    open_head,
@@ -484,15 +486,28 @@ module dtm_ingress
   // A first beat is taken without looking at it when the largest frame fits.
   // Otherwise we wait for it to be offered and read its length from the port
   // register, which costs two cycles only when the buffer is nearly full.
+  // A frame also waits until every configuration write ahead of it is done, so
+  // that it is looked up with their values. The count of writes done comes
+  // from clk_800 and changes only between clk_400 edges.
+  logic [ORDER_W-1:0] writes_in;
+  logic [ORDER_W-1:0] writes_seen;
+  logic               writes_clear;
+
+  always_ff @(posedge clk) begin
+    writes_seen <= writes_done;
+  end
+
+  assign writes_clear = writes_seen == writes_in;
+
   logic peek_valid;
   logic frame_room;
   logic start_ok;
 
   assign peek_valid = port_offered & ~port_valid & ~port_open;
   assign frame_room = owed_next != 2'd2;
-  assign start_ok = frame_room & (avail_next >= AVAIL_W'(MAX_CELLS))
+  assign start_ok = writes_clear & frame_room & (avail_next >= AVAIL_W'(MAX_CELLS))
                   | peek_valid & (port_config | ~port_length_ok)
-                  | peek_valid & frame_room & (avail_next >= AVAIL_W'(port_cells));
+                  | peek_valid & writes_clear & frame_room & (avail_next >= AVAIL_W'(port_cells));
 
   // in_tready: free at a packet boundary, high inside a frame and in the
   // dropped rest of a packet, and inside a configuration packet as long as the
@@ -510,13 +525,13 @@ module dtm_ingress
   end
 
   // We open the port on the edge that ends a flush, before the held cell has
-  // arrived. At a packet boundary we wait instead while kept commands are in
-  // the pipeline. The links hand out fresh cells from their first cycle after the
+  // arrived. The links hand out fresh cells from their first cycle after the
   // flush, so the held cell is taken two clk_400 cycles later and a frame taken
-  // at once reaches the write stage exactly then.
+  // at once reaches the write stage exactly then. At a packet boundary we wait
+  // instead while kept commands are in the pipeline or a kept write is not done.
   always_ff @(posedge clk) begin
     if (flush) begin
-      ready_q <= port_open | back_idle;
+      ready_q <= port_open | back_idle & writes_clear;
     end else begin
       ready_q <= ready_next;
     end
@@ -564,12 +579,16 @@ module dtm_ingress
   assign cmd_push = command;
   assign cmd_data = class_data[CMD_W-1:0];
 
-  // command beats taken, for the commands kept through a flush
+  // running counts for the stream order and the commands kept through a flush
   always_ff @(posedge clk) begin
     if (all_reset) begin
       commands_in <= '0;
+      frames_in <= '0;
+      writes_in <= '0;
     end else begin
       commands_in <= commands_in + ORDER_W'(port_valid & front_config);
+      frames_in <= frames_in + ORDER_W'(admit);
+      writes_in <= writes_in + ORDER_W'(command & (class_data[CMD_OP +: 2] == OP_WRITE));
     end
   end
 

@@ -14,6 +14,8 @@ module dtm_sched
   input  logic                             desc_valid,
   input  logic [DESC_W-1:0]                desc_data,
   output logic                             desc_pop,
+  input  logic [ORDER_W-1:0]               frames_in,
+  output logic                             frames_ahead,
 
   input  logic                             tick_toggle,
 
@@ -48,7 +50,6 @@ module dtm_sched
   output logic                             cm_req_ready,
   output logic                             cm_rsp_valid,
   output logic [31:0]                      cm_rsp_rdata,
-  input  logic                             cfg_busy,
 
   output logic [15:0]                      frame_count,
   output logic [NUM_WL-1:0][BUDGET_W-1:0]  budget,
@@ -280,7 +281,7 @@ module dtm_sched
   assign writeback_take = ~flush & s5_writeback;
   assign cm_req_ready = ~writeback_take;
   assign config_take = cm_req_ready & cm_req_valid;
-  assign desc_ready = desc_valid & drop_room & ~cfg_busy;
+  assign desc_ready = desc_valid & drop_room;
   assign new_take = ~flush & cm_req_ready & ~cm_req_valid & desc_ready;
   assign idle = ~flush & cm_req_ready & ~cm_req_valid & ~desc_ready;
   assign retry_take = idle & cand_valid & ~sweep_turn;
@@ -355,6 +356,28 @@ module dtm_sched
     .access_wdata (s1_wdata),
     .rd_data      (map_data)
   );
+
+  // frames that have read the channel map, against the frames admitted
+  // A configuration write waits while an admitted frame has not read the map.
+  // The ingress takes no frame behind a write that is not done, so every such
+  // frame is ahead of the write in the stream. The flush discards the
+  // descriptors, so we count them as read.
+  logic [ORDER_W-1:0] frames_in_seen;
+  logic [ORDER_W-1:0] frames_looked;
+
+  always_ff @(posedge clk) begin
+    frames_in_seen <= frames_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      frames_looked <= frames_in_seen;
+    end else if (s1_valid && s1_kind == KIND_NEW) begin
+      frames_looked <= frames_looked + 1'b1;
+    end
+  end
+
+  assign frames_ahead = frames_looked != frames_in_seen;
 
   logic               s1_read;
   logic [CELLS_W-1:0] s1_cells;

@@ -94,6 +94,7 @@ module waterton_dtm
   logic clk_fast;
   logic clk_mid;
   logic clk_slow;
+  logic mid_rise_fast;
   logic close_800;
   logic flush_800;
   logic own_800;
@@ -116,11 +117,12 @@ module waterton_dtm
     .rst_200_n  (rst_200_n),
     .clk_fast   (clk_fast),
     .clk_mid    (clk_mid),
-    .clk_slow   (clk_slow),
-    .close_800  (close_800),
-    .flush_800  (flush_800),
-    .own_800    (own_800),
-    .all_800    (all_800),
+    .clk_slow      (clk_slow),
+    .mid_rise_fast (mid_rise_fast),
+    .close_800     (close_800),
+    .flush_800     (flush_800),
+    .own_800       (own_800),
+    .all_800       (all_800),
     .close_400  (close_400),
     .flush_400  (flush_400),
     .all_400    (all_400),
@@ -267,6 +269,8 @@ module waterton_dtm
   logic [15:0]          abort_count;
   logic [15:0]          length_error_count;
   logic [ORDER_W-1:0]   commands_in;
+  logic [ORDER_W-1:0]   frames_in;
+  logic [ORDER_W-1:0]   writes_done;
 
   dtm_ingress u_ingress (
     .clk                (clk_mid),
@@ -295,6 +299,8 @@ module waterton_dtm
     .cmd_data           (cmd_wdata),
     .cmd_full           (cmd_full),
     .commands_in        (commands_in),
+    .frames_in          (frames_in),
+    .writes_done        (writes_done),
     .open_valid         (open_valid),
     .open_head          (open_head),
     .open_written       (open_written),
@@ -573,7 +579,7 @@ module waterton_dtm
   logic                             cm_req_ready;
   logic                             cm_rsp_valid;
   logic [31:0]                      cm_rsp_rdata;
-  logic                             cfg_busy;
+  logic                             frames_ahead;
   logic [15:0]                      frame_count;
   logic [NUM_WL-1:0][BUDGET_W-1:0]  budget;
   logic [NUM_WL-1:0][QUOTA_W-1:0]   cells_held;
@@ -589,6 +595,8 @@ module waterton_dtm
     .desc_valid            (desc_valid),
     .desc_data             (desc_rdata),
     .desc_pop              (desc_pop),
+    .frames_in             (frames_in),
+    .frames_ahead          (frames_ahead),
     .tick_toggle           (tick_toggle),
     .q_push                (q_push),
     .q_data                (q_wdata),
@@ -617,7 +625,6 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
-    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
@@ -629,6 +636,7 @@ module waterton_dtm
 
   dtm_config u_config (
     .clk                   (clk_fast),
+    .mid_rise              (mid_rise_fast),
     .close                 (close_800),
     .flush                 (flush_800),
     .own_reset             (own_800),
@@ -637,6 +645,8 @@ module waterton_dtm
     .cmd_data              (cmd_rdata),
     .cmd_pop               (cmd_pop),
     .commands_in           (commands_in),
+    .frames_ahead          (frames_ahead),
+    .writes_done           (writes_done),
     .rsp_push              (rsp_push),
     .rsp_data              (rsp_wdata),
     .rsp_full              (rsp_full),
@@ -653,7 +663,6 @@ module waterton_dtm
     .cm_req_ready          (cm_req_ready),
     .cm_rsp_valid          (cm_rsp_valid),
     .cm_rsp_rdata          (cm_rsp_rdata),
-    .cfg_busy              (cfg_busy),
     .frame_count           (frame_count),
     .budget                (budget),
     .cells_held            (cells_held),
