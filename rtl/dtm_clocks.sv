@@ -16,7 +16,8 @@ module dtm_clocks (
   output logic clk_fast,
   output logic clk_mid,
   output logic clk_slow,
-  output logic mid_rise_fast,
+  output logic rise_400,
+  output logic rise_200,
   output logic close_800,
   output logic flush_800,
   output logic own_800,
@@ -87,12 +88,16 @@ module dtm_clocks (
   // on the falling edge instead, which leaves half a cycle less that offset
   // as hold margin and half a cycle of setup into the enables below. The scan
   // swap makes only rising-edge scan flops, so these two stay out of the chains.
+  logic mid_rise_fast;
   logic slow_rise_fast;
 
   always_ff @(negedge clk_fast) begin
     mid_rise_fast <= mid_rise_next;
     slow_rise_fast <= slow_rise_next;
   end
+
+  assign rise_400 = mid_rise_fast;
+  assign rise_200 = slow_rise_fast;
 
   // reset synchronizer
   logic [2:0] pins_n_fast;

@@ -7,6 +7,7 @@ module dtm_links
   import dtm_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           publish,
   input  logic                           flush,
 
   input  logic                           batch_valid,
@@ -18,8 +19,6 @@ module dtm_links
   input  logic                           alloc_full,
   output logic [CELL_W-1:0]              freed_count,
 
-  output logic [NUM_WL-1:0]              hlink_push,
-  input  logic [NUM_WL-1:0]              hlink_full,
   output logic [NUM_WL-1:0]              blink_push,
   input  logic [NUM_WL-1:0]              blink_full,
   output logic [NUM_WL-1:0][LINK_W-1:0]  link_data,
@@ -301,13 +300,11 @@ module dtm_links
 
     assign here[0] = result_valid[0] & (result_wl[0] == 3'(w));
     assign here[1] = result_valid[1] & (result_wl[1] == 3'(w));
-    assign hlink_push[w] = here[0] & result_head[0] | here[1] & result_head[1];
     assign blink_push[w] = here[0] & ~result_head[0] | here[1] & ~result_head[1];
     assign link_data[w] = here[0] ? result_link[0] : result_link[1];
 
     always @(posedge clk) begin
       if (checks_armed && !flush) begin
-        hlink_overflow: assert (!(hlink_push[w] && hlink_full[w]));
         blink_overflow: assert (!(blink_push[w] && blink_full[w]));
         one_result: assert (!(here[0] && here[1]));
       end
@@ -341,12 +338,21 @@ module dtm_links
   end
 
   // cells pushed onto the free lists
+  // The ingress reads the count at clk_400, so it changes only on edges where
+  // clk_400 does not rise, in simulation as in the chip.
+  logic [CELL_W-1:0] freed_total;
+  logic [CELL_W-1:0] freed_next;
+
+  assign freed_next = flush ? '0
+                    : freed_total + CELL_W'(push[0]) + CELL_W'(push[1]) + CELL_W'(push[2]) + CELL_W'(push[3]);
+
   always_ff @(posedge clk) begin
-    if (flush) begin
-      freed_count <= '0;
-    end else begin
-      freed_count <= freed_count + CELL_W'(push[0]) + CELL_W'(push[1]) + CELL_W'(push[2]) + CELL_W'(push[3]);
-    end
+    freed_total <= freed_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (publish)
+      freed_count <= freed_next;
   end
 
   // checks

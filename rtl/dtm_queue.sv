@@ -1,13 +1,16 @@
 // Descriptor queue of one wavelength, written at 800 MHz and read at 200 MHz.
-// The words sit in a two-clock 64x64 register file; 7-bit Gray pointers
-// cross through two synchronizer stages each, as in "Regarding asynchronous
-// FIFO design, you must understand these 7 points" (sections 2 to 5) and the
-// FPGA FIFO overview ("The asynchronous FIFO"). The clocks are related, but we
-// keep both stages so that the flags behave as those documents describe.
+// The words sit in a two-clock 64x64 register file, and 7-bit Gray pointers
+// cross between the clocks as in "Regarding asynchronous FIFO design, you must
+// understand these 7 points" (sections 2 to 5) and the FPGA FIFO overview
+// ("The asynchronous FIFO"). The read pointer passes two synchronizer stages
+// as those documents describe. The write pointer, whose delay every frame's
+// first beat waits for, passes one register, which is enough because the
+// clocks are related and the path is timed.
 module dtm_queue
   import dtm_pkg::*;
 (
   input  logic               wclk,
+  input  logic               wpublish,
   input  logic               wflush,
   input  logic               push,
   input  logic [QWORD_W-1:0] wdata,
@@ -37,6 +40,7 @@ module dtm_queue
   // write side
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] wr_gray;
+  logic [PTR_W-1:0] wr_gray_shown;
   logic [PTR_W-1:0] rd_gray_wside;
   logic [PTR_W-1:0] rd_ptr_wside;
   logic [PTR_W-1:0] wr_used;
@@ -49,6 +53,20 @@ module dtm_queue
     end else if (push) begin
       wr_ptr <= wr_ptr + 1'b1;
       wr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+  end
+
+  // The synchronizer sees the Gray pointer only as it stood before a clk_200
+  // edge, in simulation as in the chip, so the pointer it reads changes only
+  // on clk_800 edges where clk_200 does not rise.
+  always_ff @(posedge wclk) begin
+    if (wpublish) begin
+      if (wflush)
+        wr_gray_shown <= '0;
+      else if (push)
+        wr_gray_shown <= to_gray(wr_ptr + 1'b1);
+      else
+        wr_gray_shown <= wr_gray;
     end
   end
 
@@ -67,11 +85,9 @@ module dtm_queue
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] wr_gray_rside;
 
-  dtm_sync #(.WIDTH(PTR_W)) u_wr_sync (
-    .clk (rclk),
-    .d   (wr_gray),
-    .q   (wr_gray_rside)
-  );
+  always_ff @(posedge rclk) begin
+    wr_gray_rside <= wr_gray_shown;
+  end
 
   dtm_sync #(.WIDTH(PTR_W)) u_rd_sync (
     .clk (wclk),

@@ -45,12 +45,13 @@ foreach inst [$block getInsts] {
   }
 }
 # Placement repair, the clock trees and timing repair add cells inside the
-# fixed outline. Sized for 7% more, run 019's routed block came out at 54.66%
-# of its 59,590 um2 core against the 53% aimed at: 32,572 um2 of cells, taps
-# and macros, of which 16,478 um2 standard cells against 14,469 um2 in the
-# netlist with its scan flops, 14% more. Most of the rest is hold repair at
-# SS and FF (8,111 buffers) and slew repair after global routing (1,940).
-set growth 1.14
+# fixed outline. Run 028's repairs added 9.5% to the netlist with its scan
+# flops (15,887 um2 routed against 14,507), and its core, sized for 14%, came
+# out at 51.94%. The netlist of the RTL repairs is 15,344 um2, and at 9.5%
+# the core would make the die 64,370 um2, over the specification's 64,000.
+# Sized for 8%, the die is 63,747 um2, and with 9.5% of growth the routed
+# block would read about 53.4%.
+set growth 1.08
 set cell_area [expr {$cell_area * $growth}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {sqrt($core_area * $ratio)}]
