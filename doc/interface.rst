@@ -181,20 +181,28 @@ A frame is admitted at its first beat only when the buffer holds free cells for
 all of it (one cell is 32 bytes). Until then ``in_tready`` stays low, so
 ``in_tready`` falls only between packets, for a configuration command that
 must wait (below), or during a reset. Inside a frame it stays high. Between
-packets it also falls in these cases: a first beat waits two clk_400 cycles
-when fewer than 48 cells are free, because the block reads the length before it
-takes the beat; after a frame with an early ``in_tlast`` or a one-beat packet,
-the next packet waits until the cells of the previous one are written; after a
-configuration packet, the next packet waits until the packet's last command is
-in the four-deep command queue, which lasts as long as reads ahead of it wait
-for the response stream; and a frame's first beat waits until every
-configuration write ahead of it in the stream is done, so that the frame is
-decided with the written values. Reads ahead of a frame do not hold it, and the
-60 ns bound of a frame that waited counts from the beat that the port takes. While there is room the block accepts one
-beat on every clk_400 cycle. Frames leave cut through: the scheduler decides on
-a frame at its first beat, and a frame may start to leave before its last beat
-has arrived. A frame never leaves faster than it arrived, because each cell is
-read only after it was written.
+packets it also falls in these cases:
+
+* A first beat waits two clk_400 cycles when fewer than 48 cells are free, or
+  while a configuration write is not yet done, because the block reads the
+  length and kind of the packet before it takes the beat.
+* After a frame with an early ``in_tlast`` or a one-beat packet, the next
+  packet waits until the cells of the previous one are written.
+* After a configuration packet, the next packet waits until the packet's last
+  command is in the four-deep command queue, which lasts as long as reads ahead
+  of it wait for the response stream.
+* A frame's first beat waits until every configuration write ahead of it in the
+  stream is done, so that the frame is decided with the written values. Reads
+  ahead of a frame do not hold it.
+* After a reset, the first packet waits in the same way for the commands taken
+  before the reset (see Resets).
+
+The 60 ns bound of a frame that waited counts from the beat that the port
+takes. While there is room the block accepts one beat on every clk_400 cycle.
+Frames leave cut through: the scheduler decides on a frame at its first beat,
+and a frame may start to leave before its last beat has arrived. A frame never
+leaves faster than it arrived, because each cell is read only after it was
+written.
 
 Scheduling
 ----------
@@ -312,17 +320,20 @@ in ``in_tdata[49:0]``, and the other bits are ignored.
    * - [49:48]
      - 1 write, 2 read, 0 and 3 ignored
 
-Commands take effect in order. A write has no response. A read returns a packet
-of two beats on the response stream: the first beat is ``{16'h0001, address}``
-for a known address or ``{16'h00EE, address}`` for an unknown one, and the second
-beat, with ``rsp_tlast``, is the data (zero for an unknown address). Responses
-leave in the order of the reads, so two reads in flight return in command order.
-The block carries out at most one command every two clk_400 cycles. Command
-beats are taken at full rate until the four-deep command queue and the ingress
-registers ahead of it are full, and from then on ``in_tready`` falls between
-command beats to hold that rate. The block accepts commands faster than
-responses leave, so a stream of reads makes ``in_tready`` fall while the
-response stream is full.
+Commands take effect in order. A write also waits until every frame ahead of it
+in the stream has been decided, and a frame waits at the port for every write
+ahead of it (see Ingress frames). A read waits only for the commands ahead of
+it, so a read and a frame are not ordered. A write has no response. A read
+returns a packet of two beats on the response stream: the first beat is
+``{16'h0001, address}`` for a known address or ``{16'h00EE, address}`` for an
+unknown one, and the second beat, with ``rsp_tlast``, is the data (zero for an
+unknown address). Responses leave in the order of the reads, so two reads in
+flight return in command order. The block carries out at most one command every
+two clk_400 cycles. Command beats are taken at full rate until the four-deep
+command queue and the ingress registers ahead of it are full, and from then on
+``in_tready`` falls between command beats to hold that rate. The block accepts
+commands faster than responses leave, so a stream of reads makes ``in_tready``
+fall while the response stream is full.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +436,8 @@ Requests that meet
      - the frame is decided with the entry it read; its write-back (retune mark or return to stable) is cancelled, so the written entry stays
    * - a frame and a configuration write, in either order in the stream
      - the frame is decided with the values that commands ahead of it wrote, never with those of commands behind it (registers and channel-map entries alike)
+   * - a frame and a configuration read, in either order in the stream
+     - the order is free: the read may return a value from before or after the frame's decision (a budget, CELLS_HELD, HOLD_ENTRIES, or the entry that the frame writes back)
    * - ``frame_tick`` in the same cycle as a debit
      - the frame is checked against the old budget and charged to the new frame: that wavelength's budget becomes BUDGET_RELOAD minus the length, the others BUDGET_RELOAD
    * - write to FRAME_COUNT and a ``frame_tick`` at once
@@ -453,13 +466,23 @@ received are discarded, descriptors in queues and in the hold ring are
 discarded, their cells are freed, and the budgets and registers keep their
 values. Only the domain's own reset returns its registers to their reset
 values: ``rst_800_n`` resets the configuration registers, counters, budgets and
-FRAME_COUNT. Configuration commands that the port took before it closed are
-carried out in their order during and after the flush, and a write to a
-register of the domain being reset may then end at its reset value. A read
-taken before the close gets no response. A reset of all three domains
-together discards the commands that still wait. A ``frame_tick`` counts during a reset of clk_400 or clk_200
-alone, and is lost while ``rst_800_n`` holds the clk_800 registers in reset.
-The channel map is never reset, so software writes it after power up.
+FRAME_COUNT, and holds them at those values from the edge that starts the flush
+until the flush ends. Until then the frames taken before the close are decided
+with the values that the registers had, and their write-backs reach the
+channel map as in normal operation. A ``frame_tick`` counts during a reset of
+clk_400 or clk_200 alone, and is lost while ``rst_800_n`` holds the clk_800
+registers in reset. The channel map is never reset, so software writes it after
+power up.
+
+Configuration commands that the port took before it closed are carried out in
+their order, from the close on, through the flush and after it. A write takes
+effect, except that a register may end at its reset value when ``rst_800_n`` is
+part of the reset. A channel-map write always takes effect, and frames taken
+after the reset see it. A read taken before the close gets no response. Only a
+response packet that had already started on the port goes on, and it is closed
+as the table below gives. So every response packet that starts after a reset
+answers a read taken after it. A reset of all three domains together, as at
+power up, discards the commands that still wait when all three pins are low.
 
 Each reset pin must stay low for at least 20 ns, which every domain's
 synchronizer then sees. Reset assertion is synchronized into each port's clock,
@@ -480,7 +503,7 @@ starts a reset of its own, so the ports may open for a few cycles in between.
      - after it
    * - ingress
      - ``in_tready`` is low from a clk_400 edge before the datapath enters flush, so every beat that moved before was taken by running logic
-     - if a packet was open, beats up to and including its ``in_tlast`` are discarded; ``in_tready`` rises when the datapath has left flush
+     - if a packet was open, beats up to and including its ``in_tlast`` are discarded with ``in_tready`` high; ``in_tready`` rises when the datapath has left flush, but at a packet boundary not before the commands taken before the close have left the ingress and their writes are done
    * - egress, flush from another domain's reset
      - a beat already valid stays until the framer takes it; no new frame starts
      - an open frame is closed by one beat with ``tlast``, ``tuser = {1, 10'd0}``, ``tkeep = 8'h01`` and zero data, then traffic resumes

@@ -151,10 +151,10 @@ after the clk_800 edge, and a capture would take the new value. So every
 clk_800 value that a divided clock captures (the FIFO and queue pointers and
 the freed-cell count) is shown through a copy that changes only on clk_800
 edges where that clock does not rise, enabled by the divider's falling-edge
-predictions. The RTL bench and the gate-level runs then see each crossing one
-divided cycle as the chip does, and ``make bench-order`` checks that the bench
-gives the same trace with the divided clocks gated in the same evaluation as
-clk_800.
+predictions. The count of configuration writes done (below) crosses the same
+way. The RTL bench and the gate-level runs then see each crossing one divided
+cycle as the chip does, and ``make bench-order`` checks that the bench gives
+the same trace with the divided clocks gated in the same evaluation as clk_800.
 
 Scheduler
 ---------
@@ -194,6 +194,52 @@ other five wavelengths keep running.
 The queue raises almost-full at 60 of 64 descriptors. Between the decision and
 the write pointer there are at most four decisions in flight, so a queue never
 fills, which an assertion checks.
+
+Configuration commands
+----------------------
+
+``dtm_config`` takes one command at a time from the four-deep command queue and
+spends four clk_800 cycles on it: pop, decode, quota check and execute. Frames
+and commands share the ingress stream, and three pairs of running counts of
+four bits keep their order. The two counts of a pair never differ by more than
+nine, the commands that the ingress registers, the queue and ``dtm_config``
+can hold.
+
+* The ingress counts the writes that it passes to the command queue, and
+  ``dtm_config`` the writes that it has done (a register written, or a
+  channel-map access taken by the scheduler). The port takes a frame's first
+  beat only while the two agree, so the frame is looked up after every write
+  ahead of it, and its 60 ns start from the beat that the port took.
+* The ingress counts the frames that it admits, and the scheduler the new
+  frames that have read the channel map. A write waits in decode while the two
+  differ. No frame behind a write that is not done is admitted, so these are
+  the frames ahead of the write. A frame that reads the map in cycle t is
+  counted in t+1, the write leaves decode in t+2 and executes in t+4, the cycle
+  of that frame's decision, so a register write lands after the decision and a
+  channel-map write meets the frame's write-back as any write does.
+* A read waits only for the commands ahead of it. A read that waits for the
+  response stream holds neither frames nor the scheduler.
+
+A flush does not empty the command path. The ingress keeps the beats that it
+took before the ports closed, skips the frames among them and passes the
+commands on. When a packet was still open at the port, its youngest kept beat
+is marked as its last and the rest of the packet is dropped at the port. The
+ingress also counts the command beats that it takes, and ``dtm_config`` the
+commands that it pops. From the request to close (``close_800``) until the
+flush ends, every command not yet popped was taken before the close, so the
+difference of the two counts is the number of commands to carry out without
+answering a read. A read under way is dropped as well, because its response
+could only leave after the reset. Writes go on through the flush, in which the
+scheduler passes configuration accesses to the channel map, and it counts the
+descriptors that the flush discards as read. Only the reset of all three
+domains empties the command queue and clears the counts.
+
+At most nine commands remain at the close, and eight writes behind a read that
+the response stream holds take about 36 clk_800 cycles from ``close_800``. The
+flush ends at least 39 cycles after ``close_800`` rises, so ``in_tready``
+normally rises on the flush-end edge. A write can also wait for the frames
+ahead of it or for a write-back slot before the flush, so at a packet boundary
+the interface lets ``in_tready`` rise later, once the kept writes are done.
 
 Egress engine
 -------------
@@ -486,16 +532,19 @@ branch, so the tree offset of about 410 ps is its hold margin and leaves about
 
 Each reset pin has its own two-flop synchronizer into clk_800. From there one
 capture register per domain gives the domain's own reset, the request to close
-its ports and the flush. Any reset starts a flush of the whole datapath, which
-lasts at least 16 ``clk_800`` cycles and ends in all three domains on the same
-clk_200 edge, 31 to 36 ns after the last pin rises. Every port closes on the
-first edge of its clock that sees the request, at least two cycles before the
-flush begins and within 9 ns of the falling pin in the resets run:
-``in_tready`` falls, and valid outputs take no new beat. A beat already valid on an output stays until it is
-taken, except during the port's own domain reset, when AXI4-Stream allows
-``tvalid`` to fall.
+its ports and the flush. The own reset of clk_800 (``own_800``) starts with the
+flush and ends with it, so until the flush the scheduler decides the frames
+taken before the close with the registers as they were, and no decision or
+write-back acts on reset values. Any reset starts a flush of the whole
+datapath, which lasts at least 16 ``clk_800`` cycles and ends in all three
+domains on the same clk_200 edge, 31 to 36 ns after the last pin rises. Every
+port closes on the first edge of its clock that sees the request, at least two
+cycles before the flush begins and within 9 ns of the falling pin in the resets
+run: ``in_tready`` falls, and valid outputs take no new beat. A beat already
+valid on an output stays until it is taken, except during the port's own domain
+reset, when AXI4-Stream allows ``tvalid`` to fall.
 
-Counted in ``clk_800`` edges, the levels reach the divided domains on the edges
+Counted in ``clk_800`` edges, the levels reach their domains on the edges
 below. P is the edge before the first pin falls (``rst_200_n`` for
 ``own_200``), and R the edge before the last pin rises.
 
@@ -504,20 +553,26 @@ below. P is the edge before the first pin falls (``rst_200_n`` for
 
    * - level
      - edge
+   * - ``close_800`` rises
+     - P+3
    * - ``close_400``, ``close_200`` and ``own_200`` rise
      - the first edge of the domain from P+4 on
-   * - every close and flush level falls
+   * - every flush level rises, and ``own_800`` after ``rst_800_n``
+     - S+12, where S is the first clk_200 edge from P+3 on
+   * - every close and flush level and ``own_800`` fall
      - C+4, where C is the first clk_200 edge from R+22 on
 
 For example, when P is a common edge, ``close_400`` and ``own_200`` rise on
-P+4. When P is the edge after a common edge, ``close_400`` rises on P+5 and
-``own_200`` on P+7.
+P+4 and the flush on P+16. When P is the edge after a common edge,
+``close_400`` rises on P+5, ``own_200`` on P+7 and the flush on P+15.
 
-Configuration registers keep their values unless their own domain is reset. A
-stream port keeps an open-packet bit through every reset but the one of all
-three domains, so after a reset the ingress discards to the next ``in_tlast`` and
-an output closes its open packet with one aborted beat. Registers use synchronous
-resets, because ASAP7 has no scan flop with an asynchronous reset.
+Configuration registers keep their values unless their own domain is reset, and
+the command path keeps its commands through every reset but the one of all
+three domains (see Configuration commands). A stream port keeps an open-packet
+bit through every reset but the one of all three domains, so after a reset the
+ingress discards to the next ``in_tlast`` and an output closes its open packet
+with one aborted beat. Registers use synchronous resets, because ASAP7 has no
+scan flop with an asynchronous reset.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` selects
 ``scan_clk`` at the three root muxes and bypasses the dividers, and ``scan_en``
