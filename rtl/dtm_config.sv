@@ -85,17 +85,16 @@ module dtm_config
   // commands taken before a reset
   // From the request to close the ports until the flush ends, every command
   // still on its way here was taken before the close, and we count them from
-  // the ingress's count of command beats. A read among them is dropped when it
-  // is popped, and one in progress is abandoned, because its response could
-  // only leave after the reset. Writes go on throughout.
+  // the ingress's count of command beats. A read among them is dropped without
+  // a response, also one already under way, because the response could only
+  // leave after the reset. Writes go on throughout.
   logic [ORDER_W-1:0] commands_seen;
   logic [ORDER_W-1:0] commands_taken;
   logic [ORDER_W-1:0] commands_taken_next;
   logic [ORDER_W-1:0] stale_left;
-  logic               pop_drop;
+  logic               command_stale;
 
   assign cmd_pop = (state == IDLE) & cmd_valid & ~all_reset;
-  assign pop_drop = (close | (stale_left != '0)) & (cmd_data[CMD_OP +: 2] == OP_READ);
   assign commands_taken_next = commands_taken + ORDER_W'(cmd_pop);
 
   always_ff @(posedge clk) begin
@@ -118,6 +117,7 @@ module dtm_config
 
   always_ff @(posedge clk) begin
     if (cmd_pop) begin
+      command_stale <= stale_left != '0;
       command_op <= cmd_data[CMD_OP +: 2];
       command_addr <= cmd_data[CMD_ADDR +: 16];
       command_data <= cmd_data[31:0];
@@ -254,26 +254,29 @@ module dtm_config
   assign rejected_write = (state == EXECUTE) & write_op & ~decoded_map & ~(decoded_writable
                         & (~decoded_quota | quota_fits));
 
-  assign cm_req_valid = map_access & ~(close & read_op);
+  // a read taken before a reset, dropped without a response
+  logic read_dropped;
+
+  assign read_dropped = read_op & (close | command_stale) & (state != IDLE);
+
+  assign cm_req_valid = map_access & ~read_dropped;
   assign cm_req_write = write_op;
   assign cm_req_addr = command_addr[ONU_W-1:0];
   assign cm_req_wdata = command_data;
 
-  // A write waits in DECODE for the frames ahead of it. The third cycle after
-  // their lookups it reaches EXECUTE, after their decisions.
+  // A write waits in DECODE for the frames ahead of it. It reaches EXECUTE in
+  // the cycle of the last one's decision, so a register write lands after it.
   logic order_ok;
 
   assign order_ok = ~write_op | ~frames_ahead;
 
   always_ff @(posedge clk) begin
-    if (all_reset) begin
-      state <= IDLE;
-    end else if (close && read_op && state != IDLE) begin
+    if (all_reset || read_dropped) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (cmd_pop && !pop_drop) begin
+          if (cmd_pop) begin
             state <= DECODE;
           end
         end
@@ -331,7 +334,7 @@ module dtm_config
     end
   end
 
-  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~close;
+  assign rsp_push = ((state == RESPOND_HEAD) | (state == RESPOND_DATA)) & ~rsp_full & ~read_dropped;
   assign rsp_data = (state == RESPOND_DATA) ? {1'b1, response_value}
                   : {1'b0, decoded_readable ? HEADER_GOOD : HEADER_UNKNOWN, command_addr};
 

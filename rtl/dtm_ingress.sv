@@ -162,8 +162,11 @@ module dtm_ingress
       skid_next[skid_count_next[0]] = port_beat;
       skid_count_next = skid_count_next + 2'd1;
     end
-    if (cut && skid_count_next != 2'd0) begin
-      skid_next[skid_count_next[1]][BEAT_W-1] = 1'b1;
+    if (cut && skid_count_next == 2'd1) begin
+      skid_next[0][BEAT_W-1] = 1'b1;
+    end
+    if (cut && skid_count_next == 2'd2) begin
+      skid_next[1][BEAT_W-1] = 1'b1;
     end
   end
 
@@ -524,10 +527,10 @@ module dtm_ingress
   end
 
   // We open the port on the edge that ends a flush, before the held cell has
-  // arrived. At a packet boundary we wait instead while kept commands are in
-  // the pipeline or a kept write is not done. The links hand out fresh cells from their first cycle after the
+  // arrived. The links hand out fresh cells from their first cycle after the
   // flush, so the held cell is taken two clk_400 cycles later and a frame taken
-  // at once reaches the write stage exactly then.
+  // at once reaches the write stage exactly then. At a packet boundary we wait
+  // instead while kept commands are in the pipeline or a kept write is not done.
   always_ff @(posedge clk) begin
     if (flush) begin
       ready_q <= port_open | back_idle & writes_clear;

@@ -367,12 +367,11 @@ module dtm_sched
     .rd_data      (map_data)
   );
 
-  // Frames that have read the channel map, against the frames that the
-  // ingress admitted. A configuration write waits while any admitted frame has
-  // not read it yet, because the ingress takes no frame behind a write that is
-  // not done, so every such frame is ahead of the write in the stream. A
-  // register write then lands after the decision of that frame, two stages
-  // later. The flush discards the descriptors, so we count them as taken.
+  // frames that have read the channel map, against the frames admitted
+  // A configuration write waits while an admitted frame has not read the map.
+  // The ingress takes no frame behind a write that is not done, so every such
+  // frame is ahead of the write in the stream. The flush discards the
+  // descriptors, so we count them as read.
   logic [ORDER_W-1:0] frames_in_seen;
   logic [ORDER_W-1:0] frames_looked;
 
