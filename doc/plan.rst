@@ -623,8 +623,10 @@ Size and floorplan
 
 Macro area is 8 x 1,404.5 + 8 x 351.1 + 8 x 234.1 = 15,917 um2. The plan
 first estimated 50,000 placed cells and 7,500 um2 of standard cells. Synthesis
-of the RTL of run 018 (``SKID_DEPTH`` 2, no clock gates) gives 104,034 cells
-and 18,266 flops in 13,138 um2, and the table replaces that estimate. Flat
+of the RTL of commit 8b75f8b (run 030, ``SKID_DEPTH`` 2, no clock gates)
+gives 110,063 cells and 19,457 flops in 13,926 um2, and the table replaces
+that estimate. The RTL of run 018 gave 104,034 cells and 18,266 flops in
+13,138 um2. Flat
 synthesis names only the registers, so each gate is counted with the unit
 whose register or macro input cone reaches it first (``scripts/unit_size.py``
 on ``1_synth.odb``, which wrote this table).
@@ -637,106 +639,106 @@ on ``1_synth.odb``, which wrote this table).
      - cells
      - area (um2)
    * - ``g_wl[*].u_egress``
-     - 2,944
-     - 27,892
-     - 3,020
+     - 3,568
+     - 30,458
+     - 3,368
    * - ``g_wl[*].u_bcell_fifo``
      - 4,160
-     - 18,066
-     - 2,469
+     - 18,080
+     - 2,470
    * - ``u_sched``
-     - 2,406
-     - 13,954
-     - 1,895
+     - 2,794
+     - 15,508
+     - 2,114
    * - ``u_payload``
      - 1,687
-     - 12,468
-     - 1,476
+     - 12,204
+     - 1,438
    * - ``g_wl[*].u_hcell_fifo``
      - 2,080
-     - 7,360
-     - 1,049
+     - 7,268
+     - 1,059
    * - ``u_ingress``
-     - 1,564
-     - 5,393
-     - 853
-   * - ``u_config``
-     - 355
-     - 2,779
-     - 327
-   * - ``u_links``
-     - 374
-     - 2,739
-     - 324
+     - 1,603
+     - 5,874
+     - 878
    * - ``g_wl[*].u_req_fifo``
-     - 496
-     - 2,420
-     - 314
+     - 512
+     - 3,192
+     - 414
+   * - ``u_config``
+     - 375
+     - 2,913
+     - 343
+   * - ``u_links``
+     - 384
+     - 2,750
+     - 328
    * - ``g_wl[*].u_queue``
-     - 504
-     - 2,118
-     - 295
+     - 512
+     - 2,351
+     - 316
    * - ``u_batch_fifo``
      - 217
-     - 1,637
-     - 198
+     - 1,987
+     - 235
    * - ``u_drain``
      - 270
-     - 1,179
-     - 156
+     - 1,172
+     - 157
    * - ``g_wl[*].u_blink_fifo``
-     - 224
-     - 1,046
-     - 139
+     - 240
+     - 1,120
+     - 150
    * - ``u_rsp_fifo``
-     - 280
-     - 1,032
-     - 145
-   * - ``u_cmd_fifo``
-     - 212
-     - 816
-     - 116
+     - 284
+     - 1,075
+     - 149
    * - ``outside every register cone``
-     - 8
-     - 785
+     - 10
+     - 792
      - 57
+   * - ``u_cmd_fifo``
+     - 215
+     - 772
+     - 115
+   * - ``u_desc_fifo``
+     - 179
+     - 678
+     - 96
    * - ``u_rsp_port``
      - 36
-     - 616
-     - 60
-   * - ``u_desc_fifo``
-     - 136
-     - 570
-     - 77
+     - 585
+     - 58
    * - ``u_prefetch_fifo``
-     - 120
-     - 416
-     - 62
-   * - ``g_wl[*].u_hlink_fifo``
-     - 104
-     - 335
-     - 51
+     - 124
+     - 453
+     - 65
+   * - ``g_wl[*].u_head_req_fifo``
+     - 112
+     - 377
+     - 55
    * - ``u_alloc_fifo``
-     - 52
-     - 305
-     - 38
+     - 55
+     - 340
+     - 41
    * - ``u_clocks``
-     - 35
-     - 105
-     - 16
+     - 38
+     - 111
+     - 17
    * - ``u_tick``
      - 2
      - 3
      - 1
    * - total
-     - 18,266
-     - 104,034
-     - 13,138
+     - 19,457
+     - 110,063
+     - 13,926
 
 Flops are 18% of the cells and carry most of the rest with them, because
 without clock gates every enable is a multiplexer in front of its flop. The
-egress engines hold 2,944 flops with their skid buffers, the body and head
-cell FIFOs of the eight wavelengths 6,240, the scheduler 2,406 (hold ring,
+egress engines hold 3,568 flops with their skid buffers, the body and head
+cell FIFOs of the eight wavelengths 6,240, the scheduler 2,794 (hold ring,
 budgets and quotas) and the payload's read and write registers 1,687, among
 them the read arbiter. The decision to build without clock gates (run 010)
 stands for this release. Its cost, measured on the synthesized netlists
