@@ -272,3 +272,12 @@ is an estimate.
      - 0 (global route)
      - 0 (router)
      - not measured
+   * - `030 <030-repaired-rtl.rst>`_
+     - the RTL repairs of d1aa2b1 to 8b75f8b through global routing and its
+       repairs, core sized for 8% growth; no detailed routing
+     - +0.45 (SS, global route after repair)
+     - 0
+     - -0.1 (placement estimate)
+     - 0.194
+     - not routed
+     - 15,309

@@ -21,6 +21,9 @@ d1aa2b1 to 8b75f8b mend five faults that were seen at the ports (Status,
 below), with a test for each in 35fe14b. That RTL has not been laid out, so
 every layout and sign-off figure on this page is of the RTL before them, and
 the next `make signoff` from a clean clone is the layout of the repairs.
+Run 030 (`runs/030-repaired-rtl.rst`) took them to global routing: 110,063
+cells after synthesis, the die kept at 63,759 um2 with the core sized for 8%
+growth, no overflow, and setup +0.45 ps at SS after repair.
 
 Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
