@@ -582,8 +582,16 @@ and it fails when any run at any depth fails. All pass at the three depths
 with the same figures (run 015, and again on this commit, where the worst
 first beat on an idle block is 37.5 ns at every depth). With the skid buffer's index one bit short at
 depth 8 it failed ten runs there, while depth 4 passed. The runs have fixed
-seeds. At seeds 1 to 60 the workload run lost one or two ready cycles on 11
-seeds at depth 2, 2 at depth 4 and 1 at depth 8 (run 015).
+seeds. At seeds 1 to 60 of the workload run on the RTL of 986eb0e, with the
+bench binaries of ``make bench`` and ``make bench-depths``, 9 seeds fail at
+depth 2 and one each at depths 4 and 8, every one with a single lost ready
+cycle. At depth 2 eight of them lose it in the mixed-frame phase (line rate
+99.91% on one wavelength) and seed 10 in the sustained 65-byte phase; at
+depth 4 seed 31 and at depth 8 seed 34 lose it in the sustained 65-byte
+phase, each at the first beat of a frame (``R8 no ready cycle lost at
+65-byte frames``). These are misses of the bench at those seeds. On the RTL
+of 5eb2e1b, run 015 had seen one or two lost cycles on 11, 2 and 1 of the 60
+seeds.
 
 The resets run failed at seeds 7, 13, 21 and 28 of 1 to 30, at every depth,
 with one scoreboard error each, for example::

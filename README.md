@@ -100,8 +100,9 @@ the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
   carries the frame's second cell, heads have a request FIFO of their own,
   the next frame is popped once the current chain has started, and body
   requests carry their due beat to the payload arbiter. The bench's
-  `lost_ready_cycles` is 0 over the workload run (65-byte frames at the full
-  ingress rate, framers ready 7 of 9).
+  `lost_ready_cycles` is 0 in the workload run (seed 1, with 65-byte frames
+  at the full ingress rate and framers ready 7 of 9); other seeds still lose
+  a cycle (below).
 * No gap after frames of 8 or 9 beats while the framer holds `tready` high
   (7621a16): the head cell leaves its FIFO a beat sooner.
 * Frames do not wait for configuration reads ahead of them, only for writes
@@ -135,6 +136,11 @@ Open, each in `signoff/pending` with its figure and cause:
   and 467 crossing pairs (worst 112.2 ps) stay over 80 ps.
 * Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
   028): the repairs put in fewer buffers than before on the same core.
+* Single lost ready cycles at other seeds of the workload run (seeds 1 to 60,
+  RTL of 986eb0e): 9 seeds at `SKID_DEPTH` 2 (8 in the mixed-frame phase,
+  one in the sustained 65-byte phase) and one each at 4 and 8 (in the
+  65-byte phase, at a frame's first beat). The 65-byte pattern is therefore
+  not yet free of lost cycles at every seed (`doc/verification.rst`).
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
