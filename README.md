@@ -215,7 +215,9 @@ in 771 s (`ci: 9 passed, 0 failed`) at a lower priority beside run 024's
 detailed routing, and one of 97e427c in 1,305 s (`ci: 9 passed, 0 failed`)
 beside a whole sign-off run. A clean clone of 742f0aa ran `.ci/run` in 763 s
 (`ci: 9 passed, 0 failed`) beside run 026's post-route ECO, and one of
-a1ae451 in 724 s (`ci: 9 passed, 0 failed`).
+a1ae451 in 724 s (`ci: 9 passed, 0 failed`). With `bench-order` added, a
+clean clone of c8d2b67 ran `.ci/run` in 1,229 s (`ci: 10 passed, 0 failed`),
+over the 20-minute aim: the capture-order step took 549 s of it.
 
 ## Layout of the repository
 
