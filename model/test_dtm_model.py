@@ -2,9 +2,9 @@
 
 import pytest
 
-from dtm_model import (BUDGET, BUDGET_RELOAD, CELLS_HELD, CONFIG_ERROR_COUNT, DROP_COUNT,
-                       FRAME_COUNT, HOLD_CELLS, HOLD_ENTRIES, HOLD_QUOTA, RETUNE, RETUNE_COUNT,
-                       TUNING, WL_QUOTA, Dtm, TimingDependent, entry)
+from dtm_model import (BACKLOG_THRESHOLD, BUDGET, BUDGET_RELOAD, CELLS_HELD, CONFIG_ERROR_COUNT,
+                       DROP_COUNT, FRAME_COUNT, HOLD_CELLS, HOLD_ENTRIES, HOLD_QUOTA, RETUNE,
+                       RETUNE_COUNT, TUNING, WL_QUOTA, Dtm, TimingDependent, entry)
 
 
 def test_pointer_rotates_over_a_bonded_set():
@@ -210,3 +210,37 @@ def test_burst_that_depends_on_drain_is_refused():
     dtm.frame(1, 1518)
     with pytest.raises(TimingDependent):
         dtm.frame(1, 1518, burst=True)
+
+def test_reset_flushes_and_rst_800_n_returns_registers():
+    dtm = Dtm()
+    dtm.write(2, entry([2]))
+    dtm.write(BACKLOG_THRESHOLD, 90)
+    dtm.stall([2])
+    dtm.frame(2, 1518)
+    assert dtm.register(CELLS_HELD + 2) == 48
+    dtm.reset([800])
+    assert dtm.register(CELLS_HELD + 2) == 0
+    assert dtm.register(BACKLOG_THRESHOLD) == 64
+    assert dtm.register(2) == entry([2])
+    dtm.stall([])
+    dtm.settle()
+    assert dtm.sent[2] == []
+
+
+def test_reset_of_another_domain_keeps_registers():
+    dtm = Dtm()
+    dtm.write(BACKLOG_THRESHOLD, 90)
+    dtm.write(4, entry([4]))
+    dtm.frame(4, 64)
+    dtm.settle()
+    dtm.reset([400])
+    assert dtm.register(BACKLOG_THRESHOLD) == 90
+    assert dtm.register(BUDGET + 4) == 155468 - 64
+
+
+def test_reset_refuses_a_frame_queued_for_a_ready_framer():
+    dtm = Dtm()
+    dtm.write(4, entry([4]))
+    dtm.frame(4, 64)
+    with pytest.raises(TimingDependent):
+        dtm.reset([200])
