@@ -593,6 +593,37 @@ phase, each at the first beat of a frame (``R8 no ready cycle lost at
 of 5eb2e1b, run 015 had seen one or two lost cycles on 11, 2 and 1 of the 60
 seeds.
 
+We traced two of these seeds at depth 2 with a local copy of the bench that
+prints the engine's and the payload arbiter's state each cycle (not in the
+tree). Both losses wait on the arbiter, whose second read in a clk_400
+cycle must be in another bank than the first:
+
+* Seed 10, 65-byte phase, wavelength 5, frame 1162 (18,810 ns): the frame's
+  queue word was popped at 18,739.4 ns, and its head request then waited in
+  ``u_head_req_fifo`` for the current head to leave the one-place head cell
+  FIFO (18,754.4 ns). From 18,761.9 ns the request was eligible in every
+  clk_400 cycle but the ones whose write used its bank; the first read went
+  to critical body reads and heads of other engines, and the second to
+  other heads or to none (the bank rule), until 18,791.9 ns (12 cycles). The head cell arrived at 18,809.4
+  ns, three clk_200 cycles after the previous frame's last beat.
+* Seed 6, mixed phase, wavelength 4, beat 40 of a 119-beat frame (1,610 ns):
+  the body request for beats 36 to 39 waited four clk_400 cycles for a grant
+  (1,584.4 to 1,594.4 ns, no second read granted in any of them), so that
+  cell's link, which the next request needs, came back at 1,609.4 ns, and
+  the next request went out in the cycle that its first beat was due.
+
+Counted in the same build over clk_400 cycles (seed 10, 13.3 to 20.2 us,
+the 65-byte phase): 2,760 cycles, 1,738 first and 743 second grants; in 971
+cycles two or more engines had an eligible request, and in 228 of them no
+second read was granted, since every other eligible request was in the
+first one's bank. In the mixed phase (1.0 to 6.3 us) the share was 185 of
+534 cycles at seed 10 and 280 of 611 at seed 6. Two local trials of the RTL
+did not remove the losses at seeds 1 to 60: the engines' heads ahead of
+critical body reads in the arbiter lost a cycle on 25, 16 and 8 seeds at
+depths 2, 4 and 8 (in place of 9, 1 and 1), and a two-place head cell FIFO
+on 8, 0 and 2 (the mixed-phase seeds at depth 2 unchanged). Neither is in
+the tree.
+
 The resets run failed at seeds 7, 13, 21 and 28 of 1 to 30, at every depth,
 with one scoreboard error each, for example::
 
