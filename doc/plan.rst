@@ -259,11 +259,17 @@ scheduler sees the flag before it sees the queue empty.
 An engine pops the next descriptor as soon as the current frame's chain has
 started. The next head then waits for the head place, which frees when the
 current head's fourth beat leaves, and the next chain starts once the current
-one has asked for its last cell and a body place is free. Each body request
-carries the beat at which its cell is due, reduced to two bits: critical within
-six beats of the beat being sent, urgent within eight. The payload grants the
-scheduler's prefetched heads first, then critical body cells, the engines'
-heads, urgent body cells and the rest.
+one has asked for its last cell and a body place is free. A body place that a
+beat frees can be promised to a request in the same cycle.
+
+Every head and body request carries the number of beats until its cell is due
+at the port, up to 15. It counts the beats still to be sent ahead of the cell
+and the beats already waiting in the skid buffer and port register. The payload
+counts it down at two clk_400 cycles a beat from the cycle in which the request
+reaches the front of its FIFO, and puts each request in one of four classes by
+the cycles left: at most 6, at most 10, at most 16, and more. It grants the
+scheduler's prefetched heads first and then the classes in that order, a head
+ahead of a body cell within a class, and the engines take turns within each.
 
 Beats leave through a skid buffer of ``SKID_DEPTH`` entries and the port
 register. The buffer's ready is a register computed from its occupancy, so
@@ -347,15 +353,21 @@ cycle (it runs at clk_800). A read bank uses both (next-cell read, then free-lis
 push), and the written bank uses one or two (link write of the written cell,
 free-list refill). The drain uses a bank that is left free.
 
-An engine's link round trip (body request, grant, macro read, link word back
-to clk_200, next request) is four clk_200 cycles at the least, in the chip's
+An engine's link round trip (body request, grant, macro read, link word back to
+clk_200, next request) is four clk_200 cycles at the least, in the chip's
 capture order, against 5.1 cycles to send a full cell at the line-rate pattern
 (seven of nine cycles ready). Every cell after the second waits for it, so the
-margin is about one cycle a cell, and arbitration must not take it. The due
-beat of each request does that: a body cell that the port will need within six
-beats goes ahead of every other read but a prefetched head. The skid buffer
-absorbs what is left. It fills only while the framer holds ``tready`` low, and
-its registered ready stops the engine for a cycle each time it is full.
+margin is about one cycle a cell, and arbitration must not take it. Reads also
+come in bursts in one bank, and then only one can be granted each cycle, none
+when the write takes that bank. In the workload run at seed 10, for example,
+ten requests of the eight engines waited for one bank in the same 13 clk_400
+cycles. The due count decides which of them waits. The cell that the port needs
+first goes first, head or body cell, and an engine whose skid buffer holds
+beats gives way to one whose buffer is empty. An order by fixed classes (body
+cells due within six beats, then every head) made a head wait 12 cycles there,
+and its frame started a cycle late. The skid buffer absorbs what is left. It
+fills only while the framer holds ``tready`` low, and its registered ready
+stops the engine for a cycle each time it is full.
 
 With ``tready`` held high on all eight ports the margin is gone. A 9-beat frame
 needs two link round trips and its next head one more read after the current

@@ -624,6 +624,71 @@ depths 2, 4 and 8 (in place of 9, 1 and 1), and a two-place head cell FIFO
 on 8, 0 and 2 (the mixed-phase seeds at depth 2 unchanged). Neither is in
 the tree.
 
+The cause is the arbiter's order, not its number of reads. In both traces the
+waiting request shared its bank with most other engines' requests in the same
+few cycles (ten requests of the eight engines in bank 3 at seed 10, six in
+bank 0 at seed 6), so one read a cycle was all that any order could grant
+there. The fixed classes then decided who waited: in the 65-byte phase every
+body request is critical, so every head waited behind all of them, and within
+a class the rotation ignored how close each cell was to its beat. Bank-aware
+pairing of the two grants cannot help, because the second read already goes to
+any request outside the first one's bank, and when none is left every request
+sits in that bank.
+
+The arbiter now orders heads and body cells together by the cycles left until
+each cell is due at the port, counting the beats already in the skid buffer
+(Waterton-DTM plan, "Egress engine"), and an engine promises a body place in
+the cycle in which a beat frees it. This adds 160 flops: two 5-bit counters
+and two flags per engine in the arbiter, 2 bits more in each entry of the body
+request FIFOs and 4 in the head request FIFOs. With it no workload seed from 1
+to 60 loses a ready cycle at depths 2, 4 and 8, with the binaries of ``make
+bench``, ``make bench-depths`` and the chip-order copies of ``make
+bench-order``, and none from 61 to 200 at depth 2. The buffer run, whose
+back-to-back check lost a cycle after a frame of 8 or 9 beats at 11 of seeds 1
+to 20 at depth 2 before, passes at all 20 at each depth. The trials, as
+failing workload seeds of 1 to 60 at depths 2, 4 and 8 (buffer seeds of 1 to
+20 at depth 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - workload seeds
+     - buffer seeds
+   * - before
+     - 9, 1, 1
+     - 11
+   * - allocation from a pseudo-random first bank
+     - seed 1 fails (6 cycles)
+     - fails seed 7
+   * - allocation in a shuffled order, each bank once in four cells
+     - 14 at depth 2
+     - fails seed 7
+   * - body place promised in the cycle that frees it
+     - 0, 1, 0
+     - 9, seed 7 among them
+   * - order by due count alone
+     - 0, 0, 0
+     - 5
+   * - both, as committed
+     - 0, 0, 0
+     - 0
+
+The allocation trials were meant to stop engines from meeting in one bank at
+every cell, since the ingress writes a frame's cells in bank order. Bursts
+stayed as frequent: in 15 to 33% of the cycles with two or more requests
+waiting (seeds 3, 6 and 10, both phases), all of them were in one bank, about
+as often before as with the shuffled order. The pseudo-random first bank also
+wrote runs of three and four cells to one bank.
+
+Synthesized alone (yosys and ABC onto the ASAP7 RVT cells at SS, without
+placement, with 350 ps of input and 300 ps of output delay), the arbiter has
+2,409 cells against 2,011 before, and its longest path, which ends at the
+second grant's cell, misses 2.5 ns by 881 ps against 1,178 ps before. The same
+order written as nine chained priority loops, as first tried, missed by 3,279
+ps, so the arbiter picks the level and the engine in parallel. The block's
+synthesis and timing have not been run on this change.
+
 The resets run failed at seeds 7, 13, 21 and 28 of 1 to 30, at every depth,
 with one scoreboard error each, for example::
 
@@ -870,6 +935,16 @@ four rows were killed before caf5530.
        alone). The ingress count of length errors is built the same way.
        ABORT_COUNT itself is tested at its port by ``ABORT_COUNT past 1,024
        and through resets`` (overlap run).
+
+On the arbiter that orders reads by due count the mutant run meets both bars,
+27 of 30 and 18 of 20 (8 min 38 s on three cores). The change moves the draw.
+The second grant's engine bit (mutant 10 above) is no longer drawn, and the
+other survivors are those of the table, mutant 104 under the number 102. A run
+on an earlier form of the change drew bit 1 of engine 2's body due count stuck
+at 1 where the count stops at zero (``body_left_now != 5'd0``), and it
+survived. A request that waits past its due beat then counts on from 31 and
+drops to the lowest class. No run keeps a request waiting that long, and we
+have not written a test for it.
 
 The divided edges after ``align`` are checked by the align run (``+test=align
 +seed=4``) with its four ``align:`` checks above. It passes on the RTL in

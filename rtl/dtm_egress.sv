@@ -23,7 +23,7 @@ module dtm_egress
   output logic [REQ_W-1:0]     req_data,
   input  logic                 req_full,
   output logic                 head_req_push,
-  output logic [CELL_W-1:0]    head_req_cell,
+  output logic [HEAD_REQ_W-1:0] head_req_data,
   input  logic                 head_req_full,
   input  logic                 hcell_valid,
   input  logic [CELL_BITS-1:0] hcell_data,
@@ -108,6 +108,7 @@ module dtm_egress
   logic [CELLS_W-1:0] chain_cells;
   logic [CELLS_W-1:0] chain_index;
   logic [1:0]         credit;
+  logic               credit_now;
   logic [1:0]         tag_count;
   logic [1:0]         tag_last;
   logic               chain_free;
@@ -145,6 +146,7 @@ module dtm_egress
   // port
   logic              skid_ready;
   logic              skid_empty;
+  logic [3:0]        skid_held;
   logic              skid_valid;
   logic [BEAT_W-1:0] skid_data;
   logic [BEAT_W-1:0] port_beat;
@@ -156,10 +158,13 @@ module dtm_egress
 
   // body requests: a new chain from the queue word, or the next cell from a
   // body link; the link of a frame's last cell only carries the abort flag
+  // A place that bcell_pop frees in this cycle is promised at once, which
+  // sends a request waiting for it one cycle sooner.
+  assign credit_now = credit != 2'd0 || bcell_pop;
   assign link_last = tag_last[0];
   assign last_link_pop = blink_valid && tag_count != 2'd0 && link_last;
-  assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit != 2'd0 && !req_full;
-  assign chain_free = !chain_busy && credit != 2'd0 && !req_full;
+  assign chain_next = blink_valid && tag_count != 2'd0 && !link_last && credit_now && !req_full;
+  assign chain_free = !chain_busy && credit_now && !req_full;
 
   // The queue word names the frame's second cell, so a chain starts with its
   // first body request without the head cell's link. A prefetched word starts
@@ -186,16 +191,17 @@ module dtm_egress
   assign head_req = q_pop && !q_prefetched;
 
   assign head_req_push = head_req;
-  assign head_req_cell = q_head;
   assign req_push = body_req;
 
-  // body request words
+  // request words
   // A cell of a frame is due at the frame's beat 4n, and the next frame's
-  // beats follow the beats left in the current one. A request is critical
-  // when its cell is due within six beats of the beat being sent and urgent
-  // within eight, and the payload serves it before others accordingly.
-  localparam logic [9:0] CRITICAL_BEATS = 10'd6;
-  localparam logic [9:0] URGENT_BEATS = 10'd8;
+  // beats follow the beats left in the current one. Each request carries the
+  // beats until its cell is due at the port, counting the beats that already
+  // wait in the skid buffer and port register, and the payload serves the
+  // requests nearest their due beat first.
+  function automatic logic [DUE_W-1:0] due_code(logic [9:0] beats);
+    return (beats > 10'((1 << DUE_W) - 1)) ? '1 : beats[DUE_W-1:0];
+  endfunction
 
   logic [9:0] beats_left;
   logic [9:0] beats_sent;
@@ -211,10 +217,10 @@ module dtm_egress
   assign start_due = start_for_next ? beats_left + 10'd4 : (beats_sent < 10'd4) ? 10'd4 - beats_sent : 10'd0;
   assign next_due = chain_for_next ? beats_left + next_beat : (beats_sent < next_beat) ? next_beat - beats_sent : 10'd0;
 
-  assign start_word = {start_due <= CRITICAL_BEATS, start_due <= URGENT_BEATS, 6'd1, start_head, start_second};
-  assign next_word = {next_due <= CRITICAL_BEATS, next_due <= URGENT_BEATS, chain_index, chain_head,
-                      blink_data[LINK_NEXT +: CELL_W]};
+  assign start_word = {due_code(start_due + 10'(skid_held)), 6'd1, start_head, start_second};
+  assign next_word = {due_code(next_due + 10'(skid_held)), chain_index, chain_head, blink_data[LINK_NEXT +: CELL_W]};
   assign req_data = chain_start ? start_word : next_word;
+  assign head_req_data = {due_code(beats_left + 10'(skid_held)), q_head};
 
   // head progress toward the scheduler
   logic [1:0] head_words_next;
@@ -451,6 +457,7 @@ module dtm_egress
     .in_data   (skid_data),
     .in_ready  (skid_ready),
     .empty     (skid_empty),
+    .held      (skid_held),
     .out_valid (port_valid),
     .out_data  (port_beat),
     .out_ready (tready)

@@ -63,12 +63,19 @@ package dtm_pkg;
   localparam int PREFETCH_W = 13;
 
   // body cell read request, egress engine to payload
-  localparam int REQ_W = 28;
+  localparam int REQ_W = 30;
   localparam int REQ_CELL = 0;
   localparam int REQ_FRAME = 10;
   localparam int REQ_INDEX = 20;
-  localparam int REQ_URGENT = 26;
-  localparam int REQ_CRITICAL = 27;
+  localparam int REQ_DUE = 26;
+
+  // head cell read request
+  localparam int HEAD_REQ_W = 14;
+  localparam int HEAD_REQ_CELL = 0;
+  localparam int HEAD_REQ_DUE = 10;
+
+  // beats to a request's due beat, saturated
+  localparam int DUE_W = 4;
 
   // link word and link result
   localparam int LINK_W = 11;

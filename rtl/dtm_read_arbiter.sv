@@ -2,9 +2,9 @@
 // reads in two banks other than the bank written in that cycle, only for cells
 // the ingress has written and only while the destination FIFO has room. Each
 // engine asks for heads and body cells through FIFOs of their own. The order is
-// the scheduler's prefetched heads, then body cells that an engine marks
-// critical, the engines' heads, body cells marked urgent, and the rest, and
-// within each class the engines take turns from a rotating pointer.
+// the scheduler's prefetched heads, then the other requests by the cycles
+// left until their cells are due, in four classes with heads ahead of body
+// cells, and within each class the engines take turns from a rotating pointer.
 module dtm_read_arbiter
   import dtm_pkg::*;
 (
@@ -15,7 +15,7 @@ module dtm_read_arbiter
   input  logic [NUM_WL-1:0][REQ_W-1:0]   req_data,
   output logic [NUM_WL-1:0]              req_pop,
   input  logic [NUM_WL-1:0]              head_req_valid,
-  input  logic [NUM_WL-1:0][CELL_W-1:0]  head_req_cell,
+  input  logic [NUM_WL-1:0][HEAD_REQ_W-1:0] head_req_data,
   output logic [NUM_WL-1:0]              head_req_pop,
   input  logic                           prefetch_valid,
   input  logic [PREFETCH_W-1:0]          prefetch_data,
@@ -62,18 +62,41 @@ module dtm_read_arbiter
   logic [NUM_WL-1:0]              request_free;
   logic [NUM_WL-1:0]              head_from_prefetch;
   logic [NUM_WL-1:0]              head_ok;
-  logic [NUM_WL-1:0]              body_urgent;
-  logic [NUM_WL-1:0]              body_critical;
   logic [NUM_WL-1:0]              body_ok;
   logic [NUM_WL-1:0][CELL_W-1:0]  head_cell;
   logic [NUM_WL-1:0][CELL_W-1:0]  body_cell;
+  logic [NUM_WL-1:0][1:0]         head_class;
+  logic [NUM_WL-1:0][1:0]         body_class;
+
+  // cycles left until each request's cell is due
+  logic [NUM_WL-1:0]              head_seen;
+  logic [NUM_WL-1:0]              body_seen;
+  logic [NUM_WL-1:0][4:0]         head_left;
+  logic [NUM_WL-1:0][4:0]         body_left;
 
   assign prefetch_wl = prefetch_data[CELL_W +: 3];
   assign prefetch_cell = prefetch_data[CELL_W-1:0];
   assign prefetch_free = prefetch_valid & ~(write_valid & (write_bank == prefetch_cell[CELL_W-1 -: 2]));
 
+  // classes, 3 the most pressing
+  // A granted cell reaches its engine four cycles after the grant, so a
+  // request in class 3 must go within about two cycles.
+  function automatic logic [1:0] class_of(logic [4:0] left);
+    if (left <= 5'd6)
+      return 2'd3;
+    else if (left <= 5'd10)
+      return 2'd2;
+    else if (left <= 5'd16)
+      return 2'd1;
+    else
+      return 2'd0;
+  endfunction
+
   for (genvar w = 0; w < NUM_WL; w++) begin : g_candidate
     logic [CELL_W-1:0]  request_cell;
+    logic [CELL_W-1:0]  head_request_cell;
+    logic [4:0]         head_left_now;
+    logic [4:0]         body_left_now;
     logic [CELL_W-1:0]  request_frame;
     logic [CELLS_W-1:0] request_index;
     logic               written;
@@ -91,68 +114,110 @@ module dtm_read_arbiter
     assign request_free[w] = req_valid[w] & written & bank_free;
 
     // A head is always written, so only its bank is checked.
-    assign head_bank_free = ~(write_valid & (write_bank == head_req_cell[w][CELL_W-1 -: 2]));
+    assign head_request_cell = head_req_data[w][HEAD_REQ_CELL +: CELL_W];
+    assign head_bank_free = ~(write_valid & (write_bank == head_request_cell[CELL_W-1 -: 2]));
     assign head_from_prefetch[w] = ~head_req_valid[w];
     // A head waits while two heads of this engine still wait for their first
     // body reads, which the open flags below can follow.
     assign head_ok[w] = head_room[w] & ~next_due[w]
                       & (head_req_valid[w] & head_bank_free
                          | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
-    assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : head_req_cell[w];
+    assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : head_request_cell;
     assign body_ok[w] = body_room[w] & request_free[w];
-    assign body_urgent[w] = req_data[w][REQ_URGENT];
-    assign body_critical[w] = req_data[w][REQ_CRITICAL];
     assign body_cell[w] = request_cell;
+
+    // A request's beats to its due beat, at two cycles a beat, count down
+    // from the cycle it reaches the front of its FIFO.
+    assign head_left_now = head_seen[w] ? head_left[w] : {head_req_data[w][HEAD_REQ_DUE +: DUE_W], 1'b0};
+    assign body_left_now = body_seen[w] ? body_left[w] : {req_data[w][REQ_DUE +: DUE_W], 1'b0};
+    assign head_class[w] = class_of(head_left_now);
+    assign body_class[w] = class_of(body_left_now);
+
+    always_ff @(posedge clk) begin
+      if (flush) begin
+        head_seen[w] <= 1'b0;
+        body_seen[w] <= 1'b0;
+      end else begin
+        head_seen[w] <= head_req_valid[w] & ~head_req_pop[w];
+        body_seen[w] <= req_valid[w] & ~req_pop[w];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_left[w] <= head_left_now - 5'(head_left_now != 5'd0);
+      body_left[w] <= body_left_now - 5'(body_left_now != 5'd0);
+    end
   end
+
+  // Requests by level, highest first: prefetched heads, then each class
+  // from 3 down with its heads ahead of its body cells. A grant takes the
+  // highest level that has a request, and in it the first engine from the
+  // rotating pointer. We pick the level and the engine in parallel rather
+  // than through one chain of priority loops, to keep the arbiter within a
+  // clk_400 cycle.
+  localparam int LEVELS = 9;
+  localparam logic [LEVELS-1:0] LEVEL_HEAD = 9'b010101011;
+
+  logic [2:0] rotate;
+
+  // found, head, engine
+  function automatic logic [4:0] pick(logic [LEVELS-1:0][NUM_WL-1:0] levels, logic [2:0] start);
+    logic [LEVELS-1:0]     present;
+    logic [LEVELS-1:0]     chosen;
+    logic [NUM_WL-1:0]     candidates;
+    logic                  head;
+    logic [2*NUM_WL-1:0]   doubled;
+    logic [NUM_WL-1:0]     rotated;
+    logic [2:0]            offset;
+    logic                  found;
+
+    for (int level = 0; level < LEVELS; level++) begin
+      present[level] = |levels[level];
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      chosen[level] = present[level] & ~|(present & LEVELS'((1 << level) - 1));
+    end
+
+    candidates = '0;
+    head = 1'b0;
+    for (int level = 0; level < LEVELS; level++) begin
+      candidates = candidates | (levels[level] & {NUM_WL{chosen[level]}});
+      head = head | (chosen[level] & LEVEL_HEAD[level]);
+    end
+
+    doubled = {candidates, candidates} >> start;
+    rotated = doubled[NUM_WL-1:0];
+    found = |rotated;
+    offset = '0;
+    for (int bit_index = NUM_WL - 1; bit_index >= 0; bit_index--) begin
+      if (rotated[bit_index]) begin
+        offset = 3'(bit_index);
+      end
+    end
+    return {found, head, start + offset};
+  endfunction
 
   // first grant
-  logic [2:0] rotate;
-  logic [2:0] first_wl;
-  logic       first_head;
-  logic [2:0] second_wl;
-  logic       second_head;
+  logic [LEVELS-1:0][NUM_WL-1:0] first_levels;
+  logic [4:0]                    first_pick;
+  logic [2:0]                    first_wl;
+  logic                          first_head;
+  logic [2:0]                    second_wl;
+  logic                          second_head;
 
-  always_comb begin
-    grant_valid[0] = 1'b0;
-    first_wl = '0;
-    first_head = 1'b0;
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_ok[rotate + 3'(offset)]) begin
-        grant_valid[0] = 1'b1;
-        first_wl = rotate + 3'(offset);
-        first_head = 1'b0;
-      end
+  assign first_levels[0] = head_ok & head_from_prefetch;
+
+  for (genvar c = 0; c < 4; c++) begin : g_first_level
+    for (genvar w = 0; w < NUM_WL; w++) begin : g_engine
+      assign first_levels[1 + 2 * c][w] = head_ok[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
+      assign first_levels[2 + 2 * c][w] = body_ok[w] & (body_class[w] == 2'(3 - c));
     end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_ok[rotate + 3'(offset)] && body_urgent[rotate + 3'(offset)]) begin
-        grant_valid[0] = 1'b1;
-        first_wl = rotate + 3'(offset);
-        first_head = 1'b0;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (head_ok[rotate + 3'(offset)]) begin
-        grant_valid[0] = 1'b1;
-        first_wl = rotate + 3'(offset);
-        first_head = 1'b1;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_ok[rotate + 3'(offset)] && body_critical[rotate + 3'(offset)]) begin
-        grant_valid[0] = 1'b1;
-        first_wl = rotate + 3'(offset);
-        first_head = 1'b0;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (head_ok[rotate + 3'(offset)] && head_from_prefetch[rotate + 3'(offset)]) begin
-        grant_valid[0] = 1'b1;
-        first_wl = rotate + 3'(offset);
-        first_head = 1'b1;
-      end
-    end
-    grant_valid[0] = grant_valid[0] & ~flush;
   end
+
+  assign first_pick = pick(first_levels, rotate);
+  assign grant_valid[0] = first_pick[4] & ~flush;
+  assign first_head = first_pick[3];
+  assign first_wl = first_pick[2:0];
 
   assign grant_cell[0] = first_head ? head_cell[first_wl] : body_cell[first_wl];
   assign grant_wl[0] = first_wl;
@@ -173,47 +238,22 @@ module dtm_read_arbiter
     assign body_second[w] = body_ok[w] & other & (body_cell[w][CELL_W-1 -: 2] != first_bank);
   end
 
-  always_comb begin
-    grant_valid[1] = 1'b0;
-    second_wl = '0;
-    second_head = 1'b0;
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_second[rotate + 3'(offset)]) begin
-        grant_valid[1] = 1'b1;
-        second_wl = rotate + 3'(offset);
-        second_head = 1'b0;
-      end
+  logic [LEVELS-1:0][NUM_WL-1:0] second_levels;
+  logic [4:0]                    second_pick;
+
+  assign second_levels[0] = head_second & head_from_prefetch;
+
+  for (genvar c = 0; c < 4; c++) begin : g_second_level
+    for (genvar w = 0; w < NUM_WL; w++) begin : g_engine
+      assign second_levels[1 + 2 * c][w] = head_second[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
+      assign second_levels[2 + 2 * c][w] = body_second[w] & (body_class[w] == 2'(3 - c));
     end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_second[rotate + 3'(offset)] && body_urgent[rotate + 3'(offset)]) begin
-        grant_valid[1] = 1'b1;
-        second_wl = rotate + 3'(offset);
-        second_head = 1'b0;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (head_second[rotate + 3'(offset)]) begin
-        grant_valid[1] = 1'b1;
-        second_wl = rotate + 3'(offset);
-        second_head = 1'b1;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (body_second[rotate + 3'(offset)] && body_critical[rotate + 3'(offset)]) begin
-        grant_valid[1] = 1'b1;
-        second_wl = rotate + 3'(offset);
-        second_head = 1'b0;
-      end
-    end
-    for (int offset = NUM_WL - 1; offset >= 0; offset--) begin
-      if (head_second[rotate + 3'(offset)] && head_from_prefetch[rotate + 3'(offset)]) begin
-        grant_valid[1] = 1'b1;
-        second_wl = rotate + 3'(offset);
-        second_head = 1'b1;
-      end
-    end
-    grant_valid[1] = grant_valid[1] & grant_valid[0];
   end
+
+  assign second_pick = pick(second_levels, rotate);
+  assign grant_valid[1] = second_pick[4] & grant_valid[0];
+  assign second_head = second_pick[3];
+  assign second_wl = second_pick[2:0];
 
   assign grant_cell[1] = second_head ? head_cell[second_wl] : body_cell[second_wl];
   assign grant_wl[1] = second_wl;

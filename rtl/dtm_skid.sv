@@ -14,6 +14,7 @@ module dtm_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
   output logic             empty,
+  output logic [3:0]       held,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
@@ -34,6 +35,7 @@ module dtm_skid #(
   logic               buffer_pop;
 
   assign empty = count == 4'd0;
+  assign held = count + 4'(out_valid);
   assign from_buffer = !empty;
   assign load = !hold && (!out_valid || out_ready) && (from_buffer || in_valid);
   assign buffer_pop = load && from_buffer;

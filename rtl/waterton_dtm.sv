@@ -331,10 +331,10 @@ module waterton_dtm
   logic [NUM_WL-1:0]                req_pop;
 
   logic [NUM_WL-1:0]                head_req_push;
-  logic [NUM_WL-1:0][CELL_W-1:0]    head_req_wcell;
+  logic [NUM_WL-1:0][HEAD_REQ_W-1:0] head_req_wdata;
   logic [NUM_WL-1:0]                head_req_full;
   logic [NUM_WL-1:0]                head_req_valid;
-  logic [NUM_WL-1:0][CELL_W-1:0]    head_req_rcell;
+  logic [NUM_WL-1:0][HEAD_REQ_W-1:0] head_req_rdata;
   logic [NUM_WL-1:0]                head_req_pop;
 
   logic [NUM_WL-1:0]                hcell_push;
@@ -391,19 +391,19 @@ module waterton_dtm
       .rd_data    (req_rdata[w])
     );
 
-    dtm_xfifo #(.WIDTH(CELL_W), .DEPTH(1)) u_head_req_fifo (
+    dtm_xfifo #(.WIDTH(HEAD_REQ_W), .DEPTH(1)) u_head_req_fifo (
       .wr_clk     (clk_slow),
       .wr_publish (1'b1),
       .wr_flush   (flush_200),
       .wr_push    (head_req_push[w]),
-      .wr_data    (head_req_wcell[w]),
+      .wr_data    (head_req_wdata[w]),
       .wr_full    (head_req_full[w]),
       .rd_clk     (clk_mid),
       .rd_publish (1'b1),
       .rd_flush   (flush_400),
       .rd_pop     (head_req_pop[w]),
       .rd_valid   (head_req_valid[w]),
-      .rd_data    (head_req_rcell[w])
+      .rd_data    (head_req_rdata[w])
     );
 
     dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(1)) u_hcell_fifo (
@@ -479,7 +479,7 @@ module waterton_dtm
       .req_data      (req_wdata[w]),
       .req_full      (req_full[w]),
       .head_req_push (head_req_push[w]),
-      .head_req_cell (head_req_wcell[w]),
+      .head_req_data (head_req_wdata[w]),
       .head_req_full (head_req_full[w]),
       .hcell_valid   (hcell_valid[w]),
       .hcell_data    (hcell_rdata[w]),
@@ -518,7 +518,7 @@ module waterton_dtm
     .req_data       (req_rdata),
     .req_pop        (req_pop),
     .head_req_valid (head_req_valid),
-    .head_req_cell  (head_req_rcell),
+    .head_req_data  (head_req_rdata),
     .head_req_pop   (head_req_pop),
     .prefetch_valid (prefetch_valid),
     .prefetch_data  (prefetch_rdata),

@@ -111,6 +111,12 @@ the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
   dropped unanswered (reads), and `own_800` waits for the flush, so no frame
   is decided with reset register values (8b75f8b).
 
+The payload arbiter now orders head and body reads by the cycles left until
+each cell is due at the port, and an engine promises a body place in the cycle
+that frees it (160 flops). No workload seed from 1 to 60 loses a ready cycle
+at `SKID_DEPTH` 2, 4 or 8, where the RTL of 986eb0e lost one on 9, 1 and 1
+seeds, and the buffer run passes at seeds 1 to 20 at every depth.
+
 Closed in run 028: detailed routing and the post-route ECO to zero
 violations, DRC and LVS clean; setup and hold at every corner in func and
 shift; clock slew at the pins and port skew; slew and capacitance at every
@@ -136,23 +142,17 @@ Open, each in `signoff/pending` with its figure and cause:
   and 467 crossing pairs (worst 112.2 ps) stay over 80 ps.
 * Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
   028): the repairs put in fewer buffers than before on the same core.
-* Single lost ready cycles at other seeds of the workload run (seeds 1 to 60,
-  RTL of 986eb0e): 9 seeds at `SKID_DEPTH` 2 (8 in the mixed-frame phase,
-  one in the sustained 65-byte phase) and one each at 4 and 8 (in the
-  65-byte phase, at a frame's first beat). The 65-byte pattern is therefore
-  not yet free of lost cycles at every seed (`doc/verification.rst`).
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
   saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
   back-to-back check passes, since it looks at the cycles between frames.
-* Mutant survivors (26 of 30 and 18 of 20 caught, the bars): `close_divided`
-  inverted and `write_q` stuck at 1 in bank 0, which no zero-delay
-  simulation can show; bit 9 of the ingress abort count, which reaches no
-  port; a bit of the second grant's rotation, which we read as never
-  reached but have not proved; bit 0 of the allocation FIFO's shown write
-  pointer stuck at 0, and one term of the prefetch pop, for which no test
-  has been found (`doc/verification.rst`).
+* Mutant survivors (27 of 30 and 18 of 20 caught, against bars of 26 and
+  14): `close_divided` inverted and `write_q` stuck at 1 in bank 0, which no
+  zero-delay simulation can show; bit 9 of the ingress abort count, which
+  reaches no port; bit 0 of the allocation FIFO's shown write pointer stuck
+  at 0, and one term of the prefetch pop, for which no test has been found
+  (`doc/verification.rst`).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
