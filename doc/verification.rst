@@ -589,7 +589,7 @@ cycle. At depth 2 eight of them lose it in the mixed-frame phase (line rate
 99.91% on one wavelength) and seed 10 in the sustained 65-byte phase; at
 depth 4 seed 31 and at depth 8 seed 34 lose it in the sustained 65-byte
 phase, each at the first beat of a frame (``R8 no ready cycle lost at
-65-byte frames``). These are misses of the bench at those seeds. On the RTL
+65-byte frames``). Those were misses of that RTL. On the RTL
 of 5eb2e1b, run 015 had seen one or two lost cycles on 11, 2 and 1 of the 60
 seeds.
 
@@ -604,8 +604,9 @@ cycle must be in another bank than the first:
   FIFO (18,754.4 ns). From 18,761.9 ns the request was eligible in every
   clk_400 cycle but the ones whose write used its bank; the first read went
   to critical body reads and heads of other engines, and the second to
-  other heads or to none (the bank rule), until 18,791.9 ns (12 cycles). The head cell arrived at 18,809.4
-  ns, three clk_200 cycles after the previous frame's last beat.
+  other heads or to none (the bank rule), until 18,791.9 ns (12 cycles).
+  The head cell arrived at 18,809.4 ns, three clk_200 cycles after the
+  previous frame's last beat.
 * Seed 6, mixed phase, wavelength 4, beat 40 of a 119-beat frame (1,610 ns):
   the body request for beats 36 to 39 waited four clk_400 cycles for a grant
   (1,584.4 to 1,594.4 ns, no second read granted in any of them), so that
