@@ -46,12 +46,13 @@ foreach inst [$block getInsts] {
 }
 # Placement repair, the clock trees and timing repair add cells inside the
 # fixed outline. Run 028's repairs added 9.5% to the netlist with its scan
-# flops (15,887 um2 routed against 14,507), and its core, sized for 14%, came
-# out at 51.94%. The netlist of the RTL repairs is 15,344 um2, and at 9.5%
-# the core would make the die 64,370 um2, over the specification's 64,000.
-# Sized for 8%, the die is 63,747 um2, and with 9.5% of growth the routed
-# block would read about 53.4%.
-set growth 1.08
+# flops (15,887 um2 routed against 14,507), and its core came out at 51.94%.
+# The specification's die limit of 64,000 um2 leaves room for less: the
+# netlist of the due-ordered arbiter is 15,538 um2 with its scan flops, and
+# sized for 8% its die would be 64,208 um2. Sized for 6.5%, the core is
+# that of runs 028 to 031 less one site of width, and with 9.5% of growth
+# the routed block would read about 53.8%.
+set growth 1.065
 set cell_area [expr {$cell_area * $growth}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {sqrt($core_area * $ratio)}]
