@@ -137,8 +137,8 @@ What every run checks
 Runs
 ----
 
-Runs are short (15 to 131 us of simulated time, against a watchdog of 150 us)
-and together take about 12 s on one core. Each named check fails its run. The directed cases come from the
+Runs are short (22 to 136 us of simulated time, against a watchdog of 150 us)
+and together take about 10 s on one core. Each named check fails its run. The directed cases come from the
 model. The bench resets all three domains before each case, and waits until
 the block is quiet (nothing left to send, no framer offered a beat for 32
 clk_200 cycles) before every step that is not marked as a burst.
@@ -298,11 +298,15 @@ clk_200 cycles) before every step that is not marked as a burst.
        consecutive cycles, once with a retune mark and once with a passed
        timer; then each wavelength in turn takes 100-byte frames back to back
        for 3 us while the other seven take 64- to 160-byte frames, every
-       framer ready; then 1,036 frames with early or late ``in_tlast`` in four
-       batches, with a reset of one domain alone between batches (below)
+       framer ready; then wavelengths 1 to 6 take 65-byte frames with
+       ``in_tvalid`` pauses while 100 single 64-byte frames come for
+       wavelengths 0 and 7 (below); then 1,036 frames with early or late
+       ``in_tlast`` in four batches, with a reset of one domain alone between
+       batches (below)
      -
      - ``back-to-back decisions of one ONU``, ``four-cell frames back to
-       back``, ``ABORT_COUNT past 1,024 and through resets``
+       back``, ``prefetched heads beside busy head reads``, ``ABORT_COUNT past
+       1,024 and through resets``
 
 The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
 which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
@@ -361,6 +365,17 @@ past 512 and 1,024. Between the batches ``rst_400_n``, ``rst_200_n`` and
 ``rst_800_n`` are pulsed alone for 20 ns with the block quiet. ABORT_COUNT
 must read the number of aborted frames after every batch, keep its value
 through the first two resets and read 0 after the third.
+
+In the prefetch phase of the overlap run ONUs 951 to 956 get 65-byte frames
+from the generator, with a 30% chance of an ``in_tvalid`` pause before each
+later beat, and every framer is ready. Their engines keep a backlog, so they
+fetch their own heads, and their short frames make many body reads critical.
+The bench sends 100 frames of 64 bytes to wavelengths 0 and 7 in turn, each
+when its wavelength is idle, so the scheduler prefetches their heads, and the
+pauses move the ingress writes against the prefetches, which then meet a
+write in their own bank in some cycles. The prefetched head then waits one
+cycle, in which heads and critical body reads of the busy engines can take
+both reads. The frames count as R7 probes, and every frame must leave.
 
 The idle-block check holds the first beats of the latency run's last 48
 frames to the 45 ns of the plan's latency table, which counts on the head

@@ -2221,6 +2221,39 @@ module dtm_tb_tests
     stop_generator();
   endtask
 
+  // Wavelengths 1 to 6 take 65-byte frames with in_tvalid pauses while single
+  // 64-byte frames come for the idle wavelengths 0 and 7, whose heads are
+  // prefetched. A prefetch that meets the ingress write in its bank waits a
+  // cycle, in which heads and critical body reads of the busy engines can
+  // take both reads, and it must still be served.
+  task automatic prefetch_beside_head_reads(int count);
+    int idle[2] = '{0, 7};
+    write_reg(BUDGET_RELOAD, 'h3FFFF);
+    write_reg(BACKLOG_THRESHOLD, 1000);
+    tick();
+    population = {951, 952, 953, 954, 955, 956};
+    fork
+      generator(FIXED, 65, 0, 30);
+    join_none
+    wait_ns(500.0);
+    for (int k = 0; k < count; k++) begin
+      int unsigned serial;
+      int w;
+      w = idle[k % 2];
+      while (outstanding_frames[w] > 0 || egress_valid[w])
+        wait_cycles(1);
+      wait_cycles(random_range(0, 40));
+      serial = new_frame(950 + w, 64);
+      frames[serial].probe = 1;
+      send_frame(serial);
+    end
+    stop_generator();
+    write_reg(BACKLOG_THRESHOLD, 64);
+    write_reg(BUDGET_RELOAD, 155468);
+    tick();
+    conservation("prefetched heads beside busy head reads", 0);
+  endtask
+
   // ABORT_COUNT past 512 and 1,024, and through the reset of each domain
   // alone, of which only rst_800_n clears it
   task automatic send_aborts(int count, inout int unsigned expected, input string name);
@@ -2294,6 +2327,7 @@ module dtm_tb_tests
       four_cell_train(w, 3000.0);
     conservation("four-cell frames back to back", 0);
     check_empty("four-cell frames back to back");
+    prefetch_beside_head_reads(100);
     abort_count_check();
   endtask
 
