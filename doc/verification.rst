@@ -235,11 +235,14 @@ clk_200 cycles) before every step that is not marked as a burst.
        stream ready 3% of the time, and each pin alone low for 20 ns 200, 300
        and 400 ``clk_800`` cycles after its last beat; model case
        ``reset_commands`` (writes still in the ingress or the command queue
-       when the flush begins); then a clean epoch and the whole-buffer check
+       when the flush begins); each reset alone and all three together in
+       each slot with two frames offered from the flush on (below); then a
+       clean epoch and the whole-buffer check
      - R5
      - ``R5 ...`` checks, ``R5 access right after reset``, ``R5 registers after
        reset``, ``R5 commands taken before a reset carried out``, ``R5 writes
-       in flight at a reset carried out``
+       in flight at a reset carried out``, ``R5 frames right after reset back
+       to back``
    * - ``+test=align +seed=4``
      - traffic; an align in the present phase under traffic; three aligns that
        move the divided clocks by 1, 2 and 3 ``clk_800`` cycles while
@@ -365,6 +368,18 @@ past 512 and 1,024. Between the batches ``rst_400_n``, ``rst_200_n`` and
 ``rst_800_n`` are pulsed alone for 20 ns with the block quiet. ABORT_COUNT
 must read the number of aborted frames after every batch, keep its value
 through the first two resets and read 0 after the third.
+
+After each reset of ``frames right after reset back to back`` a 256-byte
+frame is offered while the datapath is still in flush, so the port takes its
+first beat as it opens, and a 64-byte frame follows it. Nothing holds the
+port between them, since no command was taken before the reset and the
+buffer is empty, so the second frame's first beat must be taken on the
+clk_400 cycle after the first frame's last beat (20 ns after its first).
+The ingress takes the held cell, the head of the first frame, from the
+allocation FIFO exactly when that frame reaches the write stage, so a cell
+that shows one cycle late makes the first frame wait there, and the beat
+that then waits in the skid buffer holds ``in_tready`` low for a cycle
+before the second frame.
 
 In the prefetch phase of the overlap run ONUs 951 to 956 get 65-byte frames
 from the generator, with a 30% chance of an ``in_tvalid`` pause before each

@@ -1503,6 +1503,35 @@ module dtm_tb_tests
       end
   endtask
 
+  // Each reset alone and all three together, in each slot, with a 256-byte
+  // frame offered from the flush on and a 64-byte frame right behind it. The
+  // first is taken as the port opens and the second must follow on the next
+  // clk_400 cycle, since nothing ahead of them holds the port.
+  task automatic frames_right_after_reset();
+    string name;
+    name = "R5 frames right after reset back to back";
+    set_ready(8'hFF, READY_ALWAYS);
+    for (int kind = 0; kind < 4; kind++)
+      for (int slot = 0; slot < 4; slot++) begin
+        bit [2:0] low;
+        int unsigned first;
+        int unsigned second;
+        real gap;
+        real expected;
+        low = kind == 3 ? 3'b111 : 3'b100 >> kind;
+        wait_quiet();
+        reset_pulse(low, 20.0, slot);
+        first = frame(600 + slot, 256);
+        second = frame(604 + slot, 64);
+        wait_state(second, FS_LEFT, name);
+        gap = frames[second].time_in - frames[first].time_in;
+        expected = 2.0 * period_ns * ingress_beats(frames[first]);
+        check(name, gap < expected + 0.1,
+              $sformatf("after a reset of %03b at slot %0d the second frame's first beat was taken %0.2f ns after the first frame's, expected %0.2f",
+                        low, slot, gap, expected));
+      end
+  endtask
+
   task automatic run_resets();
     int onus[$];
     bit [31:0] words[$];
@@ -1555,6 +1584,7 @@ module dtm_tb_tests
     stop_generator();
     commands_across_reset();
     run_case("reset_commands", "R5 writes in flight at a reset carried out");
+    frames_right_after_reset();
     set_ready(8'hFF, READY_RANDOM, 70);
     response_ready_mode = READY_RANDOM;
     response_ready_percent = 80;
