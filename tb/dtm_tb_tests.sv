@@ -2257,7 +2257,9 @@ module dtm_tb_tests
   // cycle, in which heads and critical body reads of the busy engines can
   // take both reads, and it must still be served.
   task automatic prefetch_beside_head_reads(int count);
+    string name;
     int idle[2] = '{0, 7};
+    name = "prefetched heads beside busy head reads";
     write_reg(BUDGET_RELOAD, 'h3FFFF);
     write_reg(BACKLOG_THRESHOLD, 1000);
     tick();
@@ -2269,9 +2271,15 @@ module dtm_tb_tests
     for (int k = 0; k < count; k++) begin
       int unsigned serial;
       int w;
+      real start;
       w = idle[k % 2];
-      while (outstanding_frames[w] > 0 || egress_valid[w])
+      start = $realtime;
+      while ((outstanding_frames[w] > 0 || egress_valid[w]) && $realtime - start < 2000.0)
         wait_cycles(1);
+      if (outstanding_frames[w] > 0 || egress_valid[w]) begin
+        check(name, 0, $sformatf("wl %0d still holds a frame 2 us after the previous one was sent to it", w));
+        break;
+      end
       wait_cycles(random_range(0, 40));
       serial = new_frame(950 + w, 64);
       frames[serial].probe = 1;
@@ -2281,7 +2289,7 @@ module dtm_tb_tests
     write_reg(BACKLOG_THRESHOLD, 64);
     write_reg(BUDGET_RELOAD, 155468);
     tick();
-    conservation("prefetched heads beside busy head reads", 0);
+    conservation(name, 0);
   endtask
 
   // ABORT_COUNT past 512 and 1,024, and through the reset of each domain
