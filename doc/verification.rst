@@ -519,18 +519,65 @@ of the configuration block with bit 9 of ABORT_COUNT held at 0 (601 read as
 89) and with the count cleared in every flush (0 after the reset of
 ``rst_400_n``). ``first beat within 45 ns on an idle block`` and ``LENGTH_ERROR_COUNT
 past 512 and through aligned resets`` failed in the mutant run on mutants 25
-and 7 (see Mutants).
+and 7, and ``R5 frames right after reset back to back`` and ``prefetched
+heads beside busy head reads`` on mutants 24 and 104 (see Mutants).
 
 Status
 ------
 
-All twelve runs pass on the RTL of commit 35fe14b with the bench of
-this commit at ``SKID_DEPTH`` 2, 4 and 8 (``signoff run
-signoff/waterton_dtm.toml --only design,bench``, 100 s with the build on
-three cores, and ``make bench-depths``). The figures are met:
+All twelve runs pass on this commit at ``SKID_DEPTH`` 2, 4 and 8
+(``signoff run signoff/waterton_dtm.toml --only design,bench``, 111 s with
+the build on three cores, and ``make bench-depths``), and ``make
+bench-order`` gives the same beats in both capture orders at all three
+depths. The figures are met:
 ``line_rate_pct`` 100, ``ingress_rate_pct`` 100, ``lost_ready_cycles`` 0 and
 ``first_beat_ns`` 40. The worst first beat on an idle block is 37.5 ns,
 against the 45 ns of the plan.
+
+On the RTL of 131b813, before the due-ordered arbiter, the prefetch phase
+of the overlap run failed at seed 10, the only failure among seeds 1 to 30
+at ``SKID_DEPTH`` 2. This is a fault of the read arbiter, not of the bench.
+On the RTL of this commit seeds 1 to 30 pass, but the ``first_due`` logic
+below is unchanged, so we count the fault as a miss of the RTL until the
+arbiter is fixed. Wavelength 6 sent frame 2468 with wrong bytes from byte 32 on, and the
+free list of bank 0 failed its ``list_size`` assertion soon after::
+
+   31053.750 ns ERROR [scoreboard] wl 6 frame 2468 byte 32: 93, expected 20
+   [31896000] %Error: dtm_free_list.sv:113: Assertion failed in
+   waterton_dtm_tb.dut.u_links.g_bank[0].u_free_list.list_size
+
+The arbiter sets an engine's ``first_due`` mark when it grants a head and
+clears it at that frame's first body read. An engine that fetches a head
+itself asks for the first body cell at the queue pop, from the second cell
+named in the queue word, while its head request waits for the head cell
+FIFO, so that body read is often granted first. The head grant then sets the
+mark after its first body read, and the mark stays set until the next flush.
+From then on every head of that engine keeps its open flag in ``next_open``,
+and the first body read of a frame is held back by the flag of the head
+before it. A trace of a local build (not in the tree) shows the sequence on
+engine 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - arbiter event
+   * - 3,949.4
+     - first body read of a frame of ONU 90 (cell 302) granted
+   * - 3,954.4
+     - its head (cell 203) granted; ``first_due`` set and never cleared again
+   * - 31,014.4
+     - prefetched head 311 granted, the open frame, written up to its first
+       cell because an ``in_tvalid`` pause follows its first beat; its flag
+       goes to ``next_open``
+   * - 31,024.4
+     - its second cell (009) granted with ``open_written`` at 1
+   * - 31,026.9
+     - the ingress writes cell 009
+
+The interface requires that a read of a cell of the frame being written waits
+until that cell is written. The committed seed 9 passes at every depth and in
+both capture orders. The bench has no directed case for this fault yet.
 
 The five checks added with 35fe14b (workload, latency, resets, tuning and
 buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
@@ -797,11 +844,12 @@ Mutants
 ``signoff run signoff/waterton_dtm.toml --only mutants`` passes its bars on
 this commit. It needs every run to pass with no mutant on, so before the
 arbiter fix it could only run with ``held_prefetch_first_body`` left out of
-the budget run. The figures below come from six runs: the mutant run of
+the budget run. The figures below come from seven runs: the mutant run of
 caf5530 (5 min 12 s), the mutant run of caf5530 plus the new tests without
 that case (4 min 49 s), the same again on the RTL before the fix (6 min 11 s),
-the arbiter fix (5 min 33 s), d3ad477, and this commit (8 min 26 s on three
-cores).
+the arbiter fix (5 min 33 s), d3ad477, d4cabd6 (8 min 26 s on three cores)
+and the tests of 52fc38b on the RTL of 131b813, before the due-ordered
+arbiter (8 min 39 s on three cores).
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +861,8 @@ cores).
      - the same, again
      - arbiter fix
      - d3ad477
-     - this commit
+     - d4cabd6
+     - 52fc38b's tests
    * - all modules
      - 26 of 30
      - 29 of 30
@@ -822,6 +871,7 @@ cores).
      - 28 of 30
      - 24 of 30
      - 26 of 30
+     - 27 of 30
    * - control logic
      - 14 of 20
      - 18 of 20
@@ -830,12 +880,15 @@ cores).
      - 19 of 20
      - 18 of 20
      - 18 of 20
+     - 19 of 20
 
-The runs of d3ad477 and of this commit drew the same 52 mutants (numbers 0 to
-31 and 90 to 109, with two of the first list proved equivalent), which
-differ from the lists of the earlier runs. The two new checks of this commit
-catch mutants 7 and 25, and every other verdict is the same in both runs. The
-mutant numbers below are those of this draw. A survivor is a miss of the
+The runs of d3ad477, d4cabd6 and 52fc38b's tests drew the same 52 mutants
+(numbers 0 to 31 and 90 to 109, with two of the first list proved
+equivalent), which differ from the lists of the earlier runs. The checks
+added in d4cabd6 catch mutants 7 and 25, those of 57767ae and 016c222
+catch mutants 104 and 24, and every other verdict is the same in the three
+runs. The mutant
+numbers below are those of this draw. A survivor is a miss of the
 bench until a test catches it or it is shown to change no port. The first
 four rows were killed before caf5530.
 
@@ -885,14 +938,32 @@ four rows were killed before caf5530.
        rather than proved equivalent, and we have not proved this.
    * - ``dtm_read_arbiter.sv``: ``head_from_prefetch[second_wl]`` stuck at
        1 in the prefetch pop (mutant 104, control draw)
-     - survives. We have not looked for a sequence that shows it.
+     - killed by ``prefetched heads beside busy head reads`` (overlap run),
+       and the scoreboard fails in the same phase. The mutant pops the
+       prefetch whenever the second read of a clk_400 cycle grants an
+       engine's own head, so a prefetched head that waits a cycle for the
+       bank of the ingress write is lost. The first grant always takes a
+       prefetched head that it may take, so a prefetch waits beside the two
+       grants only when the write blocks its bank. A monitor in a local
+       build saw no such cycle with a second grant of an own head in the
+       runs before this phase, and 4 in it at seed 9, where the ``in_tvalid``
+       pauses in the frames of six busy wavelengths move the writes against
+       the prefetches. In the mutant run wavelength 5 sent frame 2648 with
+       wrong bytes from byte 32 on (scoreboard at 32.7 us), wavelength 0
+       kept a frame for 2 us, and two frames never left.
    * - ``dtm_xfifo.sv``: bit 0 of the allocation FIFO's shown write pointer
        stuck at 0 (mutant 24)
-     - survives. The clk_400 side then sees the write pointer rounded down
-       to an even value, so one allocated cell can stay out of sight until
-       the next push. It could show at a port only if the ingress had to
-       wait for that cell, with no free cell left to push behind it. We have
-       not found such a sequence, so it stays a miss of the bench.
+     - killed by ``R5 frames right after reset back to back`` (resets run).
+       The clk_400 side sees the write pointer rounded down to an even
+       value. After a flush the links push the first cell on a ``clk_800``
+       edge where the pointer is shown, so it shows one clk_400 cycle late.
+       A frame taken as the port opens then waits a cycle for its head cell
+       at the write stage, and the beat that backs up in the skid buffer
+       holds ``in_tready`` low for a cycle before the next frame. All 16
+       checks of the run read 22.5 ns where 20 ns are required. On a local
+       copy of the RTL with the mutant, ten runs gave the same beat digests
+       as the RTL, and the resets and align runs gave other digests but
+       passed before this check.
    * - ``dtm_read_arbiter.sv``: ``first_wl == w`` stuck at 1 for engine 1
        (mutant 98)
      - killed by ``held head prefetched beside a cut-through read`` (tuning
@@ -976,6 +1047,10 @@ at 1 where the count stops at zero (``body_left_now != 5'd0``), and it
 survived. A request that waits past its due beat then counts on from 31 and
 drops to the lowest class. No run keeps a request waiting that long, and we
 have not written a test for it.
+
+On this commit, the due-ordered arbiter with the tests of 57767ae and
+016c222, the mutant run catches 28 of 30 and 19 of 20 (500 s on three
+cores). Its survivors are 16, 17 and 93 of the table above.
 
 The divided edges after ``align`` are checked by the align run (``+test=align
 +seed=4``) with its four ``align:`` checks above. It passes on the RTL in
