@@ -21,8 +21,9 @@ Outline
   core sizing: cells 16547.5 um2 with growth (19612 flops as scan flops), taps 179.6 um2, macros 15917.4 um2 (24)
   core sizing: 282.960 x 217.620 um at 53%, die 0.000 0.000 287.280 221.940
 
-The outline is that of runs 028 to 031 (die 63,759 um2). The netlist has 161
-scan flops more than run 031's (19,612 against 19,451).
+The outline is that of runs 028 and 030 (die 63,759 um2); run 031's, sized
+for 8%, is one row taller and six sites wider (63,908 um2). The netlist has
+160 scan flops more than run 031's (19,612 against 19,452).
 
 Results
 -------

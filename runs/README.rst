@@ -281,3 +281,22 @@ is an estimate.
      - 0.194
      - not routed
      - 15,309
+   * - `031 <031-repaired-rtl-release.rst>`_
+     - ``make signoff`` from a clean clone of 4a7fe32 (the repairs of
+       d1aa2b1 to 986eb0e): the flow to GDS, the sign-off run and the own
+       scripts
+     - +26.3 (SS, sign-off)
+     - 0
+     - -5.0 (shift, FF, sign-off, 24 endpoints); +9.9 in func
+     - 0 (global route)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 16,862 (sign-off's cell area, routed)
+   * - `032 <032-due-ordered-arbiter.rst>`_
+     - ``make signoff`` of the due-ordered arbiter (a95e6a5), core sized
+       for 6.5% growth; stopped in detailed routing
+     - +0.005 (SS, global route after repair)
+     - 0
+     - +10.0 (FF, after ``hold_fast``)
+     - 0.193
+     - not routed
+     - not measured

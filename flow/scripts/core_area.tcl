@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # The specification's die limit of 64,000 um2 leaves room for less: the
 # netlist of the due-ordered arbiter is 15,538 um2 with its scan flops, and
 # sized for 8% its die would be 64,208 um2. Sized for 6.5%, the core is
-# that of runs 028 to 031, 282.960 x 217.620 um (die 63,759 um2), and with
+# that of runs 028 and 030, 282.960 x 217.620 um (die 63,759 um2), and with
 # 9.5% of growth the routed block would read about 53.8%.
 set growth 1.065
 set cell_area [expr {$cell_area * $growth}]

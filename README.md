@@ -7,23 +7,34 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 025](runs/025-release-run.png)
+![layout of run 031](runs/031-repaired-rtl-release.png)
 
-The layout above is run 025, the release run, routed, with fill: standard
+The layout above is run 031, routed, with fill: standard
 cells in blue, the macros in red, the M7 supply straps in grey and the clock
 nets in orange. The payload row of eight 256x128 macros runs along the south
 edge in facing pairs, the link and channel-map macros stand in the middle
 band, the four columns of queue macros east of them, and the egress engines
 fill the east strip.
 
-The design is **not signed off**. The RTL changed after run 028: commits
-d1aa2b1 to 8b75f8b mend five faults that were seen at the ports (Status,
-below), with a test for each in 35fe14b. That RTL has not been laid out, so
-every layout and sign-off figure on this page is of the RTL before them, and
-the next `make signoff` from a clean clone is the layout of the repairs.
-Run 030 (`runs/030-repaired-rtl.rst`) took them to global routing: 110,063
-cells after synthesis, the die kept at 63,759 um2 with the core sized for 8%
-growth, no overflow, and setup +0.45 ps at SS after repair.
+The design is **not signed off**. Run 031 (`runs/031-repaired-rtl-release.rst`)
+is `make signoff` from a clean clone of commit 4a7fe32, the layout of the
+five RTL repairs after run 028 (d1aa2b1 to 986eb0e, Status below). Its
+sign-off run ends in `SIGNOFF FAIL` with 24 classes passed and three
+failed: hold in shift at FF (-5.0 ps on 24 `scan_en` endpoints), slew on
+one clk_200 tree pin (342.9 ps against 320), and the final netlist's match
+with the RTL (`rtl`). Routing, DRC and LVS are clean, setup is +26.3 ps at
+SS, the routed utilization is 53.62% and the die 63,908 um2. `make
+clock-skew` meets the insertion targets but not the skew of clk_400 and
+clk_200 or the crossing pairs.
+
+The RTL then changed once more. The payload arbiter orders reads by the
+cycles left until each cell is due (824324c), so that no workload seed
+from 1 to 60 loses a ready cycle at any accepted `SKID_DEPTH`. Run 032
+(`runs/032-due-ordered-arbiter.rst`) took that RTL through global routing
+and FF hold repair in the outline of runs 028 and 030 (setup +0.005 ps at SS after
+repair); its detailed routing was stopped for memory beside run 031, so
+the RTL at the head of this repository has no routed layout and no
+sign-off run yet, and the next `make signoff` is its layout.
 
 Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
@@ -51,7 +62,7 @@ followed, each change with its reason from a report or a failing test: the
 align register and the falling-edge flops after the divider (386e612, hold
 -306 ps and port skew 409 ps in run 013), `SKID_DEPTH` 2 (f40f083) and the read
 arbiter fix (dfd4534, found by a new directed case); then the five repairs
-of d1aa2b1 to 8b75f8b.
+of d1aa2b1 to 986eb0e and the due-ordered payload arbiter (824324c).
 
 ## Targets and results
 
@@ -59,29 +70,30 @@ Each figure names its run. Release 1.0 is run 025, at commit 3b2c7b2: the
 sign-off run of its `make signoff`, the own scripts of the same step, and the
 sign-off run again on the same database with the pending rows at its
 figures. Run 028 is at 167db96 (flow to routing) and c81d964 (ECO onward),
-with its sign-off run at dbb66e0's pending rows. The `make clock-skew` rows
-are from dbb66e0's script, which reads the routed wires, on both databases.
+with its sign-off run at dbb66e0's pending rows. Run 031 is `make signoff`
+in one piece from a clean clone of 4a7fe32, the RTL before 824324c. The
+`make clock-skew` rows read the routed wires on every database.
 Figures that rest on the SRAMs' typical-only models are estimates.
 
-| target | specification | release 1.0 (run 025) | run 028 | from |
-|---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +17.5 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | +6.0 ps (FF, func and shift) | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 35.7 ps | sign-off, clocks |
-| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 47.9 ps) | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | none over | sign-off, electrical |
-| routing, DRC, LVS | clean | clean | clean | sign-off |
-| static IR drop | 3% per rail | 0.92% | 0.92% | sign-off, ir |
-| power, workload run | | 124.3 mW | 123.6 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 433.8 / 519.1 / 530.3 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 61.3 / 82.2 / 86.4 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -121.5 to 123.9 ps; 618 of 130,920 pairs over | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 52.78% | 51.94% | `make check-final` |
-| die area | <= 64,000 um2 | 63,759 um2 | 63,759 um2 | sign-off |
-| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
-| ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | sign-off, bench |
-| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | sign-off, bench |
-| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 104,034 | synthesis |
+| target | specification | release 1.0 (run 025) | run 028 | run 031 | from |
+|---|---|---|---|---|---|
+| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +17.5 ps (SS) | +26.3 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | +6.0 ps (FF, func and shift) | -5.0 ps (FF, shift; 24 endpoints); +9.9 ps in func | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 35.7 ps | 33.6 ps | sign-off, clocks |
+| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 47.9 ps) | passes (sign-off's figure 91.6 ps) | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | none over | 1 pin over slew at every corner (342.9 ps at SS against 320); no capacitance miss | sign-off, electrical |
+| routing, DRC, LVS | clean | clean | clean | clean | sign-off |
+| static IR drop | 3% per rail | 0.92% | 0.92% | 0.92% | sign-off, ir |
+| power, workload run | | 124.3 mW | 123.6 mW | 125.7 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 433.8 / 519.1 / 530.3 ps | 373.6 / 442.5 / 444.0 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 61.3 / 82.2 / 86.4 ps | 67.8 / 104.0 / 152.1 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -121.5 to 123.9 ps; 618 of 130,920 pairs over | -127.7 to 131.2 ps; 329 of 141,668 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 52.78% | 51.94% | 53.62% | `make check-final` |
+| die area | <= 64,000 um2 | 63,759 um2 | 63,759 um2 | 63,908 um2 | sign-off |
+| line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
+| ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | 40 | sign-off, bench |
+| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 104,034 | 110,903 | synthesis |
 
 Timing is flat: the block is one level, so sign-off times it whole, and no
 abstract or budget stands between levels.
@@ -98,11 +110,13 @@ the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
   clk_800: equal on all 36 runs, where 5eb2e1b differed on all 12 at depth 2.
 * Line rate at 65-byte frames in that order (8041ce3): the descriptor
   carries the frame's second cell, heads have a request FIFO of their own,
-  the next frame is popped once the current chain has started, and body
-  requests carry their due beat to the payload arbiter. The bench's
-  `lost_ready_cycles` is 0 in the workload run (seed 1, with 65-byte frames
-  at the full ingress rate and framers ready 7 of 9); other seeds still lose
-  a cycle (below).
+  and the next frame is popped once the current chain has started. The
+  payload arbiter orders head and body reads by the cycles left until each
+  cell is due at the port, and an engine promises a body place in the cycle
+  that frees it (824324c, 160 flops). No workload seed from 1 to 60 loses a
+  ready cycle at `SKID_DEPTH` 2, 4 or 8, where the RTL of 986eb0e lost one
+  on 9, 1 and 1 seeds, and the buffer run passes at seeds 1 to 20 at every
+  depth (`doc/verification.rst`, Status).
 * No gap after frames of 8 or 9 beats while the framer holds `tready` high
   (7621a16): the head cell leaves its FIFO a beat sooner.
 * Frames do not wait for configuration reads ahead of them, only for writes
@@ -111,56 +125,53 @@ the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
   dropped unanswered (reads), and `own_800` waits for the flush, so no frame
   is decided with reset register values (8b75f8b).
 
-The payload arbiter now orders head and body reads by the cycles left until
-each cell is due at the port, and an engine promises a body place in the cycle
-that frees it (160 flops). No workload seed from 1 to 60 loses a ready cycle
-at `SKID_DEPTH` 2, 4 or 8, where the RTL of 986eb0e lost one on 9, 1 and 1
-seeds, and the buffer run passes at seeds 1 to 20 at every depth.
-
-Closed in run 028: detailed routing and the post-route ECO to zero
-violations, DRC and LVS clean; setup and hold at every corner in func and
-shift; clock slew at the pins and port skew; slew and capacitance at every
-corner; `scan_en` and `scan_mode` buffered at their ports; the bench,
-gate-level bench, equivalence, coverage and mutants in the same run. Every
-sign-off item passes there. Run 028 carries two changes that run 027 led to
-(`runs/027-tree-detours.rst`): global routing derates M6 and M7 by 10% in
-place of 25%, so that tree nets cross the macro columns in place of going
-round them (run 026 failed port skew on such a detour), and the ECO buffers
-nets within 10% of the slew limit before its other repairs.
+Run 031 is the layout of these repairs but for 824324c. Closed there, each
+for the first time on a routed database of the repaired RTL: detailed
+routing and the ECO to zero violations, DRC and LVS clean, setup at every
+corner in both modes, hold in func, clock slew at the pins (33.6 ps) and
+port skew, the bench, gate-level bench, equivalence, crossings, coverage
+and mutants in the same run, the routed utilization (53.62%, `make
+check-final`), and the clock insertion targets.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* Clock insertion, domain skew and crossing pairs (`make clock-skew`, run
-  028): mean insertion 433.8 / 519.1 / 530.3 ps against 350 / 420 / 420 +/-
-  40, skew 82.2 and 86.4 ps on clk_400 and clk_200, and 618 of 130,920
-  crossing pairs over 80 ps (worst 123.9 ps). The script timed routed
-  databases without their wires up to c81d964, and the tree's insertion aims
-  in `flow/scripts/cts_post.tcl` were set from those figures, so every tree
-  stands about 85 to 110 ps late. Commit bbd941a sets the aims from the
-  corrected figures; its trial to detailed routing (run 029, no ECO) puts
-  every domain within 8.5 ps of its target, but clk_200's skew (89.6 ps)
-  and 467 crossing pairs (worst 112.2 ps) stay over 80 ps.
-* Routed utilization 51.94% against 53% +/- 1 (`make check-final`, run
-  028): the repairs put in fewer buffers than before on the same core.
+* Hold in shift at FF, run 031: -5.0 ps on 24 `SE` pins behind the
+  `scan_en` port buffer. The ECO repairs shift at FF before its last
+  routing, which moves the `scan_en` tree again, and its closing measure
+  times func at SS only.
+* Slew on one clk_200 tree pin, run 031: `clkbuf_leaf_443_clk_slow/A`,
+  342.9 ps at SS against 320. The repairs leave clock nets alone.
+* The final netlist against the RTL (`rtl` class, run 031): 4,614 of 19,406
+  registers' next states and bit 31 of the eight queue macros' write data
+  differ, with 208 and 99 registers unpaired. Run 028's netlist passed; the
+  bench passes on run 031's final netlist. The cause has not been traced.
+* Domain skew and crossing pairs (`make clock-skew`, run 031): 104.0 and
+  152.1 ps on clk_400 and clk_200 against 80, and 329 of 141,668 crossing
+  pairs over 80 ps (worst 131.2 ps, the response FIFO into the response
+  port). `make clock-skew-bad` did not find its moved register among the
+  widest pairs on that database.
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
   saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
   back-to-back check passes, since it looks at the cycles between frames.
-* Mutant survivors (27 of 30 and 18 of 20 caught, against bars of 26 and
-  14): `close_divided` inverted and `write_q` stuck at 1 in bank 0, which no
-  zero-delay simulation can show; bit 9 of the ingress abort count, which
-  reaches no port; bit 0 of the allocation FIFO's shown write pointer stuck
-  at 0, and one term of the prefetch pop, for which no test has been found
-  (`doc/verification.rst`).
+* Mutant survivors (28 of 30 and 19 of 20 caught on this RTL, against bars
+  of 26 and 14): `close_divided` inverted and `write_q` stuck at 1 in bank
+  0, which no zero-delay simulation can show, and bit 9 of the ingress abort
+  count, which reaches no port (Verification, Mutants).
+* The read arbiter can grant the first body read of a frame that is being
+  written before its second cell is written. After an engine's first body
+  read is granted ahead of its own head, the arbiter's `first_due` mark stays
+  set, and a later prefetched frame with an `in_tvalid` pause after its first
+  beat is then read ahead of its writer. The overlap run showed it at seed 10
+  on the RTL before the due-ordered arbiter; on this RTL seeds 1 to 30 pass,
+  but the mark's logic is unchanged (Verification, Status).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
-Release 1.0 stays on run 025 until its views, integration notes and
-records are moved to run 028's database. Run 025 leaves clock slew on one
-pin (140.0 ps against 60) and slew on 15 pins at SS (361 ps against 320)
-open in its sign-off run, both closed in run 028, and reads worse than run
-028 on every `make clock-skew` figure (table above).
+Release 1.0 stays on run 025 until a layout of the current RTL is signed
+off. Run 025 leaves clock slew on one pin (140.0 ps against 60) and slew on
+15 pins at SS (361 ps against 320) open in its sign-off run.
 
 ## Tools
 
