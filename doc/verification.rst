@@ -487,8 +487,9 @@ hold-ring rule of the Scheduling section. It has no cycle timing: a frame that
 is not a burst arrives after every ready framer has taken its queue, and the
 model refuses a burst frame whose outcome (wavelength, hold, drop or retune
 mark) would change if the queues had drained. Its register reads give the
-value and, for CELLS_HELD of a stalled wavelength, a tolerance of four cells,
-the read-ahead of a stalled engine.
+value and, for CELLS_HELD of a stalled wavelength, a tolerance of six cells,
+the most that a stalled engine reads ahead of its port (the interface allows
+five at ``SKID_DEPTH`` 2 to 4 and six at 5 to 8).
 
 .. code-block:: sh
 
@@ -786,13 +787,6 @@ held, ``close_200`` late, the queue flush removed) did not make a flushed
 frame leave. The ingress, egress and response monitors draw from one random
 generator on the same edge, so which seed shows a case depends on the
 simulator's process order, and these seeds may not show it in another build.
-
-The tuning run failed earlier on CELLS_HELD of a stalled wavelength: with
-framer 6 stalled and 12 frames of 2 cells queued, CELLS_HELD[6] read 20 where
-24 were held, so the engine had read four cells ahead of its port. The
-specification now states a read-ahead of four cells (a head cell, two body
-cells and one more in the skid buffer and serializer), and the model's
-tolerance follows it.
 
 An earlier version of the RTL also failed ``R5 flush ends 31 to 36 ns after
 reset`` in every run, with ``in_tready`` rising one clk_200 period after the
