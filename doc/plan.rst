@@ -369,10 +369,14 @@ and its frame started a cycle late. The skid buffer absorbs what is left. It
 fills only while the framer holds ``tready`` low, and its registered ready
 stops the engine for a cycle each time it is full.
 
-With ``tready`` held high on all eight ports the margin is gone. A 9-beat frame
-needs two link round trips and its next head one more read after the current
-head has left its place, so frames of 8 and 9 beats can leave with a gap or a
-stall when the payload is busy. The bench measures this (``verification.rst``).
+With ``tready`` held high on all eight ports the margin is small. A 9-beat
+frame needs two link round trips, and the next frame's head can be read only
+after the current head has left its place, which after a frame of 8 or 9
+beats leaves two or three clk_400 cycles for the head's grant. The engine
+therefore ranks a head request three beats nearer its due beat than it is,
+ahead of body reads that were asked for early, and frames of 8 and 9 beats
+follow each other with no idle cycle, also while 1,518-byte frames keep the
+payload busy (Waterton-DTM verification, Runs, workload).
 
 Clocks, resets and modes
 ------------------------

@@ -158,10 +158,15 @@ clk_200 cycles) before every step that is not marked as a burst.
        while the framers are stalled, released together and fed for 2.5 us;
        then 65-byte frames at the full ingress rate for 5 us with
        BUDGET_RELOAD 0x3FFFF, BACKLOG_THRESHOLD 1000 and each backlog under
-       84 cells, where every ready cycle with a beat owed must carry one
+       84 cells, where every ready cycle with a beat owed must carry one;
+       last, with every framer holding ``tready`` high, frames of 64 to 72
+       bytes for 10 us and then 30 us of such frames and 1,518-byte frames
+       with equal chance, each backlog under 84 cells and 40 frames, from a
+       random stream of its own
      - R8
      - ``line rate at least 100%``, ``ingress rate at least 100%``, ``R8 65-byte
-       frames at line rate``, ``R8 no ready cycle lost at 65-byte frames``
+       frames at line rate``, ``R8 no ready cycle lost at 65-byte frames``,
+       ``no idle cycle between back-to-back frames``
    * - ``+test=latency +seed=2``
      - wavelengths 0 to 6 saturated with 1,000- to 1,518-byte frames, framers
        always ready; 24 single frames for the idle wavelength 7; then each of
@@ -305,11 +310,15 @@ clk_200 cycles) before every step that is not marked as a burst.
        ``in_tvalid`` pauses while 100 single 64-byte frames come for
        wavelengths 0 and 7 (below); then 1,036 frames with early or late
        ``in_tlast`` in four batches, with a reset of one domain alone between
-       batches (below)
+       batches (below); last, the case ``first_body_before_head`` and six
+       rounds of two to five frames of ONU 700 queued behind stalled framer
+       0, released at 70% ready, followed by a frame whose ``in_tvalid`` is
+       low for 8 to 100 cycles after its first or second beat
      -
      - ``back-to-back decisions of one ONU``, ``four-cell frames back to
        back``, ``prefetched heads beside busy head reads``, ``ABORT_COUNT past
-       1,024 and through resets``
+       1,024 and through resets``, ``cells read after they are written, first
+       body read before its head``
 
 The hold-ring order case is the one of the review: ONU 7 has only wavelength 1,
 which has 600 bytes of budget left (BUDGET_RELOAD 2,118, one 1,518-byte frame
@@ -535,50 +544,39 @@ depths. The figures are met:
 ``first_beat_ns`` 40. The worst first beat on an idle block is 37.5 ns,
 against the 45 ns of the plan.
 
-On the RTL of 131b813, before the due-ordered arbiter, the prefetch phase
-of the overlap run failed at seed 10, the only failure among seeds 1 to 30
-at ``SKID_DEPTH`` 2. This is a fault of the read arbiter, not of the bench.
-On the RTL of this commit seeds 1 to 30 pass, but the ``first_due`` logic
-below is unchanged, so we count the fault as a miss of the RTL until the
-arbiter is fixed. Wavelength 6 sent frame 2468 with wrong bytes from byte 32 on, and the
-free list of bank 0 failed its ``list_size`` assertion soon after::
+A cell of the frame being written is read only after the writer has written
+it. Until a frame's head is read, its head cell names that frame alone, so the
+arbiter holds any read of it while it is the open frame. Once the head is
+granted, the cell may be reused for the next frame, and the arbiter goes by
+whether the frame was the open one at its head's grant, noted by frame
+number. An engine's first body read of a frame can be granted before or after
+that frame's head, so heads and first body reads are counted apart, and a
+frame's head has been granted when more heads than first body reads have
+been granted up to it. Two cases test the order: ``held_prefetch_first_body``
+(budget run), a prefetched head granted while a first body read waits, and
+``first_body_before_head`` (overlap run), frames back to back whose first body
+reads go ahead of their heads, each round ended by a frame whose writer
+pauses after its first or second beat. On the RTL of eb7954b, which paired
+the flags with frames in the order of grants, the case sent the 168-byte
+frame's second cell before it was written::
 
-   31053.750 ns ERROR [scoreboard] wl 6 frame 2468 byte 32: 93, expected 20
-   [31896000] %Error: dtm_free_list.sv:113: Assertion failed in
-   waterton_dtm_tb.dut.u_links.g_bank[0].u_free_list.list_size
+   51678.750 ns ERROR [scoreboard] wl 0 frame 4278 byte 32: 26, expected 66
+   [51991000] %Error: dtm_free_list.sv:113: Assertion failed in
+   waterton_dtm_tb.dut.u_links.g_bank[2].u_free_list.list_size
 
-The arbiter sets an engine's ``first_due`` mark when it grants a head and
-clears it at that frame's first body read. An engine that fetches a head
-itself asks for the first body cell at the queue pop, from the second cell
-named in the queue word, while its head request waits for the head cell
-FIFO, so that body read is often granted first. The head grant then sets the
-mark after its first body read, and the mark stays set until the next flush.
-From then on every head of that engine keeps its open flag in ``next_open``,
-and the first body read of a frame is held back by the flag of the head
-before it. A trace of a local build (not in the tree) shows the sequence on
-engine 6:
+The assertions ``two_heads_ahead`` and ``firsts_ahead`` bound an engine's
+heads ahead of its first body reads to two, and its first body reads ahead of
+its heads to two.
 
-.. list-table::
-   :header-rows: 1
-
-   * - time (ns)
-     - arbiter event
-   * - 3,949.4
-     - first body read of a frame of ONU 90 (cell 302) granted
-   * - 3,954.4
-     - its head (cell 203) granted; ``first_due`` set and never cleared again
-   * - 31,014.4
-     - prefetched head 311 granted, the open frame, written up to its first
-       cell because an ``in_tvalid`` pause follows its first beat; its flag
-       goes to ``next_open``
-   * - 31,024.4
-     - its second cell (009) granted with ``open_written`` at 1
-   * - 31,026.9
-     - the ingress writes cell 009
-
-The interface requires that a read of a cell of the frame being written waits
-until that cell is written. The committed seed 9 passes at every depth and in
-both capture orders. The bench has no directed case for this fault yet.
+After a frame of 8 or 9 beats the next frame's head is asked for only once
+the head before it has left its one-place FIFO, which leaves two or three
+clk_400 cycles for its grant. The engine ranks a head three beats nearer its
+due beat than it is, so that the arbiter serves it ahead of body reads asked
+for early. The busy-payload phase of the workload run checks it. On the RTL
+of eb7954b that phase failed (wavelength 1, 34,748.75 ns, after an 8-beat
+frame, the next frame waiting 447.5 ns). With 24 streams of the phase in a
+local build of the bench (the stream's seed as a plusarg, not in the tree), 6
+of the first 12 failed on that RTL and none of the 24 fail now.
 
 The five checks added with 35fe14b (workload, latency, resets, tuning and
 buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
@@ -592,67 +590,6 @@ divider's predictions, so that every clock rises in one evaluation, and
 compares a digest of every egress and response beat with its ``clk_800``
 cycle. On 35fe14b all 36 runs give the same digests. On 5eb2e1b at depth 2 all
 12 differed, which is the target's failing case.
-
-The budget run failed in its last case, ``held_prefetch_first_body``, on the
-RTL before this fix. Wavelength 1 sent bytes 32
-onward of the 1,518-byte frame from a cell that had not been written, and the
-free list of bank 3 then failed its ``list_size`` assertion (81 us into the
-budget run)::
-
-   80958.750 ns ERROR [scoreboard] wl 1 frame 94 byte 32: 91, expected 33
-   [80986000] %Error: dtm_free_list.sv:113: Assertion failed in
-   waterton_dtm_tb.dut.u_links.g_bank[3].u_free_list.list_size
-
-The read arbiter kept one flag per engine, ``head_open``, that was set when the
-frame of the engine's last granted head was the one being written, and a first
-body read waits behind the writer only while that flag is set. This assumed
-that no head of a next frame is granted before the current frame's first body
-read. That holds for heads that come through the engine's request FIFO, which
-is granted in order, but not for a prefetch. A frame that leaves the hold ring
-at a tick is older than the open frame, and its head is prefetched once the
-engine has sent its head cell. A trace of the arbiter for engine 1, from a
-monitor bound into a local build, shows the sequence:
-
-.. list-table::
-   :header-rows: 1
-
-   * - time (ns)
-     - arbiter event
-     - ``open_written``
-     - ``head_open`` after
-   * - 80,781.9
-     - prefetched head 512 granted, the open 1,518-byte frame
-     - 1
-     - 1
-   * - 80,799.4
-     - first body request (cell 768) waits for the writer
-     - 1
-     - 1
-   * - 80,936.9
-     - prefetched head 0 granted, the frame released from the ring
-     - 1
-     - 0
-   * - 80,939.4
-     - cell 768 granted ahead of the writer
-     - 1
-     - 0
-
-The engine then followed the unwritten cell's link. The interface requires that
-a read of a cell of the frame being written waits until that cell is written.
-
-The fix is in ``dtm_read_arbiter.sv`` alone. Each engine now marks a granted
-head whose first body read is still to come (``first_due``). A head granted
-while that mark is set, which can only be a prefetch, keeps its flag in
-``next_open``, and ``next_open`` moves to ``head_open`` when the first body
-read is granted, so the waiting read keeps the flag of its own frame. With the
-fix, the same trace keeps ``head_open`` at 1 at 80,936.9 ns, and cell 768 is
-granted at 81,774.4 ns with ``open_written`` at 3. An engine can hold at most
-two such heads, because it takes a third only after the second frame's head
-cell has been sent, and the assertion ``two_heads_ahead`` checks that. It failed on a local copy of the
-arbiter that sets the second mark at every head grant and never clears it
-(tuning run, 3.6 us). A monitor in a local build showed that of the twelve
-runs only ``held_prefetch_first_body`` grants a head while a first body read
-is due.
 
 The bench runs at the default ``SKID_DEPTH`` of 2. ``make bench-depths``
 builds copies of the top with 4 and 8 and runs the same twelve runs on each,

@@ -576,6 +576,26 @@ def held_prefetch_first_body():
     return case
 
 
+def first_body_before_head():
+    case = Case("first_body_before_head",
+                "a frame's first body read granted before its head, then a frame read behind its writer")
+    map_onus(case, {700: entry([0])})
+
+    # Frames of one ONU back to back leave the engine's first body reads
+    # ahead of their heads, which wait for the head cell FIFO. The next
+    # frame's writer pauses after its first or second beat on the idle
+    # wavelength, so its cells must be read behind the writer.
+    for lengths, pause in (((143, 64, 296), (1, 22)), ((64, 64, 200, 96), (1, 8)),
+                           ((300, 65), (2, 40)), ((64, 128, 64, 128, 64), (1, 100))):
+        for length in lengths:
+            case.frame(700, length, burst=True)
+        case.check()
+        case.frame(700, 168, pause=pause)
+        case.check()
+    case.finish()
+    return case
+
+
 def reset_commands():
     case = Case("reset_commands", "channel-map writes taken just before a reset are carried out")
 
@@ -629,7 +649,7 @@ def reset_retune():
 
 
 CASES = [frames, hold_order, budget_tick, tuning, bonded, retune, drops, config, held_prefetch,
-         held_prefetch_first_body, reset_commands, reset_retune]
+         held_prefetch_first_body, reset_commands, reset_retune, first_body_before_head]
 
 
 def main():

@@ -209,6 +209,7 @@ module dtm_egress
   logic [9:0] start_due;
   logic [9:0] next_due;
   logic       start_for_next;
+  logic [9:0] head_due;
 
   assign beats_left = current_valid ? 10'(current_beats - beat_count) : 10'd0;
   assign beats_sent = 10'(beat_count);
@@ -217,10 +218,16 @@ module dtm_egress
   assign start_due = start_for_next ? beats_left + 10'd4 : (beats_sent < 10'd4) ? 10'd4 - beats_sent : 10'd0;
   assign next_due = chain_for_next ? beats_left + next_beat : (beats_sent < next_beat) ? next_beat - beats_sent : 10'd0;
 
+  // A head can be asked for only once the head before it has left its FIFO,
+  // which after a frame of 8 or 9 beats leaves two or three clk_400 cycles
+  // to grant it, while body reads are asked for up to two cells ahead. We
+  // rank a head three beats nearer its due beat than it is.
+  assign head_due = (beats_left + 10'(skid_held) > 10'd3) ? beats_left + 10'(skid_held) - 10'd3 : 10'd0;
+
   assign start_word = {due_code(start_due + 10'(skid_held)), 6'd1, start_head, start_second};
   assign next_word = {due_code(next_due + 10'(skid_held)), chain_index, chain_head, blink_data[LINK_NEXT +: CELL_W]};
   assign req_data = chain_start ? start_word : next_word;
-  assign head_req_data = {due_code(beats_left + 10'(skid_held)), q_head};
+  assign head_req_data = {due_code(head_due), q_head};
 
   // head progress toward the scheduler
   logic [1:0] head_words_next;

@@ -37,23 +37,21 @@ module dtm_read_arbiter
 
   // The head of a frame is freed as soon as it is read, so the ingress may
   // reuse it as the head of the frame it writes next while an engine still
-  // reads the old frame, and the progress rule would stall that engine on the
-  // wrong frame. We therefore note for each engine whether its frame was the
-  // open one when its head was granted (head_open), and copy that to body_open
-  // when the frame's first body cell is granted, since a head for the next
-  // frame may be granted before the current frame's body is done. The flags
-  // clear whenever no frame is open, which happens between any two frames.
-  //
-  // A prefetched head can be granted while the current frame's first body
-  // read still waits, for a frame released from the hold ring. That head's
-  // flag is kept in next_open and moves to head_open at the first body grant,
-  // so the waiting read keeps its own flag. first_due and next_due mark the
-  // heads whose first body read is still to come.
-  logic [NUM_WL-1:0] head_open;
-  logic [NUM_WL-1:0] body_open;
-  logic [NUM_WL-1:0] next_open;
-  logic [NUM_WL-1:0] first_due;
-  logic [NUM_WL-1:0] next_due;
+  // reads the old frame. Before its head is read, a frame's head cell names
+  // it alone, and its reads are held behind the writer whenever it is the
+  // open frame. After that we go by whether it was the open frame when its
+  // head was granted, noted in frame_open by frame number. An engine's first
+  // body read of a frame can be granted before or after that frame's head, so
+  // frames are numbered separately by head grants and by first body grants,
+  // and a frame's head has been granted when more heads than first body
+  // reads have been granted up to it. The flags clear whenever no frame is
+  // open, which happens between any two frames.
+  logic [NUM_WL-1:0][2:0] heads_granted;
+  logic [NUM_WL-1:0][2:0] firsts_granted;
+  logic [NUM_WL-1:0][3:0] frame_open;
+  logic [NUM_WL-1:0]      first_open;
+  logic [NUM_WL-1:0]      later_open;
+  logic [NUM_WL-1:0]      two_ahead;
 
   // candidates, one head and one body per engine
   logic [2:0]                     prefetch_wl;
@@ -109,7 +107,7 @@ module dtm_read_arbiter
 
     // readers stay behind the writer of an open frame
     assign written = ~(open_valid & (open_head == request_frame) & (open_written <= request_index)
-                       & ((request_index == CELLS_W'(1)) ? head_open[w] : body_open[w]));
+                       & ((request_index == CELLS_W'(1)) ? first_open[w] : later_open[w]));
     assign bank_free = ~(write_valid & (write_bank == request_cell[CELL_W-1 -: 2]));
     assign request_free[w] = req_valid[w] & written & bank_free;
 
@@ -119,7 +117,7 @@ module dtm_read_arbiter
     assign head_from_prefetch[w] = ~head_req_valid[w];
     // A head waits while two heads of this engine still wait for their first
     // body reads, which the open flags below can follow.
-    assign head_ok[w] = head_room[w] & ~next_due[w]
+    assign head_ok[w] = head_room[w] & ~two_ahead[w]
                       & (head_req_valid[w] & head_bank_free
                          | head_from_prefetch[w] & prefetch_free & (prefetch_wl == 3'(w)));
     assign head_cell[w] = head_from_prefetch[w] ? prefetch_cell : head_request_cell;
@@ -274,9 +272,29 @@ module dtm_read_arbiter
                       | grant_valid[1] & second_head & head_from_prefetch[second_wl];
 
   // frames read behind the writer
+  // flags for the next cycle: the first body read's frame, the frame before
+  // it, and two heads granted ahead of first body reads
+  function automatic logic [2:0] open_flags(logic [2:0] heads, logic [2:0] firsts, logic [3:0] opens);
+    logic [2:0] ahead;
+    logic [1:0] first_frame;
+    logic [1:0] later_frame;
+    ahead = heads - firsts;
+    first_frame = firsts[1:0];
+    later_frame = first_frame - 2'd1;
+    return {$signed(ahead) > 3'sd0 ? opens[first_frame] : 1'b1,
+            $signed(ahead) >= 3'sd0 ? opens[later_frame] : 1'b1,
+            $signed(ahead) >= 3'sd2};
+  endfunction
+
   for (genvar w = 0; w < NUM_WL; w++) begin : g_open
-    logic head_granted;
-    logic first_body_granted;
+    logic       head_granted;
+    logic       first_body_granted;
+    logic [3:0] opens_kept;
+    logic [3:0] opens_head;
+    logic [2:0] flags_none;
+    logic [2:0] flags_head;
+    logic [2:0] flags_body;
+    logic [2:0] flags_next;
 
     assign head_granted = grant_valid[0] & (first_wl == 3'(w)) & first_head
                         | grant_valid[1] & (second_wl == 3'(w)) & second_head;
@@ -284,40 +302,42 @@ module dtm_read_arbiter
                                  | grant_valid[1] & (second_wl == 3'(w)) & ~second_head)
                               & (req_data[w][REQ_INDEX +: CELLS_W] == CELLS_W'(1));
 
-    always_ff @(posedge clk) begin
-      if (flush || !open_valid) begin
-        head_open[w] <= 1'b0;
-        body_open[w] <= 1'b0;
-        next_open[w] <= 1'b0;
-      end else if (first_body_granted) begin
-        body_open[w] <= head_open[w];
-        head_open[w] <= next_open[w];
-        next_open[w] <= 1'b0;
-      end else if (head_granted && first_due[w]) begin
-        next_open[w] <= open_head == head_cell[w];
-      end else if (head_granted) begin
-        head_open[w] <= open_head == head_cell[w];
-      end
+    // An engine gets at most one grant a cycle, so the three cases are
+    // worked out ahead of the grant and picked by it.
+    always_comb begin
+      opens_kept = open_valid ? frame_open[w] : 4'd0;
+      opens_head = opens_kept;
+      opens_head[heads_granted[w][1:0]] = open_valid & (open_head == head_cell[w]);
     end
+
+    assign flags_none = open_flags(heads_granted[w], firsts_granted[w], opens_kept);
+    assign flags_head = open_flags(heads_granted[w] + 3'd1, firsts_granted[w], opens_head);
+    assign flags_body = open_flags(heads_granted[w], firsts_granted[w] + 3'd1, opens_kept);
+    assign flags_next = head_granted ? flags_head : first_body_granted ? flags_body : flags_none;
 
     always_ff @(posedge clk) begin
       if (flush) begin
-        first_due[w] <= 1'b0;
-        next_due[w] <= 1'b0;
-      end else if (first_body_granted) begin
-        first_due[w] <= next_due[w];
-        next_due[w] <= 1'b0;
-      end else if (head_granted) begin
-        first_due[w] <= 1'b1;
-        next_due[w] <= first_due[w];
+        heads_granted[w] <= 3'd0;
+        firsts_granted[w] <= 3'd0;
+        frame_open[w] <= 4'd0;
+        first_open[w] <= 1'b1;
+        later_open[w] <= 1'b1;
+        two_ahead[w] <= 1'b0;
+      end else begin
+        heads_granted[w] <= heads_granted[w] + 3'(head_granted);
+        firsts_granted[w] <= firsts_granted[w] + 3'(first_body_granted);
+        frame_open[w] <= head_granted ? opens_head : opens_kept;
+        {first_open[w], later_open[w], two_ahead[w]} <= flags_next;
       end
     end
 
     // An engine takes a third head only after its oldest frame's first body
-    // read, because the head before it must have been sent.
+    // read, because the head before it must have been sent. First body reads
+    // run at most two frames ahead of heads.
     always @(posedge clk) begin
       if (!flush) begin
-        two_heads_ahead: assert (!(head_granted && next_due[w]));
+        two_heads_ahead: assert (!(head_granted && two_ahead[w]));
+        firsts_ahead: assert ($signed(heads_granted[w] - firsts_granted[w]) >= -3'sd2);
       end
     end
   end

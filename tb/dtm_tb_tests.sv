@@ -40,6 +40,8 @@ module dtm_tb_tests
   localparam int SMALL = 2;
   localparam int LARGE = 3;
   localparam int SHORT = 4;
+  localparam int NINE_BEATS = 5;
+  localparam int NINE_OR_FULL = 6;
 
   string test;
   int seed;
@@ -407,6 +409,8 @@ module dtm_tb_tests
       SMALL: return random_range(64, 160);
       LARGE: return random_range(1000, 1518);
       SHORT: return random_range(64, 65);
+      NINE_BEATS: return random_range(64, 72);
+      NINE_OR_FULL: return chance(50) ? random_range(64, 72) : 1518;
       default: begin
         roll = random_range(0, 99);
         if (roll < 25) return 64;
@@ -867,6 +871,7 @@ module dtm_tb_tests
     check("ingress rate at least 100%", ingress >= 100.0,
           $sformatf("ingress rate %0.2f%%", ingress));
     sustained_short_frames();
+    short_frames_busy_payload();
     ticker_stop = 1;
     $display("FIGURE lost_ready_cycles %0d", total_lost());
     conservation("workload conservation", 0);
@@ -904,6 +909,41 @@ module dtm_tb_tests
       cell_limit[w] = 96;
     end
     note($sformatf("[%s] %0d ready cycles lost in all", name, total_lost()));
+  endtask
+
+  // Frames of 8 and 9 beats with every framer holding tready high, first
+  // alone and then among 1,518-byte frames, which keep the payload's banks
+  // busy with body reads. Each backlog stays under 84 cells and 40 frames.
+  // Every frame that waits must start in the cycle after the last beat of
+  // the frame ahead of it. The phase draws from a stream of its own, so that
+  // its frames do not depend on the phases before it.
+  task automatic short_frames_busy_payload();
+    drain();
+    seed_random(2);
+    write_reg(BUDGET_RELOAD, 'h3FFFF);
+    write_reg(BACKLOG_THRESHOLD, 1000);
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 83;
+    frame_limit = 40;
+    set_ready(8'hFF, READY_ALWAYS);
+    gap_check = 1;
+    fork
+      generator(NINE_BEATS);
+    join_none
+    wait_ns(10000.0);
+    stop_generator();
+    fork
+      generator(NINE_OR_FULL);
+    join_none
+    wait_ns(30000.0);
+    stop_generator();
+    wait_quiet();
+    gap_check = 0;
+    for (int w = 0; w < WAVELENGTHS; w++)
+      cell_limit[w] = 96;
+    frame_limit = 48;
+    set_ready(8'hFF, READY_LINE);
+    conservation("no idle cycle between back-to-back frames, payload busy", 0);
   endtask
 
   // latency: seven wavelengths saturated, single frames for the eighth
@@ -2367,6 +2407,52 @@ module dtm_tb_tests
     check_empty("four-cell frames back to back");
     prefetch_beside_head_reads(100);
     abort_count_check();
+    run_case("first_body_before_head", "cells read after they are written, first body read before its head");
+    body_read_before_head();
+  endtask
+
+  // Frames of one ONU wait behind a stalled framer and then leave back to
+  // back, so that the engine's first body reads are granted before their
+  // heads. Then a frame comes with in_tvalid low after its first or second
+  // beat, on the idle wavelength with tready high: its cells may be read only
+  // after they are written, and every byte must leave as it came.
+  task automatic body_read_before_head();
+    int unsigned serial;
+    int onus[$];
+    bit [31:0] words[$];
+    onus.push_back(700);
+    words.push_back(entry(0));
+    map_onus(onus, words);
+    population = onus;
+    for (int round = 0; round < 6; round++) begin
+      int count;
+      set_ready(8'h01, READY_NEVER);
+      wait_quiet();
+      if (round == 0) begin
+        void'(frame(700, 143));
+        void'(frame(700, 64));
+        void'(frame(700, 296));
+      end else begin
+        count = random_range(2, 5);
+        for (int k = 0; k < count; k++)
+          void'(frame(700, random_range(64, 400)));
+      end
+      wait_ingress_idle();
+      wait_cycles(300);
+      set_ready(8'h01, READY_RANDOM, 70);
+      wait_quiet();
+      set_ready(8'h01, READY_ALWAYS);
+      if (round == 0) begin
+        serial = new_frame(700, 168);
+        send_frame(serial, 0, 1, 22);
+      end else begin
+        serial = new_frame(700, random_range(100, 400));
+        send_frame(serial, 0, random_range(1, 2), random_range(8, 100));
+      end
+      wait_quiet();
+    end
+    conservation("cells read after they are written, first body read before its head", 0);
+    check_empty("cells read after they are written, first body read before its head");
   endtask
 
   // run selection and the end of a run
