@@ -5,10 +5,12 @@
 // A clk_800 side shows its pointer to a divided clock only on edges where that
 // clock does not rise (publish low on the others), so that zero-delay
 // simulation captures the same value as the chip. A side whose publish is
-// tied high shows the pointer itself.
+// tied high shows the pointer itself (WR_SHOWS_POINTER, RD_SHOWS_POINTER).
 module dtm_xfifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit WR_SHOWS_POINTER = 1'b0,
+  parameter bit RD_SHOWS_POINTER = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_publish,
@@ -45,9 +47,15 @@ module dtm_xfifo #(
     wr_ptr <= wr_ptr_next;
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_publish)
-      wr_ptr_shown <= wr_ptr_next;
+  // With publish tied high a copy would only duplicate the pointer, so that
+  // side reads the pointer itself.
+  if (WR_SHOWS_POINTER) begin : g_wr_direct
+    assign wr_ptr_shown = wr_ptr;
+  end else begin : g_wr_publish
+    always_ff @(posedge wr_clk) begin
+      if (wr_publish)
+        wr_ptr_shown <= wr_ptr_next;
+    end
   end
 
   always_ff @(posedge wr_clk) begin
@@ -63,9 +71,13 @@ module dtm_xfifo #(
     rd_ptr <= rd_ptr_next;
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_publish)
-      rd_ptr_shown <= rd_ptr_next;
+  if (RD_SHOWS_POINTER) begin : g_rd_direct
+    assign rd_ptr_shown = rd_ptr;
+  end else begin : g_rd_publish
+    always_ff @(posedge rd_clk) begin
+      if (rd_publish)
+        rd_ptr_shown <= rd_ptr_next;
+    end
   end
 
   always_ff @(posedge rd_clk) begin
@@ -95,11 +107,15 @@ module dtm_xfifo #(
   always @(posedge wr_clk) begin
     if (!wr_flush)
       push_when_full: assert (!(wr_push && wr_full));
+    if (WR_SHOWS_POINTER)
+      wr_publish_high: assert (wr_publish);
   end
 
   always @(posedge rd_clk) begin
     if (!rd_flush)
       pop_when_empty: assert (!(rd_pop && !rd_valid));
+    if (RD_SHOWS_POINTER)
+      rd_publish_high: assert (rd_publish);
   end
 
 endmodule

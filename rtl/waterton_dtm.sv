@@ -142,7 +142,7 @@ module waterton_dtm
   logic [DESC_W-1:0]    desc_rdata;
   logic                 desc_pop;
 
-  dtm_xfifo #(.WIDTH(DESC_W), .DEPTH(4)) u_desc_fifo (
+  dtm_xfifo #(.WIDTH(DESC_W), .DEPTH(4), .WR_SHOWS_POINTER(1'b1)) u_desc_fifo (
     .wr_clk     (clk_mid),
     .wr_publish (1'b1),
     .wr_flush   (flush_400),
@@ -166,7 +166,7 @@ module waterton_dtm
 
   // Commands taken before a reset are carried out after it, so only the reset
   // of all three domains empties the command queue.
-  dtm_xfifo #(.WIDTH(CMD_W), .DEPTH(4)) u_cmd_fifo (
+  dtm_xfifo #(.WIDTH(CMD_W), .DEPTH(4), .WR_SHOWS_POINTER(1'b1)) u_cmd_fifo (
     .wr_clk     (clk_mid),
     .wr_publish (1'b1),
     .wr_flush   (all_400),
@@ -188,7 +188,7 @@ module waterton_dtm
   logic [CELL_W-1:0]    alloc_rdata;
   logic                 alloc_pop;
 
-  dtm_xfifo #(.WIDTH(CELL_W), .DEPTH(4)) u_alloc_fifo (
+  dtm_xfifo #(.WIDTH(CELL_W), .DEPTH(4), .RD_SHOWS_POINTER(1'b1)) u_alloc_fifo (
     .wr_clk     (clk_fast),
     .wr_publish (!rise_400),
     .wr_flush   (flush_800),
@@ -210,7 +210,7 @@ module waterton_dtm
   logic [BATCH_W-1:0]   batch_rdata;
   logic                 batch_pop;
 
-  dtm_xfifo #(.WIDTH(BATCH_W), .DEPTH(4)) u_batch_fifo (
+  dtm_xfifo #(.WIDTH(BATCH_W), .DEPTH(4), .WR_SHOWS_POINTER(1'b1)) u_batch_fifo (
     .wr_clk     (clk_mid),
     .wr_publish (1'b1),
     .wr_flush   (flush_400),
@@ -232,7 +232,7 @@ module waterton_dtm
   logic [PREFETCH_W-1:0] prefetch_rdata;
   logic                  prefetch_pop;
 
-  dtm_xfifo #(.WIDTH(PREFETCH_W), .DEPTH(8)) u_prefetch_fifo (
+  dtm_xfifo #(.WIDTH(PREFETCH_W), .DEPTH(8), .RD_SHOWS_POINTER(1'b1)) u_prefetch_fifo (
     .wr_clk     (clk_fast),
     .wr_publish (!rise_400),
     .wr_flush   (flush_800),
@@ -254,7 +254,7 @@ module waterton_dtm
   logic [RSP_W-1:0]     rsp_rdata;
   logic                 rsp_pop;
 
-  dtm_xfifo #(.WIDTH(RSP_W), .DEPTH(8)) u_rsp_fifo (
+  dtm_xfifo #(.WIDTH(RSP_W), .DEPTH(8), .RD_SHOWS_POINTER(1'b1)) u_rsp_fifo (
     .wr_clk     (clk_fast),
     .wr_publish (!rise_200),
     .wr_flush   (flush_800),
@@ -376,7 +376,7 @@ module waterton_dtm
   logic [NUM_WL-1:0][63:0]          eg_tdata;
 
   for (genvar w = 0; w < NUM_WL; w++) begin : g_wl
-    dtm_xfifo #(.WIDTH(REQ_W), .DEPTH(2)) u_req_fifo (
+    dtm_xfifo #(.WIDTH(REQ_W), .DEPTH(2), .WR_SHOWS_POINTER(1'b1), .RD_SHOWS_POINTER(1'b1)) u_req_fifo (
       .wr_clk     (clk_slow),
       .wr_publish (1'b1),
       .wr_flush   (flush_200),
@@ -391,7 +391,7 @@ module waterton_dtm
       .rd_data    (req_rdata[w])
     );
 
-    dtm_xfifo #(.WIDTH(HEAD_REQ_W), .DEPTH(1)) u_head_req_fifo (
+    dtm_xfifo #(.WIDTH(HEAD_REQ_W), .DEPTH(1), .WR_SHOWS_POINTER(1'b1), .RD_SHOWS_POINTER(1'b1)) u_head_req_fifo (
       .wr_clk     (clk_slow),
       .wr_publish (1'b1),
       .wr_flush   (flush_200),
@@ -406,7 +406,7 @@ module waterton_dtm
       .rd_data    (head_req_rdata[w])
     );
 
-    dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(1)) u_hcell_fifo (
+    dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(1), .WR_SHOWS_POINTER(1'b1), .RD_SHOWS_POINTER(1'b1)) u_hcell_fifo (
       .wr_clk     (clk_mid),
       .wr_publish (1'b1),
       .wr_flush   (flush_400),
@@ -421,7 +421,7 @@ module waterton_dtm
       .rd_data    (hcell_rdata[w])
     );
 
-    dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(2)) u_bcell_fifo (
+    dtm_xfifo #(.WIDTH(CELL_BITS), .DEPTH(2), .WR_SHOWS_POINTER(1'b1), .RD_SHOWS_POINTER(1'b1)) u_bcell_fifo (
       .wr_clk     (clk_mid),
       .wr_publish (1'b1),
       .wr_flush   (flush_400),
@@ -436,7 +436,7 @@ module waterton_dtm
       .rd_data    (bcell_rdata[w])
     );
 
-    dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(2)) u_blink_fifo (
+    dtm_xfifo #(.WIDTH(LINK_W), .DEPTH(2), .RD_SHOWS_POINTER(1'b1)) u_blink_fifo (
       .wr_clk     (clk_fast),
       .wr_publish (!rise_200),
       .wr_flush   (flush_800),
