@@ -3,9 +3,9 @@
 # of the changed nets. The detailed routing of the changed nets follows in
 # eco_route.tcl, once after every session.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
+set ::env(ECO_PARASITICS) $::env(ECO_SPEF)
 source [file join [file dirname [info script]] eco_common.tcl]
 
-read_spef $::env(ECO_SPEF)
 if {![eco_report "routed" $corner $mode]} {
   puts "eco: nothing to repair at $corner in $mode"
   exit

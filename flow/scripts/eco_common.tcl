@@ -12,6 +12,18 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ECO_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The port delays count from the register clock pin nearest the mean
+# arrival (at_mean_arrival in the SDC), which the SDC picks on whatever
+# parasitics it finds. So a session that times reads its SPEF ahead of the
+# constraints, as sign-off does, and again after them, because a load set
+# after a SPEF is timed wrongly until it is read again. With the SPEF read
+# after the SDC, run 031's routed block took for scan_en in shift at FF a
+# clock pin 20.6 ps later than sign-off's, and read +15.6 ps of hold on the
+# path where sign-off read -5.0 ps.
+if {$::env(ECO_PARASITICS) ne ""} {
+  read_spef $::env(ECO_PARASITICS)
+}
+
 # One mode a session. In func, scan_en is free, so that the scan inputs'
 # paths are repaired in the same pass. Shift mode takes scan_clk through the
 # root muxes without the divider, so its crossings between the trees stand
@@ -30,6 +42,9 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(ECO_PARASITICS) ne ""} {
+  read_spef $::env(ECO_PARASITICS)
+}
 
 # extraction
 define_process_corner -ext_model_index 0 X

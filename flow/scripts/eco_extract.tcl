@@ -8,6 +8,7 @@
 # reads this session's SPEF and extracts nothing, and on its database the
 # router's first pass found 1,486 violations (a trial on run 021's database).
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
+set ::env(ECO_PARASITICS) ""
 source [file join [file dirname [info script]] eco_common.tcl]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)

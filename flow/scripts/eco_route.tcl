@@ -19,6 +19,7 @@
 # so the second start now removes every signal wire (ECO_ROUTE_ALL), the way
 # runs 021 and 022 routed clean in about 65 minutes.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
+set ::env(ECO_PARASITICS) ""
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set block [ord::get_db_block]
