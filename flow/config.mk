@@ -92,7 +92,8 @@ export ECO_HOLD_MARGIN = 10
 # left hold at -4.2 ps at FF on 3 SRAM write-data pins (repaired to +10 ps
 # before its routing) and 14 slew misses at SS on nets that the router led
 # around the queue macros. A second round repairs the routed result of the
-# first where it still misses.
+# first where it still misses. The last routing is timed in every session,
+# and a miss there fails the stage.
 export ECO_ROUNDS = 2
 # Nets with a pin over the SS slew limit (the Liberty's 320 ps) less this
 # margin on the extracted parasitics get a buffer halfway (eco.tcl). Without

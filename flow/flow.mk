@@ -98,16 +98,20 @@ ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
 flow-route: flow-grt-fast
 	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt-fast,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-# Post-route ECO on extracted parasitics: repair in func at SS and then at
-# FF, then hold in shift at FF and at SS, each in a session of its own, and
-# detailed routing of the changed nets once after them all. Each database is
+# Post-route ECO on extracted parasitics: timing and repair in func at SS and
+# then at FF, then in shift at FF and at SS, each in a session of its own,
+# and detailed routing of the changed nets once after them all. A session
+# reads the SPEF of its database ahead of the constraints. A database is
 # extracted in a session of its own that writes no database
-# (eco_extract.tcl), since extraction drops the router's patches. It reads
-# the detailed router's database, kept as 5_route_drt.odb for each new route,
+# (eco_extract.tcl), or by the routing session once it has written its
+# database, since extraction drops the router's patches. The stage reads the
+# detailed router's database, kept as 5_route_drt.odb for each new route,
 # and writes 5_route.odb, a copy of it where nothing misses.
-# ECO_ROUNDS rounds at most (config.mk), each on the routed result of the
-# one before; a session repairs only where it finds a miss (eco_report), and
-# a round without a miss ends the ECO.
+# Each round starts on the last routing and times it in all four sessions,
+# and a session repairs only where it finds a miss (eco_report). A round
+# without a miss ends the ECO, so every mode has been timed at both corners
+# after the last routing. After ECO_ROUNDS rounds (config.mk) one more round
+# only times, and a miss there fails the stage.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
 ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS = //p' $(FLOW_CONFIG))
@@ -128,11 +132,11 @@ flow-eco: flow-route
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow eco: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_*.odb $(ECO_RESULTS)/5_4_*.spef && \
-	  database=$(FLOW_RESULTS)/5_route_drt.odb && round=1 && \
-	  while [ $$round -le $(ECO_ROUNDS) ]; do \
-	    echo "flow eco: round $$round"; \
-	    start=$$database; spef=""; extractions=0; \
+	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_*.odb $(ECO_RESULTS)/5_4_*.spef $(ECO_LOGS)/5_4_*.log && \
+	  database=$(FLOW_RESULTS)/5_route_drt.odb && spef="" && round=1 && \
+	  while :; do \
+	    if [ $$round -gt $(ECO_ROUNDS) ]; then echo "flow eco: round $$round, timing only"; else echo "flow eco: round $$round"; fi; \
+	    first=$$database; start=$$(date +%s); missed=0; extractions=0; \
 	    for session in func:slow func:fast shift:fast shift:slow; do \
 	      mode=$${session%:*}; corner=$${session#*:}; \
 	      if [ -z "$$spef" ]; then \
@@ -140,18 +144,27 @@ flow-eco: flow-route
 	        $(call eco-session,slow,func,$$database,,r$${round}_eco_extract_$$extractions,flow/scripts/eco_extract.tcl,$$spef) || exit 1; \
 	      fi; \
 	      repaired=$(ECO_RESULTS)/5_4_r$${round}_eco_$${mode}_$${corner}.odb; \
+	      if [ $$round -gt $(ECO_ROUNDS) ]; then repaired=""; fi; \
 	      $(call eco-session,$${corner},$${mode},$$database,$$repaired,r$${round}_eco_$${mode}_$${corner},flow/scripts/eco.tcl,$$spef) || exit 1; \
-	      if [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
+	      if grep -q "^eco: misses at" $(ECO_LOGS)/5_4_r$${round}_eco_$${mode}_$${corner}.log; then missed=1; fi; \
+	      if [ -n "$$repaired" ] && [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
 	    done; \
-	    if [ "$$database" = "$$start" ]; then echo "flow eco: round $$round found no miss"; break; fi; \
-	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; pins=""; attempt=1; \
+	    echo "flow eco: round $$round sessions took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	    if [ $$missed -eq 0 ]; then echo "flow eco: round $$round found no miss"; break; fi; \
+	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	      echo "eco: misses remain after $(ECO_ROUNDS) rounds, in the sessions above"; exit 1; \
+	    fi; \
+	    if [ "$$database" = "$$first" ]; then echo "eco: misses that no session repairs, in the sessions above"; exit 1; fi; \
+	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; spef=$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef; \
+	    start=$$(date +%s); pins=""; attempt=1; \
 	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 1 ] && echo 1 || echo 0) \
-	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef); do \
+	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$$spef); do \
 	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_r$${round}_eco_route_$$attempt.log | tail -1); \
-	      if [ -z "$$pin" ] || [ $$attempt -gt 1 ]; then exit 1; fi; \
+	      if [ -z "$$pin" ] || [ $$attempt -gt 1 ]; then echo "eco: routing of round $$round failed"; exit 1; fi; \
 	      echo "flow eco: no access point on $$pin, routing again"; \
 	      pins="$$pins {$$pin}"; attempt=$$((attempt + 1)); \
 	    done; \
+	    echo "flow eco: round $$round routing took $$(( ($$(date +%s) - start) / 60 )) minutes in $$attempt starts"; \
 	    database=$$routed; round=$$((round + 1)); \
 	  done && \
 	  cp $$database $(FLOW_RESULTS)/5_route.odb && \

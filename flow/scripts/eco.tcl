@@ -1,12 +1,23 @@
 # Post-route ECO at one corner in one mode: repair on the parasitics that
-# eco_extract.tcl wrote for this database, then the incremental global route
-# of the changed nets. The detailed routing of the changed nets follows in
-# eco_route.tcl, once after every session.
+# eco_extract.tcl or the last routing wrote for this database, then the
+# incremental global route of the changed nets. The detailed routing of the
+# changed nets follows in eco_route.tcl, once after every session. Without
+# ECO_OUTPUT the session only times the database.
 set ::env(ECO_DATABASE) $::env(ECO_INPUT)
 set ::env(ECO_PARASITICS) $::env(ECO_SPEF)
 source [file join [file dirname [info script]] eco_common.tcl]
 
-if {![eco_report "routed" $corner $mode]} {
+set misses [eco_report "routed" $corner $mode]
+if {$::env(ECO_OUTPUT) eq ""} {
+  exit
+}
+
+# Shift mode repairs hold alone. Its slew and capacitance are those of func
+# on the same wires, and shift setup has the 10 ns scan_clk period.
+if {$mode eq "shift" && "hold" ni $misses} {
+  set misses {}
+}
+if {[llength $misses] == 0} {
   puts "eco: nothing to repair at $corner in $mode"
   exit
 }

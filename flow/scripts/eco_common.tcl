@@ -54,12 +54,11 @@ proc eco_extract {} {
   read_spef $::env(ECO_SPEF)
 }
 
-# Setup counts at SS; hold, slew and capacitance at both corners, as sign-off
-# judges them. Run 013's database read here as sign-off read it: at SS setup
-# -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at FF hold
-# -202.2 ps.
-# In shift mode only hold counts: shift setup has the 10 ns scan_clk period,
-# and slew and capacitance are the func sessions' work.
+# Every mode and corner counts setup, hold, slew and capacitance, as
+# sign-off judges them. Run 013's database read here as sign-off read it: at
+# SS setup -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at
+# FF hold -202.2 ps. The line after the report names what misses, and flow.mk
+# goes on to another round while any session prints one.
 proc eco_report {label corner mode} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -67,13 +66,21 @@ proc eco_report {label corner mode} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: %s at %s in %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $label $corner $mode $setup $hold $slew $capacitance]
-  if {$mode eq "shift"} {
-    return [expr {$hold < 0}]
+  set misses {}
+  if {$setup < 0} {
+    lappend misses setup
   }
-  set misses [expr {$hold < 0 || $slew > 0 || $capacitance > 0}]
-  if {$corner eq "slow" && $setup < 0} {
-    set misses 1
+  if {$hold < 0} {
+    lappend misses hold
+  }
+  if {$slew > 0} {
+    lappend misses slew
+  }
+  if {$capacitance > 0} {
+    lappend misses capacitance
+  }
+  if {[llength $misses] > 0} {
+    puts "eco: misses at $corner in $mode: [join $misses {, }]"
   }
   return $misses
 }
-

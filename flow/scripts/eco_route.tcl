@@ -73,7 +73,9 @@ check_placement -verbose
 # The database is written before extraction. In run 021 it was written
 # after, sign-off found no patch on any wire and notes that extract_parasitics
 # drops them, and its checks found 26,431 Min_Area markers on M2, 32,458 V1
-# enclosure markers and 19 shapes missing from the GDS in that routing.
+# enclosure markers and 19 shapes missing from the GDS in that routing. The
+# parasitics written here serve the next round's first sessions.
 write_db $::env(ECO_OUTPUT)
+puts "eco: routed database written"
 eco_extract
-eco_report "after the ECO" $corner $mode
+puts "eco: parasitics of the routed database written"
