@@ -69,13 +69,25 @@ proc eco_cell_masters {} {
 # the Liberty's does not (run 028's first start stopped on scan_out[1] at 402
 # ps), so ports are left out here, and the limit is then set far above the
 # Liberty's, which keeps the Liberty's on every pin and none on the ports.
+#
+# No other repair touches a clock net, so a clock pin over the limit gets its
+# own buffer, the tree's BUFx12, halfway to that pin alone, and the net's
+# other loads keep their wire and their arrival. In run 031
+# clkbuf_leaf_443_clk_slow/A read 342.9 ps at SS: its parent net
+# clknet_5_18_0_clk_slow has a BUFx12 driver (41 ps at its output) and 8 leaf
+# buffers and a load inverter, 47.7 fF of wire, and leaf 443 stands 91 um
+# west and 23 um north of the driver, where the other leaves are within 40
+# um. Its sinks arrived at 588 ps, its siblings' at 472 to 531 ps. The slew
+# is the wire's, so a larger driver would not mend it, and halving a long
+# branch saves more wire delay than the buffer adds, which brings that leaf
+# nearer its siblings rather than further away.
 proc eco_slew_buffers {limit margin} {
   set report [file rootname $::env(ECO_OUTPUT)]_slew.rpt
   set_max_transition [expr {$limit * (100.0 - $margin) / 100.0}] [current_design]
   report_check_types -max_slew -violators > $report
   set_max_transition [expr {$limit * 100.0}] [current_design]
   set block [ord::get_db_block]
-  set nets {}
+  set nets [dict create]
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -86,41 +98,76 @@ proc eco_slew_buffers {limit margin} {
     if {[llength $pin] == 0 || [llength $net] == 0} {
       utl::error FLW 926 "eco: slew report pin $name not found on a net"
     }
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
-    dict set nets [get_full_name $net] 1
+    dict lappend nets [get_full_name $net] $pin
   }
   close $stream
   set dbu [$block getDbUnitsPerMicron]
   set added 0
-  foreach name [dict keys $nets] {
+  set clock_added 0
+  dict for {name over} $nets {
     set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} continue
+    set clock [expr {[$db_net getSigType] eq "CLOCK"}]
     set driver ""
     set loads {}
-    set load_x 0.0
-    set load_y 0.0
     foreach iterm [$db_net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
       if {[$iterm isOutputSignal]} {
-        set driver [list $x $y]
+        set driver [[$iterm getInst] getLocation]
       } elseif {[$iterm isInputSignal]} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set load_x [expr {$load_x + $x}]
-        set load_y [expr {$load_y + $y}]
+      }
+    }
+    if {$clock} {
+      set loads {}
+      foreach pin $over {
+        if {[get_property $pin direction] eq "input"} {
+          lappend loads $pin
+        }
       }
     }
     if {$driver eq "" || [llength $loads] == 0} {
       puts "eco: $name over the slew limit, without a cell driver or loads, left"
       continue
     }
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+    }
     set count [llength $loads]
     set x [expr {([lindex $driver 0] + $load_x / $count) / 2.0 / $dbu}]
     set y [expr {([lindex $driver 1] + $load_y / $count) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name eco_slew -net_name eco_slew_net
-    incr added
+    if {!$clock} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_slew -net_name eco_slew_net
+      incr added
+      continue
+    }
+    set names [lmap load $loads {get_full_name $load}]
+    set others {}
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_full_name $pin] in $names} continue
+      lappend others [get_property $pin arrival_max_rise]
+    }
+    set others [lsort -real $others]
+    foreach load $loads {
+      puts [format "eco: clock pin %s at %.1f ps of slew, arrival %.1f ps, the net's other loads %.1f to %.1f ps" \
+        [get_full_name $load] [get_property $load slew_max] [get_property $load arrival_max_rise] \
+        [lindex $others 0] [lindex $others end]]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock_net
+    set output [get_nets -of_objects [lindex $loads 0]]
+    [$block findNet [get_full_name $output]] setSigType CLOCK
+    set buffer [get_cells -of_objects [get_pins -of_objects $output -filter "direction == output"]]
+    puts [format "eco: clock buffer %s at (%.1f %.1f) um on %s" [get_full_name $buffer] $x $y $name]
+    incr clock_added
   }
-  puts "eco: [dict size $nets] nets over the slew limit less ${margin}% on the extracted parasitics, $added buffers halfway"
+  puts "eco: [dict size $nets] nets over the slew limit less ${margin}% on the extracted parasitics, $added buffers halfway, $clock_added on clock nets"
 }
 
 remove_fillers
