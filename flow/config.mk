@@ -95,6 +95,10 @@ export ECO_HOLD_MARGIN = 10
 # first where it still misses. The last routing is timed in every session,
 # and a miss there fails the stage.
 export ECO_ROUNDS = 2
+# Routing starts of one round: after a DRT-1231 stop the next start removes
+# that pin's net's wires too, and the last removes every signal wire. Run
+# 031's start with every wire removed took 82 minutes.
+export ECO_ROUTE_STARTS = 4
 # Nets with a pin over the SS slew limit (the Liberty's 320 ps) less this
 # margin on the extracted parasitics get a buffer halfway (eco.tcl). Without
 # a margin, run 026's last routing took one pin from under the limit to

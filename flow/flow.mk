@@ -112,9 +112,13 @@ flow-route: flow-grt-fast
 # without a miss ends the ECO, so every mode has been timed at both corners
 # after the last routing. After ECO_ROUNDS rounds (config.mk) one more round
 # only times, and a miss there fails the stage.
+# A routing start that stops with DRT-1231 starts again with that pin's net
+# unrouted as well, and the last of ECO_ROUTE_STARTS removes every signal
+# wire.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
 ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS = //p' $(FLOW_CONFIG))
+ECO_ROUTE_STARTS := $(shell sed -n 's/^export ECO_ROUTE_STARTS = //p' $(FLOW_CONFIG))
 # Arguments: corner, mode, database read, database written, log name, script, SPEF.
 eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
   ECO_SPEF=$(7) ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
@@ -126,7 +130,8 @@ flow-eco: flow-route
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.kept; \
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
-	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS --name ECO_SLEW_LIMIT --name ECO_SLEW_MARGIN \
+	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS --name ECO_ROUTE_STARTS \
+	  --name ECO_SLEW_LIMIT --name ECO_SLEW_MARGIN \
 	  $(addprefix --file flow/scripts/,eco.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
 	  $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
@@ -157,10 +162,10 @@ flow-eco: flow-route
 	    if [ "$$database" = "$$first" ]; then echo "eco: misses that no session repairs, in the sessions above"; exit 1; fi; \
 	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; spef=$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef; \
 	    start=$$(date +%s); pins=""; attempt=1; \
-	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -gt 1 ] && echo 1 || echo 0) \
+	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -ge $(ECO_ROUTE_STARTS) ] && echo 1 || echo 0) \
 	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$$spef); do \
 	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_r$${round}_eco_route_$$attempt.log | tail -1); \
-	      if [ -z "$$pin" ] || [ $$attempt -gt 1 ]; then echo "eco: routing of round $$round failed"; exit 1; fi; \
+	      if [ -z "$$pin" ] || [ $$attempt -ge $(ECO_ROUTE_STARTS) ]; then echo "eco: routing of round $$round failed"; exit 1; fi; \
 	      echo "flow eco: no access point on $$pin, routing again"; \
 	      pins="$$pins {$$pin}"; attempt=$$((attempt + 1)); \
 	    done; \
