@@ -828,33 +828,61 @@ in shift at FF and then at SS, each in a session of its own. Shift mode takes
 ``scan_clk`` through the root muxes without the divider, so its crossings
 between the trees stand apart otherwise than in func: run 021's sign-off
 found shift hold misses of -46.2 ps at the queues' Gray pointer
-synchronizers, which no func session sees. Each database is extracted in a
-session of its own that writes no database (``flow/scripts/eco_extract.tcl``),
-because extraction drops the router's patches from the wires in memory.
-Where anything misses a session repairs (slew and capacitance in func only)
-with a 10 ps hold margin, gives the endpoints that ``repair_timing`` leaves one
-buffer at a time (``flow/scripts/hold_last.tcl``, used after global routing
-too), legalizes the new and resized cells with every other cell held in
-place, and removes the wires of every net whose pins changed or moved. Once
-every session has run, ``flow/scripts/eco_route.tcl`` routes those nets on
-the guides of the incremental global route, and every other net keeps its
-wires.
+synchronizers, which no func session sees. A session reads the parasitics of
+its database ahead of the constraints and again after them, as sign-off
+does. The SDC counts the port delays from the register clock pin nearest the
+mean clock arrival, and picks that pin on whatever parasitics are loaded:
+read the other way round, run 031's routed block took a clock pin 20.6 ps
+later than sign-off's for ``scan_en`` in shift at FF, and the ECO read
++15.6 ps of hold where sign-off read -5.0 ps. Each database is extracted in
+a session of its own that writes no database
+(``flow/scripts/eco_extract.tcl``), or by the routing session once it has
+written its database, because extraction drops the router's patches from the
+wires in memory. Where anything misses a session repairs (hold alone in
+shift) with a 10 ps hold margin, gives the endpoints that ``repair_timing``
+leaves one buffer at a time (``flow/scripts/hold_last.tcl``, used after
+global routing too), legalizes the new and resized cells with every other
+cell held in place, and removes the wires of every net whose pins changed or
+moved. Once every session has run, ``flow/scripts/eco_route.tcl`` routes
+those nets on the guides of the incremental global route, and every other
+net keeps its wires, the ``scan_en`` tree's among them.
 
 ``repair_design`` judges a net by its own estimate of the wire, not by the
 extracted one, so the SS session also reads the pins over the slew limit
-from the extracted parasitics and puts a buffer halfway between each such
-net's driver and its loads. Run 024's ECO had left 14 pins over the limit at
-SS on 6 nets of 30 to 76 um that the router had led around the queue macros
-(18 to 42 fF of wire), and a second ``repair_design`` on its routed database
-put no buffer on them. The repairs see the new nets without wires, so the
-ECO runs a second round on the routed result of the first, in the same
-sessions, where any session still finds a miss (``ECO_ROUNDS``): run 024's
-one round had repaired hold to +10 ps at FF, and its routing left -4.2 ps on
-three SRAM write-data pins. With every cell free, the legalization after 14
-buffers in a trial of that second round moved enough neighbours to take the
-wires of 489 nets, and the FF session after it, extracting those nets
-without wires, read hold 48 ps worse than the routed block; with the
-unchanged cells held, the same repair took the wires of 14 nets.
+less a 10% margin from the extracted parasitics and puts a buffer halfway
+between each such net's driver and its loads. Run 024's ECO had left 14 pins
+over the limit at SS on 6 nets of 30 to 76 um that the router had led around
+the queue macros (18 to 42 fF of wire), and a second ``repair_design`` on its
+routed database put no buffer on them. No repair touches a clock net, so a
+clock pin over the limit less the margin gets a buffer of its own, the
+tree's ``BUFx12_ASAP7_75t_SL``, halfway between its driver and that pin,
+which drives that pin alone; the net's other loads keep their wire and
+arrival. Run 031 kept ``clkbuf_leaf_443_clk_slow/A`` at 342.9 ps at SS
+(limit 320) to sign-off: the leaf stands 91 um west and 23 um north of its
+BUFx12 driver, whose other eight loads are within 40 um of it, on a net with
+47.7 fF of wire. The slew is the wire's, so a larger driver would not mend
+it. Its sinks arrived at 588 ps against 472 to 531 ps behind its siblings,
+and halving the long branch saves more wire delay than the buffer adds,
+which moves the leaf towards them. In a trial of the ECO on run 031's routed
+block the pin came to 34.3 ps and the leaf's sinks to 522 ps, with its
+siblings at 462 to 487 ps, and the latest clk_200 register clock pin at SS
+moved from 588 to 556 ps.
+
+The repairs see the new nets without their wires, so the ECO works in
+rounds (``ECO_ROUNDS``, two). Each round starts by timing the last routing
+in all four sessions, and a round in which no session finds a miss of setup,
+hold, slew or capacitance ends the ECO. Every mode has then been timed at
+both corners on the routing that the stage hands on. After the last round
+one more round only times, and a miss there fails the stage with an
+``eco:`` line. Run 024's one round had repaired hold to +10 ps at FF, and
+its routing left -4.2 ps on three SRAM write-data pins; run 031's second
+round repaired shift at FF before a routing that moved the ``scan_en``
+tree, and only sign-off timed the result. With every cell free, the
+legalization after 14 buffers in a trial of a second round on run 024's
+database moved enough neighbours to take the wires of 489 nets, and the FF
+session after it, extracting those nets without wires, read hold 48 ps
+worse than the routed block; with the unchanged cells held, the same repair
+took the wires of 14 nets.
 
 Runs 019 to 022 went otherwise, and their records show why. Their repair
 sessions extracted and then wrote the database, so every wire had lost its
@@ -866,20 +894,14 @@ no repair had seen. Repaired on a database that no session had extracted,
 the same block's 1,024 changed nets routed to zero violations with the other
 nets' wires kept (a trial on run 021's database, in ``runs/022-eco-both-modes.rst``).
 The router can stop with DRT-1231 on a pin without an access point on a net
-that the repair did not change: once in that trial and twice in run 024,
-each time at the SE pin of a scan flop on the ``scan_en`` tree, with no new
-or moved cell beside it. So the routing session also removes the wires of
-the whole ``scan_en`` tree, which is held at 0 in func and has 2 ns of
-budget in shift. The stop's message reaches the log alone, so
-``flow/flow.mk`` reads the pin there and routes again. Up to run 026 the
-new start removed that net's wires too, up to three times, but the stops
-then came on other nets that no session had touched, D and SI pins among
-them, in 5 of 7 starts (runs 024 and 026 and a trial on run 024's
-database), each 10 to 60 minutes in. So the second start removes every
-signal wire, as runs 021 and 022 did, which routed clean in about 65
-minutes. The routing session
-writes its database before it extracts the parasitics for its report.
-With nothing to repair the stage passes the database on unchanged.
+that the repair did not change, 10 to 60 minutes into a start (runs 021,
+024, 026 and 031), at SE, SI and D pins of scan flops. The stop's message
+reaches the log alone, so ``flow/flow.mk`` reads the pin there and starts
+again with that net's wires removed too. In runs 024 and 026 such a new
+start stopped on yet another untouched net in 5 of 7 starts, so only the
+last of ``ECO_ROUTE_STARTS`` (four) removes every signal wire, which took
+82 minutes in run 031. With nothing to repair the stage passes the database
+on unchanged.
 
 Power and IR drop
 -----------------
