@@ -154,3 +154,127 @@ clock pin of ``u_blink_fifo.wr_ptr_seen[0]`` and looks for that register
 among the widest pairs of its report, and with 329 pairs already over 80 ps
 on this database the moved pair was not among the twenty listed. The views
 step was still running when this record was written.
+
+ECO trial on the routed block
+-----------------------------
+
+Run 031's two misses came from the ECO itself. Its sessions read the SDC
+before the SPEF, so the port delays, which the SDC counts from the register
+clock pin nearest the mean arrival, started from another pin than
+sign-off's: for ``scan_en`` in shift at FF a clk_mid pin 20.6 ps later, and
+the ECO read +15.6 ps on the path where sign-off read -5.0 ps. Its last
+routing was timed in func at SS alone, and its repairs left clock nets
+alone. The ECO now reads the SPEF ahead of the constraints, times every
+mode at both corners on the last routing and fails on a miss left after
+``ECO_ROUNDS``, buffers clock pins over the slew limit less 10%, keeps the
+wires that no repair changed (the ``scan_en`` tree's too) and, on DRT-1231,
+routes the named net again before it removes every wire (``doc/plan.rst``,
+Timing repair).
+
+We ran that ECO (``make -o flow-route flow-eco``, 6 threads) in a scratch
+copy of this run's build folder, with this run's final ``5_route.odb`` as
+the detailed router's database, so that it started on the misses above.
+Another flow ran its tree and global routing beside it on 8 threads from
+01:07. The sessions printed::
+
+  flow eco: round 1
+  eco: routed at slow in func, setup 26.3 ps, hold 28.3 ps, 1 slew and 0 capacitance misses
+  eco: misses at slow in func: slew
+  eco: clock pin clkbuf_leaf_443_clk_slow/A at 342.9 ps of slew, arrival 538.6 ps, the net's other loads 427.1 to 485.4 ps
+  eco: clock buffer eco_clock30742 at (179.6 43.5) um on clknet_5_18_0_clk_slow
+  eco: clock pin clkbuf_leaf_442_clk_slow/A at 303.5 ps of slew, arrival 523.9 ps, the net's other loads 426.8 to 485.5 ps
+  eco: clock pin clkbuf_leaf_441_clk_slow/A at 301.5 ps of slew, arrival 523.2 ps, the net's other loads 426.8 to 485.5 ps
+  eco: clock pin clkbuf_leaf_439_clk_slow/A at 299.4 ps of slew, arrival 522.4 ps, the net's other loads 426.8 to 485.5 ps
+  eco: clock buffer eco_clock30743 at (189.2 72.9) um on clknet_5_22_0_clk_slow
+  eco: 2 nets over the slew limit less 10% on the extracted parasitics, 0 buffers halfway, 2 on clock nets
+  eco: 4 new or resized cells legalized, 122857 held
+  eco: routed at fast in func, setup 336.1 ps, hold -22.0 ps, 0 slew and 0 capacitance misses
+  eco: 18 new or resized cells legalized, 122861 held
+  eco: routed at fast in shift, setup 1222.0 ps, hold -5.3 ps, 0 slew and 0 capacitance misses
+  eco: 16 new or resized cells legalized, 122879 held
+  eco: routed at slow in shift, setup 1197.7 ps, hold 24.7 ps, 0 slew and 0 capacitance misses
+  eco: nothing to repair at slow in shift
+  eco: 63 nets to route
+  flow eco: round 1 routing took 47 minutes in 1 starts
+  flow eco: round 2
+  eco: routed at slow in func, setup 26.3 ps, hold 28.3 ps, 0 slew and 0 capacitance misses
+  eco: routed at fast in func, setup 336.1 ps, hold 10.0 ps, 0 slew and 0 capacitance misses
+  eco: routed at fast in shift, setup 1222.0 ps, hold 10.0 ps, 0 slew and 0 capacitance misses
+  eco: routed at slow in shift, setup 1197.7 ps, hold 24.8 ps, 0 slew and 0 capacitance misses
+  flow eco: round 2 found no miss
+
+The FF session's hold miss in func (13 endpoints, the worst the SI pin of
+``g_wl[0].u_egress.beat_count[5]``) follows from the new clock nets, which
+that session extracted without wires, so the buffered leaves' registers
+launched early; the routed block then read +10.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - round 1, four extractions and four sessions
+     - 21 min
+   * - round 1, routing of 63 nets (pin access 10.8 min, passes 264, 17,
+       13, 6, 6, 0 violations, peak 21.1 GB) and extraction
+     - 47 min
+   * - round 2, four sessions on the routing's own SPEF
+     - 10 min
+   * - the stage in all
+     - 80 min
+   * - final stage (``make -o flow-eco flow-final``, 5 threads)
+     - 11 min
+
+``signoff run signoff/waterton_dtm.toml --only slack,electrical`` on the
+trial's final database passed every item of both checks; each failed only
+on its pending row of this run, under which nothing failed any more. The
+ECO's own figures equal sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 031
+     - trial
+   * - setup, func at SS
+     - +26.3 ps
+     - +26.3 ps
+   * - hold, func at FF
+     - +9.9 ps
+     - +10.0 ps
+   * - hold, shift at FF
+     - -5.0 ps, 24 endpoints
+     - +10.0 ps
+   * - hold, shift at SS
+     - +9.9 ps
+     - +24.8 ps
+   * - worst slew at SS
+     - 342.9 ps, ``clkbuf_leaf_443_clk_slow/A``
+     - 287.4 ps, ``_165296_/A``
+
+Timed at SS on each database's last ECO extraction, the buffered leaves
+came nearer their siblings, and the latest clk_200 register clock pin moved
+from 588.4 to 555.7 ps (mean 476.8 and 475.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - input slew, run 031
+     - sinks, run 031
+     - input slew, trial
+     - sinks, trial
+   * - 443 (siblings on ``clknet_5_18_0_clk_slow``)
+     - 342.9 ps
+     - 588 ps (472 to 531)
+     - 34.3 ps
+     - 522 ps (462 to 487)
+   * - 439, 441, 442 (siblings on ``clknet_5_22_0_clk_slow``)
+     - 299 to 304 ps
+     - 571 to 574 ps (471 to 531)
+     - 46 to 48 ps
+     - 525 to 527 ps (459 to 481)
+
+Not checked on the trial: DRC, LVS, routing and the rest of the sign-off
+run, ``make clock-skew`` and the own scripts. The router hit no DRT-1231
+stop, so the restart on a named net was not exercised.

@@ -136,11 +136,16 @@ check-final`), and the clock insertion targets.
 Open, each in `signoff/pending` with its figure and cause:
 
 * Hold in shift at FF, run 031: -5.0 ps on 24 `SE` pins behind the
-  `scan_en` port buffer. The ECO repairs shift at FF before its last
-  routing, which moves the `scan_en` tree again, and its closing measure
-  times func at SS only.
+  `scan_en` port buffer. Run 031's ECO read the SDC before the SPEF, so it
+  timed the port from another clock pin than sign-off, and it timed its
+  last routing in func at SS only.
 * Slew on one clk_200 tree pin, run 031: `clkbuf_leaf_443_clk_slow/A`,
-  342.9 ps at SS against 320. The repairs leave clock nets alone.
+  342.9 ps at SS against 320. Run 031's repairs left clock nets alone.
+* The ECO now times every mode at both corners on its last routing, as
+  sign-off does, and buffers clock pins over the slew limit. Run again on
+  run 031's routed block, it closed both misses, and sign-off's slack and
+  electrical checks passed on the result (shift hold +10.0 ps at FF, worst
+  slew 287.4 ps); both stay open until a `make signoff` has run with it.
 * The final netlist against the RTL (`rtl` class, run 031): 4,614 of 19,406
   registers' next states and bit 31 of the eight queue macros' write data
   differ, with 208 and 99 registers unpaired. Run 028's netlist passed; the
