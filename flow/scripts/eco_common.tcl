@@ -12,6 +12,18 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ECO_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The port delays count from the register clock pin nearest the mean
+# arrival (at_mean_arrival in the SDC), which the SDC picks on whatever
+# parasitics it finds. So a session that times reads its SPEF ahead of the
+# constraints, as sign-off does, and again after them, because a load set
+# after a SPEF is timed wrongly until it is read again. With the SPEF read
+# after the SDC, run 031's routed block took for scan_en in shift at FF a
+# clock pin 20.6 ps later than sign-off's, and read +15.6 ps of hold on the
+# path where sign-off read -5.0 ps.
+if {$::env(ECO_PARASITICS) ne ""} {
+  read_spef $::env(ECO_PARASITICS)
+}
+
 # One mode a session. In func, scan_en is free, so that the scan inputs'
 # paths are repaired in the same pass. Shift mode takes scan_clk through the
 # root muxes without the divider, so its crossings between the trees stand
@@ -30,6 +42,9 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(ECO_PARASITICS) ne ""} {
+  read_spef $::env(ECO_PARASITICS)
+}
 
 # extraction
 define_process_corner -ext_model_index 0 X
@@ -39,12 +54,11 @@ proc eco_extract {} {
   read_spef $::env(ECO_SPEF)
 }
 
-# Setup counts at SS; hold, slew and capacitance at both corners, as sign-off
-# judges them. Run 013's database read here as sign-off read it: at SS setup
-# -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at FF hold
-# -202.2 ps.
-# In shift mode only hold counts: shift setup has the 10 ns scan_clk period,
-# and slew and capacitance are the func sessions' work.
+# Every mode and corner counts setup, hold, slew and capacitance, as
+# sign-off judges them. Run 013's database read here as sign-off read it: at
+# SS setup -37.6 ps, hold -306.3 ps, 2,509 slew and 57 capacitance misses, at
+# FF hold -202.2 ps. The line after the report names what misses, and flow.mk
+# goes on to another round while any session prints one.
 proc eco_report {label corner mode} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -52,13 +66,21 @@ proc eco_report {label corner mode} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: %s at %s in %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $label $corner $mode $setup $hold $slew $capacitance]
-  if {$mode eq "shift"} {
-    return [expr {$hold < 0}]
+  set misses {}
+  if {$setup < 0} {
+    lappend misses setup
   }
-  set misses [expr {$hold < 0 || $slew > 0 || $capacitance > 0}]
-  if {$corner eq "slow" && $setup < 0} {
-    set misses 1
+  if {$hold < 0} {
+    lappend misses hold
+  }
+  if {$slew > 0} {
+    lappend misses slew
+  }
+  if {$capacitance > 0} {
+    lappend misses capacitance
+  }
+  if {[llength $misses] > 0} {
+    puts "eco: misses at $corner in $mode: [join $misses {, }]"
   }
   return $misses
 }
-
