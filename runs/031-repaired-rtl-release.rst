@@ -275,6 +275,18 @@ from 588.4 to 555.7 ps (mean 476.8 and 475.9 ps):
      - 46 to 48 ps
      - 525 to 527 ps (459 to 481)
 
+With ``ECO_ROUNDS=0`` on this run's final database the stage only timed
+it, read what sign-off had read, and stopped in 12 minutes::
+
+  flow eco: round 1, timing only
+  eco: routed at slow in func, setup 26.3 ps, hold 28.3 ps, 1 slew and 0 capacitance misses
+  eco: routed at fast in func, setup 336.1 ps, hold 9.9 ps, 1 slew and 0 capacitance misses
+  eco: routed at fast in shift, setup 1222.0 ps, hold -5.0 ps, 1 slew and 0 capacitance misses
+  eco: misses at fast in shift: hold, slew
+  eco: routed at slow in shift, setup 1197.7 ps, hold 9.9 ps, 1 slew and 0 capacitance misses
+  eco: misses remain after 0 rounds, in the sessions above
+  make: *** [flow/flow.mk:130: flow-eco] Error 1
+
 Not checked on the trial: DRC, LVS, routing and the rest of the sign-off
 run, ``make clock-skew`` and the own scripts. The router hit no DRT-1231
 stop, so the restart on a named net was not exercised.
