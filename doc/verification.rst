@@ -656,12 +656,24 @@ each cell is due at the port, counting the beats already in the skid buffer
 (Waterton-DTM plan, "Egress engine"), and an engine promises a body place in
 the cycle in which a beat frees it. This adds 160 flops: two 5-bit counters
 and two flags per engine in the arbiter, 2 bits more in each entry of the body
-request FIFOs and 4 in the head request FIFOs. With it no workload seed from 1
-to 60 loses a ready cycle at depths 2, 4 and 8, with the binaries of ``make
-bench``, ``make bench-depths`` and the chip-order copies of ``make
-bench-order``, and none from 61 to 200 at depth 2. The buffer run, whose
+request FIFOs and 4 in the head request FIFOs. With it, on 824324c, no
+workload seed from 1 to 60 lost a ready cycle at depths 2, 4 and 8, with the
+binaries of ``make bench``, ``make bench-depths`` and the chip-order copies of
+``make bench-order``, and none from 61 to 200 at depth 2. The buffer run, whose
 back-to-back check lost a cycle after a frame of 8 or 9 beats at 11 of seeds 1
-to 20 at depth 2 before, passes at all 20 at each depth. The trials, as
+to 20 at depth 2 before, passed at all 20 at each depth.
+
+On this commit, with the head lead of three beats, workload seed 58 loses one
+ready cycle at depth 2, on wavelength 6 in the phase of eight queues of
+65-byte frames released together (line rate 99.74% in that phase), and no
+other seed of 1 to 60 loses one at depths 2, 4 or 8. The buffer run passes at
+seeds 1 to 20 at every depth. A local build that prints the engine's requests
+shows the frame's third-cell request 20 ns after the frame ahead of it ended,
+where it came 5 to 10 ns after in the frames before: the first body read,
+whose link that request needs, waited behind heads. Seed 58 passes without
+the lead, and fails with a lead of two beats and with the same lead given to
+body reads that are not a frame's last. It is a miss of this RTL. The trials
+of 824324c, as
 failing workload seeds of 1 to 60 at depths 2, 4 and 8 (buffer seeds of 1 to
 20 at depth 2):
 
