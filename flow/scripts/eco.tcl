@@ -108,33 +108,29 @@ proc eco_slew_buffers {limit margin} {
     set db_net [$block findNet $name]
     if {$db_net eq "NULL"} continue
     set clock [expr {[$db_net getSigType] eq "CLOCK"}]
+    # A clock net's buffer takes only the pins over the limit. Places come
+    # from the database's instances, whose names keep the escapes that
+    # STA's names drop.
+    set over_names [lmap pin $over {get_full_name $pin}]
     set driver ""
     set loads {}
+    set load_x 0.0
+    set load_y 0.0
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [[$iterm getInst] getLocation]
       } elseif {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {$clock} {
-      set loads {}
-      foreach pin $over {
-        if {[get_property $pin direction] eq "input"} {
-          lappend loads $pin
-        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$clock && [get_full_name $pin] ni $over_names} continue
+        lappend loads $pin
+        lassign [[$iterm getInst] getLocation] x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
       }
     }
     if {$driver eq "" || [llength $loads] == 0} {
       puts "eco: $name over the slew limit, without a cell driver or loads, left"
       continue
-    }
-    set load_x 0.0
-    set load_y 0.0
-    foreach load $loads {
-      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
-      set load_x [expr {$load_x + $x}]
-      set load_y [expr {$load_y + $y}]
     }
     set count [llength $loads]
     set x [expr {([lindex $driver 0] + $load_x / $count) / 2.0 / $dbu}]
