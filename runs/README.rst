@@ -300,3 +300,13 @@ is an estimate.
      - 0.193
      - not routed
      - not measured
+   * - `033 <033-open-flags-head-lead.rst>`_
+     - ``make signoff`` from a clean clone of afa8ce3 (open-frame flags by
+       frame number, head lead, FIFO sides without copies), ECO from c5b81f9
+     - +0.409 (SS, global route after repair); +9.5 (SS, ECO on the routed
+       block)
+     - 0
+     - +10.0 (FF, after ``hold_fast``)
+     - 0.195
+     - 0 (router, before the ECO)
+     - not measured

@@ -7,34 +7,37 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 031](runs/031-repaired-rtl-release.png)
+![layout of run 033](runs/033-open-flags-head-lead.png)
 
-The layout above is run 031, routed, with fill: standard
+The layout above is run 033 after detailed routing, with fill: standard
 cells in blue, the macros in red, the M7 supply straps in grey and the clock
 nets in orange. The payload row of eight 256x128 macros runs along the south
 edge in facing pairs, the link and channel-map macros stand in the middle
 band, the four columns of queue macros east of them, and the egress engines
 fill the east strip.
 
-The design is **not signed off**. Run 031 (`runs/031-repaired-rtl-release.rst`)
-is `make signoff` from a clean clone of commit 4a7fe32, the layout of the
-five RTL repairs after run 028 (d1aa2b1 to 986eb0e, Status below). Its
-sign-off run ends in `SIGNOFF FAIL` with 24 classes passed and three
-failed: hold in shift at FF (-5.0 ps on 24 `scan_en` endpoints), slew on
-one clk_200 tree pin (342.9 ps against 320), and the final netlist's match
-with the RTL (`rtl`). Routing, DRC and LVS are clean, setup is +26.3 ps at
-SS, the routed utilization is 53.62% and the die 63,908 um2. `make
-clock-skew` meets the insertion targets but not the skew of clk_400 and
-clk_200 or the crossing pairs.
+The design is **not signed off**. Run 033
+(`runs/033-open-flags-head-lead.rst`) is `make signoff` from a clean clone
+of the RTL at the head of this repository (afa8ce3, the repairs under
+Status): detailed routing ended with no violation, setup +0.4 ps at SS after
+the repair at global routing, and FF hold +10.0 ps before routing. Its
+post-route ECO repaired slew and hold in its first round, and its routing
+stopped twice with DRT-1231 on `SE` pins of untouched `scan_en` nets (a
+third start was running when this was written), so run 033 has no GDS and
+no sign-off run in this commit.
 
-The RTL then changed once more. The payload arbiter orders reads by the
-cycles left until each cell is due (824324c), so that no workload seed
-from 1 to 60 loses a ready cycle at any accepted `SKID_DEPTH`. Run 032
-(`runs/032-due-ordered-arbiter.rst`) took that RTL through global routing
-and FF hold repair in the outline of runs 028 and 030 (setup +0.005 ps at SS after
-repair); its detailed routing was stopped for memory beside run 031, so
-the RTL at the head of this repository has no routed layout and no
-sign-off run yet, and the next `make signoff` is its layout.
+Run 031 (`runs/031-repaired-rtl-release.rst`) is the last layout with a
+whole sign-off run, of the RTL of 4a7fe32: `SIGNOFF FAIL` with 24 classes
+passed, hold in shift at FF (-5.0 ps), slew on one clk_200 tree pin (342.9
+ps) and `rtl` failed; routing, DRC and LVS clean, setup +26.3 ps at SS, die
+63,908 um2. The ECO now times every mode at both corners after its last
+routing and buffers slow clock-tree pins; run again on run 031's routed
+block it closed both layout misses (sign-off's slack and electrical pass on
+the result). The `rtl` failure came from copy registers of the FIFO sides
+whose publish is tied high, which synthesis merged into the pointers;
+without them (afa8ce3) the class passes on a synthesized netlist of this
+RTL, every point proved (a scratch configuration naming that netlist as the
+final one).
 
 Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
@@ -72,7 +75,10 @@ sign-off run again on the same database with the pending rows at its
 figures. Run 028 is at 167db96 (flow to routing) and c81d964 (ECO onward),
 with its sign-off run at dbb66e0's pending rows. Run 031 is `make signoff`
 in one piece from a clean clone of 4a7fe32, the RTL before 824324c. The
-`make clock-skew` rows read the routed wires on every database.
+`make clock-skew` rows read the routed wires on every database. Each run's
+post-route ECO is the `flow-eco` stage of its own commit (3b2c7b2 for run
+025, c81d964 for run 028, 4a7fe32 for run 031); the stage in the tree is that
+of c5b81f9, which made run 033.
 Figures that rest on the SRAMs' typical-only models are estimates.
 
 | target | specification | release 1.0 (run 025) | run 028 | run 031 | from |
@@ -100,8 +106,9 @@ abstract or budget stands between levels.
 
 ## Status
 
-The RTL repairs after run 028, each with its test in 35fe14b, which failed on
-the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
+The RTL repairs after run 028, each with a test that failed on the RTL
+before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
+5eb2e1b, 797c2b7 on that of eb7954b):
 
 * Crossings from clk_800 into clk_400 and clk_200 read a copy that changes
   only on edges where the divided clock does not rise, so that the RTL bench
@@ -131,32 +138,21 @@ the RTL of 5eb2e1b and passes now at `SKID_DEPTH` 2, 4 and 8:
 * Configuration commands taken before a reset are carried out (writes) or
   dropped unanswered (reads), and `own_800` waits for the flush, so no frame
   is decided with reset register values (8b75f8b).
+* A FIFO side whose publish is tied high shows its pointer itself, with no
+  copy register for synthesis to merge (afa8ce3), so that every register of
+  the netlist has a partner in the RTL.
 
-Run 031 is the layout of these repairs but for 824324c. Closed there, each
-for the first time on a routed database of the repaired RTL: detailed
-routing and the ECO to zero violations, DRC and LVS clean, setup at every
-corner in both modes, hold in func, clock slew at the pins (33.6 ps) and
-port skew, the bench, gate-level bench, equivalence, crossings, coverage
-and mutants in the same run, the routed utilization (53.62%, `make
-check-final`), and the clock insertion targets.
+Open:
 
-Open, each in `signoff/pending` with its figure and cause:
-
-* Hold in shift at FF, run 031: -5.0 ps on 24 `SE` pins behind the
-  `scan_en` port buffer. Run 031's ECO read the SDC before the SPEF, so it
-  timed the port from another clock pin than sign-off, and it timed its
-  last routing in func at SS only.
-* Slew on one clk_200 tree pin, run 031: `clkbuf_leaf_443_clk_slow/A`,
-  342.9 ps at SS against 320. Run 031's repairs left clock nets alone.
-* The ECO now times every mode at both corners on its last routing, as
-  sign-off does, and buffers clock pins over the slew limit. Run again on
-  run 031's routed block, it closed both misses, and sign-off's slack and
-  electrical checks passed on the result (shift hold +10.0 ps at FF, worst
-  slew 287.4 ps); both stay open until a `make signoff` has run with it.
-* The final netlist against the RTL (`rtl` class, run 031): 4,614 of 19,406
-  registers' next states and bit 31 of the eight queue macros' write data
-  differ, with 208 and 99 registers unpaired. Run 028's netlist passed; the
-  bench passes on run 031's final netlist. The cause has not been traced.
+* No layout of this RTL has been through the ECO and sign-off yet (run 033
+  above). The three classes that failed on run 031, slack (hold in shift
+  at FF), electrical (one clk_200 tree pin) and rtl, have no row in
+  `signoff/pending`, since the ECO trial and the scratch `rtl` run closed
+  them, but no sign-off run on a layout of this RTL has judged them.
+* The ECO's routing no longer removes the `scan_en` tree's wires, and in
+  run 033 it stopped twice with DRT-1231 on `SE` pins of `scan_en` nets
+  that no repair had changed, 18 and 50 minutes into a start; up to run
+  031 it removed that tree's wires for this reason.
 * Domain skew and crossing pairs (`make clock-skew`, run 031): 104.0 and
   152.1 ps on clk_400 and clk_200 against 80, and 329 of 141,668 crossing
   pairs over 80 ps (worst 131.2 ps, the response FIFO into the response
