@@ -63,12 +63,23 @@ Flow
      - 21 min
      - below
    * - ECO round 1, routing of 2,230 nets
-     - 3 starts from 04:28
+     - 113 min in 3 starts, 04:28 to 06:20
      - the first stopped with DRT-1231 on
        ``g_wl[2].u_egress.next_onu[6]$_DFFE_PP_/SE`` after 18 minutes,
        the second, with that net's wires removed too, on
        ``u_sched.push_history[17]$_SDFF_PP0_/SE`` after 50 minutes (passes
-       3991, 232); the third started at 05:35 with both nets removed
+       3991, 232); the third, with both nets' wires removed, routed clean
+       (4019, 192, 9, 0)
+   * - ECO round 2, four sessions
+     - 13 min
+     - 6 slew misses at SS in func, 6 buffers halfway; hold +9.9 ps at FF
+       in func and in shift, +9.6 ps at SS in shift, setup +9.5 ps at SS
+   * - ECO round 2, routing
+     - from 06:39
+     - its first start stopped with DRT-1231 on
+       ``g_wl[2].u_egress.next_onu[6]$_DFFE_PP_/SE`` again; the run was
+       still in this routing when this record was written, and a session's
+       end stops it
 
 The ECO's first round read::
 
@@ -88,3 +99,59 @@ routed block. Both routing stops came at the ``SE`` pin of a scan flop on a
 ``scan_en`` tree net that no repair had changed. Up to run 031 the ECO's
 routing removed the whole ``scan_en`` tree's wires for that reason; a2111a6
 keeps them, to leave wires that were timed in place, and the stops came back.
+
+Sign-off on the first round's routing
+-------------------------------------
+
+Since the ECO's second round could not end within the session, we ran the
+final stage and the sign-off run on a copy of the build folder whose
+``5_route.odb`` is the first round's routed database
+(``5_4_r1_eco_routed.odb``): ``make -o flow-eco flow-final`` (06:30 to
+06:41) and ``signoff run signoff/waterton_dtm.toml --out
+build/signoff/full``, without ``--record``, from 06:41. The copy lies outside
+the project's folder, so the lock class had nothing to compare. The six slew
+misses that the second round found at SS are in it::
+
+  PASS  size         2 of 2 items passed, 74 s
+  PASS  placement    4 of 4 items passed, 79 s
+  PASS  structure    6 of 6 items passed, 93 s
+  PASS  design       14 of 14 items passed, 149 s
+  PASS  grid         7 of 7 items passed, 166 s
+  PASS  bench        16 of 16 items passed, 252 s
+  PASS  crossings    6 of 6 items passed, 269 s
+  PASS  equiv        6 of 6 items passed, 274 s
+  PASS  coverage     4 of 4 items passed, 290 s
+  PASS  macros       15 of 15 items passed, 587 s
+  PASS  lvs          7 of 7 items passed, 718 s
+  FAIL  electrical   11 of 13 items passed, 900 s
+          fail slew/func/SS: 6 pins over; worst _166305_/A 0.3683 ns (at most 0.32), _169937_/A 0.3682 ns (at most 0.32)
+          fail slew/shift/SS: 6 pins over; worst _166305_/A 0.3683 ns (at most 0.32), _169937_/A 0.3682 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed, 900 s
+  PASS  slack        36 of 36 items passed, 913 s
+  PASS  corners      11 of 11 items passed, 915 s
+  PASS  gatesim      24 of 24 items passed, 1327 s
+  PASS  power        4 of 4 items passed, 1458 s
+  PASS  drc          3 of 3 items passed, 1869 s
+  PASS  mutants      2 of 2 items passed, 1926 s
+  PASS  ir           2 of 2 items passed, 1990 s
+  PASS  routing      6 of 6 items passed, 2035 s
+  PASS  rtl          6 of 6 items passed, 2148 s
+  PASS  exceptions   3 of 3 items passed, 2368 s
+  PASS  constrained  19 of 19 items passed, 2369 s
+  PASS  clocks       16 of 16 items passed, 2369 s
+  PASS  sdc          21 of 21 items passed, 2370 s
+  PASS  goals        4 of 4 items passed, 0 s
+  FAIL  record       18 of 20 items passed, 0 s
+          fail bench_cycles: 50696, recorded as 17240 (within 345)
+          fail bench_first_beat_ns: 37.5, recorded as 40 (within 0.8)
+  SIGNOFF FAIL waterton_dtm (not signed off): 26 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Hold in shift at FF, run 031's miss, passes with every other slack item
+(setup +9.5 ps and hold +9.6 ps at worst), and so does clock slew at the
+pins. The ``rtl`` class passes on this final netlist, every point proved.
+The slew misses are signal pins on nets that the first round's routing
+made longer; the second round buffered them. ``record`` compares with
+``runs/signoff.csv`` of run 031, whose bench was shorter (17,240 cycles);
+this run was not recorded. Die 63,908 um2, cell area 16,954 um2, power
+126.9 mW on the workload run. The own scripts of ``make signoff`` did not
+run on this copy.

@@ -303,10 +303,9 @@ is an estimate.
    * - `033 <033-open-flags-head-lead.rst>`_
      - ``make signoff`` from a clean clone of afa8ce3 (open-frame flags by
        frame number, head lead, FIFO sides without copies), ECO from c5b81f9
-     - +0.409 (SS, global route after repair); +9.5 (SS, ECO on the routed
-       block)
+     - +9.5 (SS, sign-off on the ECO's first round, not recorded)
      - 0
-     - +10.0 (FF, after ``hold_fast``)
+     - +9.6 (sign-off on the ECO's first round, both modes)
      - 0.195
-     - 0 (router, before the ECO)
-     - not measured
+     - 0 (router); sign-off DRC, LVS and routing clean on the first round
+     - 16,954 (sign-off's cell area, first round)

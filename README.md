@@ -21,10 +21,18 @@ The design is **not signed off**. Run 033
 of the RTL at the head of this repository (afa8ce3, the repairs under
 Status): detailed routing ended with no violation, setup +0.4 ps at SS after
 the repair at global routing, and FF hold +10.0 ps before routing. Its
-post-route ECO repaired slew and hold in its first round, and its routing
-stopped twice with DRT-1231 on `SE` pins of untouched `scan_en` nets (a
-third start was running when this was written), so run 033 has no GDS and
-no sign-off run in this commit.
+post-route ECO repaired slew and hold in its first round, whose routing
+took three starts (DRT-1231 twice on `SE` pins of untouched `scan_en`
+nets); its second round buffered six nets over the slew limit at SS, and
+its routing was still running when this was written, so run 033 itself
+has no GDS. On a copy of the first round's routed block the final stage and
+the sign-off run (not recorded) ended in `SIGNOFF FAIL` with 26 classes
+passed: electrical failed on those six pins at SS (368.3 ps against 320),
+and record on the bench's cycle count and first beat against run 031's
+`runs/signoff.csv`. Slack (hold in shift at FF included, setup +9.5 ps and
+hold +9.6 ps at worst), clock slew, `rtl`, DRC, LVS, routing, the bench and
+gate-level bench, equivalence, crossings, coverage, mutants, power (126.9
+mW) and IR passed.
 
 Run 031 (`runs/031-repaired-rtl-release.rst`) is the last layout with a
 whole sign-off run, of the RTL of 4a7fe32: `SIGNOFF FAIL` with 24 classes
@@ -144,11 +152,11 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
 
 Open:
 
-* No layout of this RTL has been through the ECO and sign-off yet (run 033
-  above). The three classes that failed on run 031, slack (hold in shift
-  at FF), electrical (one clk_200 tree pin) and rtl, have no row in
-  `signoff/pending`, since the ECO trial and the scratch `rtl` run closed
-  them, but no sign-off run on a layout of this RTL has judged them.
+* No layout of this RTL has been through the whole ECO and a recorded
+  sign-off run yet (run 033 above). On the first round's routing, slew at
+  SS fails on six signal pins (368.3 ps against 320), which the second
+  round buffered. `signoff/pending` has no rows for slack, electrical and
+  rtl.
 * The ECO's routing no longer removes the `scan_en` tree's wires, and in
   run 033 it stopped twice with DRT-1231 on `SE` pins of `scan_en` nets
   that no repair had changed, 18 and 50 minutes into a start; up to run
