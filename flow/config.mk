@@ -92,9 +92,12 @@ export ECO_HOLD_MARGIN = 10
 # left hold at -4.2 ps at FF on 3 SRAM write-data pins (repaired to +10 ps
 # before its routing) and 14 slew misses at SS on nets that the router led
 # around the queue macros. A second round repairs the routed result of the
-# first where it still misses. The last routing is timed in every session,
-# and a miss there fails the stage.
-export ECO_ROUNDS = 2
+# first where it still misses. In run 033 the second round still found 6
+# nets over the slew limit at SS, behind repeaters that the first round's
+# repair_design had put in (BUFx2) and behind a halfway buffer driven by an
+# INVx1, so a third round may be needed. The last routing is timed in every
+# session, and a miss there fails the stage.
+export ECO_ROUNDS = 3
 # Routing starts of one round: after a DRT-1231 stop the next start removes
 # that pin's net's wires too, and the last removes every signal wire. Run
 # 031's start with every wire removed took 82 minutes.

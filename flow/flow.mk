@@ -114,7 +114,9 @@ flow-route: flow-grt-fast
 # only times, and a miss there fails the stage.
 # A routing start that stops with DRT-1231 starts again with that pin's net
 # unrouted as well, and the last of ECO_ROUTE_STARTS removes every signal
-# wire.
+# wire. The pins named in one round's stops are kept for the routing of the
+# later rounds: run 033's second round stopped on the SE pin that had
+# stopped its first round, whose third start had routed that net again.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
 ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS = //p' $(FLOW_CONFIG))
@@ -138,7 +140,7 @@ flow-eco: flow-route
 	  echo "flow eco: inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/eco $(ECO_RESULTS)/5_4_*.odb $(ECO_RESULTS)/5_4_*.spef $(ECO_LOGS)/5_4_*.log && \
-	  database=$(FLOW_RESULTS)/5_route_drt.odb && spef="" && round=1 && \
+	  database=$(FLOW_RESULTS)/5_route_drt.odb && spef="" && round=1 && pins="" && \
 	  while :; do \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then echo "flow eco: round $$round, timing only"; else echo "flow eco: round $$round"; fi; \
 	    first=$$database; start=$$(date +%s); missed=0; extractions=0; \
@@ -161,7 +163,7 @@ flow-eco: flow-route
 	    fi; \
 	    if [ "$$database" = "$$first" ]; then echo "eco: misses that no session repairs, in the sessions above"; exit 1; fi; \
 	    routed=$(ECO_RESULTS)/5_4_r$${round}_eco_routed.odb; spef=$(ECO_RESULTS)/5_4_r$${round}_eco_route.spef; \
-	    start=$$(date +%s); pins=""; attempt=1; \
+	    start=$$(date +%s); attempt=1; \
 	    until ECO_RIP_PINS="$$pins" ECO_ROUTE_ALL=$$([ $$attempt -ge $(ECO_ROUTE_STARTS) ] && echo 1 || echo 0) \
 	      $(call eco-session,slow,func,$$database,$$routed,r$${round}_eco_route_$$attempt,flow/scripts/eco_route.tcl,$$spef); do \
 	      pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_r$${round}_eco_route_$$attempt.log | tail -1); \

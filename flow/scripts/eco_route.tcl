@@ -10,9 +10,10 @@
 #
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that the repair did not change, 10 to 60 minutes into a start (runs
-# 021, 024, 026 and 031). The stop's message reaches the log alone, so
+# 021, 024, 026, 031 and 033). The stop's message reaches the log alone, so
 # flow.mk reads the pin there and starts this session again with that net's
-# wires removed as well (ECO_RIP_PINS). The last of ECO_ROUTE_STARTS removes
+# wires removed as well (ECO_RIP_PINS); the later rounds start with the wires
+# of every pin named so far removed. The last of ECO_ROUTE_STARTS removes
 # every signal wire (ECO_ROUTE_ALL), which took 82 minutes in run 031.
 # Wires that no repair changed, the scan_en tree's among them, keep the
 # place where the sessions timed them.
@@ -29,9 +30,13 @@ if {$::env(ECO_ROUTE_ALL)} {
   }
   puts "eco: every signal wire removed"
 }
+# Pins named by the stops of this round and of earlier ones
 foreach pin $::env(ECO_RIP_PINS) {
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 927 "eco: instance of $pin, which had no access point, not found"
+  }
   set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
