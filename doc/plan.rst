@@ -268,8 +268,8 @@ and the beats already waiting in the skid buffer and port register. The payload
 counts it down at two clk_400 cycles a beat from the cycle in which the request
 reaches the front of its FIFO, and puts each request in one of four classes by
 the cycles left: at most 6, at most 10, at most 16, and more. It grants the
-scheduler's prefetched heads first and then the classes in that order, a head
-ahead of a body cell within a class, and the engines take turns within each.
+scheduler's prefetched heads first and then the classes in that order, a body
+cell ahead of a head within a class, and the engines take turns within each.
 
 Beats leave through a skid buffer of ``SKID_DEPTH`` entries and the port
 register. The buffer's ready is a register computed from its occupancy, so
@@ -376,7 +376,12 @@ beats leaves two or three clk_400 cycles for the head's grant. The engine
 therefore ranks a head request three beats nearer its due beat than it is,
 ahead of body reads that were asked for early, and frames of 8 and 9 beats
 follow each other with no idle cycle, also while 1,518-byte frames keep the
-payload busy (Waterton-DTM verification, Runs, workload).
+payload busy (Waterton-DTM verification, Runs, workload). Within a class a
+body cell still goes ahead of a head, because with the lead the head is
+usually due after it. This matters when the engines run in step on 65-byte
+frames, because their third cells then wait in one bank together with the
+next frames' heads, and each third cell is due a beat before its engine's
+next head.
 
 Clocks, resets and modes
 ------------------------

@@ -572,11 +572,14 @@ After a frame of 8 or 9 beats the next frame's head is asked for only once
 the head before it has left its one-place FIFO, which leaves two or three
 clk_400 cycles for its grant. The engine ranks a head three beats nearer its
 due beat than it is, so that the arbiter serves it ahead of body reads asked
-for early. The busy-payload phase of the workload run checks it. On the RTL
-of eb7954b that phase failed (wavelength 1, 34,748.75 ns, after an 8-beat
-frame, the next frame waiting 447.5 ns). With 24 streams of the phase in a
-local build of the bench (the stream's seed as a plusarg, not in the tree), 6
-of the first 12 failed on that RTL and none of the 24 fail now.
+for early. Within a class the arbiter serves body cells ahead of heads,
+because with the lead a head there is usually due after them. The
+busy-payload phase of the workload run checks the lead. On the RTL of eb7954b
+that phase failed (wavelength 1, 34,748.75 ns, after an 8-beat frame, the
+next frame waiting 447.5 ns). With streams of the phase in a local build of
+the bench (the stream's seed as a plusarg, not in the tree), 6 of the first
+12 failed on that RTL, and on this commit none of streams 1 to 60 fails at
+depth 2 and none of 1 to 24 at depths 4 and 8.
 
 The five checks added with 35fe14b (workload, latency, resets, tuning and
 buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
@@ -663,19 +666,14 @@ binaries of ``make bench``, ``make bench-depths`` and the chip-order copies of
 back-to-back check lost a cycle after a frame of 8 or 9 beats at 11 of seeds 1
 to 20 at depth 2 before, passed at all 20 at each depth.
 
-On this commit, with the head lead of three beats, workload seed 58 loses one
-ready cycle at depth 2, on wavelength 6 in the phase of eight queues of
-65-byte frames released together (line rate 99.74% in that phase), and no
-other seed of 1 to 60 loses one at depths 2, 4 or 8. The buffer run passes at
-seeds 1 to 20 at every depth. A local build that prints the engine's requests
-shows the frame's third-cell request 20 ns after the frame ahead of it ended,
-where it came 5 to 10 ns after in the frames before: the first body read,
-whose link that request needs, waited behind heads. Seed 58 passes without
-the lead, and fails with a lead of two beats and with the same lead given to
-body reads that are not a frame's last. It is a miss of this RTL. The trials
-of 824324c, as
-failing workload seeds of 1 to 60 at depths 2, 4 and 8 (buffer seeds of 1 to
-20 at depth 2):
+On this commit no workload seed from 1 to 60 loses a ready cycle at depths 2,
+4 and 8, also in the chip's order at depth 2, and none from 61 to 200 at
+depth 2. The buffer and overlap runs pass at seeds 1 to 20 at every depth.
+Seed 58 lost one at depth 2 on the RTL of 797c2b7, which served a head ahead
+of the body cells of its class (wavelength 6, line rate 99.74% in the phase
+of eight queues of 65-byte frames released together). The trials of
+824324c, as failing workload seeds of 1 to 60 at depths 2, 4 and 8 (buffer
+seeds of 1 to 20 at depth 2):
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@
 // the ingress has written and only while the destination FIFO has room. Each
 // engine asks for heads and body cells through FIFOs of their own. The order is
 // the scheduler's prefetched heads, then the other requests by the cycles
-// left until their cells are due, in four classes with heads ahead of body
-// cells, and within each class the engines take turns from a rotating pointer.
+// left until their cells are due, in four classes with body cells ahead of
+// heads, and within each class the engines take turns from a rotating pointer.
 module dtm_read_arbiter
   import dtm_pkg::*;
 (
@@ -148,13 +148,15 @@ module dtm_read_arbiter
   end
 
   // Requests by level, highest first: prefetched heads, then each class
-  // from 3 down with its heads ahead of its body cells. A grant takes the
+  // from 3 down with its body cells ahead of its heads. A grant takes the
   // highest level that has a request, and in it the first engine from the
   // rotating pointer. We pick the level and the engine in parallel rather
   // than through one chain of priority loops, to keep the arbiter within a
   // clk_400 cycle.
+  // A head's count runs three beats ahead of its due beat, so a head in the
+  // class of a body cell is usually due after that cell, which goes first.
   localparam int LEVELS = 9;
-  localparam logic [LEVELS-1:0] LEVEL_HEAD = 9'b010101011;
+  localparam logic [LEVELS-1:0] LEVEL_HEAD = 9'b101010101;
 
   logic [2:0] rotate;
 
@@ -207,8 +209,8 @@ module dtm_read_arbiter
 
   for (genvar c = 0; c < 4; c++) begin : g_first_level
     for (genvar w = 0; w < NUM_WL; w++) begin : g_engine
-      assign first_levels[1 + 2 * c][w] = head_ok[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
-      assign first_levels[2 + 2 * c][w] = body_ok[w] & (body_class[w] == 2'(3 - c));
+      assign first_levels[1 + 2 * c][w] = body_ok[w] & (body_class[w] == 2'(3 - c));
+      assign first_levels[2 + 2 * c][w] = head_ok[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
     end
   end
 
@@ -243,8 +245,8 @@ module dtm_read_arbiter
 
   for (genvar c = 0; c < 4; c++) begin : g_second_level
     for (genvar w = 0; w < NUM_WL; w++) begin : g_engine
-      assign second_levels[1 + 2 * c][w] = head_second[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
-      assign second_levels[2 + 2 * c][w] = body_second[w] & (body_class[w] == 2'(3 - c));
+      assign second_levels[1 + 2 * c][w] = body_second[w] & (body_class[w] == 2'(3 - c));
+      assign second_levels[2 + 2 * c][w] = head_second[w] & ~head_from_prefetch[w] & (head_class[w] == 2'(3 - c));
     end
   end
 

@@ -129,15 +129,15 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
   payload arbiter orders head and body reads by the cycles left until each
   cell is due at the port, and an engine promises a body place in the cycle
   that frees it (824324c, 160 flops). Of workload seeds 1 to 60 on this
-  RTL, seed 58 loses one ready cycle at `SKID_DEPTH` 2 (below) and none
-  loses one at 4 or 8, where the RTL of 986eb0e lost one on 9, 1 and 1
-  seeds; the buffer run passes at seeds 1 to 20 at every depth
-  (`doc/verification.rst`, Status).
+  RTL none loses a ready cycle at `SKID_DEPTH` 2, 4 or 8, where the RTL of
+  986eb0e lost one on 9, 1 and 1 seeds; the buffer and overlap runs pass at
+  seeds 1 to 20 at every depth (`doc/verification.rst`, Status).
 * No gap after frames of 8 or 9 beats while the framer holds `tready` high
   (7621a16, 797c2b7): the head cell leaves its FIFO a beat sooner, and a head
   request ranks three beats nearer its due beat, so that the arbiter grants
-  it ahead of body reads asked for early. The workload run checks it also
-  while 1,518-byte frames keep the payload busy.
+  it ahead of body reads asked for early. Within a due class a body cell
+  still goes first. The workload run checks it also while 1,518-byte frames
+  keep the payload busy.
 * A frame's cells are read only after they are written, whatever the order
   in which the arbiter grants a frame's head and its first body read
   (797c2b7): the open-frame flags follow frames by number.
@@ -175,14 +175,6 @@ Open:
   of 26 and 14): `close_divided` inverted and `write_q` stuck at 1 in bank
   0, which no zero-delay simulation can show, and bit 9 of the ingress abort
   count, which reaches no port (Verification, Mutants).
-* Workload seed 58 at `SKID_DEPTH` 2 loses one ready cycle on wavelength 6
-  in the phase of eight queues of 65-byte frames released together (line
-  rate 99.74% there; the committed seed 1 passes). A trace shows the third
-  cell's request 20 ns after the frame ahead ended, where it was 5 to 10 ns
-  in the frames before, since the first body read, whose link that request
-  needs, waited behind heads. Without the head lead of 797c2b7 the seed
-  passes; a lead of two beats, and the same lead for body reads that are not
-  a frame's last, still lose the cycle.
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
