@@ -40,7 +40,7 @@ cases:
 CI_CORES = $(shell cores=$$(( $$(nproc) - $(FLOW_CORES) )); echo $$(( cores > 0 ? cores : 1 )))
 
 ci:
-	SIGNOFF_CORES=$(CI_CORES) scripts/ci.sh lint model bench bench-depths bench-order mutants coverage four-state four-state-bad -- flow-ci
+	SIGNOFF_CORES=$(CI_CORES) scripts/ci.sh lint model bench bench-depths bench-seeds bench-order mutants coverage four-state four-state-bad -- flow-ci
 
 # From a clean checkout to GDS, then the sign-off command beside every own
 # script. It takes hours and runs outside CI.
@@ -57,6 +57,7 @@ signoff-full:
 include flow/flow.mk
 include scripts/bench_depths.mk
 include scripts/bench_order.mk
+include scripts/bench_seeds.mk
 include scripts/four_state.mk
 include scripts/scan_shift.mk
 include scripts/views.mk

@@ -671,7 +671,11 @@ On this commit no workload seed from 1 to 60 loses a ready cycle at depths 2,
 depth 2. The buffer and overlap runs pass at seeds 1 to 20 at every depth.
 Seed 58 lost one at depth 2 on the RTL of 797c2b7, which served a head ahead
 of the body cells of its class (wavelength 6, line rate 99.74% in the phase
-of eight queues of 65-byte frames released together). The trials of
+of eight queues of 65-byte frames released together). ``make bench-seeds``
+runs these sweeps, workload seeds 1 to 60 and buffer and overlap seeds 1 to
+20 at depths 2, 4 and 8, on the binaries of ``make bench`` and ``make
+bench-depths``, and fails when any run fails. It passes on this commit (300
+runs) and fails on the RTL of 96b8aae at workload seed 58. The trials of
 824324c, as failing workload seeds of 1 to 60 at depths 2, 4 and 8 (buffer
 seeds of 1 to 20 at depth 2):
 

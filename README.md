@@ -198,6 +198,7 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make signoff` | from a clean checkout: the flow to GDS, then the whole `signoff run` (recording `runs/signoff.csv`) beside every own script below with its failing cases, the hand-off views and their check |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
+| `make bench-seeds` | the workload run at seeds 1 to 60 and the buffer and overlap runs at seeds 1 to 20, at `SKID_DEPTH` 2, 4 and 8, on the binaries of `make bench` and `make bench-depths`; fails when any run fails |
 | `make bench-order` | the bench at `SKID_DEPTH` 2, 4 and 8 on the RTL and on a copy whose divided clocks rise in the same evaluation as `clk_800`, as in the chip; fails when a run's beats differ between the two |
 | `make flow-final` | the flow to GDS, with FF hold repair after global routing and the post-route ECO as stages of their own; each stage reruns only when the content of what it reads changed, and its stamp lists what it hashed |
 | `make check-final` | the floorplan, channel, pin and scan targets on the routed database, utilization within one point of 53% |
