@@ -496,6 +496,18 @@ domain whose mean is more than 40 ps off its target. The chip's tree is balanced
 that error shows as skew at every port register, and it gets half of the 80 ps
 budget.
 
+The tree builder reaches a far cluster of sinks through long wires and
+repeaters below an ordinary level of the tree and does not balance it. In run
+033 the clk_200 registers of the response port and the reset sequencer at the
+west edge arrived 78 ps after their domain mean (116.6 ps of clk_200 skew
+routed). After the root trims, each topmost tree buffer whose sinks arrive on
+average more than 30 ps after their domain mean takes its input from the net
+one, two or three levels higher, whichever brings the mean of its sinks
+nearest to the domain mean without more than 80 ps of SS clock slew on that
+net. On run 033's placement this moved three clk_200 branches, and ``make
+clock-skew`` on the tree estimate read 74.9 ps of clk_200 skew and 4 crossing
+pairs over 80 ps, against 125.7 ps and 262 on run 033's tree.
+
 The SRAM clock pins are kept off the tree builder. After the tree each gets a
 buffer of its own, beside the buffer of the register leaf of its domain whose
 nearest sink is closest and on the same tree net, so that it arrives with that

@@ -112,7 +112,8 @@ export ECO_SLEW_MARGIN = 10
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and given buffers beside the register leaves after it, registers far
 # from their leaf moved to a nearer one, the roots trimmed to the
-# insertion targets, own leaves for the crossing flops, then the SDC again with
+# insertion targets, late branches moved up the tree (late_branches.tcl), own
+# leaves for the crossing flops, then the SDC again with
 # propagated clocks, then repair. Without -no_insertion_delay the tree builder
 # delays the divider's branch by 340 ps to match the root mux, where the
 # divider must run early. Larger clusters (30 sinks within 80 um) saved about

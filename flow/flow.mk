@@ -66,7 +66,7 @@ flow-place: flow-global-place
 
 # clock trees, the SRAM clock pins on their leaves, repair with propagated clocks
 flow-cts: flow-place
-	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --file flow/scripts/crossing_leaves.tcl --file scripts/clock_skew.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
+	$(call run-stage,cts,--stage cts $(CORNER_NAMES) --name WATERTON_SDC --file flow/scripts/crossing_leaves.tcl --file flow/scripts/late_branches.tcl --file scripts/clock_skew.tcl $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/place,do-4_1_cts do-4_cts,4_cts.odb)
 
 # global routing with repair on its parasitics
 flow-grt: flow-cts

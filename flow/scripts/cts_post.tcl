@@ -356,6 +356,11 @@ foreach {clock mux} $waterton_root_muxes {
 }
 estimate_parasitics -placement
 waterton_report_means "after the root delays"
+
+# late branches higher up the tree
+source [file join $::env(PROJECT_DIR) flow scripts late_branches.tcl]
+waterton_late_branches slow
+waterton_report_means "after the late branches"
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 
 # own leaf buffers for the flops on clk_800 crossings
