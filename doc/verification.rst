@@ -897,15 +897,13 @@ four rows were killed before caf5530.
        wrong bytes from byte 32 on (scoreboard at 32.7 us), wavelength 0
        kept a frame for 2 us, and two frames never left.
 
-       It survives on this commit (number 101). Heads now rank three beats
-       nearer their due beat, so an own head takes the first grant, and a
-       second grant of an own head needs two eligible heads in one cycle
-       beside a prefetch that waits for the write's bank. A monitor in a
-       local build counted 120 cycles with a waiting prefetch in the overlap
-       run and none with a second grant of an own head. Two trial phases
-       (64-byte frames on the busy wavelengths, and busy framers stalled and
-       released together with a prefetch among their heads) made none either,
-       and are not in the tree. The miss stays listed.
+       On afa8ce3 it survived (number 101). Heads rank three beats nearer
+       their due beat, and there a head also went ahead of the body cells of
+       its class, so an own head took the first grant, and a local monitor
+       counted 120 cycles with a waiting prefetch in the overlap run and
+       none with a second grant of an own head. On 907bb7c, where a body cell
+       goes ahead of a head within a class, the overlap run catches it again
+       (number 101).
    * - ``dtm_xfifo.sv``: bit 0 of the allocation FIFO's shown write pointer
        stuck at 0 (mutant 24, number 1 on this commit)
      - killed by ``R5 frames right after reset back to back`` (resets run).
@@ -937,15 +935,16 @@ four rows were killed before caf5530.
        cells that are not yet written.
    * - ``dtm_read_arbiter.sv``: the test for a granted head inverted where
        the flag of the frame before the first body read is worked out for the
-       cycle after a first body grant, engine 3 (mutant 27)
-     - survives, and by our reading no input shows it. The flag is worked out
+       cycle after a first body grant, engine 3 (mutant 27 of afa8ce3)
+     - survived on afa8ce3, and the draw of 907bb7c does not hold it. By
+       our reading no input shows it. The flag is worked out
        again from the counts in every cycle without a grant, so the mutant
        changes it for one cycle only, the one after the first body grant.
        Only a body read of that frame past its first could read the flag, and
        such a request needs the link of the first body cell, which comes back
        several cycles after its grant. We have not proved this.
    * - ``dtm_read_arbiter.sv``: ``flush`` stuck at 1 in the open-flag
-       registers (mutant 31)
+       registers (mutant 31 of afa8ce3, number 30 on 907bb7c)
      - survives. The mutant keeps every count and flag at its flush value, so
        every read of the open frame waits behind its writer, also where the
        frame's head cell was reused by a newer open frame: only the pace
@@ -1021,9 +1020,12 @@ survived. A request that waits past its due beat then counts on from 31 and
 drops to the lowest class. No run keeps a request waiting that long, and we
 have not written a test for it.
 
-On this commit the mutant run catches 26 of 30 and 18 of 20 (942 s on two
-cores), against bars of 26 and 14. Its survivors are 16, 17, 27, 31 and 93
-of the table and 101, the prefetch pop above.
+On afa8ce3 the mutant run caught 26 of 30 and 18 of 20 (942 s on two
+cores), with survivors 16, 17, 27, 31 and 93 of the table and 101, the
+prefetch pop above. On 907bb7c it catches 27 of 30 and 19 of 20 (680 s on
+three cores), against bars of 26 and 14. The arbiter's lines moved, so the
+draw differs: its survivors are 16, 17 and 93 of the table and 30, the
+``flush`` mutant of the open-flag registers.
 
 The divided edges after ``align`` are checked by the align run (``+test=align
 +seed=4``) with its four ``align:`` checks above. It passes on the RTL in

@@ -171,10 +171,12 @@ Open:
   cell, which two link round trips bring back: a probe outside the bench
   saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
   back-to-back check passes, since it looks at the cycles between frames.
-* Mutant survivors (28 of 30 and 19 of 20 caught on this RTL, against bars
+* Mutant survivors (27 of 30 and 19 of 20 caught on 907bb7c, against bars
   of 26 and 14): `close_divided` inverted and `write_q` stuck at 1 in bank
-  0, which no zero-delay simulation can show, and bit 9 of the ingress abort
-  count, which reaches no port (Verification, Mutants).
+  0, which no zero-delay simulation can show, bit 9 of the ingress abort
+  count, which reaches no port, and `flush` stuck at 1 in the read
+  arbiter's open-flag registers, which only slows reads of a frame whose
+  head cell a newer open frame reuses (Verification, Mutants).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
