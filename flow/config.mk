@@ -35,6 +35,8 @@ export ADDER_MAP_FILE =
 export CORE_TARGET_UTILIZATION = 53
 export CORE_WIDTH_TO_HEIGHT = 1.3
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/core_area.tcl
+# the specification's bound on the die, in um2
+export DIE_AREA_LIMIT = 64000
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl

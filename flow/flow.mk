@@ -54,7 +54,7 @@ flow-synth: flow-vars
 # netlist with constraints, floorplan, macros, taps, grid and scan flops
 flow-floorplan: flow-synth
 	@cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(call run-stage,floorplan,--stage floorplan $(CORNER_NAMES) --name SDC_FILE --name CORE_TARGET_UTILIZATION --name CORE_WIDTH_TO_HEIGHT $(addprefix --file ,$(FLOW_SDC) flow/scripts/scan_common.tcl $(FLOW_STAMPS)/synth),do-1_synth do-floorplan,2_floorplan.odb)
+	$(call run-stage,floorplan,--stage floorplan $(CORNER_NAMES) --name SDC_FILE --name CORE_TARGET_UTILIZATION --name CORE_WIDTH_TO_HEIGHT --name DIE_AREA_LIMIT $(addprefix --file ,$(FLOW_SDC) flow/scripts/core_area.tcl flow/scripts/scan_common.tcl $(FLOW_STAMPS)/synth),do-1_synth do-floorplan,2_floorplan.odb)
 
 # timing-driven global placement and scan stitching
 flow-global-place: flow-floorplan

@@ -66,6 +66,14 @@ set height [expr {sqrt($core_area / $ratio)}]
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($height * $ratio / $site_width) * $site_width}]
 set margin [expr {8 * $row_height}]
+
+# The specification bounds the die at DIE_AREA_LIMIT. The netlist of 907bb7c
+# sized so gave a die of 287.928 x 222.480 um, 64,058 um2, so a core over the
+# bound loses whole rows, which raises its utilization a little.
+while {($width + 2 * $margin) * ($height + 2 * $margin) > $::env(DIE_AREA_LIMIT)} {
+  set height [expr {$height - $row_height}]
+  set width [expr {round($height * $ratio / $site_width) * $site_width}]
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $width}]
@@ -76,3 +84,5 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_ux + $margin}
 puts [format "core sizing: cells %.1f um2 with growth (%d flops as scan flops), taps %.1f um2, macros %.1f um2 (%d)" \
   $cell_area [dict size $swapped] $tap_total $macro_area $macro_count]
 puts [format "core sizing: %.3f x %.3f um at %.0f%%, die %s" $width $height [expr {$target * 100}] $::env(DIE_AREA)]
+puts [format "core sizing: %.2f%% of the core after sizing" \
+  [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($width * $height)}]]
