@@ -77,9 +77,9 @@ Flow
    * - ECO round 2, routing
      - from 06:39
      - its first start stopped with DRT-1231 on
-       ``g_wl[2].u_egress.next_onu[6]$_DFFE_PP_/SE`` again; the run was
-       still in this routing when this record was written, and a session's
-       end stops it
+       ``g_wl[2].u_egress.next_onu[6]$_DFFE_PP_/SE`` again; the session's
+       end stopped the second start, and the ECO ran again at 96b8aae
+       (below)
 
 The ECO's first round read::
 
@@ -155,3 +155,103 @@ made longer; the second round buffered them. ``record`` compares with
 this run was not recorded. Die 63,908 um2, cell area 16,954 um2, power
 126.9 mW on the workload run. The own scripts of ``make signoff`` did not
 run on this copy.
+
+ECO again at 96b8aae
+--------------------
+
+The same build folder was pulled to 96b8aae, whose ECO keeps the nets named
+by one round's DRT-1231 stops unrouted from the first start of every later
+round and allows three repair rounds, and ``make signoff`` went on from the
+ECO at 09:20, every stage before it reading its inputs unchanged. (A first
+start at 08:20 was ended at 09:19 by a stray kill of its ``make`` during
+round 1's routing.) The ECO ran on 6 threads, with run 034's flow to global
+routing and trials of the tree stage beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - round 1, four sessions
+     - 22 min
+     - the same repairs as before: 19 slew buffers at SS, hold at FF in
+       func (493 cells) and shift (648 cells)
+   * - round 1, routing
+     - 111 min in 3 starts
+     - DRT-1231 on the same two ``SE`` pins as before, in the same order;
+       the third start routed 2,232 nets clean
+   * - round 2, four sessions
+     - 13 min
+     - 6 slew misses at SS in func, 6 buffers halfway; no other miss
+   * - round 2, routing
+     - 39 min in 1 start
+     - 32 nets, the two named nets among them, routed clean with no stop
+   * - round 3, four sessions
+     - 10 min
+     - no miss: setup +9.5 ps at SS, hold +25.0 ps at SS in func, +9.6 ps
+       at FF in func, +9.9 ps at FF and +9.6 ps at SS in shift, no slew or
+       capacitance miss
+
+Then the final stage (fill, final report, GDS, 12:46 to 12:58), and the
+sign-off run with ``--record`` beside the own scripts of ``make signoff``::
+
+  PASS  size         2 of 2 items passed, 71 s
+  PASS  placement    4 of 4 items passed, 100 s
+  PASS  structure    6 of 6 items passed, 106 s
+  PASS  design       14 of 14 items passed, 134 s
+  PASS  grid         7 of 7 items passed, 178 s
+  PASS  bench        16 of 16 items passed, 236 s
+  PASS  equiv        6 of 6 items passed, 259 s
+  PASS  crossings    6 of 6 items passed, 270 s
+  PASS  coverage     4 of 4 items passed, 279 s
+  PASS  lvs          7 of 7 items passed, 726 s
+  PASS  electrical   13 of 13 items passed, 903 s
+  PASS  parasitics   3 of 3 items passed, 916 s
+  PASS  slack        36 of 36 items passed, 924 s
+  PASS  corners      11 of 11 items passed, 925 s
+  PASS  power        4 of 4 items passed, 1578 s
+  PASS  gatesim      24 of 24 items passed, 1606 s
+  PASS  mutants      2 of 2 items passed, 1698 s
+  PASS  macros       15 of 15 items passed, 1716 s
+  PASS  drc          3 of 3 items passed, 2214 s
+  PASS  ir           2 of 2 items passed, 2233 s
+  PASS  routing      6 of 6 items passed, 2331 s
+  PASS  rtl          6 of 6 items passed, 2469 s
+  PASS  exceptions   3 of 3 items passed, 2629 s
+  PASS  constrained  19 of 19 items passed, 2630 s
+  PASS  clocks       16 of 16 items passed, 2630 s
+  PASS  sdc          21 of 21 items passed, 2631 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS waterton_dtm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone lies outside this folder, so ``lock`` had no ``../shared/lock`` to
+compare; in the repository ``signoff run --only lock`` passes (2 of 2
+items). Its figures: setup +9.5 ps at SS in func (+1,188.8 ps in shift),
+hold +9.6 ps at FF in func, +9.9 ps at FF and +9.6 ps at SS in shift, clock
+slew 34.6 ps at TT, port skew 79.0 ps, IR drop 0.92%, power 126.9 mW on the
+workload run, die 63,908 um2, cell area 16,955 um2, routed utilization
+53.77%, 112,002 cells in sign-off's count of the synthesized netlist.
+``runs/signoff.csv`` holds them.
+
+The own scripts: ``check-final``, ``four-state`` and its failing case,
+``scan-shift`` (19,676 scan flops on 16 chains) and its failing case, and
+``clock-skew-bad`` passed. ``make clock-skew`` failed::
+
+  domain   kind     count     mean      min      max   skew   max dev
+  clk_800  flop      4860    377.4    359.8    417.3   57.5      39.8
+  clk_400  flop     10296    436.3    402.9    451.4   48.6      33.5
+  clk_200  flop      4522    432.4    394.8    511.4  116.6      79.0
+  worst crossing pairs
+     145.5    365.7    511.2  clk_800  clk_200  u_rsp_fifo.storage[4][14]$_DFFE_PP_ -> u_rsp_port.tdata[14]$_SDFFCE_PP0P_
+     122.6    385.5    508.1  clk_800  clk_200  u_rsp_fifo.wr_ptr_shown[3]$_DFFE_PN_ -> u_rsp_fifo.wr_ptr_seen[3]$_DFF_P_
+     121.9    388.1    510.0  clk_800  clk_200  u_clocks.close_divided$_DFFE_PN_ -> u_clocks.close_200$_DFF_P_
+  FAIL clk_200 skew 116.6 ps over 80.0
+  FAIL 132 crossing pairs over 80.0 ps
+
+The late clk_200 registers are those of the response port, the response
+FIFO's read side and the reset sequencer at the west edge (x 5 to 43 um),
+below a BUFx16f repeater 100 um from their leaves (d61a459 moves such
+branches up the tree). The views were being written when this record was
+made.

@@ -302,10 +302,22 @@ is an estimate.
      - not measured
    * - `033 <033-open-flags-head-lead.rst>`_
      - ``make signoff`` from a clean clone of afa8ce3 (open-frame flags by
-       frame number, head lead, FIFO sides without copies), ECO from c5b81f9
-     - +9.5 (SS, sign-off on the ECO's first round, not recorded)
+       frame number, head lead, FIFO sides without copies), ECO and after
+       from 96b8aae: ``SIGNOFF PASS``, 27 classes; ``make clock-skew`` fails
+       (clk_200 116.6 ps, 132 pairs over 80 ps)
+     - +9.5 (SS, sign-off)
      - 0
-     - +9.6 (sign-off on the ECO's first round, both modes)
+     - +9.6 (sign-off, both modes)
      - 0.195
-     - 0 (router); sign-off DRC, LVS and routing clean on the first round
-     - 16,954 (sign-off's cell area, first round)
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 16,955 (sign-off's cell area)
+   * - `034 <034-arbiter-order-late-branches.rst>`_
+     - flow from a clean clone of d61a459 (body cells ahead of heads within
+       a due class, late clock branches), from the floorplan again at
+       b47979d (die bound); detailed routing
+     - +3.8 (SS, after repair at global routing)
+     - 0
+     - +10.0 (FF, after ``hold_fast``)
+     - 0.195
+     -
+     -

@@ -16,36 +16,27 @@ edge in facing pairs, the link and channel-map macros stand in the middle
 band, the four columns of queue macros east of them, and the egress engines
 fill the east strip.
 
-The design is **not signed off**. Run 033
-(`runs/033-open-flags-head-lead.rst`) is `make signoff` from a clean clone
-of the RTL at the head of this repository (afa8ce3, the repairs under
-Status): detailed routing ended with no violation, setup +0.4 ps at SS after
-the repair at global routing, and FF hold +10.0 ps before routing. Its
-post-route ECO repaired slew and hold in its first round, whose routing
-took three starts (DRT-1231 twice on `SE` pins of untouched `scan_en`
-nets); its second round buffered six nets over the slew limit at SS, and
-its routing was still running when this was written, so run 033 itself
-has no GDS. On a copy of the first round's routed block the final stage and
-the sign-off run (not recorded) ended in `SIGNOFF FAIL` with 26 classes
-passed: electrical failed on those six pins at SS (368.3 ps against 320),
-and record on the bench's cycle count and first beat against run 031's
-`runs/signoff.csv`. Slack (hold in shift at FF included, setup +9.5 ps and
-hold +9.6 ps at worst), clock slew, `rtl`, DRC, LVS, routing, the bench and
-gate-level bench, equivalence, crossings, coverage, mutants, power (126.9
-mW) and IR passed.
+Run 033 (`runs/033-open-flags-head-lead.rst`), `make signoff` from a clean
+clone of the RTL of afa8ce3 with its post-route ECO from 96b8aae, ends in
+**`SIGNOFF PASS`** (27 classes passed; lock not applicable since the clone
+lies outside this folder, the record written to `runs/signoff.csv`): setup
++9.5 ps at SS, hold +9.6 ps at FF in func and +9.9 ps in shift, no slew or
+capacitance miss, routing, DRC and LVS clean, die 63,908 um2. The design is
+still **not done**: the specification also asks every crossing to meet its
+skew, and `make clock-skew` on run 033 reads 116.6 ps of clk_200 skew and 132
+crossing pairs over 80 ps (`signoff/pending`, Open below). And the RTL at
+the head of this repository orders a body cell ahead of a head within a due
+class (907bb7c), which run 033 does not have. Run 034
+(`runs/034-arbiter-order-late-branches.rst`) is that RTL with the late clock
+branches of d61a459 and the die bound of b47979d; it reached detailed
+routing, and its ECO and sign-off run are open.
 
-Run 031 (`runs/031-repaired-rtl-release.rst`) is the last layout with a
-whole sign-off run, of the RTL of 4a7fe32: `SIGNOFF FAIL` with 24 classes
-passed, hold in shift at FF (-5.0 ps), slew on one clk_200 tree pin (342.9
-ps) and `rtl` failed; routing, DRC and LVS clean, setup +26.3 ps at SS, die
-63,908 um2. The ECO now times every mode at both corners after its last
-routing and buffers slow clock-tree pins; run again on run 031's routed
-block it closed both layout misses (sign-off's slack and electrical pass on
-the result). The `rtl` failure came from copy registers of the FIFO sides
-whose publish is tied high, which synthesis merged into the pointers;
-without them (afa8ce3) the class passes on a synthesized netlist of this
-RTL, every point proved (a scratch configuration naming that netlist as the
-final one).
+Run 031 (`runs/031-repaired-rtl-release.rst`) was the layout of the RTL of
+4a7fe32: `SIGNOFF FAIL` with 24 classes passed, hold in shift at FF (-5.0
+ps), slew on one clk_200 tree pin (342.9 ps) and `rtl` failed. The ECO now
+times every mode at both corners after its last routing and buffers slow
+clock-tree pins, and the FIFO sides whose publish is tied high show the
+pointer itself (afa8ce3); run 033 passes all three.
 
 Release 1.0 is cut from run 025
 (`runs/025-release-run.rst`), `make signoff` in one piece from a clean clone
@@ -80,34 +71,34 @@ of d1aa2b1 to 986eb0e and the due-ordered payload arbiter (824324c).
 Each figure names its run. Release 1.0 is run 025, at commit 3b2c7b2: the
 sign-off run of its `make signoff`, the own scripts of the same step, and the
 sign-off run again on the same database with the pending rows at its
-figures. Run 028 is at 167db96 (flow to routing) and c81d964 (ECO onward),
-with its sign-off run at dbb66e0's pending rows. Run 031 is `make signoff`
-in one piece from a clean clone of 4a7fe32, the RTL before 824324c. The
-`make clock-skew` rows read the routed wires on every database. Each run's
-post-route ECO is the `flow-eco` stage of its own commit (3b2c7b2 for run
-025, c81d964 for run 028, 4a7fe32 for run 031); the stage in the tree is that
-of c5b81f9, which made run 033.
-Figures that rest on the SRAMs' typical-only models are estimates.
+figures. Run 031 is `make signoff` in one piece from a clean clone of
+4a7fe32, the RTL before 824324c. Run 033 is `make signoff` from a clean clone
+of afa8ce3 to detailed routing, with its ECO and everything after it from
+96b8aae. The `make clock-skew` rows read the routed wires on every database.
+Each run's post-route ECO is the `flow-eco` stage of its own commit (3b2c7b2
+for run 025, 4a7fe32 for run 031, 96b8aae for run 033), which is the stage
+in the tree. Figures that rest on the SRAMs' typical-only models are
+estimates.
 
-| target | specification | release 1.0 (run 025) | run 028 | run 031 | from |
-|---|---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +17.5 ps (SS) | +26.3 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | +6.0 ps (FF, func and shift) | -5.0 ps (FF, shift; 24 endpoints); +9.9 ps in func | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 35.7 ps | 33.6 ps | sign-off, clocks |
-| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 47.9 ps) | passes (sign-off's figure 91.6 ps) | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | none over | 1 pin over slew at every corner (342.9 ps at SS against 320); no capacitance miss | sign-off, electrical |
+| target | specification | release 1.0 (run 025) | run 031 | run 033 | from |
+| --- | --- | --- | --- | --- | --- |
+| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +26.3 ps (SS) | +9.5 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | -5.0 ps (FF, shift; 24 endpoints); +9.9 ps in func | +9.6 ps (FF, func); +9.6 ps (SS, shift) | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 33.6 ps | 34.6 ps | sign-off, clocks |
+| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 91.6 ps) | passes (sign-off's figure 79.0 ps) | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | 1 pin over slew at every corner (342.9 ps at SS against 320); no capacitance miss | none over | sign-off, electrical |
 | routing, DRC, LVS | clean | clean | clean | clean | sign-off |
 | static IR drop | 3% per rail | 0.92% | 0.92% | 0.92% | sign-off, ir |
-| power, workload run | | 124.3 mW | 123.6 mW | 125.7 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 433.8 / 519.1 / 530.3 ps | 373.6 / 442.5 / 444.0 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 61.3 / 82.2 / 86.4 ps | 67.8 / 104.0 / 152.1 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -121.5 to 123.9 ps; 618 of 130,920 pairs over | -127.7 to 131.2 ps; 329 of 141,668 pairs over | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 52.78% | 51.94% | 53.62% | `make check-final` |
-| die area | <= 64,000 um2 | 63,759 um2 | 63,759 um2 | 63,908 um2 | sign-off |
+| power, workload run |  | 124.3 mW | 125.7 mW | 126.9 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 373.6 / 442.5 / 444.0 ps | 377.4 / 436.3 / 432.4 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 67.8 / 104.0 / 152.1 ps | 57.5 / 48.6 / 116.6 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -127.7 to 131.2 ps; 329 of 141,668 pairs over | -119.3 to 145.5 ps; 132 of 200,980 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 52.78% | 53.62% | 53.77% | `make check-final` |
+| die area | <= 64,000 um2 | 63,759 um2 | 63,908 um2 | 63,908 um2 | sign-off |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
-| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 42.5 | 40 | sign-off, bench |
-| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 104,034 | 110,903 | synthesis |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 40 | 37.5 | sign-off, bench |
+| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 110,903 | 112,026 | synthesis |
 
 Timing is flat: the block is one level, so sign-off times it whole, and no
 abstract or budget stands between levels.
@@ -136,8 +127,10 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
   (7621a16, 797c2b7): the head cell leaves its FIFO a beat sooner, and a head
   request ranks three beats nearer its due beat, so that the arbiter grants
   it ahead of body reads asked for early. Within a due class a body cell
-  still goes first. The workload run checks it also while 1,518-byte frames
-  keep the payload busy.
+  goes first (907bb7c), since workload seed 58 lost a ready cycle at
+  `SKID_DEPTH` 2 where a head went first; `make bench-seeds` fails on that
+  RTL. The workload run checks the gap also while 1,518-byte frames keep the
+  payload busy.
 * A frame's cells are read only after they are written, whatever the order
   in which the arbiter grants a frame's head and its first body read
   (797c2b7): the open-frame flags follow frames by number.
@@ -152,20 +145,23 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
 
 Open:
 
-* No layout of this RTL has been through the whole ECO and a recorded
-  sign-off run yet (run 033 above). On the first round's routing, slew at
-  SS fails on six signal pins (368.3 ps against 320), which the second
-  round buffered. `signoff/pending` has no rows for slack, electrical and
-  rtl.
-* The ECO's routing no longer removes the `scan_en` tree's wires, and in
-  run 033 it stopped twice with DRT-1231 on `SE` pins of `scan_en` nets
-  that no repair had changed, 18 and 50 minutes into a start; up to run
-  031 it removed that tree's wires for this reason.
-* Domain skew and crossing pairs (`make clock-skew`, run 031): 104.0 and
-  152.1 ps on clk_400 and clk_200 against 80, and 329 of 141,668 crossing
-  pairs over 80 ps (worst 131.2 ps, the response FIFO into the response
-  port). `make clock-skew-bad` did not find its moved register among the
-  widest pairs on that database.
+* Run 034, the layout of the RTL at the head of this repository (907bb7c),
+  has no ECO and no sign-off run yet; run 033's passing sign-off is of the
+  RTL of afa8ce3, whose arbiter serves a head ahead of the body cells of its
+  due class.
+* The ECO's routing keeps the `scan_en` tree's wires. In run 033 its first
+  round stopped twice with DRT-1231 on `SE` pins of `scan_en` nets that no
+  repair had changed (111 minutes in 3 starts); the second round, which
+  starts with the nets named so far unrouted, routed in one start.
+* Domain skew and crossing pairs (`make clock-skew`, run 033): 116.6 ps on
+  clk_200 against 80, and 132 of 200,980 crossing pairs over 80 ps (worst
+  145.5 ps, the response FIFO into the response port), from the clk_200
+  registers of the response port and the reset sequencer at the west edge,
+  78 ps after their domain mean. The late-branch step (d61a459) moves such
+  branches up the tree: on run 033's placement the tree estimate read 74.9
+  ps and 4 pairs over, against 125.7 ps and 262, but on run 034's 113.0 ps
+  and 167 pairs, where the crossing leaves made the latest clk_200 sink 32
+  ps later (runs/034).
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
@@ -196,7 +192,7 @@ with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths and in the chip's capture order, mutants, coverage, the four-state check and its failing case, and beside them the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
+| `make ci` | the test command: lint, the model's tests, lock, design and bench checks, the bench at the other skid depths, at many seeds and in the chip's capture order, mutants, coverage, the four-state check and its failing case, and beside them the flow through global placement with its design checks, the floorplan and scan check with its failing cases, and the early sign-off run |
 | `make signoff` | from a clean checkout: the flow to GDS, then the whole `signoff run` (recording `runs/signoff.csv`) beside every own script below with its failing cases, the hand-off views and their check |
 | `make bench` | `signoff run signoff/waterton_dtm.toml --only lock,design,bench` |
 | `make bench-depths` | the design and bench checks again at `SKID_DEPTH` 4 and 8, each on a copy of the top in `build/bench_depths` |
