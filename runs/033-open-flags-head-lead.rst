@@ -253,5 +253,9 @@ The own scripts: ``check-final``, ``four-state`` and its failing case,
 The late clk_200 registers are those of the response port, the response
 FIFO's read side and the reset sequencer at the west edge (x 5 to 43 um),
 below a BUFx16f repeater 100 um from their leaves (d61a459 moves such
-branches up the tree). The views were being written when this record was
-made.
+branches up the tree). The views, ``views-check`` (every port of the SS and
+FF models against the flat block within 5 ps) and ``views-check-bad``
+passed. The second step of ``make signoff`` ended ``signoff: 10 passed, 1
+failed, 3757 s``, the failure being ``make clock-skew``; the first, the flow
+from the ECO through the final stage, ``signoff: 1 passed, 0 failed, 12396
+s``.
