@@ -236,7 +236,10 @@ beside a whole sign-off run. A clean clone of 742f0aa ran `.ci/run` in 763 s
 (`ci: 9 passed, 0 failed`) beside run 026's post-route ECO, and one of
 a1ae451 in 724 s (`ci: 9 passed, 0 failed`). With `bench-order` added, a
 clean clone of c8d2b67 ran `.ci/run` in 1,229 s (`ci: 10 passed, 0 failed`),
-over the 20-minute aim: the capture-order step took 549 s of it.
+over the 20-minute aim: the capture-order step took 549 s of it. With
+`bench-seeds` added, a clean clone of b47979d ran `.ci/run` with an empty
+`HOME` in 1,956 s (`ci: 11 passed, 0 failed`), beside run 034's detailed
+routing on six cores and run 033's views.
 
 ## Layout of the repository
 
