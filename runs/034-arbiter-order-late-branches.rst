@@ -8,9 +8,17 @@ at 287.928 x 222.480 um, 64,058 um2, over the specification's 64,000, so
 the flow stopped after global routing, and from b47979d (the core loses
 whole rows while the die is over the bound) the same build folder ran
 again from the floorplan at 11:54, synthesis reading its inputs unchanged.
-Detailed routing waited for run 033's ECO routing to end and started at
-12:43. The flow ran on 8 threads and detailed routing on 6, beside run
+Detailed routing waited for run 033's ECO to end, started at 12:43 and
+ended with no violation at 14:30. The ECO, the final stage and the sign-off
+run were not started in this session. The flow ran on 8 threads and detailed routing on 6, beside run
 033's ECO and sign-off run.
+
+.. image:: 034-arbiter-order-late-branches.png
+
+The picture is the detailed-routed block before any ECO (``5_route.odb``,
+with fill), drawn as run 033's: standard cells in blue, macros in red, the
+M7 straps in grey and the clock nets in orange. The macro floorplan is that
+of runs 028 to 033, and the die that of runs 031 and 033.
 
 Flow
 ----
@@ -46,8 +54,8 @@ Flow
      - hold -47.6 ps and 1,168 endpoints before, +10.0 ps and none after;
        no slew or capacitance miss at FF
    * - detailed routing
-     - from 12:43
-     - below
+     - 97 min, 12:43 to 14:30
+     - violations per pass 26793, 3589, 2258, 45, 7, 7, 0; peak 21.7 GB
 
 The late branches on this placement::
 
@@ -80,3 +88,14 @@ run 033's tree::
 The mean insertions of the estimate run 50 to 65 ps ahead of the routed
 ones by design (Waterton-DTM plan, "Clocks, resets and modes"), so their failures here
 say nothing of the routed block.
+
+A trial of the tree stage on this placement, not in the tree, ran the
+late-branch step a second time after the crossing leaves (crossing-leaf
+buffers left out of its candidates). It found ``clkbuf_6_16__f_clk_slow``,
+moved up by the first pass to ``clknet_2_1_1_clk_slow`` at 491.5 ps, back at
+537.2 ps after the crossing leaves, and moved ``clkbuf_3_2_0_clk_slow`` (572
+sinks) from 540.2 to 478.6 ps and six clk_800 leaves up a level. ``make
+clock-skew`` on its tree read 124.3 ps of clk_200 skew and 394 crossing
+pairs over 80 ps, and setup -0.69 ps after the stage's repair, so it was
+dropped. The crossing leaves and the late branches act on the same tree
+nets and will have to be balanced together.

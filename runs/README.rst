@@ -314,10 +314,10 @@ is an estimate.
    * - `034 <034-arbiter-order-late-branches.rst>`_
      - flow from a clean clone of d61a459 (body cells ahead of heads within
        a due class, late clock branches), from the floorplan again at
-       b47979d (die bound); detailed routing
+       b47979d (die bound); detailed routing, no ECO yet
      - +3.8 (SS, after repair at global routing)
      - 0
      - +10.0 (FF, after ``hold_fast``)
      - 0.195
-     -
-     -
+     - 0 (router)
+     - not measured

@@ -28,8 +28,9 @@ crossing pairs over 80 ps (`signoff/pending`, Open below). And the RTL at
 the head of this repository orders a body cell ahead of a head within a due
 class (907bb7c), which run 033 does not have. Run 034
 (`runs/034-arbiter-order-late-branches.rst`) is that RTL with the late clock
-branches of d61a459 and the die bound of b47979d; it reached detailed
-routing, and its ECO and sign-off run are open.
+branches of d61a459 and the die bound of b47979d; it is routed with no
+violation (setup +3.8 ps at SS after the repair at global routing), and its
+ECO and sign-off run are open.
 
 Run 031 (`runs/031-repaired-rtl-release.rst`) was the layout of the RTL of
 4a7fe32: `SIGNOFF FAIL` with 24 classes passed, hold in shift at FF (-5.0
