@@ -153,7 +153,10 @@ Open:
 * The ECO's routing keeps the `scan_en` tree's wires. In run 033 its first
   round stopped twice with DRT-1231 on `SE` pins of `scan_en` nets that no
   repair had changed (111 minutes in 3 starts); the second round, which
-  starts with the nets named so far unrouted, routed in one start.
+  starts with the nets named so far unrouted, routed in one start. A trial
+  routing of that round-1 database with the global-route guides of all
+  120,503 routed nets removed stopped on the same pin at the same point (not
+  in the tree), so the stops do not come from those nets' guides.
 * Domain skew and crossing pairs (`make clock-skew`, run 033): 116.6 ps on
   clk_200 against 80, and 132 of 200,980 crossing pairs over 80 ps (worst
   145.5 ps, the response FIFO into the response port), from the clk_200
