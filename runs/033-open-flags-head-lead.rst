@@ -226,8 +226,8 @@ sign-off run with ``--record`` beside the own scripts of ``make signoff``::
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS waterton_dtm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone lies outside this folder, so ``lock`` had no ``../shared/lock`` to
-compare; in the repository ``signoff run --only lock`` passes (2 of 2
+The clone lies outside this folder, so ``lock`` found no locked copy to
+compare with; in the repository ``signoff run --only lock`` passes (2 of 2
 items). Its figures: setup +9.5 ps at SS in func (+1,188.8 ps in shift),
 hold +9.6 ps at FF in func, +9.9 ps at FF and +9.6 ps at SS in shift, clock
 slew 34.6 ps at TT, port skew 79.0 ps, IR drop 0.92%, power 126.9 mW on the
