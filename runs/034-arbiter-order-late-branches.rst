@@ -99,3 +99,20 @@ clock-skew`` on its tree read 124.3 ps of clk_200 skew and 394 crossing
 pairs over 80 ps, and setup -0.69 ps after the stage's repair, so it was
 dropped. The crossing leaves and the late branches act on the same tree
 nets and will have to be balanced together.
+
+A second trial of the tree stage on this placement, not in the tree, let
+the crossing leaves tap only the leaf's parent net (``deepest`` 1 in
+``crossing_leaves.tcl`` in place of 2), with the late branches as in the
+tree. The crossing leaves then moved 973 of 2,079 crossing flops with 163
+buffers, none on the divided side earlier, and ``make clock-skew`` on its
+tree estimate read::
+
+  clk_800  flop      4860    408.6    388.3    444.3   56.0      35.6
+  clk_400  flop     10296    472.0    462.1    489.8   27.7      17.8
+  clk_200  flop      4522    466.8    417.3    507.1   89.8      49.5
+  FAIL clk_200 skew 89.8 ps over 80.0
+  FAIL 3 crossing pairs over 80.0 ps
+
+against 113.0 ps and 167 pairs with the tree's setting; setup after the
+stage's repair read -0.69 ps. It was not taken into the tree, since a change
+of the tree stage would route run 034 again.
