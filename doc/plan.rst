@@ -66,7 +66,10 @@ wavelength's queue. Each egress engine (clk_200) pops its queue, fetches the
 frame's cells, follows the links, and sends 64-bit beats to its TC framer
 through a skid buffer. A cell is freed as soon as it is read. Frames that
 cannot be sent or held are dropped, and the drain walks their cells and frees
-them.
+them. Its four walkers share one link port, and a frame's settling time runs
+from its arrival in the drain's queue, so two-cell frames dropped at the full
+ingress rate, one every four clk_800 cycles, are freed as fast as they come
+(each walker takes eight cycles for one).
 
 Units
 -----

@@ -1,9 +1,12 @@
 // Drain of dropped frames. The scheduler hands over {head, cells}, and we queue
 // a few frames and walk them cell by cell through the drain port of the link
 // manager, which returns the cell's link and pushes the cell onto its free list.
-// Two walkers take frames in turn and share the port, so that one walker's link
-// read is in flight while the other asks. A cell of the frame the ingress is
-// still writing is read once written.
+// Four walkers take frames in turn and share the port, so that their link
+// reads overlap. A cell of the frame the ingress is still writing is read once
+// written. A frame's settling time runs from its arrival in the queue, so a
+// frame that waited there is walked at once. Two-cell frames dropped at the
+// full ingress rate come one every four cycles, and each walker takes eight
+// cycles for one, so the drain keeps up with two walkers to spare.
 module dtm_drain
   import dtm_pkg::*;
 (
@@ -27,7 +30,8 @@ module dtm_drain
 );
 
   localparam int DEPTH = 4;
-  localparam int WALKERS = 2;
+  localparam int WALKERS = 4;
+  localparam int OWNER_W = $clog2(WALKERS);
   localparam int FRAME_W = CELL_W + CELLS_W;
   localparam int PROGRESS_W = 1 + CELL_W + CELLS_W;
 
@@ -36,7 +40,8 @@ module dtm_drain
   // register shows it. We therefore look at the progress six cycles after its
   // capture, so that our link read of a cell always follows its link write.
   // A new frame also waits until the delayed progress is younger than its
-  // arrival, because before that the delayed copy may not show it open yet.
+  // arrival, because before that the delayed copy may not show it open yet;
+  // each queue place counts the cycles since its frame arrived.
   localparam int PROGRESS_DELAY = 6;
   localparam logic [2:0] SETTLE = 3'(PROGRESS_DELAY + 1);
 
@@ -70,26 +75,45 @@ module dtm_drain
 
   // frame queue
   logic [DEPTH-1:0][FRAME_W-1:0] frames;
+  logic [DEPTH-1:0][2:0]         age;
   logic [1:0]                    write_pointer;
   logic [1:0]                    read_pointer;
   logic [2:0]                    count;
   logic                          frame_waiting;
   logic [CELL_W-1:0]             next_head;
   logic [CELLS_W-1:0]            next_cells;
+  logic [2:0]                    next_settle;
   logic [WALKERS-1:0]            walker_busy;
   logic [WALKERS-1:0]            start;
 
   assign drop_ready = count != 3'(DEPTH);
   assign frame_waiting = count != 3'd0;
   assign {next_head, next_cells} = frames[read_pointer];
+  assign next_settle = (age[read_pointer] == SETTLE) ? SETTLE : age[read_pointer] + 3'd1;
 
   // a waiting frame goes to the first idle walker
-  assign start[0] = frame_waiting & ~walker_busy[0];
-  assign start[1] = frame_waiting & walker_busy[0] & ~walker_busy[1];
+  always_comb begin
+    logic taken;
+    taken = ~frame_waiting;
+    for (int k = 0; k < WALKERS; k++) begin
+      start[k] = ~taken & ~walker_busy[k];
+      taken = taken | ~walker_busy[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (drop_valid && drop_ready) begin
       frames[write_pointer] <= {drop_head, drop_cells};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (drop_valid && drop_ready && write_pointer == 2'(i)) begin
+        age[i] <= '0;
+      end else if (age[i] != SETTLE) begin
+        age[i] <= age[i] + 3'd1;
+      end
     end
   end
 
@@ -106,10 +130,10 @@ module dtm_drain
   end
 
   // owner of each link read in flight
-  logic [LINK_LATENCY-1:0] flight_valid;
-  logic [LINK_LATENCY-1:0] flight_owner;
-  logic                    grant_owner;
-  logic                    answer_owner;
+  logic [LINK_LATENCY-1:0]              flight_valid;
+  logic [LINK_LATENCY-1:0][OWNER_W-1:0] flight_owner;
+  logic [OWNER_W-1:0]                   grant_owner;
+  logic [OWNER_W-1:0]                   answer_owner;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -127,7 +151,7 @@ module dtm_drain
   logic [WALKERS-1:0][CELL_W-1:0]  asked_cell;
   logic [WALKERS-1:0]              answered;
   logic [WALKERS-1:0]              finished;
-  logic                            turn;
+  logic [OWNER_W-1:0]              turn;
 
   for (genvar k = 0; k < WALKERS; k++) begin : g_walker
     logic [CELL_W-1:0]  head;
@@ -141,7 +165,7 @@ module dtm_drain
     logic               written;
     logic               last;
 
-    assign answered[k] = drain_rsp_valid & (answer_owner == 1'(k));
+    assign answered[k] = drain_rsp_valid & (answer_owner == OWNER_W'(k));
     assign last = index == cells - CELLS_W'(1);
     assign finished[k] = answered[k] & last;
 
@@ -163,8 +187,10 @@ module dtm_drain
     end
 
     always_ff @(posedge clk) begin
-      if (flush || start[k]) begin
+      if (flush) begin
         settle <= '0;
+      end else if (start[k]) begin
+        settle <= next_settle;
       end else if (walker_busy[k] && settle != SETTLE) begin
         settle <= settle + 3'd1;
       end
@@ -193,7 +219,7 @@ module dtm_drain
         waiting <= 1'b0;
         index <= '0;
       end else begin
-        if (drain_req_ready && grant_owner == 1'(k)) begin
+        if (drain_req_ready && grant_owner == OWNER_W'(k)) begin
           waiting <= 1'b1;
         end else if (answered[k]) begin
           waiting <= 1'b0;
@@ -219,16 +245,24 @@ module dtm_drain
     end
   end
 
-  // The port goes to the walker whose turn it is, or to the other one.
-  assign grant_owner = asking[turn] ? turn : ~turn;
+  // The port goes to the first asking walker from the one whose turn it is.
+  always_comb begin
+    grant_owner = turn;
+    for (int offset = WALKERS - 1; offset >= 0; offset--) begin
+      if (asking[turn + OWNER_W'(offset)]) begin
+        grant_owner = turn + OWNER_W'(offset);
+      end
+    end
+  end
+
   assign drain_req_valid = |asking;
   assign drain_req_cell = asked_cell[grant_owner];
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      turn <= 1'b0;
+      turn <= '0;
     end else if (drain_req_valid && drain_req_ready) begin
-      turn <= ~grant_owner;
+      turn <= grant_owner + OWNER_W'(1);
     end
   end
 

@@ -111,7 +111,8 @@ module dtm_tb_egress
       probes_seen++;
       if (latency > worst_first_beat_ns)
         worst_first_beat_ns = latency;
-      check(f.behind_reads ? "R7 first beat within 60 ns behind configuration reads" : "R7 first beat within 60 ns",
+      check(f.behind_reads ? "R7 first beat within 60 ns behind configuration reads"
+            : f.behind_drops ? "R7 first beat within 60 ns behind dropped frames" : "R7 first beat within 60 ns",
             latency <= LATENCY_NS,
             $sformatf("frame %0d on idle wl %0d: first beat valid %0.2f ns after entry",
                       serial, WL, latency));

@@ -193,6 +193,7 @@ package dtm_tb_pkg;
     int flush_epoch;
     bit probe;
     bit behind_reads;
+    bit behind_drops;
     bit idle_block;
     bit counted;
     bit outstanding;

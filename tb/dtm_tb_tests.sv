@@ -374,6 +374,7 @@ module dtm_tb_tests
     f.flush_epoch = 0;
     f.probe = 0;
     f.behind_reads = 0;
+    f.behind_drops = 0;
     f.idle_block = 0;
     f.counted = 0;
     f.outstanding = 0;
@@ -1971,6 +1972,64 @@ module dtm_tb_tests
     for (int w = 1; w < WAVELENGTHS; w++)
       write_reg(WL_QUOTA + w, 96);
     check_buffer_free("R1 no cell leaks");
+    drops_at_full_rate();
+  endtask
+
+  // The hold ring holds 32 frames of a tuning ONU, so every frame of a second
+  // tuning ONU is dropped. Such frames come back to back at 64 to 160 bytes,
+  // and each first beat must find in_tready high, since the buffer stays
+  // nearly empty. Then a frame of a stable ONU right behind 8 to 40 such drops
+  // must leave its idle wavelength within 60 ns.
+  task automatic drops_at_full_rate();
+    string name;
+    int lengths[5];
+    int waits;
+    int beats_offered;
+    real start_ns;
+    name = "frames dropped at a full ring at the full ingress rate";
+    lengths = '{64, 65, 96, 97, 160};
+    drain();
+    map_onus({900, 901, 902}, {entry(1, -1, -1, -1, 2, 'h7000), entry(2, -1, -1, -1, 2, 'h7000),
+                               entry(3)});
+    write_reg(FRAME_COUNT, 0);
+    set_ready(8'hFF, READY_ALWAYS);
+    wait_quiet();
+    for (int k = 0; k < 32; k++)
+      void'(frame(900, 64));
+    wait_ingress_idle();
+    wait_ns(300.0);
+    expect_reg(HOLD_ENTRIES, 32, name);
+    foreach (lengths[i]) begin
+      int count;
+      count = lengths[i] == 64 ? 300 : 100;
+      wait_quiet();
+      waits = first_beat_waits;
+      beats_offered = count * cells_of(lengths[i]);
+      start_ns = $realtime;
+      for (int k = 0; k < count; k++)
+        void'(frame(901, lengths[i]));
+      wait_ingress_idle();
+      check(name, first_beat_waits == waits,
+            $sformatf("%0d frames of %0d bytes: first beats waited %0d clk_400 cycles for in_tready, %0d beats in %0.1f ns",
+                      count, lengths[i], first_beat_waits - waits, beats_offered, $realtime - start_ns));
+    end
+    for (int round = 0; round < 8; round++) begin
+      int unsigned serial;
+      int count;
+      wait_quiet();
+      count = round == 0 ? 28 : random_range(8, 40);
+      for (int k = 0; k < count; k++)
+        void'(frame(901, chance(75) ? 64 : random_range(65, 96)));
+      serial = new_frame(902, random_range(64, 96));
+      frames[serial].probe = 1;
+      frames[serial].behind_drops = 1;
+      send_frame(serial);
+      wait_state(serial, FS_LEFT, "R7 first beat within 60 ns behind dropped frames");
+    end
+    write_reg(900, entry(1));
+    write_reg(901, entry(2));
+    conservation(name, 1);
+    check_empty(name);
   endtask
 
   // Frames of 8 and 9 beats queued behind stalled framers, then the framers
