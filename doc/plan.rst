@@ -527,6 +527,12 @@ differ by 70 ps (420 against 350), so the flops on each crossing get their own
 leaf buffers after the tree. The clk_800 side is moved about 35 ps later and the
 divided side about 35 ps earlier, which brings each pair within about 20 ps and
 keeps every flop within 40 ps of its domain mean.
+An earlier leaf buffer takes its input from the leaf's parent net, never from
+a net higher up, since a tap there delays every sink below it: on run 034's
+placement, taps up to two levels up made the latest clk_200 sinks 32 ps later,
+and ``make clock-skew`` on the tree estimate read 113.0 ps of clk_200 skew and
+167 crossing pairs over 80 ps, against 89.8 ps and 3 with the parent net
+only.
 
 The divider has no functional reset. Only ``align`` changes its phase, so the
 divided clocks run while any reset is asserted and keep the phase that the

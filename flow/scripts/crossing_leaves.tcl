@@ -10,7 +10,12 @@ namespace eval crossing_leaves {
   variable bound 40.0
   variable tolerance 5.0
   variable rounds 10
-  variable deepest 2
+  # An earlier buffer taps the leaf's parent net at most. A tap on a net
+  # higher up delays every sink below it: on run 034's placement, taps up to
+  # two levels above the leaf made the latest clk_200 sinks 32 ps later, and
+  # make clock-skew on the tree estimate read 113.0 ps of clk_200 skew with
+  # 167 crossing pairs over 80 ps; with the parent net only, 89.8 ps and 3.
+  variable deepest 1
   # Each tap loads the tree net above the leaf and delays every sink below
   # it, so a net takes only a few.
   variable taps_per_net 2
