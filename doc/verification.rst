@@ -271,9 +271,16 @@ clk_200 cycles) before every step that is not marked as a burst.
    * - ``+test=oversubscribe +seed=6``
      - WL_QUOTA[0] at 400 cells, eight ONUs of wavelength 0 sending 64-byte
        frames at the full ingress rate for 3 us to a framer ready half the time,
-       so the queue stays almost full and the ring retries in consecutive slots
-     - R1
-     - ``R1 no frame lost at almost full``, ``R1 no cell leaks``
+       so the queue stays almost full and the ring retries in consecutive slots;
+       then the hold ring filled with 32 frames of a tuning ONU, and 300 frames
+       of 64 bytes and 100 each of 65, 96, 97 and 160 bytes of a second tuning
+       ONU back to back, every one dropped, where no first beat may wait for
+       ``in_tready``; then eight frames of 64 to 96 bytes of a stable ONU, each
+       right behind 8 to 40 such drops, on its idle wavelength
+     - R1, R7
+     - ``R1 no frame lost at almost full``, ``R1 no cell leaks``, ``frames
+       dropped at a full ring at the full ingress rate``, ``R7 first beat
+       within 60 ns behind dropped frames``
    * - ``+test=buffer +seed=7``
      - pauses of ``in_tvalid`` inside frames on idle wavelengths (200 ns after
        6 beats, random pauses), early and late ``in_tlast``; twice, 6 frames
@@ -583,6 +590,16 @@ depth 2 and none of 1 to 24 at depths 4 and 8.
 
 The five checks added with 35fe14b (workload, latency, resets, tuning and
 buffer runs above) each failed on the RTL of 5eb2e1b, in the RTL's own order.
+
+The drain walks dropped frames with four walkers, and a frame's settling
+time runs from its arrival in the drain's queue. On the RTL of 6c44c73, with
+two walkers that each waited seven ``clk_800`` cycles after taking a frame,
+``frames dropped at a full ring at the full ingress rate`` (oversubscribe
+run) failed: first beats waited 481, 97, 97, 74 and 43 clk_400 cycles for
+``in_tready`` in the 300 frames of 64 bytes and the 100 each of 65, 96, 97
+and 160 bytes. ``R7 first beat within 60 ns behind dropped frames`` failed
+there on 7 of 8 frames (67.5 to 85.0 ns). The model has no cycle timing, so
+neither check has a model case.
 
 In the chip a clk_400 or clk_200 register that captures a clk_800 register on
 a common edge takes the value from before the edge, while zero-delay
