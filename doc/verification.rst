@@ -1016,6 +1016,32 @@ four rows were killed before caf5530.
        twelve runs pass with the same cycle counts. It changed the cell in
        15,608 of the 16,583 reads of bank 0, and every such cell was
        written again before its next read.
+   * - ``dtm_drain.sv``: ``write_pointer == 2'(i)`` inverted in the age of
+       the queue places (mutant 2 on 5122ae7)
+     - survives. The place just written keeps the age of its earlier frame,
+       mostly the full settling time, and every other place starts again at
+       zero. So a new frame may be walked before the delayed progress is
+       younger than its arrival, and queued frames settle from their start
+       as before 5122ae7. The first matters only for a frame that reaches the
+       drain within six ``clk_800`` cycles of its first beat. A probe in a
+       local copy of the drain (not in the tree) measured the cycles from a
+       head's first appearance as the open frame to its frame's arrival in
+       the drain over the twelve runs: at least 6, so the walker's first
+       read, one cycle after the start, sees the frame open in the delayed
+       progress by a margin of one cycle. The second leaves each walker
+       fifteen cycles for a two-cell frame, and four walkers then still keep
+       up with drops at the full ingress rate: ``frames dropped at a full
+       ring at the full ingress rate`` passes with the mutant. We have not
+       found a test that shows it.
+   * - ``dtm_drain.sv``: the turn of the drain's port never moves, stuck at
+       walker 0 (mutant 90, control draw)
+     - survives. The port then goes to the lowest-numbered walker that asks,
+       in place of the next in turn. Each walker asks at most once in three
+       cycles, so three walkers can keep the fourth waiting until one of
+       them finishes its frame, but the port carries a read in every cycle
+       that one is asked for, as without the mutant. Only the order in which
+       cells return to the free lists changes. No run shows it, and we have
+       not found a test that does.
    * - ``dtm_ingress.sv``: bit 9 of the ingress abort count held at 0
        (mutant 93, control draw)
      - survives, and no bench can catch it. The configuration block adds up
@@ -1043,6 +1069,12 @@ prefetch pop above. On 907bb7c it catches 27 of 30 and 19 of 20 (680 s on
 three cores), against bars of 26 and 14. The arbiter's lines moved, so the
 draw differs: its survivors are 16, 17 and 93 of the table and 30, the
 ``flush`` mutant of the open-flag registers.
+
+On 5122ae7, whose drain has four walkers, it catches 26 of 30 (three proved
+equivalent) and 18 of 20 (395 s on six cores). The drain's lines moved the
+draw again: the survivors are 16, 17 and 94 (93 above) of the table, 31
+(the ``flush`` mutant of the open-flag registers) and two in the drain,
+numbers 2 and 90 of the table.
 
 The divided edges after ``align`` are checked by the align run (``+test=align
 +seed=4``) with its four ``align:`` checks above. It passes on the RTL in

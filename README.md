@@ -143,20 +143,35 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
 * A FIFO side whose publish is tied high shows its pointer itself, with no
   copy register for synthesis to merge (afa8ce3), so that every register of
   the netlist has a partner in the RTL.
+* Frames dropped at a full hold ring or over the hold quota no longer slow
+  the ingress (5122ae7): the drain has four walkers, and a frame's settling
+  time runs from its arrival in the drain's queue. Frames of 64 to 160 bytes
+  dropped back to back find `in_tready` high at every first beat, and a
+  frame right behind such drops leaves within 60 ns, where the RTL of
+  6c44c73 held `in_tready` low for 481 clk_400 cycles over 300 dropped
+  64-byte frames.
 
 Open:
 
-* Run 034, the layout of the RTL at the head of this repository (907bb7c),
-  has no ECO and no sign-off run yet; run 033's passing sign-off is of the
-  RTL of afa8ce3, whose arbiter serves a head ahead of the body cells of its
-  due class.
+* The RTL at the head of this repository (5122ae7, with the crossing leaves
+  of 7855804) has no signed-off layout yet. Run 035 is its `make signoff`
+  from a clean clone, started at 16:05; run 033's passing sign-off is of
+  the RTL of afa8ce3, and run 034 (907bb7c) was routed but never taken
+  through its ECO, since its RTL is not the head's.
 * The ECO's routing keeps the `scan_en` tree's wires. In run 033 its first
   round stopped twice with DRT-1231 on `SE` pins of `scan_en` nets that no
   repair had changed (111 minutes in 3 starts); the second round, which
   starts with the nets named so far unrouted, routed in one start. A trial
   routing of that round-1 database with the global-route guides of all
   120,503 routed nets removed stopped on the same pin at the same point (not
-  in the tree), so the stops do not come from those nets' guides.
+  in the tree), so the stops do not come from those nets' guides. A second
+  trial on the same database removed the wires of all 445 nets with an `SE`
+  pin: it passed the point of the first stop and then stopped in the third
+  pass on the `SI` pins of two flops (`u_desc_fifo.storage[1][3]`,
+  `g_wl[1].u_bcell_fifo.storage[0][131]`), 35 minutes in. `pin_access` on
+  that database gives every one of its 427,499 signal pins a preferred
+  access point, those four included, so the stops come from the routing
+  passes and not from the pin access step. Not in the tree.
 * Domain skew and crossing pairs (`make clock-skew`, run 033): 116.6 ps on
   clk_200 against 80, and 132 of 200,980 crossing pairs over 80 ps (worst
   145.5 ps, the response FIFO into the response port), from the clk_200
@@ -165,18 +180,24 @@ Open:
   branches up the tree: on run 033's placement the tree estimate read 74.9
   ps and 4 pairs over, against 125.7 ps and 262, but on run 034's 113.0 ps
   and 167 pairs, where the crossing leaves made the latest clk_200 sink 32
-  ps later (runs/034).
+  ps later (runs/034). The crossing leaves now tap only the leaf's parent
+  net (7855804). On run 035's tree (`4_cts.odb`, placement estimate) `make
+  clock-skew` reads 49.4 / 38.8 / 57.7 ps of domain skew and 2 crossing
+  pairs over 80 ps (88.2 and 85.2 ps, the response FIFO into the response
+  port); its routed figures are open.
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
   saw 40 to 75 such cycles in 4 us over the eight ports. The bench's
   back-to-back check passes, since it looks at the cycles between frames.
-* Mutant survivors (27 of 30 and 19 of 20 caught on 907bb7c, against bars
+* Mutant survivors (26 of 30 and 18 of 20 caught on 5122ae7, against bars
   of 26 and 14): `close_divided` inverted and `write_q` stuck at 1 in bank
   0, which no zero-delay simulation can show, bit 9 of the ingress abort
-  count, which reaches no port, and `flush` stuck at 1 in the read
-  arbiter's open-flag registers, which only slows reads of a frame whose
-  head cell a newer open frame reuses (Verification, Mutants).
+  count, which reaches no port, `flush` stuck at 1 in the read arbiter's
+  open-flag registers, which only slows reads of a frame whose head cell a
+  newer open frame reuses, and two in the drain: the age of the place just
+  written not cleared, and the port's turn never moving. For these two we
+  have no test (Verification, Mutants).
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
