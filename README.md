@@ -168,7 +168,7 @@ Open:
   trial on the same database removed the wires of all 445 nets with an `SE`
   pin: it passed the point of the first stop and then stopped in the third
   pass on the `SI` pins of two flops (`u_desc_fifo.storage[1][3]`,
-  `g_wl[1].u_bcell_fifo.storage[0][131]`), 35 minutes in. `pin_access` on
+  `g_wl[1].u_bcell_fifo.storage[0][131]`), 34 minutes in. `pin_access` on
   that database gives every one of its 427,499 signal pins a preferred
   access point, those four included, so the stops come from the routing
   passes and not from the pin access step. Not in the tree.
