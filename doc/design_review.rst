@@ -30,8 +30,8 @@ that name flow results give them as of that run.
    * - R2
      - A tuning ONU receiving 1,518-byte frames, or a stalled framer, takes all 1,024 cells and every wavelength goes idle.
      - high
-     - Cells held per wavelength and in the hold ring are counted against quotas; a frame that would pass the ring's quota is dropped through the drain and counted.
-     - ``+test=backpressure``
+     - Cells held per wavelength and in the hold ring are counted against quotas; a frame that would pass the ring's quota is dropped through the drain and counted. The drain frees dropped frames as fast as the ingress takes them, so drops never hold ``in_tready`` low.
+     - ``+test=backpressure``, ``+test=oversubscribe`` (frames dropped at the full ingress rate)
    * - R3
      - The only free cells lie in the bank that an engine reads in the cycle of a write, so the beat or the read is lost.
      - high
