@@ -264,7 +264,11 @@ clean clone of c8d2b67 ran `.ci/run` in 1,229 s (`ci: 10 passed, 0 failed`),
 over the 20-minute aim: the capture-order step took 549 s of it. With
 `bench-seeds` added, a clean clone of b47979d ran `.ci/run` with an empty
 `HOME` in 1,956 s (`ci: 11 passed, 0 failed`), beside run 034's detailed
-routing on six cores and run 033's views.
+routing on six cores and run 033's views. A clean clone of e55a082 (the
+drain repair) ran `.ci/run` with an empty `HOME` in 2,872 s (`ci: 11
+passed, 0 failed`), held to 9 of the 15 cores beside run 035's detailed
+routing on six: over the 20-minute aim, with the bench seeds (984 s),
+the capture order (821 s) and the mutants (1,219 s) the longest steps.
 
 ## Layout of the repository
 
