@@ -314,10 +314,21 @@ is an estimate.
    * - `034 <034-arbiter-order-late-branches.rst>`_
      - flow from a clean clone of d61a459 (body cells ahead of heads within
        a due class, late clock branches), from the floorplan again at
-       b47979d (die bound); detailed routing, no ECO yet
+       b47979d (die bound); detailed routing; not taken further, since
+       its RTL is not the head's
      - +3.8 (SS, after repair at global routing)
      - 0
      - +10.0 (FF, after ``hold_fast``)
      - 0.195
+     - 0 (router)
+     - not measured
+   * - `035 <035-drain-rate.rst>`_
+     - ``make signoff`` from a clean clone of 7855804 (drain rate, crossing
+       leaves on the parent net); detailed routing, ECO under way
+     - +0.05 (SS, after repair at global routing); +16.1 (SS, routed,
+       first ECO session)
+     - 0
+     - +10.0 (FF, after ``hold_fast``)
+     - 0.193
      - 0 (router)
      - not measured

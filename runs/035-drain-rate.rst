@@ -1,0 +1,95 @@
+035 drain rate and parent-net crossing leaves
+=============================================
+
+Run 035 is ``make signoff`` from a clean clone with an empty build folder, of
+7855804: the RTL of 5122ae7 (the drain's four walkers, settling from a
+frame's arrival) with every RTL repair since run 028, and the crossing leaves
+that tap only the leaf's parent net (7855804). It started at 16:05. The flow
+ran on 8 threads and detailed routing and the ECO on 6, beside the bench
+suites and a mutant run of 5122ae7 (to 16:37), a trial ECO routing of run
+033's database on 8 threads (16:08 to 16:42), and a CI run held to 9 cores
+(16:58 to 17:46).
+
+.. image:: 035-drain-rate.png
+
+The picture is the detailed-routed block before the ECO
+(``5_route_drt.odb``, with fill), drawn as the runs before it: standard
+cells in blue, macros in red, the M7 straps in grey and the clock nets in
+orange. The macro floorplan and the die are those of runs 033 and 034::
+
+  core sizing: cells 16811.5 um2 with growth (19768 flops as scan flops), taps 180.3 um2, macros 15917.4 um2 (24)
+  core sizing: 283.284 x 217.890 um at 53%, die 0.000 0.000 287.604 222.210
+  core sizing: 53.32% of the core after sizing
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 3.2 min
+     - 113,245 cells, 29,938 um2 with the macros
+   * - floorplan
+     - 1.5 min
+     - die 287.604 x 222.210 um (63,908 um2)
+   * - global and detailed placement
+     - 9 min
+     - final overflow 0.193
+   * - clock trees, trims, late branches, crossing leaves, repair
+     - 9 min
+     - one clk_200 branch moved up (the clock buffer of wavelength 0's
+       queue macro); 179 crossing-leaf buffers for 973 of 2,079 crossing
+       flops; means after the fine trims 415.2 / 482.3 / 476.2 ps; 10
+       register clock pins moved to a nearer leaf
+   * - global routing and repair at SS
+     - 22 min
+     - 1,150,759 um, no overflow; setup -53.1 ps before and +0.05 ps after
+       repair at SS (177 endpoints), 130 hold buffers
+   * - slew and hold at FF (``hold_fast.tcl``)
+     - 10 min
+     - hold -28.7 ps and 1,183 endpoints before, +10.0 ps and none after;
+       no slew or capacitance miss at FF
+   * - detailed routing
+     - 64 min, 17:01 to 18:05
+     - violations per pass 39048, 4296, 2596, 49, 2, 2, 0; peak 21.4 GB
+
+``make clock-skew`` on the tree stage's database (``4_cts.odb``, placement
+estimate with clock wires on M5, SS, mid-way arrivals)::
+
+  domain   kind     count     mean      min      max   skew   max dev
+  clk_800  flop      4952    407.9    392.0    441.4   49.4      33.4
+  clk_400  flop     10296    472.5    457.2    495.9   38.8      23.4
+  clk_200  flop      4522    467.0    452.4    510.1   57.7      43.1
+  worst crossing pairs
+    88.2    421.9    510.1  clk_800  clk_200  u_rsp_fifo.storage[2][20]$_DFFE_PP_ -> u_rsp_port.tdata[20]$_SDFFCE_PP0P_
+    85.2    415.0    500.2  clk_800  clk_200  u_rsp_fifo.storage[7][32]$_DFFE_PP_ -> u_rsp_port.beat_last$_DFFE_PP_
+  FAIL 2 crossing pairs over 80.0 ps
+
+The means of the estimate stand ahead of the routed tree by the offsets of
+the aims (``doc/plan.rst``), so its mean lines fail by design; the skews and
+pairs are what the estimate shows. On run 034's placement, with taps up to
+two levels above the leaf, the same check read 113.0 ps of clk_200 skew and
+167 pairs over 80 ps.
+
+ECO
+---
+
+Round 1, four sessions, 18:06 to 18:17::
+
+  eco: routed at slow in func, setup 16.1 ps, hold 15.8 ps, 0 slew and 0 capacitance misses
+  eco: nothing to repair at slow in func
+  eco: routed at fast in func, setup 328.4 ps, hold -9.4 ps, 0 slew and 0 capacitance misses
+  eco: 583 new or resized cells legalized, 122146 held
+  eco: routed at fast in shift, setup 1214.1 ps, hold -41.9 ps, 0 slew and 0 capacitance misses
+  eco: 729 new or resized cells legalized, 122729 held
+  eco: routed at slow in shift, setup 1181.9 ps, hold 10.8 ps, 55 slew and 0 capacitance misses
+  eco: nothing to repair at slow in shift
+
+The session at SS in shift timed the database with the nets of the FF
+sessions' repairs still unrouted. Shift sessions repair hold only, so its 55
+slew misses stay for round 2, which times the routed block in every mode.
+Round 1's routing of 2,073 nets started at 18:24.
