@@ -110,6 +110,13 @@ export ECO_ROUTE_STARTS = 4
 # 326.5 ps; its routed block had 18 pins over 288 ps.
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 10
+# Crossing pairs over 80 ps less this margin on the routed tree move a flop
+# to a leaf net of its clock whose driver stands within the reach
+# (eco_clock.tcl). Run 035's routed tree had one pair at 82.1 ps and one at
+# 78.5, each with a lone launch flop on its own crossing leaf, 6.0 and 2.6 um
+# from the leaf that mends it.
+export ECO_PAIR_MARGIN = 5
+export ECO_PAIR_REACH = 10
 
 # Clock tree: SLVT BUFx12 estimated on the clock layers, the SRAMs kept off the
 # tree and given buffers beside the register leaves after it, registers far

@@ -98,7 +98,8 @@ ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = //p' $(FLOW_CONFIG))
 flow-route: flow-grt-fast
 	$(call run-stage,route,--stage route $(CORNER_NAMES) --name ROUTE_CORES --file $(FLOW_STAMPS)/grt-fast,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-# Post-route ECO on extracted parasitics: timing and repair in func at SS and
+# Post-route ECO on extracted parasitics: crossing pairs of the routed tree
+# (eco_clock.tcl), timing and repair in func at SS and
 # then at FF, then in shift at FF and at SS, each in a session of its own,
 # and detailed routing of the changed nets once after them all. A session
 # reads the SPEF of its database ahead of the constraints. A database is
@@ -121,6 +122,8 @@ ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/waterton_dtm/base
 ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS = //p' $(FLOW_CONFIG))
 ECO_ROUTE_STARTS := $(shell sed -n 's/^export ECO_ROUTE_STARTS = //p' $(FLOW_CONFIG))
+ECO_PAIR_MARGIN := $(shell sed -n 's/^export ECO_PAIR_MARGIN = //p' $(FLOW_CONFIG))
+ECO_PAIR_REACH := $(shell sed -n 's/^export ECO_PAIR_REACH = //p' $(FLOW_CONFIG))
 # Arguments: corner, mode, database read, database written, log name, script, SPEF.
 eco-session = ECO_VARIABLES=$(FLOW_VARS:.sh=.tcl) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
   ECO_SPEF=$(7) ECO_DRC_REPORT=$(FLOW_REPORTS)/5_4_eco_drc.rpt \
@@ -133,8 +136,9 @@ flow-eco: flow-route
 	fi
 	@digest=$$($(STAMP) $(CORNER_NAMES) --name FAST_LIB_FILES --name WATERTON_SDC --name ROUTE_CORES --name ECO_HOLD_MARGIN \
 	  --name DONT_USE_CELLS --name FILL_CELLS --name RCX_RULES --name ECO_ROUNDS --name ECO_ROUTE_STARTS \
-	  --name ECO_SLEW_LIMIT --name ECO_SLEW_MARGIN \
-	  $(addprefix --file flow/scripts/,eco.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
+	  --name ECO_SLEW_LIMIT --name ECO_SLEW_MARGIN --name ECO_PAIR_MARGIN --name ECO_PAIR_REACH \
+	  $(addprefix --file flow/scripts/,eco.tcl eco_clock.tcl eco_common.tcl eco_extract.tcl eco_route.tcl hold_last.tcl) \
+	  --file scripts/clock_skew.tcl \
 	  $(addprefix --file ,$(FLOW_SDC)) --file $(FLOW_STAMPS)/route) || exit 1; \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$digest" ]; then \
 	  echo "flow eco: inputs unchanged"; \
@@ -144,15 +148,17 @@ flow-eco: flow-route
 	  while :; do \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then echo "flow eco: round $$round, timing only"; else echo "flow eco: round $$round"; fi; \
 	    first=$$database; start=$$(date +%s); missed=0; extractions=0; \
-	    for session in func:slow func:fast shift:fast shift:slow; do \
-	      mode=$${session%:*}; corner=$${session#*:}; \
+	    for session in clock:slow func:slow func:fast shift:fast shift:slow; do \
+	      mode=$${session%:*}; corner=$${session#*:}; script=flow/scripts/eco.tcl; emode=$$mode; \
+	      if [ $$mode = clock ]; then script=flow/scripts/eco_clock.tcl; emode=func; fi; \
 	      if [ -z "$$spef" ]; then \
 	        extractions=$$((extractions + 1)); spef=$(ECO_RESULTS)/5_4_r$${round}_eco_$$extractions.spef; \
 	        $(call eco-session,slow,func,$$database,,r$${round}_eco_extract_$$extractions,flow/scripts/eco_extract.tcl,$$spef) || exit 1; \
 	      fi; \
 	      repaired=$(ECO_RESULTS)/5_4_r$${round}_eco_$${mode}_$${corner}.odb; \
 	      if [ $$round -gt $(ECO_ROUNDS) ]; then repaired=""; fi; \
-	      $(call eco-session,$${corner},$${mode},$$database,$$repaired,r$${round}_eco_$${mode}_$${corner},flow/scripts/eco.tcl,$$spef) || exit 1; \
+	      ECO_PAIR_MARGIN=$(ECO_PAIR_MARGIN) ECO_PAIR_REACH=$(ECO_PAIR_REACH) \
+	      $(call eco-session,$${corner},$${emode},$$database,$$repaired,r$${round}_eco_$${mode}_$${corner},$$script,$$spef) || exit 1; \
 	      if grep -q "^eco: misses at" $(ECO_LOGS)/5_4_r$${round}_eco_$${mode}_$${corner}.log; then missed=1; fi; \
 	      if [ -n "$$repaired" ] && [ -f $$repaired ]; then database=$$repaired; spef=""; fi; \
 	    done; \
