@@ -533,6 +533,16 @@ placement, taps up to two levels up made the latest clk_200 sinks 32 ps later,
 and ``make clock-skew`` on the tree estimate read 113.0 ps of clk_200 skew and
 167 crossing pairs over 80 ps, against 89.8 ps and 3 with the parent net
 only.
+The crossing leaves place their buffers on the tree estimate, and a flop
+that ends up alone on its own leaf buffer arrives earlier than aimed once
+routed: on run 035's routed tree such a clk_800 flop of the response FIFO
+arrived 10.2 ps before the rest of its column, and its pair into the
+response port read 82.1 ps. So each round of the post-route ECO starts by
+timing the routed tree as ``make clock-skew`` does, and a flop of a pair over
+75 ps moves to another leaf net of its clock whose buffer stands within 10
+um, where that brings every pair of the flop within 75 ps and keeps it within
+its domain's span (``flow/scripts/eco_clock.tcl``). A leaf buffer left with
+no load is removed.
 
 The divider has no functional reset. Only ``align`` changes its phase, so the
 divided clocks run while any reset is asserted and keep the phase that the
