@@ -92,4 +92,47 @@ Round 1, four sessions, 18:06 to 18:17::
 The session at SS in shift timed the database with the nets of the FF
 sessions' repairs still unrouted. Shift sessions repair hold only, so its 55
 slew misses stay for round 2, which times the routed block in every mode.
-Round 1's routing of 2,073 nets started at 18:24.
+Round 1's routing of 2,073 nets started at 18:24 and took 87 minutes in 3
+starts: the first stopped with DRT-1231 on
+``u_cmd_fifo.storage[2][28]$_DFFE_PP_/SE`` in the first pass, the second,
+with that net's wires removed too, on ``u_drain.progress_delay[65]$_DFF_P_/SI``
+in the third pass, and the third routed clean. Round 2, 19:43 to 19:52::
+
+  eco: routed at slow in func, setup -16.6 ps, hold 24.8 ps, 55 slew and 0 capacitance misses
+  eco: 14 nets over the slew limit less 10% on the extracted parasitics, 14 buffers halfway, 0 on clock nets
+  eco: 90 new or resized cells legalized, 123457 held
+  eco: routed at fast in func, setup 327.1 ps, hold 8.6 ps, 0 slew and 0 capacitance misses
+  eco: routed at fast in shift, setup 1214.1 ps, hold 5.8 ps, 0 slew and 0 capacitance misses
+  eco: routed at slow in shift, setup 1181.9 ps, hold 24.8 ps, 0 slew and 0 capacitance misses
+
+Round 1's routing cost 32.7 ps of setup at SS on the routed block (16.1 to
+-16.6 ps) and put 55 pins over the slew limit less its margin; the round-2
+session at SS repaired both. Its routing's first start stopped with DRT-1231
+on ``u_sched.u_hold_ring.len[135]$_DFFE_PP_/SE`` after about 40 minutes.
+
+``make clock-skew`` on the routed database before the ECO
+(``5_route_drt.odb`` with the SPEF of the ECO's first extraction, SS)::
+
+  domain   kind     count     mean      min      max   skew   max dev
+  clk_800  flop      4952    378.3    360.7    418.6   57.9      40.3
+  clk_400  flop     10296    442.5    424.9    471.8   47.0      29.3
+  clk_200  flop      4522    436.6    423.1    465.2   42.2      28.7
+  worst crossing pairs
+    82.1    381.5    463.6  clk_800  clk_200  u_rsp_fifo.storage[7][32]$_DFFE_PP_ -> u_rsp_port.beat_last$_DFFE_PP_
+    78.5    386.5    465.0  clk_800  clk_200  u_rsp_fifo.storage[2][20]$_DFFE_PP_ -> u_rsp_port.tdata[20]$_SDFFCE_PP0P_
+  FAIL 1 crossing pairs over 80.0 ps
+
+The launch flop of the worst pair sits alone on a BUFx2 crossing leaf
+(``crossing_leaf22694``) and arrives 10.2 ps before the other flops of its
+column. The ECO step of e037cfa (``flow/scripts/eco_clock.tcl``) moves such
+flops to a nearby leaf of their clock. A copy of this build folder pulled
+to e037cfa ran the ECO from the same routed database beside this one, from
+19:00, with its process marked first for the kernel's out-of-memory killer;
+its first session moved both launch flops::
+
+  eco: pair u_rsp_fifo.storage[7][32]$_DFFE_PP_ -> u_rsp_port.beat_last$_DFFE_PP_, 82.1 ps: u_rsp_fifo.storage[7][32]$_DFFE_PP_ from crossing_leaf_net22677 (381.5 ps) to crossing_leaf_net22563 (403.8 ps, driver 6.0 um away), worst pair of the flop 59.7 ps
+  eco: pair u_rsp_fifo.storage[2][20]$_DFFE_PP_ -> u_rsp_port.tdata[20]$_SDFFCE_PP0P_, 78.5 ps: u_rsp_fifo.storage[2][20]$_DFFE_PP_ from crossing_leaf_net22571 (386.5 ps) to crossing_leaf_net22577 (403.4 ps, driver 2.6 um away), worst pair of the flop 61.6 ps
+  eco: pair u_clocks.all_800$_DFFE_PN_ -> u_clocks.all_200$_DFF_P_, 75.5 ps, no leaf within reach mends it
+  eco: 2 register clock pins moved, 2 leaf buffers removed, wires removed from 4 clock nets
+
+Its round-1 routing stopped on the same two pins as this run's.

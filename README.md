@@ -25,12 +25,12 @@ capacitance miss, routing, DRC and LVS clean, die 63,908 um2. The design is
 still **not done**: the specification also asks every crossing to meet its
 skew, and `make clock-skew` on run 033 reads 116.6 ps of clk_200 skew and 132
 crossing pairs over 80 ps (`signoff/pending`, Open below). And the RTL at
-the head of this repository orders a body cell ahead of a head within a due
-class (907bb7c), which run 033 does not have. Run 034
-(`runs/034-arbiter-order-late-branches.rst`) is that RTL with the late clock
-branches of d61a459 and the die bound of b47979d; it is routed with no
-violation (setup +3.8 ps at SS after the repair at global routing), and its
-ECO and sign-off run are open.
+the head of this repository has two repairs that run 033 does not have: a
+body cell ahead of a head within a due class (907bb7c) and the drain's rate
+(5122ae7). Run 035 (`runs/035-drain-rate.rst`) is `make signoff` of that
+RTL from a clean clone of 7855804: routed with no violation, its ECO under
+way at the time of writing, and its sign-off run not yet read. Run 034, the
+layout of 907bb7c, was routed and not taken further.
 
 Run 031 (`runs/031-repaired-rtl-release.rst`) was the layout of the RTL of
 4a7fe32: `SIGNOFF FAIL` with 24 classes passed, hold in shift at FF (-5.0
@@ -171,7 +171,12 @@ Open:
   `g_wl[1].u_bcell_fifo.storage[0][131]`), 34 minutes in. `pin_access` on
   that database gives every one of its 427,499 signal pins a preferred
   access point, those four included, so the stops come from the routing
-  passes and not from the pin access step. Not in the tree.
+  passes and not from the pin access step. Not in the tree. In run 035 the
+  ECO's routing stopped on `u_cmd_fifo.storage[2][28]` (`SE`) and
+  `u_drain.progress_delay[65]` (`SI`) in round 1 (87 minutes in 3 starts)
+  and on `u_sched.u_hold_ring.len[135]` (`SE`) in round 2: every stop so
+  far is on the `SE` or `SI` pin of an `SDFHx1`, a pin with one access
+  point.
 * Domain skew and crossing pairs (`make clock-skew`, run 033): 116.6 ps on
   clk_200 against 80, and 132 of 200,980 crossing pairs over 80 ps (worst
   145.5 ps, the response FIFO into the response port), from the clk_200
@@ -184,7 +189,17 @@ Open:
   net (7855804). On run 035's tree (`4_cts.odb`, placement estimate) `make
   clock-skew` reads 49.4 / 38.8 / 57.7 ps of domain skew and 2 crossing
   pairs over 80 ps (88.2 and 85.2 ps, the response FIFO into the response
-  port); its routed figures are open.
+  port). On its routed database before the ECO (`5_route_drt.odb`, routed
+  wires, SS) it reads means 378.3 / 442.5 / 436.6 ps, domain skew 57.9 /
+  47.0 / 42.2 ps, and one pair over 80 ps: 82.1 ps from
+  `u_rsp_fifo.storage[7][32]`, alone on its crossing leaf and 10.2 ps
+  earlier than its column, into `u_rsp_port.beat_last`. From e037cfa each
+  ECO round first moves such a flop to a nearby leaf of its clock
+  (`flow/scripts/eco_clock.tcl`); on that database it moved two launch
+  flops, and `make clock-skew` with the four changed clock nets not yet
+  routed passes (worst pair 75.5 ps). Run 035's own ECO is that of 7855804,
+  without the step; the same routed database went through the ECO of
+  e037cfa in a copy of its build folder beside it (runs/035).
 * With every framer always ready (12.8 Gb/s, beyond the line rate) and only
   65-byte frames, a frame's last beat can wait for the link of its third
   cell, which two link round trips bring back: a probe outside the bench
