@@ -135,4 +135,23 @@ its first session moved both launch flops::
   eco: pair u_clocks.all_800$_DFFE_PN_ -> u_clocks.all_200$_DFF_P_, 75.5 ps, no leaf within reach mends it
   eco: 2 register clock pins moved, 2 leaf buffers removed, wires removed from 4 clock nets
 
-Its round-1 routing stopped on the same two pins as this run's.
+Its round-1 routing stopped on the same two pins as this run's and took 87
+minutes in 3 starts. Its round-2 session on the routed result found the two
+moved pairs mended and one pair left over 75 ps::
+
+  eco: 1 crossing pairs over 75.0 ps at slow in func, worst 75.6 ps
+  eco: pair u_clocks.all_800$_DFFE_PN_ -> u_clocks.all_200$_DFF_P_, 75.6 ps, no leaf within reach mends it
+  eco: nothing to repair at slow in clock, 1 pairs that no move mends
+  eco: routed at slow in func, setup -16.3 ps, hold 24.8 ps, 55 slew and 0 capacitance misses
+
+We stopped the copy at 21:23, during its round-2 routing, since it could not
+reach sign-off within the session and its second routing process shared the
+memory with this run's.
+
+This run's round-2 routing took 71 minutes in 2 starts. Round 3, 21:11 to
+21:21, found setup at -5.0 ps at SS in func and 15 pins over the slew limit
+less its margin on the routed block, and repaired them; its routing started
+at 21:21. Each routing of the repaired nets, with the nets named by the
+DRT-1231 stops routed again in every round, has taken back part of the
+setup that the round before repaired at a margin of 0 ps (16.1 to -16.6 ps
+in round 1, to -5.0 ps in round 2).
