@@ -96,7 +96,7 @@ Round 1's routing of 2,073 nets started at 18:24 and took 87 minutes in 3
 starts: the first stopped with DRT-1231 on
 ``u_cmd_fifo.storage[2][28]$_DFFE_PP_/SE`` in the first pass, the second,
 with that net's wires removed too, on ``u_drain.progress_delay[65]$_DFF_P_/SI``
-in the third pass, and the third routed clean. Round 2, 19:43 to 19:52::
+in the third pass, and the third routed clean. Round 2, 19:43 to 19:53::
 
   eco: routed at slow in func, setup -16.6 ps, hold 24.8 ps, 55 slew and 0 capacitance misses
   eco: 14 nets over the slew limit less 10% on the extracted parasitics, 14 buffers halfway, 0 on clock nets
@@ -108,7 +108,7 @@ in the third pass, and the third routed clean. Round 2, 19:43 to 19:52::
 Round 1's routing cost 32.7 ps of setup at SS on the routed block (16.1 to
 -16.6 ps) and put 55 pins over the slew limit less its margin; the round-2
 session at SS repaired both. Its routing's first start stopped with DRT-1231
-on ``u_sched.u_hold_ring.len[135]$_DFFE_PP_/SE`` after about 40 minutes.
+on ``u_sched.u_hold_ring.len[135]$_DFFE_PP_/SE`` after 33 minutes.
 
 ``make clock-skew`` on the routed database before the ECO
 (``5_route_drt.odb`` with the SPEF of the ECO's first extraction, SS)::
@@ -148,10 +148,10 @@ We stopped the copy at 21:23, during its round-2 routing, since it could not
 reach sign-off within the session and its second routing process shared the
 memory with this run's.
 
-This run's round-2 routing took 71 minutes in 2 starts. Round 3, 21:11 to
-21:21, found setup at -5.0 ps at SS in func and 15 pins over the slew limit
+This run's round-2 routing took 71 minutes in 2 starts. Round 3, 21:04 to
+21:14, found setup at -5.0 ps at SS in func and 15 pins over the slew limit
 less its margin on the routed block, and repaired them; its routing started
-at 21:21. Each routing of the repaired nets, with the nets named by the
+at 21:14. Each routing of the repaired nets, with the nets named by the
 DRT-1231 stops routed again in every round, has taken back part of the
 setup that the round before repaired at a margin of 0 ps (16.1 to -16.6 ps
 in round 1, to -5.0 ps in round 2).
