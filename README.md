@@ -177,6 +177,11 @@ Open:
   and on `u_sched.u_hold_ring.len[135]` (`SE`) in round 2: every stop so
   far is on the `SE` or `SI` pin of an `SDFHx1`, a pin with one access
   point.
+* The ECO repairs setup at SS to a margin of 0 ps, and each routing of its
+  repairs has taken part of it back: in run 035 the first round's routing
+  took setup from +16.1 to -16.6 ps and the second's from its repair to
+  -5.0 ps, so the third round repaired again. The nets named by DRT-1231
+  stops are routed again in every later round.
 * Domain skew and crossing pairs (`make clock-skew`, run 033): 116.6 ps on
   clk_200 against 80, and 132 of 200,980 crossing pairs over 80 ps (worst
   145.5 ps, the response FIFO into the response port), from the clk_200
