@@ -151,7 +151,17 @@ memory with this run's.
 This run's round-2 routing took 71 minutes in 2 starts. Round 3, 21:04 to
 21:14, found setup at -5.0 ps at SS in func and 15 pins over the slew limit
 less its margin on the routed block, and repaired them; its routing started
-at 21:14. Each routing of the repaired nets, with the nets named by the
-DRT-1231 stops routed again in every round, has taken back part of the
-setup that the round before repaired at a margin of 0 ps (16.1 to -16.6 ps
-in round 1, to -5.0 ps in round 2).
+at 21:14 and took 38 minutes in one start (39 nets, the three named nets
+among them). Each routing of the repaired nets, with the nets named by the
+DRT-1231 stops routed again in every round, took back part of the setup
+that the round before had repaired at a margin of 0 ps (16.1 to -16.6 ps in
+round 1, to -5.0 ps in round 2). Round 4 only times, 21:52 to 22:01, and
+found no miss::
+
+  eco: routed at slow in func, setup 7.3 ps, hold 24.8 ps, 0 slew and 0 capacitance misses
+  eco: routed at fast in func, setup 327.1 ps, hold 8.6 ps, 0 slew and 0 capacitance misses
+  eco: routed at fast in shift, setup 1214.1 ps, hold 5.8 ps, 0 slew and 0 capacitance misses
+  eco: routed at slow in shift, setup 1181.9 ps, hold 24.8 ps, 0 slew and 0 capacitance misses
+
+The ECO took 3 h 55 min in all, of which 3 h 16 min was routing in 6
+starts. The final stage (fill, final report, GDS) started at 22:01.
