@@ -165,3 +165,85 @@ found no miss::
 
 The ECO took 3 h 55 min in all, of which 3 h 16 min was routing in 6
 starts. The final stage (fill, final report, GDS) started at 22:01.
+
+Final stage and sign-off
+------------------------
+
+The final stage (fill, final report, GDS) ran from 22:01 to 22:10, and the
+sign-off run with ``--record`` beside the own scripts of ``make signoff``
+from 22:10 (28 min 30 s)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 66 s
+  PASS  placement    4 of 4 items passed, 78 s
+  PASS  structure    6 of 6 items passed, 83 s
+  PASS  design       14 of 14 items passed, 101 s
+  PASS  grid         7 of 7 items passed, 157 s
+  PASS  bench        16 of 16 items passed, 222 s
+  PASS  equiv        6 of 6 items passed, 223 s
+  PASS  crossings    6 of 6 items passed, 238 s
+  PASS  coverage     4 of 4 items passed, 254 s
+  PASS  lvs          7 of 7 items passed, 537 s
+  PASS  electrical   13 of 13 items passed, 650 s
+  PASS  parasitics   3 of 3 items passed, 659 s
+  PASS  slack        36 of 36 items passed, 664 s
+  PASS  corners      11 of 11 items passed, 664 s
+  PASS  macros       15 of 15 items passed, 777 s
+  PASS  power        4 of 4 items passed, 925 s
+  PASS  gatesim      24 of 24 items passed, 1035 s
+  PASS  mutants      2 of 2 items passed, 1133 s
+  PASS  drc          3 of 3 items passed, 1234 s
+  PASS  rtl          6 of 6 items passed, 1396 s
+  PASS  ir           2 of 2 items passed, 1414 s
+  PASS  exceptions   3 of 3 items passed, 1556 s
+  PASS  constrained  19 of 19 items passed, 1557 s
+  PASS  clocks       16 of 16 items passed, 1557 s
+  PASS  sdc          21 of 21 items passed, 1558 s
+  PASS  routing      6 of 6 items passed, 1695 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS waterton_dtm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone lies outside the project's folder, so the lock class had nothing
+to compare. Worst slack items: setup +7.3 ps at SS in func
+(``u_ingress.open_written[2]`` to ``u_payload.g_bank[1].u_bank.index_q[7]``),
+hold +5.8 ps at FF in shift (``scan_en`` to ``u_sched.u_hold_ring.valid[22]``
+``SE``) and +8.6 ps at FF in func (``scan_in[10]`` to an ``SI`` pin). Clock
+slew 45.2 ps at TT; port skew at SS in func 28.8 / 29.2 / 26.9 ps on clk_200
+/ clk_400 / clk_800 and 66.6 ps on scan_clk in shift; IR drop 0.89% (VDD)
+and 0.92% (VSS); power 127.1 mW on the workload run at TT; cell area 17,110
+um2, die 63,908 um2.
+
+Own scripts of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make check-final``
+     - FAILED (28 s): ``FAIL utilization: 54.02% (target 53.0%, -1.0/+1.0)``;
+       every other floorplan and scan item passed
+   * - ``make four-state``, ``four-state-bad``
+     - passed (2 s, 4 s)
+   * - ``make scan-shift``, ``scan-shift-bad``
+     - passed (345 s, 585 s): 16 chains, 19,768 scan flops, every bit right;
+       both bad netlists failed, as expected
+   * - ``make clock-skew``
+     - FAILED (211 s): means 378.6 / 442.8 / 436.8 ps, domain skew 58.0 /
+       46.9 / 42.2 ps, crossing pairs -72.8 to 82.1 ps, ``FAIL 1 crossing
+       pairs over 80.0 ps`` (``u_rsp_fifo.storage[7][32]`` into
+       ``u_rsp_port.beat_last``, as on the routed database before the ECO)
+   * - ``make clock-skew-bad``
+     - FAILED (140 s): the case's legalization moved neighbouring cells of
+       the six late buffers, their wires then started at no pin (RCX-0114 on
+       three nets), and the timer refused the extracted SPEF (STA-1670, a
+       net with an empty ``*CONN`` section), so the expected ``FAIL`` lines
+       never came. The case script holds every other cell from c7d769b, and
+       ``make clock-skew-bad`` at c7d769b on this run's ``6_final.odb``
+       passes: clk_200 skew 132.5 ps and 2 pairs over 80 ps in the late-flop
+       copy, and the bare SPEF fails as expected.

@@ -324,11 +324,10 @@ is an estimate.
      - not measured
    * - `035 <035-drain-rate.rst>`_
      - ``make signoff`` from a clean clone of 7855804 (drain rate, crossing
-       leaves on the parent net); detailed routing, ECO under way
-     - +0.05 (SS, after repair at global routing); +16.1 (SS, routed,
-       first ECO session)
+       leaves on the parent net) to GDS and ``SIGNOFF PASS``; four ECO rounds
+     - +7.3 (SS, sign-off)
      - 0
-     - +10.0 (FF, after ``hold_fast``)
+     - +5.8 (FF, shift, sign-off)
      - 0.193
-     - 0 (router)
-     - not measured
+     - 0; sign-off DRC, LVS and routing clean
+     - 17,110 (sign-off's cell area)

@@ -7,30 +7,36 @@ one per 9.95 Gb/s wavelength, choosing a wavelength that the frame's ONU can
 receive and that still has budget in the current 125 us frame. The block is one
 flat level, `waterton_dtm`, in ASAP7 at 800 MHz, with 24 SRAM macros.
 
-![layout of run 033](runs/033-open-flags-head-lead.png)
+![layout of run 035](runs/035-drain-rate.png)
 
-The layout above is run 033 after detailed routing, with fill: standard
-cells in blue, the macros in red, the M7 supply straps in grey and the clock
-nets in orange. The payload row of eight 256x128 macros runs along the south
-edge in facing pairs, the link and channel-map macros stand in the middle
-band, the four columns of queue macros east of them, and the egress engines
-fill the east strip.
+The layout above is run 035 after detailed routing, before its ECO, with
+fill: standard cells in blue, the macros in red, the M7 supply straps in
+grey and the clock nets in orange. The payload row of eight 256x128 macros
+runs along the south edge in facing pairs, the link and channel-map macros
+stand in the middle band, the four columns of queue macros east of them,
+and the egress engines fill the east strip.
 
-Run 033 (`runs/033-open-flags-head-lead.rst`), `make signoff` from a clean
-clone of the RTL of afa8ce3 with its post-route ECO from 96b8aae, ends in
-**`SIGNOFF PASS`** (27 classes passed; lock not applicable since the clone
-lies outside this folder, the record written to `runs/signoff.csv`): setup
-+9.5 ps at SS, hold +9.6 ps at FF in func and +9.9 ps in shift, no slew or
-capacitance miss, routing, DRC and LVS clean, die 63,908 um2. The design is
-still **not done**: the specification also asks every crossing to meet its
-skew, and `make clock-skew` on run 033 reads 116.6 ps of clk_200 skew and 132
-crossing pairs over 80 ps (`signoff/pending`, Open below). And the RTL at
-the head of this repository has two repairs that run 033 does not have: a
-body cell ahead of a head within a due class (907bb7c) and the drain's rate
-(5122ae7). Run 035 (`runs/035-drain-rate.rst`) is `make signoff` of that
-RTL from a clean clone of 7855804: routed with no violation, its ECO under
-way at the time of writing, and its sign-off run not yet read. Run 034, the
-layout of 907bb7c, was routed and not taken further.
+Run 035 (`runs/035-drain-rate.rst`), `make signoff` from a clean clone of
+7855804, the RTL at the head of this repository (5122ae7) with every
+repair since run 028, ends in **`SIGNOFF PASS`** (27 classes passed; lock
+not applicable since the clone lies outside this folder, the record
+written to `runs/signoff.csv`): setup +7.3 ps at SS, hold +5.8 ps at FF in
+shift and +8.6 ps in func, no slew or capacitance miss, clock slew 45.2 ps
+at TT, routing, DRC and LVS clean, die 63,908 um2. The design is still
+**not done**. `make clock-skew` on it meets every mean insertion and every
+domain skew (42.2 ps on clk_200, against 116.6 ps in run 033) but reads one
+crossing pair of 200,980 at 82.1 ps, over 80 (`signoff/pending`); the ECO
+step of e037cfa moves that pair's launch flop, and a copy of run 035's
+build with it had no pair over 75.6 ps after its first round's routing, but no
+whole run has had the step yet. `make check-final` reads a routed
+utilization of 54.02%, 0.02 points over the band of 53% +/- 1, after four
+ECO rounds. `make clock-skew-bad` failed in the run on a fault of its own
+case script, mended in c7d769b, and passes on run 035's final database.
+
+Run 033 (`runs/033-open-flags-head-lead.rst`), the RTL of afa8ce3, also
+ended in `SIGNOFF PASS`, with 116.6 ps of clk_200 skew and 132 crossing
+pairs over 80 ps in `make clock-skew`. Run 034, the layout of 907bb7c, was
+routed and not taken further.
 
 Run 031 (`runs/031-repaired-rtl-release.rst`) was the layout of the RTL of
 4a7fe32: `SIGNOFF FAIL` with 24 classes passed, hold in shift at FF (-5.0
@@ -72,34 +78,34 @@ of d1aa2b1 to 986eb0e and the due-ordered payload arbiter (824324c).
 Each figure names its run. Release 1.0 is run 025, at commit 3b2c7b2: the
 sign-off run of its `make signoff`, the own scripts of the same step, and the
 sign-off run again on the same database with the pending rows at its
-figures. Run 031 is `make signoff` in one piece from a clean clone of
-4a7fe32, the RTL before 824324c. Run 033 is `make signoff` from a clean clone
+figures. Run 033 is `make signoff` from a clean clone
 of afa8ce3 to detailed routing, with its ECO and everything after it from
-96b8aae. The `make clock-skew` rows read the routed wires on every database.
+96b8aae. Run 035 is `make signoff` in one piece from a clean clone of
+7855804. The `make clock-skew` rows read the routed wires on every database.
 Each run's post-route ECO is the `flow-eco` stage of its own commit (3b2c7b2
-for run 025, 4a7fe32 for run 031, 96b8aae for run 033), which is the stage
-in the tree. Figures that rest on the SRAMs' typical-only models are
-estimates.
+for run 025, 96b8aae for run 033, 7855804 for run 035). The stage in the tree
+adds the crossing-pair session of e037cfa to that of run 035. Figures that
+rest on the SRAMs' typical-only models are estimates.
 
-| target | specification | release 1.0 (run 025) | run 031 | run 033 | from |
+| target | specification | release 1.0 (run 025) | run 033 | run 035 | from |
 | --- | --- | --- | --- | --- | --- |
-| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +26.3 ps (SS) | +9.5 ps (SS) | sign-off, slack |
-| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | -5.0 ps (FF, shift; 24 endpoints); +9.9 ps in func | +9.6 ps (FF, func); +9.6 ps (SS, shift) | sign-off, slack |
-| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 33.6 ps | 34.6 ps | sign-off, clocks |
-| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 91.6 ps) | passes (sign-off's figure 79.0 ps) | sign-off, clocks |
-| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | 1 pin over slew at every corner (342.9 ps at SS against 320); no capacitance miss | none over | sign-off, electrical |
+| setup, every mode and corner | slack >= 0 | +17.5 ps (SS) | +9.5 ps (SS) | +7.3 ps (SS) | sign-off, slack |
+| hold, every mode and corner | slack >= 0 | +3.3 ps (FF, func and shift) | +9.6 ps (FF, func); +9.6 ps (SS, shift) | +5.8 ps (FF, shift); +8.6 ps (FF, func) | sign-off, slack |
+| clock slew at the pins, TT | <= 60 ps | 140.0 ps on 1 of 18,266 pins | 34.6 ps | 45.2 ps | sign-off, clocks |
+| port skew | within the kit's bound | passes (sign-off's figure 83.4 ps) | passes (sign-off's figure 79.0 ps) | passes (sign-off's figure 29.2 ps in func at SS; 66.6 ps on scan_clk in shift) | sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | 15 pins over slew at SS (361 ps against 320), none at TT or FF; no capacitance miss | none over | none over | sign-off, electrical |
 | routing, DRC, LVS | clean | clean | clean | clean | sign-off |
 | static IR drop | 3% per rail | 0.92% | 0.92% | 0.92% | sign-off, ir |
-| power, workload run |  | 124.3 mW | 125.7 mW | 126.9 mW | sign-off, power |
-| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 373.6 / 442.5 / 444.0 ps | 377.4 / 436.3 / 432.4 ps | `make clock-skew` |
-| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 67.8 / 104.0 / 152.1 ps | 57.5 / 48.6 / 116.6 ps | `make clock-skew` |
-| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -127.7 to 131.2 ps; 329 of 141,668 pairs over | -119.3 to 145.5 ps; 132 of 200,980 pairs over | `make clock-skew` |
-| utilization, routed | 53% +/- 1 | 52.78% | 53.62% | 53.77% | `make check-final` |
+| power, workload run |  | 124.3 mW | 126.9 mW | 127.1 mW | sign-off, power |
+| insertion clk_800 / clk_400 / clk_200 | 350 / 420 / 420 +/- 40 ps | 435.6 / 594.6 / 590.0 ps | 377.4 / 436.3 / 432.4 ps | 378.6 / 442.8 / 436.8 ps | `make clock-skew` |
+| skew per domain | <= 80 ps | 58.9 / 125.8 / 126.2 ps | 57.5 / 48.6 / 116.6 ps | 58.0 / 46.9 / 42.2 ps | `make clock-skew` |
+| skew of crossing flop pairs | within 80 ps | -208.9 to 213.0 ps; 6,333 of 130,920 pairs over | -119.3 to 145.5 ps; 132 of 200,980 pairs over | -72.8 to 82.1 ps; 1 of 200,980 pairs over | `make clock-skew` |
+| utilization, routed | 53% +/- 1 | 52.78% | 53.77% | 54.02%, 0.02 points over | `make check-final` |
 | die area | <= 64,000 um2 | 63,759 um2 | 63,908 um2 | 63,908 um2 | sign-off |
 | line rate, lowest wavelength | `line_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
 | ingress rate | `ingress_rate_pct` >= 100 | 100 | 100 | 100 | sign-off, bench |
-| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 40 | 37.5 | sign-off, bench |
-| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 110,903 | 112,026 | synthesis |
+| first beat after entry | `first_beat_ns` <= 60 | 42.5 | 37.5 | 37.5 | sign-off, bench |
+| cells after synthesis | about 50,000 planned | 104,034 (table in `doc/plan.rst`) | 112,026 | 113,245 | synthesis |
 
 Timing is flat: the block is one level, so sign-off times it whole, and no
 abstract or budget stands between levels.
@@ -153,11 +159,12 @@ before it and passes now at `SKID_DEPTH` 2, 4 and 8 (35fe14b on the RTL of
 
 Open:
 
-* The RTL at the head of this repository (5122ae7, with the crossing leaves
-  of 7855804) has no signed-off layout yet. Run 035 is its `make signoff`
-  from a clean clone, started at 16:05; run 033's passing sign-off is of
-  the RTL of afa8ce3, and run 034 (907bb7c) was routed but never taken
-  through its ECO, since its RTL is not the head's.
+* Run 035, the layout of the RTL at the head (5122ae7), passes the sign-off
+  run, but `make clock-skew` fails on one crossing pair (82.1 ps, below) and
+  `make check-final` on the routed utilization (54.02% against at most
+  54%). The die (63,908 um2) leaves room for one more row under 64,000 um2,
+  which by our arithmetic would take about 0.07 points off; the ECO's four rounds added the
+  rest of the growth. Both need a new run or an ECO of run 035's routing.
 * The ECO's routing keeps the `scan_en` tree's wires. In run 033 its first
   round stopped twice with DRT-1231 on `SE` pins of `scan_en` nets that no
   repair had changed (111 minutes in 3 starts); the second round, which
@@ -191,7 +198,9 @@ Open:
   ps and 4 pairs over, against 125.7 ps and 262, but on run 034's 113.0 ps
   and 167 pairs, where the crossing leaves made the latest clk_200 sink 32
   ps later (runs/034). The crossing leaves now tap only the leaf's parent
-  net (7855804). On run 035's tree (`4_cts.odb`, placement estimate) `make
+  net (7855804). On run 035's final database `make clock-skew` reads means
+  378.6 / 442.8 / 436.8 ps, domain skew 58.0 / 46.9 / 42.2 ps, and one of
+  200,980 crossing pairs over 80 ps, at 82.1 ps. On run 035's tree (`4_cts.odb`, placement estimate) `make
   clock-skew` reads 49.4 / 38.8 / 57.7 ps of domain skew and 2 crossing
   pairs over 80 ps (88.2 and 85.2 ps, the response FIFO into the response
   port). On its routed database before the ECO (`5_route_drt.odb`, routed
@@ -221,8 +230,8 @@ Open:
 * The block has no clock gates: 104,034 cells against a plan of about 50,000,
   and 8.3 mW more workload power than with gates (run 016).
 
-Release 1.0 stays on run 025 until a layout of the current RTL is signed
-off. Run 025 leaves clock slew on one pin (140.0 ps against 60) and slew on
+Release 1.0 stays on run 025 until a layout of the current RTL meets every
+target; run 035 passes the sign-off run but misses the two above. Run 025 leaves clock slew on one pin (140.0 ps against 60) and slew on
 15 pins at SS (361 ps against 320) open in its sign-off run.
 
 ## Tools
