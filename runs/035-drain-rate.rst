@@ -247,3 +247,11 @@ Own scripts of ``make signoff``:
        ``make clock-skew-bad`` at c7d769b on this run's ``6_final.odb``
        passes: clk_200 skew 132.5 ps and 2 pairs over 80 ps in the late-flop
        copy, and the bare SPEF fails as expected.
+   * - ``make views``, ``views-check``, ``views-check-bad``
+     - passed (960 s, 243 s, 1 s): ``views_check ss: PASS, 2079 port checks
+       within 5.0 ps`` and the same at FF; the shifted arc of
+       ``in_tdata[0]`` failed its setup check, as expected
+
+``make signoff`` ended at 22:57 with ``signoff: 8 passed, 3 failed, 2520 s``
+for its own steps (check-final, clock-skew and clock-skew-bad failed), after
+6 h 52 min in all.
