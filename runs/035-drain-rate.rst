@@ -253,5 +253,5 @@ Own scripts of ``make signoff``:
        ``in_tdata[0]`` failed its setup check, as expected
 
 ``make signoff`` ended at 22:57 with ``signoff: 8 passed, 3 failed, 2520 s``
-for its own steps (check-final, clock-skew and clock-skew-bad failed), after
-6 h 52 min in all.
+for its own steps (check-final, clock-skew and clock-skew-bad failed),
+the flow to GDS having taken 21,922 s of it.
