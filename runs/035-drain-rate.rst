@@ -252,6 +252,6 @@ Own scripts of ``make signoff``:
        within 5.0 ps`` and the same at FF; the shifted arc of
        ``in_tdata[0]`` failed its setup check, as expected
 
-``make signoff`` ended at 22:57 with ``signoff: 8 passed, 3 failed, 2520 s``
-for its own steps (check-final, clock-skew and clock-skew-bad failed),
-the flow to GDS having taken 21,922 s of it.
+``make signoff`` ended at 22:57: the flow to GDS took 21,922 s, and the
+sign-off run beside the own scripts 2,520 s (``signoff: 8 passed, 3
+failed``; check-final, clock-skew and clock-skew-bad failed).
